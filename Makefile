@@ -1,0 +1,122 @@
+BANKS ?= 8
+
+# The placer's result depends on the thread count, so it is fixed here and not
+# taken from the machine.
+THREADS ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build/qmv
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FILES = constraints/func.sdc constraints/shift.sdc
+MODES = func shift
+
+# SYNTHESIS SETTINGS
+CLOCK_PERIOD_PS = 888
+SYNTH_VT = LVT SLVT
+CLOCK_GATE_MIN_FLOPS = 4
+
+# The commit registers of the engine, by name. Bits 0 and 1 of cm_commit take
+# the name of their alias verdicts[p].committed.
+COMMIT_REGISTERS = u_engine.cm_* u_engine.tx_cm_* u_engine.verdicts*.committed*
+
+export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
+export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place check-place early ci-flow clean-flow FORCE
+
+all: place
+
+synth: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth_timing.txt
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place_timing.txt
+ci-flow: synth place check-place
+
+-include model/model.mk
+-include tb/bench.mk
+
+# CONTENT STAMPS
+# A stage reruns when the hashes of its inputs and settings change, never on
+# file dates alone. The stamp is rewritten only when its content differs, so
+# its date moves only then.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
+
+# One openroad session for each mode, each failing on an unconstrained
+# endpoint or an SDC name that matches nothing.
+define timing
+	@rm -f $@
+	@for mode in $(MODES); do \
+	  echo "sta: $(1) $$mode"; \
+	  STAGE=$(1) MODE=$$mode DESIGN_FILE=$(2) PARASITICS=$(3) \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/sta.tcl > $(BUILD_DIR)/$(1)_$${mode}_sta.log 2>&1 \
+	    || { grep -h "ERROR" $(BUILD_DIR)/$(1)_$${mode}_sta.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(MODES),$(BUILD_DIR)/$(1)_$(mode)_timing.txt) > $@
+endef
+
+# SYNTHESIS
+$(BUILD_DIR)/1_synth.inputs: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or has no files"; exit 1; }
+	$(call stamp,$@,$(RTL_FILES) flow/synth.tcl flow/synth_stats.py,BANKS=$(BANKS) VT=$(SYNTH_VT) PERIOD=$(CLOCK_PERIOD_PS) GATES=$(CLOCK_GATE_MIN_FLOPS) $(shell $(YOSYS) -V))
+
+# ABC keeps its scratch files and the Liberty cache under TMPDIR.
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
+	TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/1_synth.log; exit 1; }
+	mv $@.tmp $@
+	$(PYTHON) flow/synth_stats.py $@ $(BUILD_DIR)/synth_area.txt $(BANKS) > $(BUILD_DIR)/synth_stats.txt
+	cat $(BUILD_DIR)/synth_stats.txt
+
+$(BUILD_DIR)/1_synth_timing.inputs: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$@,$< $(SDC_FILES) flow/sta.tcl,COMMIT=$(COMMIT_REGISTERS) $(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/1_synth_timing.txt: $(BUILD_DIR)/1_synth_timing.inputs
+	$(call timing,1_synth,$(BUILD_DIR)/1_synth.v,none)
+
+# FLOORPLAN
+# Rows, macros, pins, taps, power grid and the scan flop swap.
+FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.tcl flow/pins.py flow/scan_swap.py flow/pdn.tcl
+
+$(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$@,$< $(FLOORPLAN_SCRIPTS),BANKS=$(BANKS) $(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
+	rm -f $@
+	$(OPENROAD) -python -exit -threads $(THREADS) flow/floorplan.py > $(BUILD_DIR)/2_floorplan.log 2>&1 || { tail -20 $(BUILD_DIR)/2_floorplan.log; exit 1; }
+	@test -f $@
+
+# GLOBAL PLACEMENT
+$(BUILD_DIR)/3_place.inputs: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< flow/place.tcl $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
+	rm -f $@
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl > $(BUILD_DIR)/3_place.log 2>&1 || { tail -20 $(BUILD_DIR)/3_place.log; exit 1; }
+	@test -f $@
+
+$(BUILD_DIR)/3_place_timing.inputs: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$@,$< $(SDC_FILES) flow/sta.tcl,COMMIT=$(COMMIT_REGISTERS) $(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/3_place_timing.txt: $(BUILD_DIR)/3_place_timing.inputs
+	$(call timing,3_place,$(BUILD_DIR)/3_place.odb,placement)
+
+# CHECKS
+check-place: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) -python -exit flow/check_floorplan.py $< > $(BUILD_DIR)/check_place.log 2>&1 || { cat $(BUILD_DIR)/check_place.log; exit 1; }
+	@grep "^check_floorplan" $(BUILD_DIR)/check_place.log
+
+early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/qmv.toml --early $<
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

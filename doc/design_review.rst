@@ -1,0 +1,189 @@
+=========================
+piccolo-QMV design review
+=========================
+
+The plan was reviewed twice against the customer's requirements before design
+work, each time by working concrete cases through it by hand and recomputing
+its budgets. Only faults shown with a failing case are kept. Rows 1 to 11 are
+the serious findings of the first review. Rows 12 to 16 are the cases of the
+second review, raised against the plan after the first fixes. The fixes are in
+*piccolo-QMV interface* and *piccolo-QMV plan*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A PATH_RESPONSE committed VALIDATED in CM cycle 13 and wrote in 14. A
+       packet of the same connection read on the write's edge, merged only
+       CM 14 and 15, and wrote CHALLENGED back over VALIDATED with the same
+       version. The same gap let two 1,200-byte sends pass on a credit of
+       1,500.
+     - high
+     - Read and write edges fixed. A request whose RD is cycle r merges CM r-1
+       and r at RQ, from each requester's commit register and one history
+       register, and CM r+1 at CM.
+     - Pipeline model, ``+test=same_path``, ``+test=credit``
+   * - 2
+     - BOUND at a1 opened PENDING at a2 and a challenge made it CHALLENGED.
+       A delayed a1 packet then reopened PENDING at a1, the next a2 packet
+       PENDING at a2, and the client's correct PATH_RESPONSE was dropped.
+     - high
+     - An address mismatch opens a path only from BOUND or VALIDATED (R5).
+       On a fresh PENDING or CHALLENGED entry it forwards with other_address
+       and changes nothing (R6).
+     - Protocol model, ``+test=migration``
+   * - 3
+     - A ring-started sweep guarded only by ready. A descriptor held at AR by a
+       full verdict FIFO read row 127 before the sweep reached it and wrote
+       CHALLENGED back after the sweep ended. Commits in VD also met sweep
+       writes on the single write port.
+     - high
+     - Accepted requests finish, AR closes to all three requesters and drains,
+       the sweep owns the write ports for 128 cycles, then ready rises.
+     - Pipeline model, ``+test=sweep`` with ``vd0_ready`` low
+   * - 4
+     - Every tag miss installed BOUND. Two busy connections on one path index
+       reinstalled each other on every packet, plain traffic got RETRY in
+       races, and a migration that arrived after the other connection had taken
+       the slot was installed as BOUND, so sends went unlimited.
+     - medium
+     - A 2-bit epoch ages the entries. Only FREE or stale entries are replaced
+       (R1), and a newcomer against a fresh entry is forwarded untracked (R2).
+     - ``+test=migration`` (two connections on one index), ``+test=workload``
+       (table occupancy in the reference model)
+   * - 5
+     - Seven denied challenge sends, offered again every cycle, reserved every
+       cycle of one token SRAM. The PATH_RESPONSE at the head of pipe 0 never
+       got a read, and the credit that would end the denials was stuck behind
+       it.
+     - medium
+     - After a refused token read, challenge-bearing transmit requests for that
+       SRAM wait one cycle at AR. The read then waits at most 4 cycles, since
+       up to four write slots are already reserved at the first refusal (the
+       review's figure of two left these out).
+     - ``+test=conflicts``, with an assertion on the wait
+   * - 6
+     - A core reset alone during a counter read cleared the synchronously reset
+       holding register at a ``clk_core`` edge while the ring sampled it,
+       which can return a mixture of snapshot and zero bits.
+     - medium
+     - The holding register has no reset and changes only on a completed
+       handshake. Each side ignores the other's toggles while the other is in
+       reset, both realign afterwards, and the core's reset clears snapshot
+       valid.
+     - ``+test=reset_core`` in each cycle of a snapshot transfer,
+       ``+test=reset_ring`` in each cycle of a configuration transfer,
+       ``+test=reset_both``
+   * - 7
+     - A PATH_RESPONSE carrying T1 was compared at RQ while a same-path
+       transmit request granting T2 was in CM, then validated at CM against an
+       entry that now held T2. Reading the forward the other way dropped a
+       valid response when the challenge was denied.
+     - medium
+     - RQ compares with the stored token and with the challenge data in CM,
+       and CM picks by that request's grant.
+     - Pipeline model, ``+test=credit`` (response one cycle behind a granted
+       and a denied challenge)
+   * - 8
+     - A registered ``rx0_ready`` was still high at the first edge after
+       ``rst_core_n`` fell, so a descriptor entered a skid that was being
+       cleared. A ring word sent two cycles after ``rst_ring_n`` rose was lost.
+     - medium
+     - The ready outputs are gated by the registered internal reset (row 14), so no
+       port accepts a transfer while its logic is in reset. Ring words during
+       reset and shortly after it are dropped, and the integration notes give
+       the ring master's wait.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
+       (accesses at the first edge of and the first cycle after each reset)
+   * - 9
+     - A combinational ``tx_req_ready`` from the central arbiter took about
+       390 ps against the 283 ps that the 578 ps budget left. A registered ready
+       without a skid loses a request, and the safe registered rule halves the
+       rate.
+     - high
+     - A two-entry skid at the east edge, so the ready comes from a flop there.
+     - Sign-off timing check (port budgets, ``func``, slow corner),
+       ``+test=backpressure`` (transmit at full rate)
+   * - 10
+     - Summing pipe 1's credit into pipe 0's needs a carry-save row ahead of
+       the adder (about 100 ps), since two flops rule out a registered pre-sum.
+       A base revision at the planned 60 ps reserve would leave the second
+       revision at about -38 ps.
+     - medium
+     - The base revision keeps at least 150 ps of commit-loop slack at
+       sign-off. The second revision is a carry-save row and a mux with two
+       flops.
+     - Commit-loop slack recorded in each timing run, sign-off timing check of
+       the second revision
+   * - 11
+     - Path 1,000 at 6 banks gave row 166, which wraps to row 38 on the seven
+       address pins and aliases path 232.
+     - medium
+     - The hash is reduced to the capacity before the bank and row split, and
+       transmit requests at or above the capacity are denied.
+     - ``make path-map-test``
+   * - 12
+     - A client moved from a1 to a2 (PENDING) and then to a3 before answering.
+       The plan refreshed any entry hit with an old epoch, by receive and
+       transmit commits alike, so the a3 packets and the server's sends kept
+       the PENDING entry fresh. The path for a3 was never opened, and the sends
+       stayed limited by the a2 credit.
+     - high
+     - Only a packet matching both tags refreshes a PENDING or CHALLENGED entry
+       (R4), and transmit commits never refresh. A stale PENDING or CHALLENGED
+       entry met from another address opens a new path (R7).
+     - Protocol model, ``+test=migration`` (abandoned migration across epochs)
+   * - 13
+     - In the second revision, pipe 0 carried a data packet and pipe 1 the
+       matching PATH_RESPONSE of the same rebinding, on a CHALLENGED entry in
+       one cycle. The plan's merge summed only the credits, so the response
+       neither validated the path nor raised its RTT-reset event.
+     - high
+     - The merge applies each pipe's R4 outcome. The state becomes VALIDATED
+       with an RTT-reset event on each matching lane, the version steps once,
+       and pipe 1's verdict follows its rule.
+     - ``+test=same_path`` in the second revision, all pairings of packet
+       kinds
+   * - 14
+     - The plan gated the ready outputs and the clock-gate enables with the
+       asynchronously asserted internal reset. A ``rst_core_n`` edge just
+       before a ``clk_core`` edge reached ``rx0_ready`` and the skid's write
+       enable over different paths, so sender and skid could disagree on a
+       transfer, and a clock gate's enable could clip a pulse.
+     - high
+     - Both edges of each reset are synchronised. Only the registered internal
+       reset gates ready, the synchronous resets and the clock-gate enables.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``
+   * - 15
+     - The plan left the core's configuration copy without reset. After
+       power-up the core aged entries with whatever EPOCH_PERIOD its flops
+       held, for example 1, which makes every entry stale within two cycles.
+       After a ring reset alone the ring read back the reset value while the
+       core kept the last written one.
+     - medium
+     - The core reset returns the copy to the reset values, and the ring
+       resends its whole configuration once after either reset.
+     - ``+test=reset_ring`` (EPOCH_PERIOD read and effect),
+       ``+test=reset_core``, ``+test=reset_both``
+   * - 16
+     - The plan's transmit priority was a bare flag set by a lost race. With
+       several requests in flight, the flag was spent on a request for another
+       path before the retried path returned, and that path met the same
+       receive commits again. A path of a busy connection could lose race
+       after race.
+     - medium
+     - The flag stores the losing path and serves only that path. It clears
+       when that path completes without retry, or after 64 cycles without a
+       request for it, so an abandoned path does not keep it.
+     - ``+test=same_path`` (retry with other paths in flight),
+       ``+test=random``
+
+The runs named here are the testbench runs, the two Murphi models of
+``make model`` and the sign-off checks. Their results are kept in the run
+records.

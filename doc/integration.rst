@@ -1,0 +1,193 @@
+=============================
+piccolo-QMV integration notes
+=============================
+
+piccolo-QMV is delivered as one hard block, a single instance for the chip,
+shared by both 400 GbE ports. It holds 12 SRAM macros and about 45,000 cells
+placed flat (*estimate*). Two revisions are delivered, the base revision and
+the second revision with merged commits. Both have the same outline, pins and
+views, so the chip can take either one without change. The port behaviour is
+specified in *piccolo-QMV interface*, and the sizes are derived in
+*piccolo-QMV plan*.
+
+No layout run has been made yet. The outline, insertion delay, power and drop
+figures below are the plan's estimates. They are replaced by the signed-off
+figures at hand-off.
+
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 140.4 x 210.6 um, west and east the long edges (*estimate*, fixed at
+       RTL freeze)
+   * - Layers used
+     - M1 to M7 for signals, M8 and M9 for the power mesh. Chip signals must
+       not cross the block.
+   * - West edge
+     - ``rx0_`` ``vd0_`` on the southern half, ``rx1_`` ``vd1_`` on the
+       northern half, 904 pins on M4 and M6
+   * - East edge
+     - ``tx_`` ports, 118 pins centred on the edge, on M4 and M6
+   * - North edge
+     - From west to east ``ring_``, ``scan_``, ``rst_``, ``clk_ring``,
+       ``clk_core``, ``rtt_``, 142 pins on M5 and M7
+   * - South edge
+     - No pins
+
+The west pins stand at a 228 nm pitch, so the receive pipelines and the load
+balancer's verdict logic must meet the block from the west with their buses in
+pin order.
+
+
+Clocks
+======
+
+- ``clk_core`` runs at 888 ps and ``clk_ring`` at 4 ns. They are asynchronous
+  to each other, and the block has no path that times one against the other.
+- In shift mode both run at 10 ns.
+- Each clock pin is assumed to be driven by ``BUFx4_ASAP7_75t_R`` or stronger.
+- Port delays count from the mean clock arrival at the block's port registers.
+  The Liberty view carries the block's insertion delay, about 300 ps at SS
+  (*estimate*). The chip's clock tree must balance its flops at the ports
+  against that arrival.
+
+
+Resets
+======
+
+- ``rst_core_n`` and ``rst_ring_n`` are active low and may be asserted and
+  released at any time, in any order, with no relation to either clock. Each
+  is synchronised inside on both edges.
+- Each must be low for at least 16 ns. Both must be applied at power-up.
+- Either may be applied alone while the other domain keeps running.
+- After ``rst_core_n`` rises, the block sweeps its table for 128 ``clk_core``
+  cycles, and ``rx0_ready``, ``rx1_ready`` and ``tx_req_ready`` stay low until
+  then, for about 130 to 136 cycles in all.
+
+
+Register ring master
+====================
+
+The block is node 0x11 on the ring, with one ``clk_ring`` register stage and no
+back-pressure.
+
+- A word sent while ``rst_ring_n`` is low, or within 7 ``clk_ring`` cycles
+  (28 ns) after it rises, may be dropped without a reply. The master must wait
+  that long after a ring reset before it sends, and must treat any request sent
+  during a ring reset as lost.
+- A ring reset returns EPOCH_PERIOD to its reset value, in the ring and a few
+  cycles later in the core. The master must write it again after a ring reset.
+- A core reset leaves the ring running. The ring keeps answering, STATUS bit 2
+  reads 1, and the ring resends its configuration to the core by itself, so
+  EPOCH_PERIOD need not be written again.
+- To read the counters, write CONTROL.SNAPSHOT, poll STATUS until bit 0 is 1,
+  then read addresses 0x10 to 0x1E. A snapshot requested while STATUS bit 2 is
+  1 is dropped and must be asked for again.
+
+
+Receive, verdict and transmit ports on a core reset
+===================================================
+
+A core reset drops the requests in flight.
+
+- Transmit requests accepted before the reset, up to about three ``clk_core``
+  cycles after ``rst_core_n`` falls, get no grant. The egress scheduler must
+  treat each request still without a grant when ``rst_core_n`` falls as not
+  granted, so the packet is not sent on it. It can offer the request again once
+  ``tx_req_ready`` rises.
+- Descriptors accepted in the same window get no verdict. The receive
+  pipelines must apply their default to packets whose verdict is missing.
+- Verdicts, grants and RTT-reset events already on the ports when the reset
+  takes effect complete normally. What arrives is always an in-order prefix of
+  what was asked for.
+- A transmit request that returns ``tx_gnt_retry`` is not granted and must be
+  offered again. The block then serves that path first in its next race.
+
+The egress scheduler uses ``tx_gnt`` unregistered. The block drives the
+``tx_gnt*`` pins from a flop at the east edge through one buffer at most, and the
+chip's wire and logic from those pins to the scheduler's first flop must fit in
+the 578 ps output delay. Inputs are assumed to be driven by
+``BUFx4_ASAP7_75t_R`` or stronger, and each output to see no more than 4 fF,
+so the chip must buffer each signal close to the pins.
+
+
+Power
+=====
+
+- Supplies are VDD and VSS, at 0.63 V at SS and 0.7 V at TT.
+- Power is about 128 mW at TT (*estimate*), 68 mW of it in the SRAMs. The
+  density reaches about 10.5 W/mm2 over the banks and the central channel.
+- The block is fed from the chip's bumps above it, on a 50 um pitch for each
+  rail. Each feed point is taken as the size of a 16 um bump pad, on the M9
+  straps under it. The hand-off lists the feed points that the block was signed
+  off with, and the chip's bumps must land on them.
+- The static drop limit is 3% of the supply (21 mV) from the package to the
+  cells. The block takes 2% (14 mV) from its feed points down. The chip's share
+  is the remaining 1% (7 mV), which covers the bumps and any chip-level metal
+  between the package and the feed points. The block's measured drop replaces
+  its 2% at hand-off, and the chip's share is then what is left.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Chains
+     - 8. Chains 0 to 6 on ``clk_core`` (about 1,080 flops each), chain 7 on
+       ``clk_ring`` (about 150), *estimate*
+   * - Shift
+     - 100 MHz on both clocks, ``scan_en`` = 1, ``scan_mode`` = 1
+   * - Capture
+     - ``scan_en`` = 0, ``scan_mode`` = 1. The internal resets follow the reset
+       pins.
+   * - Functional
+     - ``scan_en`` = 0 and ``scan_mode`` = 0, held static
+   * - Scan ports
+     - ``scan_in[7:0]`` and ``scan_out[7:0]``, 5 ns input and output delay in
+       shift mode
+
+ASAP7's scan flop has only an inverted output, so some chains invert. The
+hand-off gives each chain's length, order and inversion.
+
+
+Hand-off views
+==============
+
+The Makefile builds these views for each revision from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - Final layout, SRAM and cell views merged
+   * - LEF
+     - Abstract with the outline, pins, obstructions on M1 to M7 and the
+       supply straps on M8 and M9
+   * - Liberty
+     - Timing model at SS, TT and FF. Each corner is written in a separate session
+       and from constraints without a driving cell, so the chip's driver is
+       counted once.
+   * - Netlist
+     - Final Verilog netlist with scan stitched
+   * - SPEF
+     - Parasitics for each corner, from the sign-off extraction
+   * - SDC
+     - Constraints for ``func`` and ``shift``
+
+With them come the feed-point list, the scan chain description, and the
+cycle-by-cycle comparison of the two revisions' port traces on the workload.

@@ -1,0 +1,1266 @@
+=====================
+piccolo-QMV interface
+=====================
+
+piccolo-QMV validates QUIC path migration for both 400 GbE ports of the
+load-balancer SmartNIC. Each receive pipeline sends it one header descriptor
+per cycle. The block hashes the connection ID and the source address to a path
+entry, applies the migration rules to that entry with a versioned
+read-modify-write, and returns one 64-bit verdict per descriptor. The egress
+scheduler asks the block, for each packet it sends, whether the path's
+anti-amplification credit allows the send. A daisy-chained register ring
+carries the configuration and the counters.
+
+This is the specification of what is seen at the ports and registers. The
+testbench, the reference model and the RTL are written from it. The top module
+is ``qmv``, with one parameter, ``BANKS`` (8 planned, 6 to 10 accepted).
+
+
+Conventions
+===========
+
+We use these terms throughout:
+
+- Both clocks act on their rising edge. "Edge k" is a rising edge of the clock
+  named, and "after edge k" is the cycle that follows it.
+- A valid/ready pair transfers an item at edge k when valid and ready are both
+  high just before edge k. The sender may drop valid without a transfer.
+- A stage name (S0, AR, CM and so on) names the register that a request enters
+  at the edge given in the pipeline tables.
+- sat(x) is min(x, 2^24 - 1). L3 is 3 x length of a descriptor.
+- Bit ranges are written [msb:lsb]. Numbers written 0x... are hexadecimal.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 888 ps
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - Ring clock, 4 ns, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - Ring domain reset, active low
+   * - ``rx0_valid``, ``rx1_valid``
+     - in
+     - 1
+     - core
+     - Descriptor valid, pipe 0 and pipe 1
+   * - ``rx0_desc``, ``rx1_desc``
+     - in
+     - 384
+     - core
+     - Receive descriptor
+   * - ``rx0_ready``, ``rx1_ready``
+     - out
+     - 1
+     - core
+     - Descriptor ready, from a flop gated by the registered core reset
+   * - ``vd0_valid``, ``vd1_valid``
+     - out
+     - 1
+     - core
+     - Verdict valid, from a flop
+   * - ``vd0_data``, ``vd1_data``
+     - out
+     - 64
+     - core
+     - Verdict word, from a flop
+   * - ``vd0_ready``, ``vd1_ready``
+     - in
+     - 1
+     - core
+     - Verdict ready
+   * - ``tx_req_valid``
+     - in
+     - 1
+     - core
+     - Transmit request valid
+   * - ``tx_req_path``
+     - in
+     - 10
+     - core
+     - Path index of the packet to send
+   * - ``tx_req_len``
+     - in
+     - 14
+     - core
+     - Length of the packet in bytes
+   * - ``tx_req_chal_valid``
+     - in
+     - 1
+     - core
+     - The packet carries a PATH_CHALLENGE
+   * - ``tx_req_chal``
+     - in
+     - 64
+     - core
+     - PATH_CHALLENGE data
+   * - ``tx_req_ready``
+     - out
+     - 1
+     - core
+     - Transmit ready, from a flop behind a two-entry skid at the east edge,
+       gated by the registered core reset
+   * - ``tx_gnt_valid``
+     - out
+     - 1
+     - core
+     - One-cycle pulse, one for each accepted request, from a flop
+   * - ``tx_gnt``
+     - out
+     - 1
+     - core
+     - 1 when the send is granted
+   * - ``tx_gnt_retry``
+     - out
+     - 1
+     - core
+     - 1 when the request lost a same-cycle race (``tx_gnt`` is then 0)
+   * - ``tx_gnt_credit``
+     - out
+     - 24
+     - core
+     - Entry credit after the request
+   * - ``rtt_valid``
+     - out
+     - 2
+     - core
+     - RTT-reset event, bit p for pipe p, one-cycle pulse
+   * - ``rtt_path``
+     - out
+     - 20
+     - core
+     - Path index of the event, [9:0] for pipe 0 and [19:10] for pipe 1
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - Ring word valid
+   * - ``ring_in_data``
+     - in
+     - 48
+     - ring
+     - Ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - Ring word valid, from a flop
+   * - ``ring_out_data``
+     - out
+     - 48
+     - ring
+     - Ring word, from a flop
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - Test mode, bypasses the reset synchronisers
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - Scan chain outputs, tied low in the RTL and stitched after placement
+
+The ``tx_gnt*`` outputs come straight from a flop at the east edge through a
+buffer at most, because the egress scheduler uses the grant unregistered.
+Data outputs (``vdp_data``, ``tx_gnt``, ``tx_gnt_retry``, ``tx_gnt_credit``,
+``rtt_path``, ``ring_out_data``) carry meaning only while their valid is high.
+
+Clocks, modes and port timing
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_ring``
+     - ``scan_en``
+     - ``scan_mode``
+   * - ``func``
+     - 888 ps
+     - 4.0 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks.
+Port delays count from the mean clock arrival at the registers, clock latency
+included, and the minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``rx0_*``, ``rx1_*``
+     - west
+     - ``clk_core``
+     - 356 ps
+     - 356 ps
+   * - ``vd0_*``, ``vd1_*``
+     - west
+     - ``clk_core``
+     - 356 ps
+     - 356 ps
+   * - ``tx_*``
+     - east
+     - ``clk_core``
+     - 578 ps
+     - 578 ps
+   * - ``rtt_*``
+     - north
+     - ``clk_core``
+     -
+     - 445 ps
+   * - ``ring_*``
+     - north
+     - ``clk_ring``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in``, ``scan_out``
+     - north
+     - shift clocks
+     - 5.0 ns
+     - 5.0 ns
+   * - ``rst_core_n``, ``rst_ring_n``
+     - north
+     - asynchronous
+     -
+     -
+   * - ``scan_en``, ``scan_mode``
+     - north
+     - constant in each mode
+     -
+     -
+
+All inputs, the clocks included, are driven by ``BUFx4_ASAP7_75t_R``, and
+each output drives 4 fF.
+
+
+Receive descriptor
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [383:224]
+     - Connection ID, 160 bits, first byte in [383:376]
+   * - [223:80]
+     - Source address and port, 144 bits, first byte in [223:216]
+   * - [79:16]
+     - PATH_CHALLENGE or PATH_RESPONSE data, 64 bits
+   * - [15:2]
+     - Length in bytes, 14 bits
+   * - [1]
+     - PATH_RESPONSE present
+   * - [0]
+     - PATH_CHALLENGE present (carried, no effect in this block)
+
+
+Key hash and path mapping
+=========================
+
+Each pipe hashes its descriptor in two stages (S1 and S2):
+
+- c32 is CRC-32C over the 20 bytes of the connection ID, from [383:376] to
+  [231:224]. It uses the reflected polynomial 0x82F63B78, initial value
+  0xFFFFFFFF, reflected input and output, and a final XOR of 0xFFFFFFFF.
+- c16 is CRC-16/CCITT-FALSE over the 18 bytes of address and port, from
+  [223:216] to [87:80]. It uses polynomial 0x1021, initial value 0xFFFF, no
+  reflection and no final XOR.
+- The connection tag is ctag = c32[31:17] (15 bits) and the index hash is
+  h = c32[15:0].
+- The address tag is atag = c16[11:0].
+- The capacity is C = min(128 x BANKS, 1024). The path index is
+  path = (h x C) >> 16, so path < C.
+- The entry of a path lies in bank path mod BANKS, at row path div BANKS.
+  At 8 banks this gives path = h[15:6], bank = path[2:0] and row = path[9:3].
+
+The index is reduced to the capacity before it is split, so the row is below
+128 at all bank counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BANKS
+     - C
+     - Rows used in each bank
+   * - 6
+     - 768
+     - 0 to 127
+   * - 7
+     - 896
+     - 0 to 127
+   * - 8
+     - 1024
+     - 0 to 127
+   * - 9
+     - 1024
+     - 0 to 113
+   * - 10
+     - 1024
+     - 0 to 102
+
+The token of path p is held in token SRAM p mod 4, at row p div 4. The four
+token SRAMs hold one 64-bit token for each of the 1,024 path indices.
+
+A transmit request names its path index p directly. When p >= C it is denied
+(``tx_gnt`` 0, ``tx_gnt_retry`` 0, ``tx_gnt_credit`` 0). It touches no SRAM,
+is counted as a denial and still returns its grant in order.
+
+Check values and a worked example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - CRC-32C of ASCII "123456789"
+     - 0xE3069283
+   * - CRC-16/CCITT-FALSE of ASCII "123456789"
+     - 0x29B1
+   * - Connection ID bytes 0x00, 0x01 ... 0x13
+     - c32 = 0xCC79EBE6, ctag = 0x663C, h = 0xEBE6
+   * - Address bytes 0x20, 0x21 ... 0x31
+     - c16 = 0xDDC7, atag = 0xDC7
+   * - Address bytes 0x40, 0x41 ... 0x51
+     - c16 = 0x1846, atag = 0x846
+   * - h = 0xEBE6 at 8 banks
+     - path 943, bank 7, row 117
+   * - h = 0xEBE6 at 6 banks
+     - path 707, bank 5, row 117
+   * - h = 0xEBE6 at 10 banks
+     - path 943, bank 3, row 94
+
+
+Path entry
+==========
+
+Each path has one 64-bit entry in its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:49]
+     - Connection tag, 15 bits
+   * - [48:37]
+     - Address tag, 12 bits
+   * - [36:35]
+     - Epoch of the last receive commit, 2 bits
+   * - [34:27]
+     - Version, 8 bits, counted modulo 256
+   * - [26:24]
+     - State, 3 bits
+   * - [23:0]
+     - Credit, 24 bits, unsigned, saturating at 2^24 - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - FREE
+     - No connection. All zeros is FREE, and the sweep writes all zeros.
+   * - 1
+     - BOUND
+     - Connection known at one address, no migration under way
+   * - 2
+     - PENDING
+     - New address seen, no challenge sent yet
+   * - 3
+     - CHALLENGED
+     - Challenge sent, token stored
+   * - 4
+     - VALIDATED
+     - New address validated (recently migrated)
+   * - 5 to 7
+     - unused
+     - Never written, treated as FREE
+
+Freshness
+---------
+
+A 2-bit epoch in the core domain ages the entries (see Epoch ageing).
+An entry E is *fresh* when its state is not FREE and E.epoch equals the current
+epoch or the current epoch minus 1 (modulo 4). It is *stale* when its state is
+not FREE and it is not fresh. A request uses the epoch of its CM cycle.
+
+Note that the epoch has two bits, so an entry left untouched for four or more
+epoch periods can look fresh again. The reference model must compute freshness
+from the 2-bit values in the same way.
+
+
+Receive rules
+=============
+
+A descriptor with tags ctag and atag is applied to the base entry E of its
+path in its CM cycle. The first row of the table whose condition holds
+applies. To *commit* is to write the entry with its version advanced by 1 and
+its epoch set to the current epoch, together with the changes listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 14 20
+
+   * - Rule
+     - Condition
+     - New entry
+     - Verdict
+     - Flags
+   * - R1
+     - E is FREE (state 0 or 5 to 7), or ctag differs and E is stale
+     - BOUND with ctag, atag and credit 0, commit
+     - FORWARD
+     - committed
+   * - R2
+     - ctag differs and E is fresh
+     - no change
+     - FORWARD
+     - untracked
+   * - R3
+     - Both tags match, E is BOUND or VALIDATED
+     - Commit only when E.epoch differs from the current epoch (refresh),
+       otherwise no change
+     - FORWARD
+     - committed when refreshed
+   * - R4
+     - Both tags match, E is PENDING or CHALLENGED
+     - Credit sat(credit + L3), state as below, commit
+     - as below
+     - committed, validated as below
+   * - R5
+     - ctag matches, atag differs, E is BOUND or VALIDATED
+     - PENDING with the new atag and credit L3, commit
+     - HOLD
+     - opened, committed
+   * - R6
+     - ctag matches, atag differs, E is PENDING or CHALLENGED and fresh
+     - no change
+     - FORWARD
+     - other_address
+   * - R7
+     - ctag matches, atag differs, E is PENDING or CHALLENGED and stale
+     - as R5
+     - HOLD
+     - opened, committed
+
+Under R4 the outcome depends on the descriptor's flags:
+
+- A PATH_RESPONSE (flag bit 1) whose data equals the path's token while E is
+  CHALLENGED moves E to VALIDATED and raises an RTT-reset event on the pipe's
+  lane. The verdict is FORWARD with the validated flag.
+- Any other PATH_RESPONSE is dropped (verdict DROP, state unchanged).
+- A descriptor without a PATH_RESPONSE is held (verdict HOLD, state
+  unchanged). The packet itself is delivered, and HOLD tells the load balancer
+  to keep the connection's path change until validation.
+
+In all cases of R4 the credit is raised and the entry is committed.
+
+Only R1, R3 with an old epoch, R4, R5 and R7 commit. So a PENDING or
+CHALLENGED entry is kept fresh only by packets that match both tags. If no such
+packet arrives for one to two epoch periods, a packet from another address
+opens a new path (R7). A late packet from the previous address while a
+migration is under way is forwarded with the other_address flag and changes
+nothing (R6).
+
+A token compared under R4 is the path's token after every transmit commit with
+an earlier CM edge, and before any transmit request in CM in the same cycle.
+The store holds one token per path, so a response to an earlier challenge is
+dropped once a later challenge has replaced the token.
+
+
+Transmit rules
+==============
+
+A transmit request for path p < C, with length len and optional challenge data,
+is applied to the base entry E in its CM cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Condition
+     - Result
+   * - E is PENDING or CHALLENGED, and credit >= len
+     - Granted. Credit becomes credit - len. With ``tx_req_chal_valid`` the
+       token of p becomes ``tx_req_chal`` and the state CHALLENGED. The entry is
+       written with its version advanced by 1, and its epoch field keeps its
+       old value.
+   * - E is PENDING or CHALLENGED, and credit < len
+     - Denied, no change
+   * - E is FREE, BOUND, VALIDATED or an unused code
+     - Granted, no change, no token stored
+
+``tx_gnt_credit`` is the entry's credit after the request, which is the
+unchanged credit for a denial and for a grant on any state other than PENDING
+or CHALLENGED. A transmit request never refreshes the epoch.
+
+
+Order of requests
+=================
+
+Requests take effect in the order of their CM edges. A request sees the entry
+and the token as left by every request with an earlier CM edge, from any
+requester and at any distance. The pipeline's forwarding makes this hold for
+requests one to five cycles apart, which is where a read can miss a write in
+flight. Requests in CM in the same cycle on different paths do not affect each
+other.
+
+Same-cycle race
+---------------
+
+Requests in CM in the same cycle that hold the same path are ordered pipe 0,
+pipe 1, transmit. The transmit request goes first instead when the transmit
+priority flag is set and its path equals the stored priority path.
+
+- All requests of the group are evaluated against the same base entry E.
+- A receive request *contends* when it would commit. A transmit request
+  contends when E is PENDING or CHALLENGED.
+- A contending request returns retry when a request ahead of it in the order
+  commits in that cycle. A receive request then gets verdict RETRY, and a
+  transmit request ``tx_gnt`` 0 with ``tx_gnt_retry`` 1.
+- The entry takes the result of the first request that commits, and only that.
+- A request that does not contend is evaluated against E as if it came first.
+  Its result does not depend on the order.
+
+A request that retries changes nothing and is not resent by the block. The
+sender decides whether to send the packet's descriptor or request again.
+
+Transmit priority
+-----------------
+
+- When a transmit request returns retry and the flag is clear, the flag is set
+  and the request's path is stored as the priority path.
+- While the flag is set, a retry on another path leaves it on the first path.
+- The flag is cleared when a transmit request for the priority path leaves CM
+  without retry, or when 64 consecutive ``clk_core`` cycles pass with no transmit request
+  for that path in CM.
+- A core reset and a sweep clear the flag.
+
+
+Outputs
+=======
+
+Verdict word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - Verdict: 0 FORWARD, 1 HOLD, 2 DROP, 3 RETRY
+   * - [2]
+     - untracked (R2)
+   * - [3]
+     - other_address (R6)
+   * - [4]
+     - opened (R5, R7)
+   * - [5]
+     - validated (R4 response accepted, RTT-reset event raised)
+   * - [6]
+     - committed (this request wrote the entry)
+   * - [9:7]
+     - State of the entry after this request
+   * - [17:10]
+     - Version after this request
+   * - [27:18]
+     - Path index
+   * - [39:28]
+     - Address tag of the descriptor
+   * - [63:40]
+     - Credit after this request
+
+For RETRY and for a request that changes nothing, the state, version and credit
+fields give the base entry E. Verdicts leave each pipe in descriptor order.
+
+Two verdicts for the example tags above, on a swept table at 8 banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor
+     - Rule
+     - ``vdp_data``
+   * - Connection ID 0x00 ... 0x13, address 0x20 ... 0x31, length 1200, no
+       flags
+     - R1
+     - 0x0000_00DC_7EBC_04C0 (FORWARD, committed, BOUND, version 1, path 943)
+   * - The same connection ID from address 0x40 ... 0x51, length 1200
+     - R5
+     - 0x000E_1084_6EBC_0951 (HOLD, opened, committed, PENDING, version 2,
+       credit 3600)
+
+Grant
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``tx_gnt``
+     - ``tx_gnt_retry``
+     - ``tx_gnt_credit``
+   * - Granted
+     - 1
+     - 0
+     - Credit after the request
+   * - Denied for credit
+     - 0
+     - 0
+     - Unchanged credit
+   * - Lost a same-cycle race
+     - 0
+     - 1
+     - Credit of the base entry
+   * - Path index p >= C
+     - 0
+     - 0
+     - 0
+
+Grants return in request order, one for each accepted request, as a one-cycle
+pulse of ``tx_gnt_valid``. The port has no back-pressure.
+
+RTT-reset events
+----------------
+
+``rtt_valid[p]`` pulses for one cycle when a descriptor of pipe p validates a
+path, and ``rtt_path`` lane p carries its path index. There is no
+back-pressure, and the two lanes are independent.
+
+
+Pipeline timing
+===============
+
+Receive
+-------
+
+Edge n is the edge that transfers the descriptor. Nothing stalls after AR, so
+when a request waits s cycles at AR every later edge moves by s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Seen at the ports
+   * - n
+     - S0, head of the two-entry input skid
+     - Descriptor transferred
+   * - n+1
+     - S1, first hash stage
+     -
+   * - n+2
+     - S2, path, bank, row, tags and L3
+     -
+   * - n+3
+     - AR, bank and token grant, read address registered
+     -
+   * - n+4
+     - RD, SRAM samples the read address
+     -
+   * - n+5
+     - RQ, merge of commits in flight, token compare
+     -
+   * - n+6
+     - CM, commit register (the request's CM edge)
+     -
+   * - n+7
+     - VD, verdict enters the FIFO, the bank samples the write
+     - ``rtt_valid[p]`` high after this edge, for one cycle
+   * - n+8
+     - FIFO output register
+     - ``vdp_valid`` high after this edge
+   * - n+9
+     -
+     - Verdict transfers when ``vdp_ready`` is high
+
+Descriptor to verdict is 9 cycles without contention and with ``vdp_ready``
+high. The limit is 10.
+
+Transmit
+--------
+
+Edge m is the edge that transfers the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Seen at the ports
+   * - m
+     - East skid head
+     - Request transferred
+   * - m+1
+     - Transfer stage towards the centre
+     -
+   * - m+2
+     - AR
+     -
+   * - m+3
+     - RD
+     -
+   * - m+4
+     - RQ
+     -
+   * - m+5
+     - CM (the request's CM edge)
+     -
+   * - m+6
+     - VD, grant result register
+     -
+   * - m+7
+     - Transfer stage towards the east edge
+     -
+   * - m+8
+     - Grant flops
+     - ``tx_gnt_valid`` high after this edge, for one cycle
+
+A descriptor transferred at edge n and a transmit request transferred at edge
+n+1 reach CM together when neither waits at AR.
+
+Rate and back-pressure
+----------------------
+
+- Each pipe and the transmit port accept one item per cycle while their ready
+  is high.
+- Both pipes sustain one descriptor per cycle each, which is 2.25 G
+  descriptors/s at 888 ps, when the three requesters address different banks
+  (or the same row of a bank) in each cycle, no two PATH_RESPONSEs meet on one
+  token SRAM, and ``vd0_ready`` and ``vd1_ready`` stay high.
+- ``rxp_ready`` and ``tx_req_ready`` fall when the skid behind them fills.
+- A pipe passes AR only while its verdict FIFO (8 entries) has room for all
+  descriptors already past AR. With ``vdp_ready`` held low, pipe p accepts at
+  most 13 descriptors beyond those whose verdicts have transferred, then
+  ``rxp_ready`` stays low. No verdict is lost.
+- Grants and RTT events have no back-pressure.
+
+
+Arbitration at AR
+=================
+
+AR is the only stage that stalls. A request waits at AR for a bank conflict, a
+token conflict, verdict FIFO admission, or ports closed for a sweep. S0 to S2
+(or the east skid and transfer stage) hold while AR holds.
+
+Banks
+-----
+
+- Each bank reads one row per cycle. A round-robin pointer for each bank
+  orders pipe 0, pipe 1 and transmit, and moves to the requester after the
+  winner. A core reset sets the pointers to pipe 0.
+- A requester takes part only when nothing else holds it (FIFO admission,
+  token rules, ports open). A requester held by its full FIFO is passed
+  over.
+- Requests for the granted row pass together and share the read. Since bank
+  and row fix the path, they reach CM in the same cycle on the same path.
+- A transmit request with p >= C needs no bank.
+
+Token SRAMs
+-----------
+
+- Each token SRAM serves one access per cycle.
+- A transmit request with challenge data that passes AR at edge a reserves its
+  token SRAM (p mod 4) for the write at edge a+4, whether or not it is later
+  granted.
+- A pipe request with a PATH_RESPONSE that passes AR at edge b reads the token
+  at edge b+1. It does not pass when edge b+1 is reserved.
+- After such a refusal, transmit requests with challenge data for that token
+  SRAM are held at AR in the next cycle. A response is therefore refused for
+  reserved slots in at most 4 cycles in a row, because up to four write slots
+  can already be reserved at the first refusal.
+- When two PATH_RESPONSEs need one token SRAM in one cycle, pipe 0 passes and
+  pipe 1 waits, also when both hold the same path.
+
+Conflict stalls
+---------------
+
+A requester that is eligible and held in a cycle by a bank conflict or by a
+token rule above counts one conflict stall for that cycle. Waiting for FIFO
+admission or for a sweep is not counted.
+
+
+Sweep
+=====
+
+The sweep writes FREE (all zeros) to rows 0 to 127 of all banks in parallel,
+over 128 cycles. It does not touch the token SRAMs.
+
+After a core reset the ports stay closed while the sweep runs. The timing is
+given under Resets.
+
+A sweep requested from the ring (CONTROL.SWEEP) runs as follows:
+
+1. The ready outputs fall no later than 12 ``clk_core`` cycles after the
+   ``clk_ring`` edge that samples the write, when no configuration transfer is
+   pending.
+2. The requests already accepted (skids, S1, S2 and the transmit transfer
+   stage) continue and finish normally against the old table, with its
+   verdict or grant as usual.
+3. When no request is left before AR and none between AR and VD, AR closes to
+   all three requesters. A pipe whose verdict FIFO is full holds the sweep
+   until its verdicts are taken.
+4. The sweep owns the banks' write ports for 128 cycles. The epoch, the epoch
+   counter and the transmit priority flag are cleared and held.
+5. The ready outputs rise. With D the later of the edge at which ready fell
+   and the last VD edge of the requests accepted before it, ready rises at an
+   edge from D+129 to D+136.
+
+A sweep request that arrives while a sweep is pending or running is ignored.
+Counters are not cleared by a sweep.
+
+
+Epoch ageing
+============
+
+A 32-bit epoch counter and the 2-bit epoch run in ``clk_core``. With
+EPOCH_PERIOD = P from the register ring:
+
+- Both are held at 0 from the first sweep write until the ready outputs rise
+  again. Requests that finish before the sweep starts use the running epoch.
+  Let X be the edge at which the ready outputs rise after a sweep. The counter
+  counts from edge X+1.
+- When P is not 0 and the counter is at P - 1 or above, the next edge returns
+  it to 0 and advances the epoch by 1 modulo 4. With P fixed, the epoch after
+  edge X+k is (k div P) mod 4.
+- P = 0 holds both the counter and the epoch.
+- A core reset clears both.
+
+A new P reaches the core at one ``clk_core`` edge (see Register ring), and the
+counter keeps its value across the change. Tests that cross epoch boundaries
+can set P and then request a sweep, which puts the epoch back to a known start.
+
+
+Register ring
+=============
+
+The ring node runs in ``clk_ring``. A word sampled at edge k appears on
+``ring_out`` after edge k with ``ring_out_valid`` 1, so the next node samples it
+at edge k+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [47:46]
+     - Kind: 0 idle, 1 read request, 2 write request, 3 reply
+   * - [45:40]
+     - Node
+   * - [39:32]
+     - Register address
+   * - [31:0]
+     - Data
+
+This block is node 0x11. A read or write request to node 0x11 is answered in
+place. The outgoing word has kind 3, the same node and address, and as data the
+register's value for a read, or the value now in the register for a write.
+Any other valid word passes unchanged, including replies and idle words to
+node 0x11. A word with ``ring_in_valid`` low produces ``ring_out_valid`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 16 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - R
+     - 0x514D_5600 + BANKS
+     - Constant (0x514D_5608 at 8 banks)
+   * - 0x01
+     - CONTROL
+     - W
+     - 0
+     - Bit 0 SWEEP, bit 1 SNAPSHOT. Writing 1 requests the action. Reads 0.
+   * - 0x02
+     - STATUS
+     - R
+     - 0
+     - Bit 0 snapshot valid, bit 1 configuration transfer pending, bit 2 core
+       domain in reset as seen by the ring. Other bits 0.
+   * - 0x03
+     - EPOCH_PERIOD
+     - RW
+     - 0x0010_0000
+     - Epoch period in ``clk_core`` cycles, 32 bits
+   * - 0x10 to 0x1E
+     - Counters
+     - R
+     -
+     - Snapshot of counter 0 to 14 while STATUS bit 0 is 1, else 0
+   * - others
+     -
+     - R
+     -
+     - Read 0
+
+A write to a read-only or unused address is ignored, and its reply carries
+what a read would return. A write to CONTROL with both bits set requests both
+actions. Reads of EPOCH_PERIOD return the ring's register, which is the value
+last written or the reset value.
+
+Counters
+--------
+
+The counters run in ``clk_core``. They are 32 bits wide, wrap around, and are
+cleared by a core reset. Several events in one cycle are all counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 60 20
+
+   * - Index
+     - Address
+     - Counts
+     - Most a cycle
+   * - 0 to 3
+     - 0x10 to 0x13
+     - Pipe 0 verdicts FORWARD, HOLD, DROP, RETRY
+     - 1
+   * - 4 to 7
+     - 0x14 to 0x17
+     - Pipe 1 verdicts FORWARD, HOLD, DROP, RETRY
+     - 1
+   * - 8
+     - 0x18
+     - Paths opened (R5, R7)
+     - 2
+   * - 9
+     - 0x19
+     - Paths validated
+     - 2
+   * - 10
+     - 0x1A
+     - Transmit grants
+     - 1
+   * - 11
+     - 0x1B
+     - Transmit denials, p >= C included
+     - 1
+   * - 12
+     - 0x1C
+     - Transmit retries
+     - 1
+   * - 13
+     - 0x1D
+     - Conflict stalls (requester-cycles)
+     - 3
+   * - 14
+     - 0x1E
+     - Untracked verdicts (R2)
+     - 2
+
+A verdict is counted at the edge it enters the verdict FIFO (n+7), and a
+transmit result at the edge its grant result is registered (m+6).
+
+Snapshot
+--------
+
+Writing CONTROL.SNAPSHOT clears STATUS bit 0 and asks the core to copy all 15
+counters, at one ``clk_core`` edge, into the holding register. STATUS bit 0
+rises once a copy made after the latest SNAPSHOT write is complete. That takes
+at most 6 ``clk_ring`` cycles after the write when no copy is under way, and at
+most 10 when one is. A SNAPSHOT write while an earlier copy is
+under way makes the block take one more copy after it. A SNAPSHOT write while
+STATUS bit 2 is 1 is dropped and leaves bit 0 at 0. STATUS bit 0 is also
+cleared by a ring reset and by a core reset once the ring sees it.
+
+Configuration transfer
+----------------------
+
+The core keeps a copy of EPOCH_PERIOD and receives sweep requests through
+the configuration transfer.
+
+- A write to EPOCH_PERIOD or CONTROL.SWEEP starts a transfer of the whole
+  configuration (the sweep bit and EPOCH_PERIOD). When none is pending, the
+  core uses the new value no later than 12 ``clk_core`` cycles after the
+  ``clk_ring`` edge that sampled the write, and STATUS bit 1 clears within 6
+  ``clk_ring`` cycles.
+- A write while a transfer is pending takes effect in the ring's register at
+  once and is sent by one further transfer after the pending one completes.
+  A SWEEP requested meanwhile is carried by that further transfer.
+- A SWEEP write while STATUS bit 2 is 1 is dropped, because the core sweeps
+  after its reset anyway.
+- The core sees each configuration whole, with the old or the new value and
+  never a mixture.
+- After either domain's reset ends, the ring sends the whole configuration once
+  with the sweep bit 0.
+
+
+Clocks and resets
+=================
+
+The two clock domains are asynchronous. Each reset pin is sampled by a
+two-flop synchroniser in its domain on both edges of the reset, and a
+third register (``core_reset`` or ``ring_reset``, active high) drives the
+synchronous resets, ready gates and clock-gate enables in that domain. No flop
+has an asynchronous reset. With ``scan_mode`` at 1 the internal reset follows
+the pin directly. Each domain sees the other's reset through a synchroniser.
+
+Both resets must be applied at power-up. Before that, the outputs are not
+defined.
+
+Minimum length
+--------------
+
+``rst_core_n`` and ``rst_ring_n`` must each be low for at least 16 ns (4
+``clk_ring`` cycles, 18 ``clk_core`` cycles), alone or together, in any order
+and in any phase of the clocks.
+
+Core reset
+----------
+
+Let f be the first ``clk_core`` edge that samples ``rst_core_n`` low, and e the
+first edge that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Seen at the ports
+   * - up to f+2
+     - Transfers on ``rxp`` and ``tx_req`` are still accepted. Any accepted
+       descriptor or request whose verdict or grant has not appeared by f+3 is
+       lost.
+   * - after f+2
+     - ``core_reset`` is high. ``rx0_ready``, ``rx1_ready`` and
+       ``tx_req_ready`` are low, so no transfer is accepted.
+   * - f+3
+     - Verdicts with ``vdp_valid`` high just before f+3 still transfer when
+       ``vdp_ready`` is high. Grant and RTT pulses already on the ports end
+       normally. From f+3, ``vdp_valid``, ``tx_gnt_valid`` and ``rtt_valid``
+       are low, the skids, pipelines and verdict FIFOs are empty, and the
+       counters, epoch and transmit priority are 0.
+   * - after e+2
+     - ``core_reset`` is low and the sweep runs. The ready outputs stay low.
+   * - e+130 to e+136
+     - The ready outputs rise at one of these edges. The first transfer is
+       accepted at the next edge and sees a swept table.
+
+A descriptor or transmit request offered in the first cycle after the reset
+ends is not accepted until ready rises, and is then handled normally. The token
+SRAMs and the snapshot holding register keep their contents through a core
+reset. The core's configuration copy returns to the reset values, and the ring
+resends its configuration within 8 ``clk_ring`` cycles after ``core_reset``
+falls, which is before the sweep ends (128 ``clk_core`` cycles are about 28
+``clk_ring`` cycles). Traffic after a core reset therefore runs with the ring's
+EPOCH_PERIOD.
+
+For the testbench, the verdicts that a pipe delivers for descriptors accepted
+before a core reset are a prefix, in order, of the verdicts those descriptors
+would get without the reset. The same holds for grants. Traffic after the reset
+starts from a swept table.
+
+Ring reset
+----------
+
+Let f be the first ``clk_ring`` edge that samples ``rst_ring_n`` low, and e the
+first edge that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Seen at the ports
+   * - up to f+2
+     - Words sampled pass and are answered normally.
+   * - f+3 to e+4
+     - Words sampled are dropped. ``ring_out_valid`` is low after each of
+       these edges.
+   * - e+5
+     - The first word sampled here is handled normally.
+
+The ring's registers return to their reset values and STATUS bit 0 is cleared.
+The core keeps running with its configuration copy until the ring resends the
+configuration (the reset values, sweep bit 0) within 8 ``clk_ring`` cycles
+after ``ring_reset`` falls. Edge e can come up to two ``clk_ring`` cycles
+after ``rst_ring_n`` rises, one for the phase and one for a metastable first
+sample, so a ring master must wait at least 7 ``clk_ring`` cycles (28 ns) after
+``rst_ring_n`` rises before sending a word.
+
+Reset of one domain against each transfer
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Transfer
+     - Core reset alone
+     - Ring reset alone
+   * - Descriptor, transmit request
+     - As in the core reset table
+     - No effect
+   * - Verdict, grant, RTT event
+     - As in the core reset table
+     - No effect
+   * - Ring word
+     - Passes and is answered. STATUS bit 2 reads 1 while the ring sees the
+       reset, and counter reads return 0.
+     - Dropped from f+3 to e+4
+   * - Configuration transfer
+     - A pending transfer is abandoned. The core's copy takes the reset values
+       and the ring resends its configuration after the reset. A sweep that was
+       pending is replaced by the sweep after reset.
+     - The core keeps the old or the new value, never a mixture, and then
+       receives the reset values. A sweep that the core has already taken runs
+       to its end, and one not yet delivered is lost.
+   * - Snapshot transfer
+     - Abandoned, STATUS bit 0 cleared. The holding register keeps the old or
+       the new copy, never a mixture.
+     - Abandoned, STATUS bit 0 cleared. The core ignores the ring's request
+       while it sees the ring in reset.
+   * - Sweep in progress
+     - Stopped and restarted from row 0 after the reset
+     - No effect
+
+Each side ignores the other's handshake toggles while it sees the other in
+reset, and both sides realign after either reset. With both resets together,
+the block behaves as after each one alone, and the core starts with the reset
+values of the configuration.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two or three requests on one path with the same CM edge
+     - Same-cycle race rules
+   * - Requests on one path with different CM edges, at any distance
+     - Sequential in CM order, no retry
+   * - Requests for different rows of one bank at AR in one cycle
+     - Round-robin, the others wait and count conflict stalls
+   * - Requests for the same row of one bank at AR in one cycle
+     - Pass together, then the same-cycle race rules
+   * - Commits to one bank's write port in one cycle
+     - At most one, since a bank grants one row a cycle and only the first
+       committer of a path writes
+   * - A commit and a read of one row on the same edge
+     - Hidden by forwarding, result as in CM order
+   * - Two PATH_RESPONSE reads on one token SRAM in one cycle
+     - Pipe 0 first, pipe 1 waits one cycle
+   * - Token read against a reserved token write
+     - Read refused, challenges held one cycle after each refusal, wait at
+       most 4 cycles
+   * - Sweep writes against commits
+     - Not on one write port, since AR is closed and drained first
+   * - Ring sweep against accepted requests
+     - Accepted requests complete against the old table
+   * - Sweep request while a sweep is pending or running
+     - Ignored
+   * - EPOCH_PERIOD write against traffic
+     - The core switches at one edge. Which requests see the new period is
+       free, within the transfer bound.
+   * - Epoch advance against a request in CM
+     - The request uses the epoch of its CM cycle
+   * - Snapshot against counter events
+     - The copy holds all events counted before its edge and none after. The
+       edge is free within the snapshot bound.
+   * - Counter events in one cycle
+     - All counted
+   * - Resets against transfers
+     - See Clocks and resets
+
+
+Test mode
+=========
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
+10 ns. Chains 0 to 6 are clocked by ``clk_core`` and chain 7 by ``clk_ring``.
+Capture cycles keep ``scan_mode`` at 1 and set ``scan_en`` to 0, so the
+internal resets follow the reset pins. The clock gates take ``scan_en`` as
+their test enable, so capture still tests the functional enables. Chain
+lengths and their inversion are delivered with the netlist, because ASAP7's
+scan flop has only an inverted output.
+
+
+Second revision with merged commits
+===================================
+
+The second revision adds one rule. The base revision ships without it, and
+everything else is the same in both.
+
+When pipe 0 and pipe 1 are in CM in the same cycle on the same path, both
+match the entry's connection and address tags, pipe 0 commits, and pipe 1
+would otherwise return RETRY, then pipe 1 merges into pipe 0's commit:
+
+- When E is PENDING or CHALLENGED (both under R4), the credit becomes
+  sat(credit + L3 of pipe 0 + L3 of pipe 1). If either descriptor is a
+  PATH_RESPONSE that matches the token while E is CHALLENGED, the state becomes
+  VALIDATED and that pipe's RTT-reset event is raised, on both lanes if both
+  match.
+- When E is BOUND or VALIDATED with an old epoch (both under R3), the merged
+  commit is the refresh alone.
+- The version advances once.
+- Pipe 0's verdict is the same as in the base revision.
+- Pipe 1's verdict takes its kind and flags from its own rule applied to E
+  (HOLD, DROP, or FORWARD with validated under R4, and FORWARD under R3), with
+  the committed bit set. Its state, version and credit fields give the entry as
+  written.
+- A transmit request for the same path in that cycle follows the base race
+  rules. When it goes first on priority and commits, both pipes return RETRY
+  and nothing merges.
+
+Each pairing of packet kinds on the two pipes is tested in this revision.

@@ -1,0 +1,138 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/qmv"}]
+set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+set start [clock seconds]
+
+# READ
+read_db $build/2_floorplan.odb
+foreach liberty [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*]] {
+  read_liberty $liberty
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_sdc $sdc
+
+source $platform/setRC.tcl
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACROS
+# Every macro must stay fixed, inside the core, on sites and M4 tracks, and clear of the others.
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set track_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macro_errors {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend macro_errors "$name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend macro_errors "$name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width || [$box yMin] % $track_pitch} {
+    lappend macro_errors "$name is off the site grid or the M4 tracks"
+  }
+  foreach other $macros {
+    if {[$other getId] <= [$inst getId]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend macro_errors "$name overlaps [$other getName]"
+    }
+  }
+}
+if {[llength $macros] == 0} {
+  lappend macro_errors "no macro in the design"
+}
+if {[llength $macro_errors]} {
+  error "place: illegal macros: [join $macro_errors {; }]"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+puts "place: global placement done after [expr {[clock seconds] - $start}] s"
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+puts "place: repair done after [expr {[clock seconds] - $start}] s"
+
+# LEGALISATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLY
+global_connect
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "place: [llength $unconnected] supply pins unconnected, first [lrange $unconnected 0 4]"
+}
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/3_place_$net.rpt
+}
+
+write_db $build/3_place.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+set cells 0
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+  }
+}
+puts "place: [llength $macros] macros and $cells cells placed, taps not counted"
+report_worst_slack -max
+report_tns
+puts "place: done after [expr {[clock seconds] - $start}] s"
+
+# PICTURE
+# save_image needs the GUI, so a second session draws the database off screen.
+set die [$block getDieArea]
+set width_um [expr {double([$die dx]) / $dbu}]
+set height_um [expr {double([$die dy]) / $dbu}]
+set picture_script $build/3_place_picture.tcl
+set channel [open $picture_script w]
+puts $channel "read_db $build/3_place.odb"
+puts $channel "gui::set_display_controls {Nets/Power} visible false"
+puts $channel "gui::set_display_controls {Nets/Ground} visible false"
+puts $channel "gui::set_display_controls {Instances/Physical/*} visible false"
+puts $channel "save_image -area {0 0 $width_um $height_um} -resolution [expr {$width_um / 800.0}] $build/3_place.png"
+puts $channel "exit"
+close $channel
+exec env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $picture_script >@ stdout 2>@ stderr
+if {![file exists $build/3_place.png]} {
+  error "place: no picture written"
+}

@@ -1,0 +1,180 @@
+set build $::env(BUILD_DIR)
+set stage $::env(STAGE)
+set mode $::env(MODE)
+set design $::env(DESIGN_FILE)
+set platform $::env(PLATFORM_DIR)
+
+# LIBRARIES
+# RVT is always read, because the port drivers are RVT buffers. STA-1212
+# repeats for every timing group that the kit puts on an output pin.
+suppress_message STA 1212
+
+# The kit's ICG gives its falling CLK to GCLK arc a when condition. With SE
+# held high in shift, OpenSTA then disables the default arc as well, passes no
+# rising edge through the open gate and leaves every gated register untimed.
+# The sequential libraries are read from copies without that condition.
+proc mended {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+    error "no ICG arc condition found in $path"
+  }
+  file mkdir $::build/liberty
+  set copy $::build/liberty/[file tail $path]
+  set handle [open $copy.[pid] w]
+  puts -nonewline $handle $text
+  close $handle
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
+define_corners slow fast
+foreach {corner pvt} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $pvt]
+    }
+    read_liberty -corner $corner [mended $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib]
+  }
+  foreach macro {fakeregfile_128x64 fakeram_256x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# DESIGN
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeregfile_128x64 fakeram_256x64} {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_verilog $design
+  link_design qmv
+}
+
+# CONSTRAINTS
+# Every warning while the SDC is read is taken as a name that matched nothing.
+set sdc constraints/$mode.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc $::env(SDC_FILE)
+}
+utl::teeStringBegin
+read_sdc $sdc
+set sdc_log [utl::teeStringEnd]
+set unmatched [regexp -all -line {^\[?WARNING.*$} $sdc_log]
+
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# SETUP CHECK
+# check_setup also lists the first stage of each reset synchroniser, which
+# only a set_max_delay from an unclocked pin bounds. A pin counts as
+# unconstrained here only if no path of any kind reaches it, as in sign-off.
+set findings {}
+foreach {kind flags} {
+  "input without delay" {1 0 0 0 0 0 0}
+  "output without delay" {0 1 0 0 0 0 0}
+  "register without clock" {0 0 0 1 0 0 0}
+  "unconstrained endpoint" {0 0 0 0 1 0 0}
+  "loop" {0 0 0 0 0 1 0}
+  "generated clock" {0 0 0 0 0 0 1}
+} {
+  foreach finding [sta::check_timing_cmd {*}$flags] {
+    foreach name [lrange $finding 1 end] {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $kind eq "unconstrained endpoint"} {
+        if {[llength [find_timing_paths -to $pin -path_delay max]]} {
+          continue
+        }
+      }
+      if {$pin ne "NULL" && $kind eq "input without delay"} {
+        set ends [find_timing_paths -from $pin -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+        if {[llength $ends] && [lsearch -exact [lmap end $ends { $end is_path_delay }] 0] < 0} {
+          continue
+        }
+      }
+      lappend findings "$kind: $name"
+    }
+  }
+}
+foreach finding $findings {
+  puts "ERROR: $finding"
+}
+set unconstrained [llength $findings]
+
+# SLACK
+set rows {}
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -scene $corner]
+  set setup_tns [sta::total_negative_slack -max -scene $corner]
+  set hold [sta::worst_slack -min -scene $corner]
+  set hold_tns [sta::total_negative_slack -min -scene $corner]
+  lappend rows [format "%-6s %10.1f %12.1f %10.1f %12.1f" $corner $setup $setup_tns $hold $hold_tns]
+}
+
+set report $build/${stage}_${mode}_paths.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+
+# COMMIT LOOP
+# The commit registers are found by name, since flattening keeps the RTL
+# register names.
+set commit_registers {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  foreach pattern $::env(COMMIT_REGISTERS) {
+    if {[string match $pattern $name]} {
+      lappend commit_registers $register
+      break
+    }
+  }
+}
+
+# Each search frees the paths of the one before, so a path is read at once.
+proc describe {paths} {
+  if {![llength $paths]} {
+    return "no path"
+  }
+  set path [lindex $paths 0]
+  return [format "%.1f ps slack from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set loop_line "commit loop: no register matches $::env(COMMIT_REGISTERS)"
+set into_line ""
+if {[llength $commit_registers]} {
+  set loop_line "commit loop, [llength $commit_registers] registers: "
+  append loop_line [describe [find_timing_paths -from $commit_registers -to $commit_registers -path_delay max -scenes slow]]
+  set into_line "register paths into the commit registers: "
+  append into_line [describe [find_timing_paths -from [all_registers -clock_pins] -to $commit_registers -path_delay max -scenes slow]]
+  report_checks -from $commit_registers -to $commit_registers -path_delay max -scenes slow \
+    -fields {slew cap fanout} -digits 1 >> $report
+}
+
+# SUMMARY
+set handle [open $build/${stage}_${mode}_timing.txt w]
+puts $handle "$stage, mode $mode, [llength [get_cells *]] instances"
+puts $handle [format "%-6s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach row $rows {
+  puts $handle $row
+}
+puts $handle $loop_line
+if {$into_line ne ""} {
+  puts $handle $into_line
+}
+puts $handle "unconstrained endpoints, ports without delay, unclocked registers, loops: $unconstrained"
+puts $handle "SDC warnings (names that match nothing): $unmatched"
+close $handle
+
+if {$unconstrained || $unmatched || ![llength $commit_registers]} {
+  puts "ERROR: $stage $mode has $unconstrained unconstrained items, $unmatched SDC warnings and [llength $commit_registers] commit registers"
+  exit 1
+}
