@@ -1,4 +1,4 @@
-BANKS ?= 8
+BANKS ?= 10
 
 # The placer's result depends on the thread count, so it is fixed here and not
 # taken from the machine.

@@ -1,6 +1,6 @@
 // piccolo-QMV, the QUIC path-migration validator.
 module qmv #(
-  parameter int BANKS = 8
+  parameter int BANKS = 10
 ) (
   input  logic         clk_core,
   input  logic         clk_ring,

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow. Setup and hold slack are the worst at the slow
+(SS) and fast (FF) corners in ``func`` mode, with placement parasitics and
+ideal clocks. Overflow and DRC count are blank until a run reaches global and
+detailed routing. Area is the standard-cell area plus macros, as the placer
+reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - BANKS
+     - stage reached
+     - cells placed
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - commit loop slack (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - trial-place-1
+     - 8
+     - placement, no timing repair
+     - 28,333
+     - -1,641.3
+     - -3,976,503
+     - -15.0
+     - 126.5
+     -
+     -
+     - 9,723
+   * - trial-place-b8
+     - 8
+     - placement
+     - 28,055
+     - 31.9
+     - 0
+     - -15.0
+     - 126.7
+     -
+     -
+     - 9,842
+   * - trial-place-b10
+     - 10
+     - placement
+     - 29,911
+     - 46.5
+     - 0
+     - -14.9
+     - 139.2
+     -
+     -
+     - 10,645
+
+Records of the runs that decided something:
+
+- ``trial_placement.rst``: the scan-enable case analysis, timing repair at
+  placement, and the choice of BANKS.
