@@ -28,7 +28,7 @@ export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
 export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-place early ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place check-place early ci-flow ci clean-flow FORCE
 
 all: place
 
@@ -118,5 +118,18 @@ early: $(BUILD_DIR)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# CONTINUOUS INTEGRATION
+# The sign-off groups that need only the sources, the flow through global
+# placement with its own checks, and the early sign-off of the placed database.
+CI_OUT = build/signoff-ci
+
+ci:
+	signoff run signoff/qmv.toml --only lock,design,bench --out $(CI_OUT)/function
+	$(MAKE) ci-flow
+	$(MAKE) -C tests/floorplan_check BUILD_DIR=$(BUILD_DIR)
+	signoff run signoff/qmv.toml --early $(BUILD_DIR)/3_place.odb --out $(CI_OUT)/early
+	$(MAKE) path-map-test
+	/usr/bin/python3 -m pytest -q model/tests
 
 FORCE:
