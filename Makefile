@@ -28,13 +28,17 @@ export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
 export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-place early ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place scan cts global-route route check-place early ci-flow ci clean-flow FORCE
 
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth_timing.txt
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place_timing.txt
+scan: $(BUILD_DIR)/4_scan.odb
+cts: $(BUILD_DIR)/5_cts.odb
+global-route: $(BUILD_DIR)/6_grt.odb
+route: $(BUILD_DIR)/7_route.odb
 ci-flow: synth place check-place
 
 -include model/model.mk
@@ -108,6 +112,48 @@ $(BUILD_DIR)/3_place_timing.inputs: $(BUILD_DIR)/3_place.odb FORCE
 $(BUILD_DIR)/3_place_timing.txt: $(BUILD_DIR)/3_place_timing.inputs
 	$(call timing,3_place,$(BUILD_DIR)/3_place.odb,placement)
 
+# SCAN STITCHING
+# Chains by clock domain and by location, with the list of each chain's flops.
+$(BUILD_DIR)/4_scan.inputs: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$@,$< flow/scan_stitch.py,$(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.inputs
+	rm -f $@
+	$(OPENROAD) -python -exit -threads $(THREADS) flow/scan_stitch.py > $(BUILD_DIR)/4_scan.log 2>&1 || { tail -20 $(BUILD_DIR)/4_scan.log; exit 1; }
+	@test -f $@
+	@grep "^scan_stitch" $(BUILD_DIR)/4_scan.log
+
+# CLOCK TREE
+# The tree, timing repair at both corners after it, and the clock report.
+$(BUILD_DIR)/5_cts.inputs: $(BUILD_DIR)/4_scan.odb FORCE
+	$(call stamp,$@,$< flow/cts.tcl $(SDC_FILES),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) $(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.inputs
+	rm -f $@
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl > $(BUILD_DIR)/5_cts.log 2>&1 || { tail -20 $(BUILD_DIR)/5_cts.log; exit 1; }
+	@test -f $@
+	@cat $(BUILD_DIR)/5_cts_report.txt
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow.
+$(BUILD_DIR)/6_grt.inputs: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call stamp,$@,$< flow/route.tcl $(SDC_FILES),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) $(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.inputs
+	rm -f $@
+	ROUTE_STEP=global $(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl > $(BUILD_DIR)/6_grt.log 2>&1 || { tail -20 $(BUILD_DIR)/6_grt.log; exit 1; }
+	@test -f $@
+	@cat $(BUILD_DIR)/6_grt_report.txt
+
+$(BUILD_DIR)/7_route.inputs: $(BUILD_DIR)/6_grt.odb FORCE
+	$(call stamp,$@,$< flow/route.tcl,THREADS=$(THREADS) $(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.inputs
+	rm -f $@
+	ROUTE_STEP=detailed $(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl > $(BUILD_DIR)/7_route.log 2>&1 || { tail -20 $(BUILD_DIR)/7_route.log; exit 1; }
+	@test -f $@
+	@cat $(BUILD_DIR)/7_route_report.txt
+
 # CHECKS
 check-place: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -python -exit flow/check_floorplan.py $< > $(BUILD_DIR)/check_place.log 2>&1 || { cat $(BUILD_DIR)/check_place.log; exit 1; }
@@ -125,7 +171,7 @@ clean-flow:
 CI_OUT = build/signoff-ci
 
 ci:
-	signoff run signoff/qmv.toml --only lock,design,bench --out $(CI_OUT)/function
+	signoff run signoff/qmv.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
 	$(MAKE) ci-flow
 	$(MAKE) -C tests/floorplan_check BUILD_DIR=$(BUILD_DIR)
 	signoff run signoff/qmv.toml --early $(BUILD_DIR)/3_place.odb --out $(CI_OUT)/early

@@ -4,6 +4,7 @@ module qmv_tb;
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
   logic rst_core_n = 1'b0;
+  logic scan_mode = 1'b0;
   logic rst_ring_n = 1'b0;
   logic rx_valid_d [2] = '{1'b0, 1'b0};
   logic [383:0] rx_desc_d [2] = '{384'd0, 384'd0};
@@ -67,7 +68,7 @@ module qmv_tb;
     .ring_out_valid    (ring_out_valid),
     .ring_out_data     (ring_out_data),
     .scan_en           (1'b0),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_in           (8'd0),
     .scan_out          (scan_out)
   );

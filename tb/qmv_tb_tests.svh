@@ -985,6 +985,21 @@
       stall_known = 1'b0;
       snapshot_check($sformatf("after reset %0d of both domains", i));
     end
+
+    // scan_mode bypasses the reset synchronisers: with both reset pins high it
+    // must not reset either domain, so traffic carries on with ready high.
+    traffic_start(80, 0);
+    wait_cycles(50);
+    scan_mode = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      @(core_tick);
+      check(rx0_ready && rx1_ready, "receive ready fell with scan_mode high and both reset pins high");
+    end
+    scan_mode = 1'b0;
+    wait_cycles(20);
+    traffic_stop();
+    wait_quiet(8);
+    snapshot_check("after scan_mode was raised in traffic");
   endtask
 
   // TEST: RING
@@ -1016,6 +1031,16 @@
     ring_write(8'h00, 32'h1234_5678);
     ring_read(8'h00, value);
     ring_write(8'h01, 32'h0);
+
+    // a write of EPOCH_PERIOD starts a configuration transfer, which is still
+    // pending when STATUS is read right behind it
+    config_settle();
+    ring_stim.push_back('{valid: 1'b1, word: ring_word(2'd2, 6'h11, 8'h03, EPOCH_DEFAULT), id: 0});
+    ring_status(value);
+    check(value[1], "STATUS shows no pending transfer right after an EPOCH_PERIOD write");
+    config_settle();
+    ring_status(value);
+    check(!value[1], "STATUS still shows a pending transfer after the crossing settled");
     set_epoch_period(32'h0000_1234);
     ring_read(8'h03, value);
     set_epoch_period(EPOCH_DEFAULT);

@@ -77,6 +77,6 @@ changes, and the thread count is fixed at 8 so that runs repeat exactly.
     make ci
 
 This is what `.ci/run` calls: `signoff run signoff/qmv.toml --only
-lock,design,bench`, synthesis through global placement, the floorplan check and
+lock,design,bench,mutants`, synthesis through global placement, the floorplan check and
 its bad-input test, `signoff run --early` on the placed database, the path
 mapping test and the reference model's tests.
