@@ -5,7 +5,7 @@ import pytest
 import qmv_ref as q
 
 
-# HELPERS
+# SHARED FUNCTIONS
 
 @functools.lru_cache(maxsize=None)
 def connections_on(path, banks=8, count=2):
