@@ -64,10 +64,10 @@ second review, raised against the plan after the first fixes. The fixes are in
        it.
      - medium
      - After a refused token read, challenge-bearing transmit requests for that
-       SRAM wait one cycle at AR. The read then waits at most 4 cycles, since
-       up to four write slots are already reserved at the first refusal (the
-       review's figure of two left these out).
-     - ``+test=conflicts``, with an assertion on the wait
+       SRAM wait one cycle at AR. The review's bound of two cycles cannot be
+       met, because up to four write slots can already be reserved at the
+       first refusal. The specification bounds the wait at four cycles.
+     - ``+test=conflicts``, which checks the wait
    * - 6
      - A core reset alone during a counter read cleared the synchronously reset
        holding register at a ``clk_core`` edge while the ring sampled it,
@@ -119,8 +119,9 @@ second review, raised against the plan after the first fixes. The fixes are in
      - The base revision keeps at least 150 ps of commit-loop slack at
        sign-off. The second revision is a carry-save row and a mux with two
        flops.
-     - Commit-loop slack recorded in each timing run, sign-off timing check of
-       the second revision
+     - Commit-loop slack recorded in each timing run (139.2 ps at placement
+       in trial-place-b10, so the reserve is still open), sign-off timing
+       check of the second revision
    * - 11
      - Path 1,000 at 6 banks gave row 166, which wraps to row 38 on the seven
        address pins and aliases path 232.
@@ -148,8 +149,8 @@ second review, raised against the plan after the first fixes. The fixes are in
      - The merge applies each pipe's R4 outcome. The state becomes VALIDATED
        with an RTT-reset event on each matching lane, the version steps once,
        and pipe 1's verdict follows its rule.
-     - ``+test=same_path`` in the second revision, all pairings of packet
-       kinds
+     - The test plan of the second revision, with every pairing of packet
+       kinds (not built yet)
    * - 14
      - The plan gated the ready outputs and the clock-gate enables with the
        asynchronously asserted internal reset. A ``rst_core_n`` edge just

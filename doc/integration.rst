@@ -3,16 +3,19 @@ piccolo-QMV integration notes
 =============================
 
 piccolo-QMV is delivered as one hard block, a single instance for the chip,
-shared by both 400 GbE ports. It holds 12 SRAM macros and about 45,000 cells
-placed flat (*estimate*). Two revisions are delivered, the base revision and
-the second revision with merged commits. Both have the same outline, pins and
-views, so the chip can take either one without change. The port behaviour is
+shared by both 400 GbE ports. It holds 14 SRAM macros (ten state banks and
+four token SRAMs) and about 38,000 cells placed flat (*estimate*, 29,911 at
+placement before the clock tree and hold repair). Two revisions are
+delivered, the base revision and the second revision with merged commits. Both
+have the same outline, pins and views, so the chip can take either one without
+change. The port behaviour is
 specified in *piccolo-QMV interface*, and the sizes are derived in
 *piccolo-QMV plan*.
 
-No layout run has been made yet. The outline, insertion delay, power and drop
-figures below are the plan's estimates. They are replaced by the signed-off
-figures at hand-off.
+The flow has been run through global placement (run trial-place-b10). The
+outline and pins below come from that run and are to be fixed at RTL freeze.
+The insertion delay, power and drop figures are still the plan's estimates,
+and the signed-off figures replace them at hand-off.
 
 
 Outline and pins
@@ -25,25 +28,27 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 140.4 x 210.6 um, west and east the long edges (*estimate*, fixed at
-       RTL freeze)
+     - 120.42 x 180.63 um, west and east the long edges
    * - Layers used
      - M1 to M7 for signals, M8 and M9 for the power mesh. Chip signals must
        not cross the block.
    * - West edge
      - ``rx0_`` ``vd0_`` on the southern half, ``rx1_`` ``vd1_`` on the
-       northern half, 904 pins on M4 and M6
+       northern half, 904 pins on M4 and M6 at a 195 nm pitch
    * - East edge
-     - ``tx_`` ports, 118 pins centred on the edge, on M4 and M6
+     - ``tx_`` ports, 118 pins along the whole edge at a 1.494 um pitch, on M4
+       and M6
    * - North edge
-     - From west to east ``ring_``, ``scan_``, ``rst_``, ``clk_ring``,
-       ``clk_core``, ``rtt_``, 142 pins on M5 and M7
+     - From west to east ``ring_``, ``rst_ring_n``, ``clk_ring``, then from
+       the middle (x about 60 um) ``clk_core``, ``rst_core_n``, ``rtt_``,
+       ``scan_``. 142 pins on M5 and M7.
    * - South edge
      - No pins
 
-The west pins stand at a 228 nm pitch, so the receive pipelines and the load
-balancer's verdict logic must meet the block from the west with their buses in
-pin order.
+The west pins are dense, so the receive pipelines and the load balancer's
+verdict logic must meet the block from the west with their buses in pin order.
+Each pipe's ``rx`` pins start at the corner of its half and its ``vd`` pins lie
+towards the middle of the edge.
 
 
 Clocks
@@ -68,8 +73,8 @@ Resets
 - Each must be low for at least 16 ns. Both must be applied at power-up.
 - Either may be applied alone while the other domain keeps running.
 - After ``rst_core_n`` rises, the block sweeps its table for 128 ``clk_core``
-  cycles, and ``rx0_ready``, ``rx1_ready`` and ``tx_req_ready`` stay low until
-  then, for about 130 to 136 cycles in all.
+  cycles. ``rx0_ready``, ``rx1_ready`` and ``tx_req_ready`` rise 131 cycles
+  after the first ``clk_core`` edge that samples ``rst_core_n`` high.
 
 
 Register ring master
@@ -78,15 +83,16 @@ Register ring master
 The block is node 0x11 on the ring, with one ``clk_ring`` register stage and no
 back-pressure.
 
-- A word sent while ``rst_ring_n`` is low, or within 7 ``clk_ring`` cycles
-  (28 ns) after it rises, may be dropped without a reply. The master must wait
-  that long after a ring reset before it sends, and must treat any request sent
-  during a ring reset as lost.
+- A word sent while ``rst_ring_n`` is low, or sampled at any of the first six
+  ``clk_ring`` edges after it rises, may be dropped without a reply. From the
+  7th edge on, every word is handled. The master must wait that long after a
+  ring reset before it sends, and must treat any request sent during a ring
+  reset as lost.
 - A ring reset returns EPOCH_PERIOD to its reset value, in the ring and a few
   cycles later in the core. The master must write it again after a ring reset.
-- A core reset leaves the ring running. The ring keeps answering, STATUS bit 2
-  reads 1, and the ring resends its configuration to the core by itself, so
-  EPOCH_PERIOD need not be written again.
+- A core reset leaves the ring running. The ring keeps answering, STATUS bits
+  2 and 1 read 1, and the ring resends its configuration to the core by
+  itself, so EPOCH_PERIOD need not be written again.
 - To read the counters, write CONTROL.SNAPSHOT, poll STATUS until bit 0 is 1,
   then read addresses 0x10 to 0x1E. A snapshot requested while STATUS bit 2 is
   1 is dropped and must be asked for again.
@@ -122,8 +128,8 @@ Power
 =====
 
 - Supplies are VDD and VSS, at 0.63 V at SS and 0.7 V at TT.
-- Power is about 128 mW at TT (*estimate*), 68 mW of it in the SRAMs. The
-  density reaches about 10.5 W/mm2 over the banks and the central channel.
+- Power is about 128 mW at TT (*estimate*), 80 mW of it in the SRAMs. The
+  density reaches about 9.4 W/mm2 over the banks and the central channel.
 - The block is fed from the chip's bumps above it, on a 50 um pitch for each
   rail. Each feed point is taken as the size of a 16 um bump pad, on the M9
   straps under it. The hand-off lists the feed points that the block was signed
@@ -145,8 +151,8 @@ Scan
    * - Item
      - Value
    * - Chains
-     - 8. Chains 0 to 6 on ``clk_core`` (about 1,080 flops each), chain 7 on
-       ``clk_ring`` (about 150), *estimate*
+     - 8. Chains 0 to 6 on ``clk_core`` (about 950 flops each), chain 7 on
+       ``clk_ring`` (about 140), *estimate* from the 6,790 flops at synthesis
    * - Shift
      - 100 MHz on both clocks, ``scan_en`` = 1, ``scan_mode`` = 1
    * - Capture
@@ -165,29 +171,40 @@ hand-off gives each chain's length, order and inversion.
 Hand-off views
 ==============
 
-The Makefile builds these views for each revision from a clean checkout.
+Each revision is to be handed off with the views below, built by the Makefile
+from a clean checkout. The Makefile has no target for them yet, and none of
+them exists now. The flow stops at global placement, and the only layout it
+produces is the placed database of the base revision (``build/qmv/3_place.odb``,
+from ``make place``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 60 20
 
    * - View
      - Contents
+     - Now
    * - GDS
      - Final layout, SRAM and cell views merged
+     - not built
    * - LEF
      - Abstract with the outline, pins, obstructions on M1 to M7 and the
        supply straps on M8 and M9
+     - not built
    * - Liberty
-     - Timing model at SS, TT and FF. Each corner is written in a separate session
-       and from constraints without a driving cell, so the chip's driver is
-       counted once.
+     - Timing model at SS, TT and FF. Each corner is written in a separate
+       session and from constraints without a driving cell, so the chip's
+       driver is counted once.
+     - not built
    * - Netlist
      - Final Verilog netlist with scan stitched
+     - not built
    * - SPEF
      - Parasitics for each corner, from the sign-off extraction
+     - not built
    * - SDC
      - Constraints for ``func`` and ``shift``
+     - not built
 
 With them come the feed-point list, the scan chain description, and the
 cycle-by-cycle comparison of the two revisions' port traces on the workload.

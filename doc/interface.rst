@@ -13,7 +13,8 @@ carries the configuration and the counters.
 
 This is the specification of what is seen at the ports and registers. The
 testbench, the reference model and the RTL are written from it. The top module
-is ``qmv``, with one parameter, ``BANKS`` (8 planned, 6 to 10 accepted).
+is ``qmv`` with one parameter, ``BANKS``, which is 10 in this design. The rules
+below hold for every setting from 6 to 10.
 
 
 Conventions
@@ -318,7 +319,8 @@ Each pipe hashes its descriptor in two stages (S1 and S2):
 - The capacity is C = min(128 x BANKS, 1024). The path index is
   path = (h x C) >> 16, so path < C.
 - The entry of a path lies in bank path mod BANKS, at row path div BANKS.
-  At 8 banks this gives path = h[15:6], bank = path[2:0] and row = path[9:3].
+  At 10 banks this gives path = h[15:6], bank = path mod 10 and
+  row = path div 10.
 
 The index is reduced to the capacity before it is split, so the row is below
 128 at all bank counts.
@@ -369,12 +371,12 @@ Check values and a worked example:
      - c16 = 0xDDC7, atag = 0xDC7
    * - Address bytes 0x40, 0x41 ... 0x51
      - c16 = 0x1846, atag = 0x846
+   * - h = 0xEBE6 at 10 banks
+     - path 943, bank 3, row 94
    * - h = 0xEBE6 at 8 banks
      - path 943, bank 7, row 117
    * - h = 0xEBE6 at 6 banks
      - path 707, bank 5, row 117
-   * - h = 0xEBE6 at 10 banks
-     - path 943, bank 3, row 94
 
 
 Path entry
@@ -623,7 +625,7 @@ Verdict word
 For RETRY and for a request that changes nothing, the state, version and credit
 fields give the base entry E. Verdicts leave each pipe in descriptor order.
 
-Two verdicts for the example tags above, on a swept table at 8 banks:
+Two verdicts for the example tags above, on a swept table at 10 banks:
 
 .. list-table::
    :header-rows: 1
@@ -781,8 +783,9 @@ Rate and back-pressure
 - ``rxp_ready`` and ``tx_req_ready`` fall when the skid behind them fills.
 - A pipe passes AR only while its verdict FIFO (8 entries) has room for all
   descriptors already past AR. With ``vdp_ready`` held low, pipe p accepts at
-  most 13 descriptors beyond those whose verdicts have transferred, then
-  ``rxp_ready`` stays low. No verdict is lost.
+  most 12 descriptors beyond those whose verdicts have transferred (8 past AR,
+  one in S2, one in S1 and two in the skid), then ``rxp_ready`` stays low. No
+  verdict is lost.
 - Grants and RTT events have no back-pressure.
 
 
@@ -819,8 +822,9 @@ Token SRAMs
   SRAM are held at AR in the next cycle. A response is therefore refused for
   reserved slots in at most 4 cycles in a row, because up to four write slots
   can already be reserved at the first refusal.
-- When two PATH_RESPONSEs need one token SRAM in one cycle, pipe 0 passes and
-  pipe 1 waits, also when both hold the same path.
+- When two PATH_RESPONSEs need one token SRAM in one cycle, pipe 1 waits. It
+  waits also when both hold the same path, and when pipe 0 is itself held at
+  AR in that cycle.
 
 Conflict stalls
 ---------------
@@ -847,14 +851,19 @@ A sweep requested from the ring (CONTROL.SWEEP) runs as follows:
 2. The requests already accepted (skids, S1, S2 and the transmit transfer
    stage) continue and finish normally against the old table, with its
    verdict or grant as usual.
-3. When no request is left before AR and none between AR and VD, AR closes to
-   all three requesters. A pipe whose verdict FIFO is full holds the sweep
-   until its verdicts are taken.
+3. AR closes to all three requesters once 8 consecutive cycles have passed,
+   after the ports closed, with no request waiting at AR (in S2 of either pipe
+   or in the transmit transfer stage). The block keeps no count of accepted
+   requests. The 8 cycles cover them because a pipe never leaves S2 empty for
+   more than 3 cycles while it still holds an accepted descriptor, and a
+   request takes 4 cycles from AR to its write-back. A pipe whose verdict FIFO
+   is full keeps its request waiting at AR, so it holds the sweep until its
+   verdicts are taken.
 4. The sweep owns the banks' write ports for 128 cycles. The epoch, the epoch
    counter and the transmit priority flag are cleared and held.
 5. The ready outputs rise. With D the later of the edge at which ready fell
    and the last VD edge of the requests accepted before it, ready rises at an
-   edge from D+129 to D+136.
+   edge from D+133 to D+136. Without traffic it rises at D+136.
 
 A sweep request that arrives while a sweep is pending or running is ignored.
 Counters are not cleared by a sweep.
@@ -869,16 +878,21 @@ EPOCH_PERIOD = P from the register ring:
 - Both are held at 0 from the first sweep write until the ready outputs rise
   again. Requests that finish before the sweep starts use the running epoch.
   Let X be the edge at which the ready outputs rise after a sweep. The counter
-  counts from edge X+1.
-- When P is not 0 and the counter is at P - 1 or above, the next edge returns
-  it to 0 and advances the epoch by 1 modulo 4. With P fixed, the epoch after
-  edge X+k is (k div P) mod 4.
+  is 0 after edge X-1 and counts from edge X.
+- When P is not 0 and the counter is at P - 1, the next edge returns it to 0
+  and advances the epoch by 1 modulo 4. With P fixed, the epoch after edge X+k
+  is ((k + 1) div P) mod 4.
 - P = 0 holds both the counter and the epoch.
 - A core reset clears both.
 
-A new P reaches the core at one ``clk_core`` edge (see Register ring), and the
-counter keeps its value across the change. Tests that cross epoch boundaries
-can set P and then request a sweep, which puts the epoch back to a known start.
+A new P reaches the core at one ``clk_core`` edge A (see Register ring). When
+it differs from the value that the core held, the counter returns to 0 at edge
+A+1 and counts from edge A+2 with the new period, while the epoch keeps its
+value. So a change of EPOCH_PERIOD restarts the count of the running epoch, and
+the counter never passes P - 1. A transfer that carries the value the core
+already holds, such as a resend after a reset, changes nothing. Tests that
+cross epoch boundaries can set P and then request a sweep, which puts the epoch
+back to a known start.
 
 
 Register ring
@@ -921,7 +935,7 @@ node 0x11. A word with ``ring_in_valid`` low produces ``ring_out_valid`` low.
      - ID
      - R
      - 0x514D_5600 + BANKS
-     - Constant (0x514D_5608 at 8 banks)
+     - Constant, 0x514D_560A at 10 banks
    * - 0x01
      - CONTROL
      - W
@@ -930,9 +944,9 @@ node 0x11. A word with ``ring_in_valid`` low produces ``ring_out_valid`` low.
    * - 0x02
      - STATUS
      - R
-     - 0
-     - Bit 0 snapshot valid, bit 1 configuration transfer pending, bit 2 core
-       domain in reset as seen by the ring. Other bits 0.
+     -
+     - Bit 0 snapshot valid, bit 1 configuration transfer pending or queued,
+       bit 2 core domain in reset as seen by the ring. Other bits 0.
    * - 0x03
      - EPOCH_PERIOD
      - RW
@@ -953,6 +967,12 @@ A write to a read-only or unused address is ignored, and its reply carries
 what a read would return. A write to CONTROL with both bits set requests both
 actions. Reads of EPOCH_PERIOD return the ring's register, which is the value
 last written or the reset value.
+
+STATUS bit 1 also counts the resend of the configuration that follows either
+reset (see Configuration transfer). It therefore reads 1 whenever bit 2 reads
+1, and after either reset until the core has taken the resend. After a ring
+reset alone, bit 1 reads 1 in the first reply and clears within 10
+``clk_ring`` cycles after ``ring_reset`` falls. Bit 0 and bit 2 read 0 then.
 
 Counters
 --------
@@ -1005,8 +1025,9 @@ cleared by a core reset. Several events in one cycle are all counted.
      - Untracked verdicts (R2)
      - 2
 
-A verdict is counted at the edge it enters the verdict FIFO (n+7), and a
-transmit result at the edge its grant result is registered (m+6).
+The events are registered before they are added. A verdict is counted at edge
+n+8, one edge after it enters the verdict FIFO, and a transmit result at edge
+m+8. A conflict stall in the cycle before edge k is counted at edge k+2.
 
 Snapshot
 --------
@@ -1038,8 +1059,9 @@ the configuration transfer.
   after its reset anyway.
 - The core sees each configuration whole, with the old or the new value and
   never a mixture.
-- After either domain's reset ends, the ring sends the whole configuration once
-  with the sweep bit 0.
+- After either domain's reset ends, the ring sends the whole configuration
+  once. Its sweep bit is set only by a SWEEP written after the ring saw the
+  reset end.
 
 
 Clocks and resets
@@ -1055,12 +1077,34 @@ the pin directly. Each domain sees the other's reset through a synchroniser.
 Both resets must be applied at power-up. Before that, the outputs are not
 defined.
 
+The configuration and snapshot transfers are toggle handshakes, and these rules
+keep them aligned across a reset of either domain:
+
+- The core ignores the ring's request toggles during its own reset and for 7
+  ``clk_core`` cycles after ``core_reset`` falls, because the ring can still
+  send a toggle in the cycles before it sees the core reset. The ring's own
+  resend after the reset comes later than that.
+- The core also ignores request toggles while it sees the ring in reset.
+- The ring ignores acknowledge toggles while it sees either reset, and for 4
+  ``clk_ring`` cycles after it sees the reset end.
+- The ring's request flops are cleared only by a ring reset. The core's
+  acknowledge flops are cleared only while the core sees a ring reset, because
+  an acknowledge cleared by a core reset could pass for a real one.
+
 Minimum length
 --------------
 
 ``rst_core_n`` and ``rst_ring_n`` must each be low for at least 16 ns (4
 ``clk_ring`` cycles, 18 ``clk_core`` cycles), alone or together, in any order
 and in any phase of the clocks.
+
+The limit is set by the core reset, which the ring must see through its
+synchroniser. The control-domain testbench, with synchronisers of two and of
+three edges, reports no wrong value with both resets at 9 ns. At 8 ns a core
+reset can end before the ring sees it, so the ring waits for an acknowledge
+that the core has ignored, and the core keeps the default EPOCH_PERIOD. The
+16 ns above keep 7 ns over that limit and also cover the bound derived for
+every clock phase (9.8 ns, *piccolo-QMV plan*, Reset lengths).
 
 Core reset
 ----------
@@ -1088,10 +1132,11 @@ first edge that samples it high again.
        are low, the skids, pipelines and verdict FIFOs are empty, and the
        counters, epoch and transmit priority are 0.
    * - after e+2
-     - ``core_reset`` is low and the sweep runs. The ready outputs stay low.
-   * - e+130 to e+136
-     - The ready outputs rise at one of these edges. The first transfer is
-       accepted at the next edge and sees a swept table.
+     - ``core_reset`` is low and the sweep runs, writing rows 0 to 127 at
+       edges e+3 to e+130. The ready outputs stay low.
+   * - e+131
+     - The ready outputs rise after this edge. The first transfer is accepted
+       at edge e+132 and sees a swept table.
 
 A descriptor or transmit request offered in the first cycle after the reset
 ends is not accepted until ready rises, and is then handled normally. The token
@@ -1130,10 +1175,13 @@ first edge that samples it high again.
 The ring's registers return to their reset values and STATUS bit 0 is cleared.
 The core keeps running with its configuration copy until the ring resends the
 configuration (the reset values, sweep bit 0) within 8 ``clk_ring`` cycles
-after ``ring_reset`` falls. Edge e can come up to two ``clk_ring`` cycles
-after ``rst_ring_n`` rises, one for the phase and one for a metastable first
-sample, so a ring master must wait at least 7 ``clk_ring`` cycles (28 ns) after
-``rst_ring_n`` rises before sending a word.
+after ``ring_reset`` falls.
+
+Edge e is the first or the second ``clk_ring`` edge after ``rst_ring_n``
+rises, because the first sample may resolve either way. The first word sampled
+at the 7th edge after ``rst_ring_n`` rises is therefore sure to be handled, and
+one sampled at the 6th may be handled or dropped. A ring master must not count
+on a word sampled before the 7th edge (24 to 28 ns after the rise).
 
 Reset of one domain against each transfer
 -----------------------------------------
@@ -1152,16 +1200,17 @@ Reset of one domain against each transfer
      - As in the core reset table
      - No effect
    * - Ring word
-     - Passes and is answered. STATUS bit 2 reads 1 while the ring sees the
-       reset, and counter reads return 0.
+     - Passes and is answered. STATUS bits 2 and 1 read 1 while the ring sees
+       the reset, and counter reads return 0.
      - Dropped from f+3 to e+4
    * - Configuration transfer
      - A pending transfer is abandoned. The core's copy takes the reset values
        and the ring resends its configuration after the reset. A sweep that was
        pending is replaced by the sweep after reset.
      - The core keeps the old or the new value, never a mixture, and then
-       receives the reset values. A sweep that the core has already taken runs
-       to its end, and one not yet delivered is lost.
+       receives the reset values, which restart the epoch count when they
+       differ from its copy. A sweep that the core has already taken runs to
+       its end, and one not yet delivered is lost.
    * - Snapshot transfer
      - Abandoned, STATUS bit 0 cleared. The holding register keeps the old or
        the new copy, never a mixture.
@@ -1171,10 +1220,8 @@ Reset of one domain against each transfer
      - Stopped and restarted from row 0 after the reset
      - No effect
 
-Each side ignores the other's handshake toggles while it sees the other in
-reset, and both sides realign after either reset. With both resets together,
-the block behaves as after each one alone, and the core starts with the reset
-values of the configuration.
+With both resets together, the block behaves as after each one alone, and the
+core starts with the reset values of the configuration.
 
 
 Where requests meet
@@ -1200,7 +1247,7 @@ Where requests meet
    * - A commit and a read of one row on the same edge
      - Hidden by forwarding, result as in CM order
    * - Two PATH_RESPONSE reads on one token SRAM in one cycle
-     - Pipe 0 first, pipe 1 waits one cycle
+     - Pipe 0 first, pipe 1 waits
    * - Token read against a reserved token write
      - Read refused, challenges held one cycle after each refusal, wait at
        most 4 cycles
@@ -1211,8 +1258,9 @@ Where requests meet
    * - Sweep request while a sweep is pending or running
      - Ignored
    * - EPOCH_PERIOD write against traffic
-     - The core switches at one edge. Which requests see the new period is
-       free, within the transfer bound.
+     - The core switches at one edge and restarts the count of the running
+       epoch. Which requests see the new period is free, within the transfer
+       bound.
    * - Epoch advance against a request in CM
      - The request uses the epoch of its CM cycle
    * - Snapshot against counter events

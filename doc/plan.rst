@@ -2,20 +2,19 @@
 piccolo-QMV plan
 =================
 
-piccolo-QMV is one flat ASAP7 block with 12 SRAM macros that serves both
+piccolo-QMV is one flat ASAP7 block with 14 SRAM macros that serves both
 400 GbE ports of the SmartNIC. Two receive pipes hash their descriptors to a
 path index, a bank arbiter and crossbar bring each request to the path's
-entry, and three commit units (pipe 0, pipe 1, transmit) apply the migration
-rules in a one-cycle read-modify-write loop. Verdicts return through one FIFO
-for each pipe, and transmit grants through flops at the east edge. The
-behaviour at the ports is specified in *piccolo-QMV interface*. This plan
-covers the architecture, the floorplan and clocking, and the derivation of the
-main sizes and margins.
+entry in one of ten state banks, and three commit units (pipe 0, pipe 1,
+transmit) apply the migration rules in a one-cycle read-modify-write loop.
+Verdicts return through one FIFO for each pipe, and transmit grants through
+flops at the east edge. The behaviour at the ports is specified in
+*piccolo-QMV interface*.
 
 The block runs at 888 ps (the whole picosecond below 1/1.125 GHz) at SS,
-0.63 V, 100 C. Figures marked *estimate* rest on runs not yet made or on the
-macros' typical-only Liberty, and are replaced by measured figures as the runs
-come in.
+0.63 V, 100 C. Measured figures name the run that made them, as listed in the
+project's table of runs. Figures marked *estimate* rest on stages not yet run
+or on the macros' typical-only Liberty.
 
 
 Architecture
@@ -100,81 +99,99 @@ Modules
 
 The SRAMs (``fakeregfile_128x64`` for the banks, ``fakeram_256x64`` for the
 tokens) and the synchronisers sit behind wrappers. The RTL holds no clock gate.
-Synthesis inserts one for each register enable, with ``scan_en`` as the test
-enable.
+Synthesis inserts one for each register enable that drives at least four flops
+(91 gates in run trial-place-b10), and the floorplan stage connects their test
+enables to ``scan_en``.
 
 
 Floorplan
 =========
 
 The data flows from west to east, so the floorplan is cut into vertical bands.
+The positions below are those of run trial-place-b10, as the floorplan script
+printed them.
 
 ::
 
-   west                                                                  east
-   | rx, vd I/O  | bank  | crossbar, arbiters,  | bank  | tx      | token | tx  |
-   | hash, delay | col A | forwarding, commit   | col B | channel | col C | I/O |
-   | pipe 1 N    | (MY)  | units, bank wrappers | (R0)  |         | (R0)  |     |
-   | pipe 0 S    |       |                      |       |         |       |     |
-   x: 1.1      45.0   53.4                  83.4   91.7     106.0  122.7  139.3
+   west                                                                 east
+   | receive | bank  | crossbar, arbiters, | bank  | transmit | token | east |
+   | band    | col A | forwarding, commit  | col B | channel  | col C | band |
+   | pipe 1 N| (MY)  | units, wrappers     | (R0)  |          | (R0)  |      |
+   | pipe 0 S|       |                     |       |          |       |      |
+ 2.16      23.33   31.69                 61.78   70.14      86.40  103.12 118.26
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 20 20 60
 
    * - Region
      - x range (um)
      - Contents
-   * - West band
-     - 1.08 to 45.0
-     - Skids, hash, payload delay lines, verdict FIFOs. Pipe 0 in the southern
-       half, pipe 1 in the northern half.
+   * - Receive band
+     - 2.16 to 23.33
+     - Skids, hash and payload registers of both pipes, pipe 0 in the
+       southern half and pipe 1 in the northern half. Part of the verdict
+       FIFOs.
    * - Bank column A
-     - 45.0 to 53.36
-     - Banks 0 to 3, four ``fakeregfile_128x64`` abutted, y 38.1 to 172.5,
+     - 23.33 to 31.69
+     - Banks 0 to 4, five ``fakeregfile_128x64`` abutted, y 4.32 to 172.32,
        mirrored (MY) so the pins face east
    * - Central channel
-     - 53.36 to 83.36
-     - Bank wrappers, crossbar, arbiters, forwarding, the three commit units,
-       counters and RTT flops at the north end
+     - 31.69 to 61.78
+     - Bank wrappers, crossbar, arbiters, forwarding, the three commit units
+       and the commit registers, the rest of the verdict FIFOs, and the
+       counters with their holding register at the north end, reaching into
+       the transmit channel
    * - Bank column B
-     - 83.36 to 91.72
-     - Banks 4 to 7, unmirrored (R0) so the pins face west
+     - 61.78 to 70.14
+     - Banks 5 to 9, unmirrored (R0) so the pins face west, y 4.32 to 172.32
    * - Transmit channel
-     - 91.72 to 106.0
-     - Token wrappers, token reservations, transmit transfer stages
+     - 70.14 to 86.40
+     - Token wrappers and token reservations, the RTT flops
    * - Token column C
-     - 106.0 to 122.72
-     - Four ``fakeram_256x64`` in two abutted pairs, y 1.08 to 85.08 and
-       125.52 to 209.52, pins facing west
+     - 86.40 to 103.12
+     - Four ``fakeram_256x64`` abutted, y 2.16 to 170.16, pins facing west
    * - East band
-     - 122.72 to 139.32
-     - Transmit skid and grant flops
+     - 103.12 to 118.26
+     - Transmit skid, transfer stages and grant flops, and most of the
+       challenge data registers that travel with a transmit request from AR
+       to CM
+
+The contents are where trial-place-b10 put each group of registers. Placement
+has no region constraints, so the data flow alone keeps them there.
 
 Each macro has its pins on one long side, on M4. The macros block M1 to M4, and
-signals cross them on M5 to M7. A gap between a macro and another macro or the
-core edge is either closed or at least 14 um, so no short row goes without a
-tap. The token pairs sit flush with the core's south and north edges, and the
-40 um gap between them carries the transmit wires between the east band and
-the transmit channel.
+signals cross them on M5 to M7. Every macro has a keep-out of 1.08 um (4 rows,
+20 sites). After the keep-outs, every row segment between two macro columns or
+between a column and the core edge is at least 14 um long, so no short row
+goes without a tap. The floorplan script sets the east band and the transmit
+channel to that minimum (15.08 and 16.16 um before snapping), the central
+channel to 30 um, and gives the rest of the width to the receive band. The
+bank stacks are centred in y, and the rows above and below them run on past
+them.
 
-The ring node and the configuration logic sit in the north-west corner beside
-the ring pins.
+The token column is stacked from the south core edge. Pairs flush with the
+south and north edges would leave 8.3 um between them. The script closes any
+such gap under 14 um, so it stacks all four and leaves the 8.3 um at the north
+end, where the rows run on to the east edge. The transmit wires between the
+east band and the transmit channel cross the token column on M5 to M7 or use
+those rows.
 
-The commit units are placed at a local density of about 45%, so that the
-second revision's cells fit beside them with few moves. Their 3,000 cells
-(about 510 um2) then take about 1,130 um2, of which about 620 um2 is free,
-against about 16 um2 for 150 gates and two flops.
+Placement runs at a uniform target density of 60%, with one site of padding on
+each side of every cell. The commit units are to be placed at a local density
+of about 45%, so that the second revision's 150 gates and two flops fit beside
+them with few moves. The placement runs so far do not set this density yet.
 
 
 Clocking
 ========
 
-``clk_core`` and ``clk_ring`` enter near the middle of the north edge, above the
-central channel. Each gets its own tree. The ``clk_core`` trunk runs south down
-the central channel, which holds most of the registers and the commit loop, and
-branches west and east. The ``clk_ring`` tree is small (about 150 registers)
-and reaches west to the ring node in the north-west corner.
+``clk_core`` and ``clk_ring`` enter side by side at the middle of the north
+edge (x about 60 um), over the east side of the central channel. Each gets its
+own tree. The ``clk_core`` trunk runs south down the central channel, which
+holds most of the registers and the commit loop, and branches west and east.
+The ``clk_ring`` tree is small (about 140 flops at synthesis) and reaches the
+ring node under the ring pins, west of the clock pins.
 
 The SRAM clock pins are taken off the tree before clock tree synthesis and hung
 on the register tree afterwards. The macros are then clocked with the registers
@@ -183,54 +200,178 @@ their inputs small.
 
 Port registers must stay within 30 ps of the mean clock arrival, which the
 port budgets below assume. Insertion delay is about 300 ps at SS with the clock
-wires estimated on M5 (*estimate*). Port delays count from the mean arrival, so
-latency does not enter the port budgets.
+wires estimated on M5 (*estimate*, since no recorded run has built the tree
+yet). Port delays count from the mean arrival, so latency does not enter the
+port budgets.
 
 
 Sizes and margins
 =================
 
-Die and utilisation
--------------------
+Bank count
+----------
 
-We size the core from the cell area and the macro area at the starting
-utilisation of 52%.
+The customer accepts 6 to 10 banks, to be set once trial synthesis gives the
+area. The same RTL was synthesised and placed at 8 and at 10 banks, and
+synthesised at 6 (record *Trial placement and the choice of BANKS*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+
+   * - BANKS
+     - SRAMs
+     - Cells synthesised
+     - Flops
+     - Cells placed
+     - Setup WNS (ps)
+     - Commit loop (ps)
+     - Die (um)
+     - Run
+   * - 6
+     - 10
+     - 28,135
+     -
+     - does not fit
+     -
+     -
+     -
+     - synthesis only
+   * - 8
+     - 12
+     - 28,670
+     - 6,653
+     - 28,055
+     - 31.9
+     - 126.7
+     - 115.9 x 173.8
+     - trial-place-b8
+   * - 10
+     - 14
+     - 30,728
+     - 6,790
+     - 29,911
+     - 46.5
+     - 139.2
+     - 120.42 x 180.63
+     - trial-place-b10
+
+At 6 banks the floorplan does not fit at 52%, because the 168 um token column
+is taller than the 164 um core. We take BANKS = 10. It is the setting nearest
+the planned size, and it gave the most slack on the commit loop and over all
+paths. At 10 banks the capacity is 1,024 paths, and each bank uses rows 0 to
+102.
+
+Cell count and planned size
+---------------------------
+
+Synthesis in run trial-place-b10 gives these counts, before the scan swap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Cells
+     - Count
+   * - Standard cells
+     - 30,728
+   * - Logic cells, without buffers and ties
+     - 28,573
+   * - Flops
+     - 6,790
+   * - Clock gates
+     - 91
+   * - Inverters
+     - 4,507
+   * - Buffers
+     - 2,153
+   * - Ties
+     - 2
+   * - SLVT cells
+     - 2,579 (8.4%)
+   * - Cell area
+     - 4,412 um2
+
+Of the flops, the two input skids hold about 1,540 (two entries of 385 bits in
+each pipe), the verdict FIFOs about 1,050, and the counters with their holding
+register about 980. Placement in the same run ends with 29,911 cells, taps
+not counted, because its repair removes more buffers than it adds (817 fewer
+cells than at synthesis). The floorplan stage adds 5,454 tap and endcap cells.
+
+No BANKS setting comes near the planned 48,000 placed cells. The largest
+accepted setting gives 29,911 cells at placement, mostly because the
+synthesised logic is smaller than first estimated (28,573 logic cells against
+34,500). The clock tree and hold repair are still to come, and we
+estimate them as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Cells
+   * - Placed, trial-place-b10
+     - 29,911
+   * - Hold buffers on SRAM inputs (*estimate*)
+     - 5,500
+   * - Hold buffers between registers, shift paths included (*estimate*)
+     - 1,900
+   * - Clock tree buffers (*estimate*)
+     - 400
+   * - Total after the clock tree and hold repair (*estimate*)
+     - about 37,700
+
+The SRAM inputs need 50 ps of hold at all corners, and one hold buffer gives
+about 10 ps at FF, so each input needs about five. Every bank write is a whole
+entry (a commit or a sweep row), so the 64 write-mask pins of each bank are
+tied high in the bank wrapper and need no buffers. That leaves 80 data and
+control inputs on each bank and 74 on each token SRAM, 1,096 in all. Between
+registers we allow about 0.28 hold buffers per flop, mostly on shift paths.
+
+The planned size is therefore corrected to about 38,000 cells with 14 SRAM
+macros. The requirement's 48,000 is itself an estimate, and nothing is added
+to reach it.
+
+Die and utilisation
+-------------------
+
+The floorplan script sizes the core from the cell area after the scan swap, the
+macro area and an estimate of the taps, at the starting utilisation of 52%.
+It makes the die exactly 1.5:1 on a two-site grid, with a 2.16 um margin on
+every side. The figures are those of run trial-place-b10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
    * - Item
      - Value
-   * - Standard cells (*estimate*, see Cell estimate)
-     - 10,000 um2
-   * - 8 x ``fakeregfile_128x64`` at 8.36 x 33.6 um
-     - 2,247 um2
+   * - Standard cells after the scan swap
+     - 4,907 um2
+   * - 10 x ``fakeregfile_128x64`` at 8.36 x 33.6 um
+     - 2,809 um2
    * - 4 x ``fakeram_256x64`` at 16.72 x 42.0 um
      - 2,809 um2
-   * - Core area needed, (10,000 + 5,056) / 0.52
-     - 28,954 um2
-   * - Core at 1.5:1, sqrt(28,954 / 1.5) x 1.5
-     - 138.9 x 208.4 um
-   * - Die on the site grid (2,600 sites by 780 rows), exactly 1.5:1
-     - 140.4 x 210.6 um
-   * - Core, inset 1.08 um on each side
-     - 138.24 x 208.44 um = 28,815 um2
-   * - Utilisation, cells and macros over the core
-     - 52.3%
-   * - Taps, about 6,000 cells at 0.029 um2
-     - about +0.6%
+   * - Taps, as estimated by the script for the sizing
+     - 125 um2
+   * - Core area needed, (4,907 + 5,618 + 125) / 0.52
+     - 20,481 um2
+   * - Taps as inserted, 5,454 cells
+     - 159 um2
+   * - Die
+     - 120.42 x 180.63 um = 0.02175 mm2
+   * - Core
+     - 116.10 x 176.31 um = 20,470 um2
+   * - Utilisation at the floorplan, cells, taps and macros
+     - 52.2%
+   * - Utilisation after placement, 10,645 um2
+     - 52.0%
+   * - Utilisation after the clock tree and hold repair (*estimate*, about
+       7,800 buffers of 0.073 um2 and larger)
+     - about 55%
 
-The die is 0.0296 mm2. Once the trial synthesis gives the cell area, the core
-is sized again by the same arithmetic. The bank count may then move between 6
-and 10, at about 600 cells per bank. At 10 banks each column holds five macros,
-168 um of the 208 um core height.
-
-The columns set the width. Two bank columns (16.72 um), the token column
-(16.72 um), a 30 um channel, a 14.28 um transmit channel and a 16.6 um east
-band leave 43.9 um for the west band. The receive logic (about 15,500 of the
-34,500 synthesised cells, so about 4,500 um2) fills about half of the band's
-9,150 um2, and can spill into the areas above and below the bank columns.
+The columns then set the widths across the 116.10 um core: the receive band
+21.17 um, bank column A 8.36, the central channel 30.09, bank column B 8.36,
+the transmit channel 16.26, the token column 16.72 and the east band 15.14.
 
 Pins and pitch
 --------------
@@ -247,21 +388,26 @@ Pins and pitch
    * - West
      - ``rx0_`` ``rx1_`` (2 x 386), ``vd0_`` ``vd1_`` (2 x 66)
      - 904
-     - 206
-     - 228 nm
+     - 2.16 to 178.47, one half for each pipe
+     - 195 nm
      - M4, M6 alternately
    * - East
      - ``tx_req_*`` (91), ``tx_gnt*`` (27)
      - 118
-     - 80, centred
-     - 0.68 um
+     - 2.16 to 178.47
+     - 1.494 um
      - M4, M6
-   * - North
-     - ``rtt_`` (22), ``ring_`` (98), ``scan_`` (18), ``clk_`` (2), ``rst_``
-       (2)
-     - 142
-     - 95, west of the token column
-     - 0.67 um
+   * - North, west half
+     - ``clk_ring``, ``rst_ring_n``, ``ring_`` (98)
+     - 100
+     - 2.16 to 60.21
+     - 580 nm
+     - M5, M7
+   * - North, east half
+     - ``clk_core``, ``rst_core_n``, ``rtt_`` (22), ``scan_`` (18)
+     - 42
+     - 60.21 to 118.26
+     - 1.382 um
      - M5, M7
    * - South
      - none
@@ -270,18 +416,18 @@ Pins and pitch
      -
      -
 
-Along the north edge, from west to east, stand ``ring_`` above the ring node,
-then ``scan_`` and ``rst_``, then ``clk_ring`` and ``clk_core`` over the middle
-of the central channel (x about 68 um), then ``rtt_``. On the west edge each
-pipe's ``rx`` pins lie towards the die's edge of its half and its ``vd`` pins
-towards the middle.
+The figures are those that the pin script printed in run trial-place-b10.
+Along the north edge, from west to east, stand the ``ring_`` pins, then
+``rst_ring_n`` and ``clk_ring``, then ``clk_core`` and ``rst_core_n`` at the
+middle, then ``rtt_`` and ``scan_``. On the west edge each pipe's ``rx`` pins
+start at the corner of its half and its ``vd`` pins lie towards the middle.
 
 The west edge is the tight one. Each half carries one pipe's 452 pins over
-103 um. With M4 and M6 alternating, each layer holds a pin every 456 nm, which
-is 9.5 M4 tracks (48 nm) or 7.1 M6 tracks (64 nm). In the first column of
-cells the pins use 4.4 of the 36.4 horizontal M4 and M6 tracks in each um of
-height, about 12%. The M6 supply straps (two of 0.288 um with their spacing in
-each 5.4 um) take about 14% of the M6 tracks, and the M6 pins sit between
+88.16 um. With M4 and M6 alternating, each layer holds a pin every 390 nm,
+which is 8.1 M4 tracks (48 nm) or 6.1 M6 tracks (64 nm). In the first column
+of cells the pins use 5.1 of the 36.4 horizontal M4 and M6 tracks in each um
+of height, about 14%. The M6 supply straps (two of 0.288 um with their spacing
+in each 5.4 um) take about 14% of the M6 tracks, and the M6 pins sit between
 them.
 
 Commit-loop budget
@@ -329,6 +475,28 @@ least 150 ps of slack on this loop at sign-off. The second revision then keeps
 about 50 ps for the wires of its new cells. The loop's slack is recorded in
 each timing run.
 
+At placement (run trial-place-b10, placement parasitics, ideal clocks, SS) the
+loop has less than the reserve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Paths
+     - Worst path
+     - Slack (ps)
+   * - Between the commit registers (369 registers)
+     - ``cm_entry[6]`` to ``cm_entry[75]``
+     - 139.2
+   * - From any register into the commit registers
+     - pipe 0's registered forward select (``forward_take[2]``) to
+       ``cm_entry[16]``
+     - 75.5
+
+The reserve of 150 ps is open. The paths from the registered forward selects
+run through the base select into the adder, so the second revision's
+carry-save row lengthens them too, and they need the same reserve.
+
 Port budgets
 ------------
 
@@ -370,7 +538,7 @@ output (90 ps) for an output. The 5% derate then applies to the rest.
      - 445 ps
      - 296 ps
      - 282 ps
-     - RTT flops at the north end of the channel, one buffer
+     - RTT flops and one buffer
    * - Ring in
      - 2.0 ns
      - 1,898 ps
@@ -387,6 +555,11 @@ A combinational ``tx_req_ready`` from the central arbiter would take about
 output delay and the uncertainty. That is why the transmit port keeps a skid at
 the east edge.
 
+At placement every port path meets its setup budget. The worst setup slack
+over all ``func`` paths is +46.5 ps at SS and +147.9 ps at FF (run
+trial-place-b10, placement parasitics, ideal clocks). Hold is not repaired
+before the clock tree, and the worst hold slack is -14.9 ps at FF.
+
 Latency and rate
 ----------------
 
@@ -395,9 +568,12 @@ Latency and rate
 - Both pipes together take 2 descriptors a cycle, which is 2 / 0.888 ns =
   2.252 G descriptors/s against the required 2.25.
 - At most four descriptors of a pipe are past AR and not yet in the FIFO (in
-  AR, RD, RQ and CM). With ``vdp_ready`` high the FIFO holds at most one, so admission
-  (FIFO count plus those four below 8) never stalls a pipe. With 8 entries the
-  FIFO absorbs everything in flight when ``vdp_ready`` falls.
+  AR, RD, RQ and CM). With ``vdp_ready`` high the FIFO holds at most one, so
+  admission (FIFO count plus those four below 8) never stalls a pipe. With 8
+  entries the FIFO absorbs everything in flight when ``vdp_ready`` falls.
+
+The testbench's workload run on the RTL prints ``FIGURE descriptors_per_cycle
+2.000`` and ``FIGURE latency_cycles 9``.
 
 Power density and grid
 ----------------------
@@ -408,39 +584,42 @@ Power density and grid
 
    * - Item
      - Value
-   * - 8 state banks at 6 mW
-     - 48 mW
+   * - 10 state banks at 6 mW
+     - 60 mW
    * - 4 token SRAMs at 5 mW
      - 20 mW
-   * - Logic at TT (*estimate*, 1.25 mW for each 1,000 of the planned 48,000
-       cells at 1.125 GHz)
-     - 60 mW
+   * - Logic at TT (*estimate*, 1.25 mW for each 1,000 of the corrected
+       38,000 cells at 1.125 GHz)
+     - 48 mW
    * - Total, and current per rail at 0.7 V
      - 128 mW, 183 mA
-   * - Mean density over the die (0.0296 mm2)
-     - 4.3 W/mm2
-   * - Banks and central channel, 46.7 x 134.4 um, with 48 mW of banks and
-       about 18 mW of channel logic (30% of the cells)
-     - 10.5 W/mm2
-   * - Rest of the die, 62 mW over 0.0233 mm2
-     - 2.7 W/mm2
+   * - Mean density over the die (0.02175 mm2)
+     - 5.9 W/mm2
+   * - Banks and central channel, 46.8 x 168.0 um, with 60 mW of banks and
+       about 14 mW of channel logic (30% of the cells)
+     - 9.4 W/mm2
+   * - Rest of the die, 54 mW over 0.0139 mm2
+     - 3.9 W/mm2
 
 The static drop limit is 3% of the typical supply, 21 mV per rail. We plan the
 block for 14 mV (2%) from its feed points and leave 7 mV (1%) to the chip above
 them, as set out in *piccolo-QMV integration notes*.
 
-The grid, from the bottom up:
+The grid script builds, from the bottom up:
 
 - M1 and M2 rails on the cell rows, as in the platform's grid.
 - M5 (vertical) and M6 (horizontal) straps at a 5.4 um pitch, over the cells
   and over the macro columns, where the M5 straps reach the macros' M4 supply
   pins.
 - M7 straps of 0.544 um every 10.8 um, which connect M6 to M8.
-- M8 (horizontal) and M9 (vertical) straps of 1.6 um, covering 40% of each
-  layer per rail pair over the banks and channel (a pair every 8 um) and 20%
-  elsewhere (a pair every 16 um).
-- Feed points at the chip's bumps, on a 50 um pitch for each rail, each the
-  size of a 16 um bump pad, listed as the power sources for sign-off.
+- M8 (horizontal) and M9 (vertical) straps of 1.6 um, a VDD and a VSS strap
+  every 8 um over the whole core, which covers 40% of each layer per rail
+  pair.
+
+The grid check of the floorplan stage finds every VDD and VSS shape connected.
+The block is fed from the chip's bumps, on a 50 um pitch for each rail, and
+each feed point is taken as the size of a 16 um bump pad. These points are
+listed as the power sources for sign-off.
 
 We estimate the drop of the M8 and M9 mesh as a sheet fed at points. Each feed
 serves a cell of 2,500 um2, taken as a circle of radius R = 28.2 um around a
@@ -448,7 +627,7 @@ pad of equivalent radius r0 = 9.0 um. With current density J and sheet
 resistance Rs, the drop at the edge of the cell is
 (J Rs / 2) (R^2 ln(R / r0) - (R^2 - r0^2) / 2), which is J Rs x 276 um2. We take
 0.4 ohm per square for M8 and M9, so a rail covering 20% of both layers gives
-Rs = 2 ohm per square, and 10% gives 4.
+Rs = 2 ohm per square.
 
 .. list-table::
    :header-rows: 1
@@ -460,23 +639,23 @@ Rs = 2 ohm per square, and 10% gives 4.
      - Below M8 (*estimate*)
      - Total
    * - Banks and channel
-     - 15.0 A/mm2
+     - 13.5 A/mm2
      - 2 ohm/sq
-     - 8.3 mV
-     - 4.4 mV
-     - 12.7 mV (1.8%)
+     - 7.4 mV
+     - 4.0 mV
+     - 11.4 mV (1.6%)
    * - Rest of the die
-     - 3.8 A/mm2
-     - 4 ohm/sq
-     - 4.2 mV
-     - 1.1 mV
-     - 5.3 mV (0.8%)
+     - 5.5 A/mm2
+     - 2 ohm/sq
+     - 3.0 mV
+     - 1.6 mV
+     - 4.6 mV (0.7%)
 
-Below M8 we count the M1 and M2 rails over half the M5 strap pitch (0.8 mV),
-the M6 straps over half the M7 pitch (1.6 mV), the M7 straps over half the M8
-pitch (1.0 mV) and about 1 mV in via stacks, in the hot region. The first drop
-map from the sign-off run replaces these figures, and the strap coverage is
-then adjusted where the map shows the drop.
+Below M8 we count the M1 and M2 rails over half the M5 strap pitch (0.7 mV),
+the M6 straps over half the M7 pitch (1.4 mV), the M7 straps over half the M8
+pitch (0.9 mV) and about 1 mV in via stacks, in the hot region. Every figure in
+this section is an *estimate* until the first drop map from sign-off replaces
+it, and the strap coverage is then adjusted where the map shows the drop.
 
 Reset lengths
 -------------
@@ -498,87 +677,30 @@ for at least floor(T / P) - 1 cycles.
 
 We specify 16 ns for both, which is 4 ``clk_ring`` and 18 ``clk_core`` cycles.
 It covers the core case with 6 ns to spare and gives one figure for
-integration. After a core reset the init sweep takes 128 ``clk_core`` cycles
-(114 ns, about 28 ``clk_ring`` cycles), which is longer than the ring's
-configuration resend (at most 8 ``clk_ring`` cycles). Traffic therefore does not
-start with the default configuration when the ring holds another.
+integration. The control-domain testbench agrees with the core case. With both
+resets at 9 ns it reports no wrong value, and at 8 ns a core reset can end
+before the ring sees it, after which the ring waits for an acknowledge that
+never comes.
 
-Cell estimate
--------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Unit
-     - Cells (*estimate*)
-   * - Receive input and skids, 2 pipes
-     - 2,500
-   * - Key hash, 2 pipes
-     - 8,000
-   * - Payload delay lines
-     - 2,500
-   * - Arbiters and crossbar
-     - 4,000
-   * - Bank wrappers and forwarding
-     - 3,500
-   * - Commit units, 3
-     - 3,000
-   * - Token store and compare
-     - 2,500
-   * - Verdict FIFOs and outputs
-     - 2,500
-   * - Transmit port
-     - 1,500
-   * - Counters, snapshot, ring node, configuration, crossings
-     - 4,000
-   * - Sweep, events, control
-     - 500
-   * - Synthesised total
-     - 34,500
-   * - Hold buffers on SRAM inputs
-     - 4,700
-   * - Hold buffers between registers, shift paths included
-     - 2,200
-   * - Clock tree buffers
-     - 400
-   * - Timing repair buffers and ties
-     - 3,200
-   * - Placed total
-     - 45,000
-
-Of the synthesised cells about 7,700 are flops. The input skids alone hold
-1,540 (two entries of 385 bits in each pipe), the verdict FIFOs 1,168, the
-counters and their holding register 960, and the payload and request registers
-from S1 to CM about 1,900.
-
-The SRAM inputs need 50 ps of hold at all corners, and one hold buffer gives
-about 10 ps at FF, so each input needs about five. The banks have 144 data and
-control inputs each and the token SRAMs 74, 1,448 in all. Every bank write is a
-whole entry (a commit or a sweep row), so the 512 write-mask pins are tied high
-in the bank wrapper and need no buffers. That leaves 936 inputs and about 4,700
-buffers. Between registers we allow about 0.28 hold buffers per flop, mostly on
-shift paths.
-
-The placed total of about 45,000 is within the planned 48,000. With flops at
-0.365 um2 and the other cells nearer 0.13 um2, it needs about 7,700 um2. The
-die is sized for 10,000 um2, which leaves about 30% for the growth that repair
-and the clock tree bring. The trial synthesis replaces the figures in this
-table.
+After a core reset the init sweep takes 128 ``clk_core`` cycles (114 ns, about
+28 ``clk_ring`` cycles), and the ready outputs rise 131 cycles after the first
+edge that samples ``rst_core_n`` high. That is longer than the ring's
+configuration resend (at most 8 ``clk_ring`` cycles), so traffic does not start
+with the default configuration when the ring holds another.
 
 
 Test and scan
 =============
 
-- Full scan with ASAP7's ``SDFHx1``, swapped in for the plain flops after
-  synthesis. The scan flop has only an inverted output, so chains invert where
-  the stitching says.
-- Eight chains. Chains 0 to 6 hold the ``clk_core`` registers (about 7,550, so
-  about 1,080 each) and chain 7 the ``clk_ring`` registers (about 150). A
-  chain holds one clock only, so no lockup latch is needed.
+- Full scan with ASAP7's ``SDFHx1``, swapped in for the plain flops at the
+  floorplan stage (6,790 flops in run trial-place-b10). The scan flop has only
+  an inverted output, so chains invert where the stitching says.
+- Eight chains. Chains 0 to 6 hold the ``clk_core`` flops (about 6,650, so
+  about 950 each) and chain 7 the ``clk_ring`` flops (about 140). A chain
+  holds one clock only, so no lockup latch is needed.
 - Chains are stitched by location after placement. No chain ends on a
-  synchroniser's first stage.
-- Shift at 100 MHz, about 10.8 us to load a pattern.
+  synchroniser's first stage. No recorded run has stitched them yet.
+- Shift at 100 MHz, about 9.5 us to load a pattern.
 - In ``shift`` both ``scan_en`` and ``scan_mode`` are 1. ``scan_mode`` makes
   each internal reset follow its pin, so the tester controls the resets in
   capture.
@@ -651,8 +773,64 @@ added to the specification, and each counterexample becomes a testbench case.
 10 over all 65,536 hash values. Port traces of the workload are kept for the
 cycle-exact comparison after any restructuring and for the second revision.
 
-None of the models, runs or checks above has been made yet, so this plan
-holds no measured figure.
+The twelve testbench runs and ``make path-map-test`` pass on the RTL, and
+the workload's figures are given under Latency and rate.
+
+Model results
+-------------
+
+``make model`` runs three model checks, each stopped at five minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - protocol
+     - 58,848
+     - 7 s
+     - no error
+   * - pipeline, up to 3 requests of any kind
+     - 35,934,212
+     - 112 s
+     - no error
+   * - arbitration, up to 6 requests that load the arbiters
+     - 40,417,551
+     - 138 s
+     - no error
+
+Each model's header says what the cut leaves out. The pipeline runs have one
+connection, no epoch ageing, a verdict FIFO of two entries and one token SRAM,
+and offer at most 3 or 6 requests, so longer waits are not explored. Its
+deadlock check was replaced by cycle bounds on the waits and the sweep drain,
+since the liveness proof ran past 15 minutes.
+
+While the models were written they found these cases, each now a testbench
+case or a rule of the specification:
+
+- An epoch refresh by packets from another address kept a PENDING entry of a
+  stale address alive, so the client's new address never got a path (the
+  second review's case 1, covered by ``+test=migration``).
+- Opening a path from PENDING or CHALLENGED let a straggler from an older
+  address wipe a validation in progress (the design review's finding 2,
+  covered by ``+test=migration``).
+- A response's token compare in a same-cycle race with a prioritised
+  challenge: the challenge commits first and the response retries.
+- The token forward from the transmit history register is never used, because
+  a response read is always refused on the edge of a token write.
+
+Note that the pipeline model does not check the token arbitration as built.
+It holds challenge-bearing transmit requests for as long as a refused response
+waits, and lets responses to different rows of one token SRAM take turns
+between the pipes. The RTL holds challenges for one cycle after each refusal
+and gives pipe 0 the token SRAM first. With the built rule the model found a
+response that loses its bank twice and is then refused four times, a wait of
+six cycles, and with pipe 0 always first a steady stream of pipe 0 responses
+to one token SRAM can hold pipe 1's responses to that SRAM indefinitely.
+Both are open: the specification's bound of four cycles holds only for
+refusals by reservations, and the pipe 1 case is not yet covered by a test.
 
 
 Second revision
