@@ -130,8 +130,8 @@ module qmv_tx_port #(
   end
 
   always_ff @(posedge clk) begin
-    tx_gnt <= grant_valid & grant;
-    tx_gnt_retry <= grant_valid & grant_retry;
+    tx_gnt <= ~core_reset & grant_valid & grant;
+    tx_gnt_retry <= ~core_reset & grant_valid & grant_retry;
     if (grant_valid)
       tx_gnt_credit <= grant_credit;
   end

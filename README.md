@@ -24,11 +24,11 @@ clock trees, routing and the whole sign-off run are the next work.
 |---|---|---|---|
 | clk_core period, SS | 888 ps | WNS +46.5 ps at placement, ideal clocks | trial-place-b10 |
 | commit loop slack at sign-off | at least 150 ps | 139.2 ps at placement | trial-place-b10 |
-| throughput | 2.25 G descriptors/s (2.0 per cycle) | see below | bench workload |
-| descriptor-to-verdict latency | at most 10 cycles | see below | bench workload |
+| throughput | 2.25 G descriptors/s (2.0 per cycle) | 2.000 per cycle, 2.252 G/s at 888 ps | bench `+test=workload` |
+| descriptor-to-verdict latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | utilisation at the floorplan | 52% | 52% (cells, taps and macros over the core) | trial-place-b10 |
 | outline | 1.5:1, west and east long | die 120.42 x 180.63 um | trial-place-b10 |
-| size | about 48,000 cells | 30,728 synthesised, 29,911 placed (before the tree and hold repair) | trial-place-b10 |
+| size | about 48,000 cells; corrected to about 38,000 (estimate, see the plan) | 30,728 synthesised, 29,911 placed (before the tree and hold repair) | trial-place-b10 |
 | SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | trial-place-b10 |
 | SLVT share | at most 25% of cells | 8.4% | trial-place-b10 synthesis |
 | static IR drop | within 3% per rail | not analysed yet | |
@@ -36,6 +36,27 @@ clock trees, routing and the whole sign-off run are the next work.
 
 `runs/runs.rst` holds every run with its figures, and `runs/` a record of each
 run that decided something.
+
+## Open items
+
+- Scan stitching, clock trees, hold repair, routing, GDS and the whole
+  sign-off run are not built yet, so no sign-off figure exists.
+- The commit loop has 139.2 ps of slack at placement, under the 150 ps that
+  the base revision must keep for the merge ECO.
+- The pipeline Murphi model checks a stronger token rule than the RTL's
+  one-cycle hold. With the built rule a PATH_RESPONSE was seen to wait six
+  cycles when it also lost its bank, and a steady stream of pipe 0 responses
+  to one token SRAM can hold pipe 1's responses to it. Neither has a test yet.
+- Four of the 30 general mutants survive (bit 22 of the epoch counter, the
+  core configuration's load enable, the ring's settle window and the
+  configuration acknowledge compare), and three of the 20 control mutants (a
+  counter bit, the snapshot acknowledge flag and one round-robin pointer
+  value). The bars are met with 26 of 30 and 17 of 20 caught.
+- The ring-started sweep relies on the receive front never leaving S2 empty
+  for more than three cycles while it holds accepted requests.
+- The control unit bench times out at power-up for some seeds at reset lengths
+  of 9 to 13 ns, which is a limit of its ring monitor; the specification's
+  minimum of 16 ns passes on every seed.
 
 ## Layout of the repository
 
