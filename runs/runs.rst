@@ -54,8 +54,21 @@ reports it.
      -
      -
      - 10,645
+   * - first-pass-1
+     - 10
+     - detailed route (setup and hold at global route)
+     - 40,414
+     - 11.1
+     - 0
+     - -5.1
+     - 58.2
+     - 0
+     - 3
+     - 11,645
 
 Records of the runs that decided something:
 
 - ``trial_placement.rst``: the scan-enable case analysis, timing repair at
   placement, and the choice of BANKS.
+- ``first_pass.rst``: scan stitching, the clock tree and routing of the
+  placed trial design.

@@ -1,0 +1,268 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/qmv"}]
+set sdc [expr {[info exists ::env(CTS_SDC_FILE)] ? $::env(CTS_SDC_FILE) : "constraints/func.sdc"}]
+set start [clock seconds]
+
+# READ
+# Both corners are loaded, so that setup is repaired at SS and hold at SS and FF together.
+suppress_message STA 1212
+read_db $build/4_scan.odb
+define_corners slow fast
+foreach {corner pvt} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $pvt]
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeram_256x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+read_sdc $sdc
+
+source $platform/setRC.tcl
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc count_cells {} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+      incr cells
+    }
+  }
+  return $cells
+}
+set placed_cells [count_cells]
+
+# SCAN ENABLE
+# scan_en reaches every flop and clock gate. Functional mode holds it by case analysis,
+# and repair_design passes over a constant net. The case is lifted while the net is
+# buffered, because shift mode switches it.
+unset_case_analysis [get_ports scan_en]
+set before [count_cells]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set enable_cells [expr {[count_cells] - $before}]
+puts "cts: repair_design added $enable_cells cells with scan_en free"
+
+# CLOCK WIRES
+# The tree is routed on M4 to M7 and estimated on M5, the layer the trunk takes. The
+# platform's default clock wire (51 ohm/um) is the average of M1 to M3.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The macros leave the tree before it is built and join a register leaf after it. Built
+# with them, the tree puts the 14 macros on a separate branch with its own arrivals,
+# which would cost hold buffers on every SRAM input.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend macro_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# CLOCK TREE
+# BUFx12 at the root, and the builder sizes the rest from the list by load. Clock
+# buffers stay LVT, the flavour the flops were mapped to. Dummy loads are left out,
+# because the builder finds no layout for its INVx2 dummy (CTS-0118).
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set before [count_cells]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -dont_use_dummy_load
+repair_clock_nets
+set tree_cells [expr {[count_cells] - $before}]
+puts "cts: tree built after [expr {[clock seconds] - $start}] s, $tree_cells clock buffers"
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each SRAM clock pin loads 25 fF, as much as 50 flops, so a macro gets a buffer of its
+# own in place of a leaf buffer. The buffer hangs on the net that feeds the leaf buffer
+# nearest the macro, so the macro is clocked at the depth of the flops around it.
+proc leaf_buffers {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master findMTerm SI] ne "NULL"} {
+        set drives_flops 1
+      } elseif {[string match BUF* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$drives_flops && $net ne $root} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set pins_of {}
+foreach {iterm net} $macro_clocks {
+  dict lappend pins_of [[$iterm getInst] getName] $iterm
+  dict set root_of [[$iterm getInst] getName] $net
+}
+set leaves_of {}
+set macro_buffers 0
+dict for {macro iterms} $pins_of {
+  set root [dict get $root_of $macro]
+  set root_name [$root getName]
+  if {![dict exists $leaves_of $root_name]} {
+    dict set leaves_of $root_name [leaf_buffers $root]
+  }
+  lassign [centre [[lindex $iterms 0] getBBox]] pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach buffer [dict get $leaves_of $root_name] {
+    lassign [centre [$buffer getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $buffer
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no register leaf of $root_name for $macro"
+  }
+  set feed ""
+  foreach input [$nearest getITerms] {
+    if {[$input isInputSignal]} {
+      set feed [$input getNet]
+    }
+  }
+  set load_pins {}
+  foreach iterm $iterms {
+    $iterm connect $feed
+    lappend load_pins [get_pins "$macro/[[$iterm getMTerm] getName]"]
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$feed getName]] -load_pins $load_pins \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+  incr macro_buffers
+  puts [format "cts: %s clocked from %s, beside leaf buffer %s %.1f um away" $macro [$feed getName] \
+    [$nearest getName] [expr {double($best) / $dbu}]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# With the tree built, the SDC propagates the clocks and counts the port budgets from
+# the register nearest the mean arrival.
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+
+proc report_clocks {file} {
+  # report_clock_skew -clocks fails in this OpenSTA, so every clock is reported at once.
+  utl::teeStringBegin
+  foreach corner {slow fast} {
+    puts "corner $corner"
+    report_clock_skew -setup -scenes $corner -digits 1
+    foreach clock {clk_core clk_ring} {
+      report_clock_latency -clocks $clock -scenes $corner -digits 1
+    }
+  }
+  set text [utl::teeStringEnd]
+  set handle [open $file w]
+  puts $handle $text
+  close $handle
+}
+report_clocks $build/5_cts_clocks_tree.rpt
+
+# TIMING REPAIR
+set before [count_cells]
+repair_design
+set design_cells [expr {[count_cells] - $before}]
+puts "cts: repair_design added $design_cells cells after [expr {[clock seconds] - $start}] s"
+
+set before [count_cells]
+repair_timing -setup -setup_margin 30 -repair_tns 100
+set setup_cells [expr {[count_cells] - $before}]
+puts "cts: setup repair added $setup_cells cells after [expr {[clock seconds] - $start}] s"
+
+# The setup margin covers the step from placement parasitics to global routing, which
+# cost 24 ps in the first run. A hold margin of 20 ps ran past 40% of the cells in
+# buffers (RSZ-0060), so hold keeps 10.
+set before [count_cells]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set hold_cells [expr {[count_cells] - $before}]
+puts "cts: hold repair added $hold_cells cells after [expr {[clock seconds] - $start}] s"
+
+# LEGALISATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $build/5_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_clocks $build/5_cts_clocks.rpt
+report_design_area
+
+set rows {}
+foreach corner {slow fast} {
+  lappend rows [format "%-6s %10.1f %12.1f %10.1f %12.1f" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+
+# The commit registers are matched by name, as in the timing report of every stage.
+set commit_registers {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  foreach pattern $::env(COMMIT_REGISTERS) {
+    if {[string match $pattern $name]} {
+      lappend commit_registers $register
+      break
+    }
+  }
+}
+set loop_line "commit loop: no register matches $::env(COMMIT_REGISTERS)"
+if {[llength $commit_registers]} {
+  set path [lindex [find_timing_paths -from $commit_registers -to $commit_registers -path_delay max -scenes slow] 0]
+  set loop_line [format "commit loop, %d registers: %.1f ps slack from %s to %s" [llength $commit_registers] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set handle [open $build/5_cts_report.txt w]
+puts $handle "5_cts, mode func, [count_cells] cells (taps not counted)"
+puts $handle [format "%-6s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach row $rows {
+  puts $handle $row
+}
+puts $handle $loop_line
+puts $handle "cells: $placed_cells placed, $enable_cells on scan_en, $tree_cells clock buffers, $macro_buffers SRAM clock buffers, $design_cells from repair_design, $setup_cells from setup repair, $hold_cells from hold repair"
+close $handle
+puts [exec cat $build/5_cts_report.txt]
+puts "cts: done after [expr {[clock seconds] - $start}] s"

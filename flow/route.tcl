@@ -1,0 +1,121 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/qmv"}]
+set sdc [expr {[info exists ::env(ROUTE_SDC_FILE)] ? $::env(ROUTE_SDC_FILE) : "constraints/func.sdc"}]
+set step $::env(ROUTE_STEP)
+set start [clock seconds]
+
+# The router's results depend on the thread count, so it is fixed by the Makefile.
+set_thread_count $::env(THREADS)
+
+# DETAILED ROUTE
+# It starts only from a global route without overflow, and reads that route's guides
+# from the database.
+if {$step eq "detailed"} {
+  set handle [open $build/6_grt_report.txt]
+  set global_report [read $handle]
+  close $handle
+  if {![regexp -line {^overflow (\d+)} $global_report -> overflow]} {
+    error "route: no overflow figure in $build/6_grt_report.txt"
+  }
+  if {$overflow > 0} {
+    error "route: global route left $overflow overflowing tracks, detailed route not started"
+  }
+  read_db $build/6_grt.odb
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $build/7_route_drc.rpt -verbose 1
+  write_db $build/7_route.odb
+
+  set violations 0
+  if {[file exists $build/7_route_drc.rpt]} {
+    set handle [open $build/7_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  set handle [open $build/7_route_report.txt w]
+  puts $handle "7_route: $violations router violations after [expr {[clock seconds] - $start}] s"
+  close $handle
+  puts [exec cat $build/7_route_report.txt]
+  exit
+}
+
+# READ
+suppress_message STA 1212
+read_db $build/5_cts.odb
+define_corners slow fast
+foreach {corner pvt} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $pvt]
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeram_256x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+
+# LAYERS
+# M1 carries the cells' pins and rails and is left to pin access. The clock stays on
+# M4 to M7, where the tree was estimated.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# M2 and M3 lose most to the rails, the pin access and the cell-level vias, so they get
+# the largest reduction. Above M3 the grid's M5 and M6 straps already take their share.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# GLOBAL ROUTE
+# Overflow is allowed here so that the database and the congestion report are written,
+# and the detailed step then refuses to start.
+utl::teeStringBegin
+global_route -congestion_iterations 50 -congestion_report_file $build/6_grt_congestion.rpt \
+  -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+set overflow 0
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+  error "route: no total overflow in the global route's report"
+}
+puts "route: global route done after [expr {[clock seconds] - $start}] s, overflow $overflow"
+write_db $build/6_grt.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+set rows {}
+foreach corner {slow fast} {
+  lappend rows [format "%-6s %10.1f %12.1f %10.1f %12.1f" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+
+set commit_registers {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  foreach pattern $::env(COMMIT_REGISTERS) {
+    if {[string match $pattern $name]} {
+      lappend commit_registers $register
+      break
+    }
+  }
+}
+set loop_line "commit loop: no register matches $::env(COMMIT_REGISTERS)"
+if {[llength $commit_registers]} {
+  set path [lindex [find_timing_paths -from $commit_registers -to $commit_registers -path_delay max -scenes slow] 0]
+  set loop_line [format "commit loop, %d registers: %.1f ps slack from %s to %s" [llength $commit_registers] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set handle [open $build/6_grt_report.txt w]
+puts $handle "6_grt, mode func, global routing parasitics"
+puts $handle [format "%-6s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach row $rows {
+  puts $handle $row
+}
+puts $handle $loop_line
+puts $handle "overflow $overflow"
+close $handle
+puts [exec cat $build/6_grt_report.txt]
+puts "route: done after [expr {[clock seconds] - $start}] s"
