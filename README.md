@@ -17,8 +17,9 @@ around the commit channel, the token store column and the transmit band east.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through global placement;
-clock trees, routing and the whole sign-off run are the next work.
+The design is **not signed off**. CI takes it through global placement, and
+one run reached detailed routing; GDS and the whole sign-off run are the next
+work.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,10 +40,13 @@ run that decided something.
 
 ## Open items
 
-- Scan stitching, clock trees, hold repair, routing, GDS and the whole
-  sign-off run are not built yet, so no sign-off figure exists.
-- The commit loop has 139.2 ps of slack at placement, under the 150 ps that
-  the base revision must keep for the merge ECO.
+- Scan stitching, the clock trees, hold repair and routing exist as stages
+  and reached detailed routing once (run first-pass-1: overflow 0, three M4
+  spacing violations between abutted token SRAMs, WNS +11.1 ps and hold
+  -5.1 ps at global route). GDS and the whole sign-off run are not built yet,
+  so no sign-off figure exists.
+- The commit loop has 139.2 ps of slack at placement and 58.2 ps at global
+  route, under the 150 ps that the base revision must keep for the merge ECO.
 - The pipeline Murphi model checks a stronger token rule than the RTL's
   one-cycle hold. With the built rule a PATH_RESPONSE was seen to wait six
   cycles when it also lost its bank, and a steady stream of pipe 0 responses
@@ -84,6 +88,7 @@ also needs Debian's `rumur`.
 
     make synth                 # build/qmv/1_synth.v and its timing summary
     make place                 # floorplan, grid, scan swap, placement, timing
+    make scan cts global-route route   # the later stages, one database each
     make check-place           # the placed design against the floorplan and scan targets
     make bench                 # the twelve testbench runs on the RTL
     make path-map-test         # path mapping at every BANKS from 6 to 10
