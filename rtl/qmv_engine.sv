@@ -141,6 +141,7 @@ module qmv_engine #(
   logic [2:0][3:0]  cm_bank;
   logic [2:0][6:0]  cm_row;
   logic [2:0][63:0] cm_entry;
+  logic [2:0][63:0] cm_forward;    // loop copy of cm_entry
   logic [2:0]       history_valid;
   logic [2:0][9:0]  history_path;
   logic [2:0][63:0] history_entry;
@@ -158,6 +159,7 @@ module qmv_engine #(
   logic [1:0][14:0] rq_ctag;
   logic [1:0][11:0] rq_atag;
   logic [1:0][15:0] rq_len3;
+  logic [1:0][15:0] rq_forward_len3;   // copy for the loop adders
   logic [1:0]       rq_resp;
   logic [1:0]       rq_match_stored;
   logic [1:0]       rq_match_challenge;
@@ -525,6 +527,7 @@ module qmv_engine #(
     end
     if (rd_valid[2] && tx_rd_challenge)
       tx_rq_token <= tx_rd_token;
+    rq_forward_len3 <= rd_len3;
     rq_same_01 <= rd_path[0] == rd_path[1];
     rq_same_02 <= rd_path[0] == rd_path[2];
     rq_same_12 <= rd_path[1] == rd_path[2];
@@ -554,6 +557,7 @@ module qmv_engine #(
       .ctag              (rq_ctag[p]),
       .atag              (rq_atag[p]),
       .len3              (rq_len3[p]),
+      .forward_len3      (rq_forward_len3[p]),
       .response          (rq_resp[p]),
       .match_stored      (rq_match_stored[p]),
       .match_challenge   (rq_match_challenge[p]),
@@ -563,7 +567,8 @@ module qmv_engine #(
       .stage_entry       (rq_entry[p]),
       .forward_take      (rq_forward_take[p]),
       .forward_keep      (rq_forward_keep[p]),
-      .forward_entry     (cm_entry),
+      .forward_entry     (cm_forward),
+      .forward_base      (cm_entry),
       .commit            (commit[p]),
       .new_entry         (new_entry[p]),
       .base_state        (base_state[p]),
@@ -586,7 +591,8 @@ module qmv_engine #(
     .stage_entry    (rq_entry[2]),
     .forward_take   (rq_forward_take[2]),
     .forward_keep   (rq_forward_keep[2]),
-    .forward_entry  (cm_entry),
+    .forward_entry  (cm_forward),
+    .forward_base   (cm_entry),
     .contend        (contend[2]),
     .commit         (commit[2]),
     .granted        (tx_granted),
@@ -675,6 +681,15 @@ module qmv_engine #(
     end
     if (rq_valid[2] && tx_rq_challenge)
       tx_cm_token <= tx_rq_token;
+  end
+
+  // LOOP COPY OF THE COMMIT REGISTERS
+  // The rule logic of the commit units reads its own copy, so the bank write
+  // data, history and verdicts do not load the loop. It has no enable, which
+  // also keeps synthesis from merging it with cm_entry. Its value is used
+  // only after a commit, when both copies hold the same entry.
+  always_ff @(posedge clk) begin
+    cm_forward <= new_entry;
   end
 
   // WRITE-BACK HISTORY
