@@ -119,8 +119,9 @@ second review, raised against the plan after the first fixes. The fixes are in
      - The base revision keeps at least 150 ps of commit-loop slack at
        sign-off. The second revision is a carry-save row and a mux with two
        flops.
-     - Commit-loop slack recorded in each timing run (139.2 ps at placement
-       in trial-place-b10, so the reserve is still open), sign-off timing
+     - Commit-loop slack recorded in each timing run (156.6 ps at placement
+       in loop-place-1, 58.2 ps at global route in first-pass-1 on the earlier
+       RTL, so the reserve is still open), sign-off timing
        check of the second revision
    * - 11
      - Path 1,000 at 6 banks gave row 166, which wraps to row 38 on the seven

@@ -493,9 +493,14 @@ loop has less than the reserve:
        ``cm_entry[16]``
      - 75.5
 
-The reserve of 150 ps is open. The paths from the registered forward selects
-run through the base select into the adder, so the second revision's
-carry-save row lengthens them too, and they need the same reserve.
+These figures are those of run trial-place-b10. The commit units now form
+the rules and the saturating credit sum for each of the four base sources in
+parallel and select last, and a free-running copy of the commit registers
+feeds only the rule logic. In run loop-place-1 the loop has 156.6 ps of slack
+(``cm_forward[64]`` to ``cm_entry[78]``) and the paths into the commit
+registers 120.6 ps, with setup WNS +36.8 ps. The reserve of 150 ps at sign-off
+is still open, because the clock tree of run first-pass-1 (on the earlier RTL)
+took about 80 ps of loop slack through skew.
 
 Port budgets
 ------------

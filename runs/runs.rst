@@ -65,6 +65,17 @@ reports it.
      - 0
      - 3
      - 11,645
+   * - loop-place-1
+     - 10
+     - placement
+     - 31,608
+     - 36.8
+     - 0
+     - -14.8
+     - 156.6
+     -
+     -
+     - 10,884
 
 Records of the runs that decided something:
 
@@ -72,3 +83,4 @@ Records of the runs that decided something:
   placement, and the choice of BANKS.
 - ``first_pass.rst``: scan stitching, the clock tree and routing of the
   placed trial design.
+- ``commit_loop.rst``: the commit units evaluated for each forward source.

@@ -23,15 +23,15 @@ work.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 888 ps | WNS +46.5 ps at placement, ideal clocks | trial-place-b10 |
-| commit loop slack at sign-off | at least 150 ps | 139.2 ps at placement | trial-place-b10 |
+| clk_core period, SS | 888 ps | WNS +36.8 ps at placement, ideal clocks | loop-place-1 |
+| commit loop slack at sign-off | at least 150 ps | 156.6 ps at placement; 58.2 ps at global route before the loop change | loop-place-1, first-pass-1 |
 | throughput | 2.25 G descriptors/s (2.0 per cycle) | 2.000 per cycle, 2.252 G/s at 888 ps | bench `+test=workload` |
 | descriptor-to-verdict latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | utilisation at the floorplan | 52% | 52% (cells, taps and macros over the core) | trial-place-b10 |
 | outline | 1.5:1, west and east long | die 120.42 x 180.63 um | trial-place-b10 |
-| size | about 48,000 cells; corrected to about 38,000 (estimate, see the plan) | 30,728 synthesised, 29,911 placed (before the tree and hold repair) | trial-place-b10 |
+| size | about 48,000 cells; corrected to about 38,000 (estimate, see the plan) | 32,409 synthesised, 31,608 placed; 40,414 after the tree and hold repair before the loop change | loop-place-1, first-pass-1 |
 | SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | trial-place-b10 |
-| SLVT share | at most 25% of cells | 8.4% | trial-place-b10 synthesis |
+| SLVT share | at most 25% of cells | 8.1% | loop-place-1 synthesis |
 | static IR drop | within 3% per rail | not analysed yet | |
 | setup and hold in both modes, extracted | no violation | not run (no routed layout yet) | |
 
@@ -45,8 +45,9 @@ run that decided something.
   spacing violations between abutted token SRAMs, WNS +11.1 ps and hold
   -5.1 ps at global route). GDS and the whole sign-off run are not built yet,
   so no sign-off figure exists.
-- The commit loop has 139.2 ps of slack at placement and 58.2 ps at global
-  route, under the 150 ps that the base revision must keep for the merge ECO.
+- The commit loop has 156.6 ps of slack at placement (loop-place-1). The
+  first pass through the tree, on the RTL before the loop change, lost about
+  80 ps of it to clock skew, so the 150 ps reserve at sign-off is open.
 - The pipeline Murphi model checks a stronger token rule than the RTL's
   one-cycle hold. With the built rule a PATH_RESPONSE was seen to wait six
   cycles when it also lost its bank, and a steady stream of pipe 0 responses
@@ -55,7 +56,9 @@ run that decided something.
   core configuration's load enable, the ring's settle window and the
   configuration acknowledge compare), and three of the 20 control mutants (a
   counter bit, the snapshot acknowledge flag and one round-robin pointer
-  value). The bars are met with 26 of 30 and 17 of 20 caught.
+  value), and after the commit-loop change one more control mutant (the
+  stale-entry replacement term of one forward source). The bars are met with
+  26 of 30 and 16 of 20 caught.
 - The ring-started sweep relies on the receive front never leaving S2 empty
   for more than three cycles while it holds accepted requests.
 - The control unit bench times out at power-up for some seeds at reset lengths
