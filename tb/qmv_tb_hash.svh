@@ -1,4 +1,4 @@
-  // Helpers that read no bench state are static methods, so the simulator compiles each of them
+  // Functions that read no bench state are static methods, so the simulator compiles each of them
   // once instead of inlining it into every test.
   class bench_library;
 

@@ -663,7 +663,7 @@
     wait_sweep_done(sweeps_before);
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   task automatic send_rx(int p, bit [383:0] desc, int at, bit [7:0] want = 8'h00);
     if (p == 0)
       rx_stim0.push_back('{desc: desc, not_before: at, want: want});

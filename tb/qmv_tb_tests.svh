@@ -803,7 +803,7 @@
     snapshot_check("after the sweep");
   endtask
 
-  // RESET HELPERS
+  // RESET TASKS
   function automatic int taken_total();
     return rx_taken[0] + rx_taken[1] + tx_taken;
   endfunction

@@ -10,7 +10,7 @@ module tb_qmv_control;
   localparam int COUNTERS = 15;
   localparam int HISTORY = 512;
   localparam int OFFSETS = 48;
-  localparam int LEAD = 48;
+  localparam int SPAN = 48;
   localparam logic [5:0] NODE = 6'h11;
   localparam logic [1:0] KIND_IDLE = 2'd0;
   localparam logic [1:0] KIND_READ = 2'd1;
@@ -782,7 +782,7 @@ module tb_qmv_control;
 
     // Ring reset alone in every cycle of a configuration transfer
     background_percent = 60;
-    for (int step = -2 * LEAD; step < 2 * offset; step++) begin
+    for (int step = -2 * SPAN; step < 2 * offset; step++) begin
       old_epoch = epoch_period;
       new_epoch = $urandom();
       legal_epoch[new_epoch] = 1'b1;
@@ -793,12 +793,12 @@ module tb_qmv_control;
       wait_ring(1);
       fork
         begin
-          #(LEAD * CORE_PERIOD);
+          #(SPAN * CORE_PERIOD);
           ring_access(KIND_WRITE, ((step & 1) == 0) ? ADDRESS_EPOCH_PERIOD : ADDRESS_CONTROL,
                       ((step & 1) == 0) ? new_epoch : 32'h1, dropped, value);
         end
         begin
-          #((step + 2 * LEAD) * CORE_HALF + $urandom_range(CORE_HALF - 1, 0));
+          #((step + 2 * SPAN) * CORE_HALF + $urandom_range(CORE_HALF - 1, 0));
           pulse_ring_reset();
           wait_ring_ready();
         end
@@ -811,7 +811,7 @@ module tb_qmv_control;
     end
 
     // Core reset alone in every cycle of a configuration transfer
-    for (int step = -2 * LEAD; step < 2 * offset; step++) begin
+    for (int step = -2 * SPAN; step < 2 * offset; step++) begin
       new_epoch = $urandom();
       legal_epoch[new_epoch] = 1'b1;
       pulses_before = sweep_pulses;
@@ -824,13 +824,13 @@ module tb_qmv_control;
       wait_ring(1);
       fork
         begin
-          #(LEAD * CORE_PERIOD);
+          #(SPAN * CORE_PERIOD);
           ring_access(KIND_WRITE, ((step & 1) == 0) ? ADDRESS_EPOCH_PERIOD : ADDRESS_CONTROL,
                       ((step & 1) == 0) ? new_epoch : 32'h1, dropped, value);
           poll_status_during_core_reset();
         end
         begin
-          #((step + 2 * LEAD) * CORE_HALF + $urandom_range(CORE_HALF - 1, 0));
+          #((step + 2 * SPAN) * CORE_HALF + $urandom_range(CORE_HALF - 1, 0));
           pulse_core_reset();
         end
       join
@@ -843,7 +843,7 @@ module tb_qmv_control;
 
     // Core reset and ring reset alone in every cycle of a snapshot transfer
     for (int domain = 0; domain < 2; domain++) begin
-      for (int step = -2 * LEAD; step < 2 * offset; step++) begin
+      for (int step = -2 * SPAN; step < 2 * offset; step++) begin
         events_percent = 90;
         wait_core(40);
         events_percent = 0;
@@ -860,13 +860,13 @@ module tb_qmv_control;
         valid_read_value.delete();
         fork
           begin
-            #(LEAD * CORE_PERIOD);
+            #(SPAN * CORE_PERIOD);
             ring_access(KIND_WRITE, ADDRESS_CONTROL, 32'h2, request_dropped, value);
             request_time = $time - RING_HALF;
             watch_counter_copies();
           end
           begin
-            #((step + 2 * LEAD) * CORE_HALF + $urandom_range(CORE_HALF - 1, 0));
+            #((step + 2 * SPAN) * CORE_HALF + $urandom_range(CORE_HALF - 1, 0));
             if (domain == 0) begin
               pulse_ring_reset();
               wait_ring_ready();
