@@ -10,6 +10,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES = constraints/func.sdc constraints/shift.sdc
@@ -28,7 +29,7 @@ export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
 export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place scan cts global-route route check-place early ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place scan cts global-route route final signoff check-place early ci-flow ci clean-flow FORCE
 
 all: place
 
@@ -39,10 +40,13 @@ scan: $(BUILD_DIR)/4_scan.odb
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/7_route.odb
+final: $(BUILD_DIR)/8_final.gds
 ci-flow: synth place check-place
 
 -include model/model.mk
 -include tb/bench.mk
+-include tests/checks.mk
+-include tests/scan_shift/scan_shift.mk
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs and settings change, never on
@@ -153,6 +157,24 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.inputs
 	ROUTE_STEP=detailed $(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl > $(BUILD_DIR)/7_route.log 2>&1 || { tail -20 $(BUILD_DIR)/7_route.log; exit 1; }
 	@test -f $@
 	@cat $(BUILD_DIR)/7_route_report.txt
+
+# FINAL DATABASE AND GDS
+$(BUILD_DIR)/8_final.inputs: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$@,$< flow/final.tcl flow/picture.tcl flow/stream.py,$(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.inputs
+	rm -f $@ $(BUILD_DIR)/8_final.odb
+	$(OPENROAD) -exit -no_init flow/final.tcl > $(BUILD_DIR)/8_final.log 2>&1 || { tail -20 $(BUILD_DIR)/8_final.log; exit 1; }
+	$(PYTHON_EXE) flow/stream.py > $(BUILD_DIR)/8_stream.log 2>&1 || { tail -20 $(BUILD_DIR)/8_stream.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/8_stream.log
+
+# SIGN-OFF
+# The whole sign-off run on the final database and GDS, then the project's own checks.
+SIGNOFF_OUT = build/signoff/qmv
+
+signoff: final
+	signoff run signoff/qmv.toml --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks
 
 # CHECKS
 check-place: $(BUILD_DIR)/3_place.odb

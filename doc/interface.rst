@@ -299,7 +299,7 @@ Receive descriptor
    * - [1]
      - PATH_RESPONSE present
    * - [0]
-     - PATH_CHALLENGE present (carried, no effect in this block)
+     - PATH_CHALLENGE present (not read by this block)
 
 
 Key hash and path mapping

@@ -199,6 +199,23 @@ proc report_clocks {file} {
 }
 report_clocks $build/5_cts_clocks_tree.rpt
 
+# COMMIT LOOP RESERVE
+# The second revision adds about 100 ps to the commit loop, so the loop is repaired to
+# 150 ps of slack here. The bound is the flow's own and sign-off times the loop against
+# the clock alone.
+set commit_registers {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  foreach pattern $::env(COMMIT_REGISTERS) {
+    if {[string match $pattern $name]} {
+      lappend commit_registers $register
+      break
+    }
+  }
+}
+set commit_reserve 150
+set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - $commit_reserve}] -from $commit_registers -to $commit_registers
+
 # TIMING REPAIR
 set before [count_cells]
 repair_design
@@ -217,6 +234,8 @@ set before [count_cells]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set hold_cells [expr {[count_cells] - $before}]
 puts "cts: hold repair added $hold_cells cells after [expr {[clock seconds] - $start}] s"
+
+unset_path_exceptions -from $commit_registers -to $commit_registers
 
 # LEGALISATION
 detailed_placement
@@ -237,17 +256,6 @@ foreach corner {slow fast} {
     [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
 }
 
-# The commit registers are matched by name, as in the timing report of every stage.
-set commit_registers {}
-foreach register [all_registers -cells] {
-  set name [get_full_name $register]
-  foreach pattern $::env(COMMIT_REGISTERS) {
-    if {[string match $pattern $name]} {
-      lappend commit_registers $register
-      break
-    }
-  }
-}
 set loop_line "commit loop: no register matches $::env(COMMIT_REGISTERS)"
 if {[llength $commit_registers]} {
   set path [lindex [find_timing_paths -from $commit_registers -to $commit_registers -path_delay max -scenes slow] 0]

@@ -183,18 +183,14 @@ for inst, y in zip(column_a, stack(len(column_a), bank_height)):
 for inst, y in zip(column_b, stack(len(column_b), bank_height)):
     placements.append((inst, column_b_x, y, "R0"))
 
-# Token pairs stand flush with the south and north core edges, so no rows remain beyond them.
-# A gap between the pairs that the keep-outs do not close but that is under 14 um is closed
-# instead by stacking all four from the south edge.
-pair_height = 2 * token_height
-token_gap = core_height - 2 * pair_height
-if token_gap < 0:
-    sys.exit(f"floorplan: the core is {-token_gap:.1f} um too short for the token column")
-south_pair = core_lly
-north_pair = snap_down(core_ury - pair_height, TRACK_STEP)
-if 2 * HALO <= token_gap < MIN_ROW:
-    north_pair = south_pair + pair_height
-token_rows = [south_pair, south_pair + token_height, north_pair, north_pair + token_height]
+# The token SRAMs stand in one column from the south core edge, two keep-outs (2.16 um)
+# apart, on the M4 tracks. Abutted, their M4 pin and obstruction shapes met across the
+# seam, and the first detailed route left three M4 spacing violations there
+# (first-pass-1). The gap is all keep-out, so no row segment forms in it.
+token_pitch = snap_up(token_height + 2 * HALO, TRACK_STEP)
+token_rows = [core_lly + index * token_pitch for index in range(len(tokens))]
+if token_rows[-1] + token_height > core_ury:
+    sys.exit(f"floorplan: the core is {token_rows[-1] + token_height - core_ury:.1f} um too short for the token column")
 for inst, y in zip(tokens, token_rows):
     placements.append((inst, token_x, y, "R0"))
 

@@ -119,20 +119,5 @@ report_tns
 puts "place: done after [expr {[clock seconds] - $start}] s"
 
 # PICTURE
-# save_image needs the GUI, so a second session draws the database off screen.
-set die [$block getDieArea]
-set width_um [expr {double([$die dx]) / $dbu}]
-set height_um [expr {double([$die dy]) / $dbu}]
-set picture_script $build/3_place_picture.tcl
-set channel [open $picture_script w]
-puts $channel "read_db $build/3_place.odb"
-puts $channel "gui::set_display_controls {Nets/Power} visible false"
-puts $channel "gui::set_display_controls {Nets/Ground} visible false"
-puts $channel "gui::set_display_controls {Instances/Physical/*} visible false"
-puts $channel "save_image -area {0 0 $width_um $height_um} -resolution [expr {$width_um / 800.0}] $build/3_place.png"
-puts $channel "exit"
-close $channel
-exec env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $picture_script >@ stdout 2>@ stderr
-if {![file exists $build/3_place.png]} {
-  error "place: no picture written"
-}
+source flow/picture.tcl
+draw_layout $build/3_place.odb $build/3_place.png $build/3_place_picture.tcl

@@ -22,6 +22,13 @@ if {$step eq "detailed"} {
   }
   read_db $build/6_grt.odb
   set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # FILL AND DECAP
+  # Decap cells carry M1 shapes, so they go in before the router and not after it.
+  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement
   detailed_route -output_drc $build/7_route_drc.rpt -verbose 1
   write_db $build/7_route.odb
 
@@ -80,6 +87,39 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $r
   error "route: no total overflow in the global route's report"
 }
 puts "route: global route done after [expr {[clock seconds] - $start}] s, overflow $overflow"
+
+# COMMIT REGISTERS
+set commit_registers {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  foreach pattern $::env(COMMIT_REGISTERS) {
+    if {[string match $pattern $name]} {
+      lappend commit_registers $register
+      break
+    }
+  }
+}
+
+# REPAIR ON GLOBAL ROUTES
+# The routed clock nets left fast-corner hold 12 ps short where the tree's estimate had
+# met it (route-1), so hold is repaired again on the global routes. The commit loop keeps
+# the reserve bound of the tree stage while buffers go in.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - 150}] -from $commit_registers -to $commit_registers
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+unset_path_exceptions -from $commit_registers -to $commit_registers
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $build/6_grt_congestion_repair.rpt -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+  error "route: no total overflow in the incremental global route's report"
+}
+check_placement
+puts "route: repair and incremental route done after [expr {[clock seconds] - $start}] s, overflow $overflow"
 write_db $build/6_grt.odb
 
 # REPORTS
@@ -91,16 +131,6 @@ foreach corner {slow fast} {
     [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
 }
 
-set commit_registers {}
-foreach register [all_registers -cells] {
-  set name [get_full_name $register]
-  foreach pattern $::env(COMMIT_REGISTERS) {
-    if {[string match $pattern $name]} {
-      lappend commit_registers $register
-      break
-    }
-  }
-}
 set loop_line "commit loop: no register matches $::env(COMMIT_REGISTERS)"
 if {[llength $commit_registers]} {
   set path [lindex [find_timing_paths -from $commit_registers -to $commit_registers -path_delay max -scenes slow] 0]

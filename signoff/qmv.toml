@@ -1,10 +1,11 @@
-include = "signoff/qmv.limits.toml"
+include = ["signoff/qmv.limits.toml", "signoff/qmv_bumps.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/qmv/1_synth.v"
-odb = "build/qmv/3_place.odb"
+odb = "build/qmv/8_final.odb"
+gds = "build/qmv/8_final.gds"
 
 # MODES
 [[mode]]
@@ -30,6 +31,49 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched by location after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_control.u_core_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "core reset pin, asserted and released through the core domain's two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_control.u_ring_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "ring reset pin, asserted and released through the ring domain's two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.core_reset_q", "u_control.ring_reset_q"]
+modes = ["func"]
+reason = "each domain sees the other's registered reset through a two-flop synchroniser of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.snap_req", "u_control.snap_ack", "u_control.u_config_xfer.xfer_req", "u_control.u_config_xfer.u_ack_sync.d"]
+reason = "toggle request and acknowledge of the snapshot and configuration handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.snapshot"]
+to = ["ring_out_data"]
+reason = "counter holding register, written before the acknowledge toggles and read by the ring side only after it sees the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_config_xfer.xfer_data"]
+reason = "configuration word held stable from the request toggle until the core's acknowledge, loaded only on the synchronised request"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["rx0_desc[0]", "rx1_desc[0]"]
+reason = "flag bit 0 (PATH_CHALLENGE present) is part of the descriptor format but no rule of this block reads it"
 
 # PORTS
 # Every input, clocks included, is driven by BUFx4_ASAP7_75t_R and every output drives 4 fF.
