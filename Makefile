@@ -29,7 +29,7 @@ export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
 export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place scan cts global-route route final signoff check-place early ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place scan cts global-route route final signoff congestion-map own-checks own-checks-rtl own-checks-placed check-place early ci-flow ci clean-flow FORCE
 
 all: place
 
@@ -158,6 +158,20 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.inputs
 	@test -f $@
 	@cat $(BUILD_DIR)/7_route_report.txt
 
+# CONGESTION MAP
+$(BUILD_DIR)/6_grt_congestion.inputs: $(BUILD_DIR)/6_grt.odb FORCE
+	$(call stamp,$@,$< flow/congestion.tcl flow/heatmap.py,$(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/6_grt_congestion.png: $(BUILD_DIR)/6_grt_congestion.inputs
+	rm -f $@ $(BUILD_DIR)/6_grt_congestion.csv
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -threads $(THREADS) flow/congestion.tcl > $(BUILD_DIR)/6_grt_congestion.log 2>&1
+	@test -s $(BUILD_DIR)/6_grt_congestion.csv || { tail -20 $(BUILD_DIR)/6_grt_congestion.log; exit 1; }
+	$(PYTHON) flow/heatmap.py $(BUILD_DIR)/6_grt_congestion.csv $@ --columns x0,y0,x1,y1,value \
+	  --width-um $$(awk '/^floorplan: die/ {print $$3}' $(BUILD_DIR)/2_floorplan.log) \
+	  --height-um $$(awk '/^floorplan: die/ {print $$5}' $(BUILD_DIR)/2_floorplan.log) --scale 0 100 --bin-um 3
+
+congestion-map: $(BUILD_DIR)/6_grt_congestion.png
+
 # FINAL DATABASE AND GDS
 $(BUILD_DIR)/8_final.inputs: $(BUILD_DIR)/7_route.odb FORCE
 	$(call stamp,$@,$< flow/final.tcl flow/picture.tcl flow/stream.py,$(shell $(OPENROAD) -version))
@@ -173,8 +187,42 @@ $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.inputs
 SIGNOFF_OUT = build/signoff/qmv
 
 signoff: final
-	signoff run signoff/qmv.toml --out $(SIGNOFF_OUT)
-	$(MAKE) own-checks
+	signoff run signoff/qmv.toml --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) own-checks OWN_STAGE=8_final || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# A check that fails is a miss. A miss listed in signoff/pending under qmv:own:KEY is
+# reported and passes, and a listed check that passes fails until its row is removed.
+OWN_STAGE ?= 8_final
+
+define own_check
+	@listed=$$(grep -s "^qmv:own:$(1) " signoff/pending); \
+	if $(MAKE) --no-print-directory $(2); then \
+	  if [ -n "$$listed" ]; then echo "own check $(1): PASS but listed in signoff/pending, remove the row"; exit 1; fi; \
+	  echo "own check $(1): PASS"; \
+	elif [ -n "$$listed" ]; then \
+	  echo "own check $(1): MISS, listed: $${listed#* }"; \
+	else \
+	  echo "own check $(1): FAIL"; exit 1; \
+	fi
+endef
+
+own-checks-rtl:
+	$(call own_check,four_state,four-state)
+	$(call own_check,four_state_bad_input,four-state-bad-input)
+	$(call own_check,token_wait,token-wait)
+
+own-checks-placed:
+	$(call own_check,floorplan,check-place)
+	$(call own_check,floorplan_bad_input,-C tests/floorplan_check BUILD_DIR=$(BUILD_DIR))
+	$(call own_check,layout_placed,check-layout STAGE=3_place)
+	$(call own_check,layout_bad_input,check-layout-bad-input)
+
+own-checks: own-checks-rtl own-checks-placed
+	$(call own_check,layout,check-layout STAGE=$(OWN_STAGE))
+	$(call own_check,scan_shift,scan-shift SCAN_SHIFT_STAGE=$(OWN_STAGE))
+	$(call own_check,scan_shift_bad_input,scan-shift-bad-input SCAN_SHIFT_STAGE=$(OWN_STAGE))
 
 # CHECKS
 check-place: $(BUILD_DIR)/3_place.odb
@@ -193,10 +241,10 @@ clean-flow:
 CI_OUT = build/signoff-ci
 
 ci:
-	signoff run signoff/qmv.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/qmv.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) ci-flow
-	$(MAKE) -C tests/floorplan_check BUILD_DIR=$(BUILD_DIR)
 	signoff run signoff/qmv.toml --early $(BUILD_DIR)/3_place.odb --out $(CI_OUT)/early
+	$(MAKE) own-checks-rtl own-checks-placed
 	$(MAKE) path-map-test
 	/usr/bin/python3 -m pytest -q model/tests
 

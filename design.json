@@ -75,15 +75,14 @@
       "+test=workload",
       "+test=migration",
       "+test=same_path",
-      "+test=credit",
       "+test=conflicts",
-      "+test=backpressure",
       "+test=sweep",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=ring",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/interface.rst",

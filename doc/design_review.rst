@@ -28,7 +28,7 @@ second review, raised against the plan after the first fixes. The fixes are in
      - Read and write edges fixed. A request whose RD is cycle r merges CM r-1
        and r at RQ, from each requester's commit register and one history
        register, and CM r+1 at CM.
-     - Pipeline model, ``+test=same_path``, ``+test=credit``
+     - Pipeline model, ``+test=same_path``
    * - 2
      - BOUND at a1 opened PENDING at a2 and a challenge made it CHALLENGED.
        A delayed a1 packet then reopened PENDING at a1, the next a2 packet
@@ -67,7 +67,9 @@ second review, raised against the plan after the first fixes. The fixes are in
        SRAM wait one cycle at AR. The review's bound of two cycles cannot be
        met, because up to four write slots can already be reserved at the
        first refusal. The specification bounds the wait at four cycles.
-     - ``+test=conflicts``, which checks the wait
+     - ``+test=conflicts``, which checks the wait, and ``+test=token_wait``
+       (fails: 6 cycles after two bank losses, 16 cycles for pipe 1 behind
+       pipe 0 responses)
    * - 6
      - A core reset alone during a counter read cleared the synchronously reset
        holding register at a ``clk_core`` edge while the ring sampled it,
@@ -88,7 +90,7 @@ second review, raised against the plan after the first fixes. The fixes are in
      - medium
      - RQ compares with the stored token and with the challenge data in CM,
        and CM picks by that request's grant.
-     - Pipeline model, ``+test=credit`` (response one cycle behind a granted
+     - Pipeline model, ``+test=same_path`` (response one cycle behind a granted
        and a denied challenge)
    * - 8
      - A registered ``rx0_ready`` was still high at the first edge after
@@ -109,7 +111,7 @@ second review, raised against the plan after the first fixes. The fixes are in
      - high
      - A two-entry skid at the east edge, so the ready comes from a flop there.
      - Sign-off timing check (port budgets, ``func``, slow corner),
-       ``+test=backpressure`` (transmit at full rate)
+       ``+test=random`` (transmit at full rate)
    * - 10
      - Summing pipe 1's credit into pipe 0's needs a carry-save row ahead of
        the adder (about 100 ps), since two flops rule out a registered pre-sum.

@@ -747,39 +747,48 @@ added to the specification, and each counterexample becomes a testbench case.
        connections on one path index
    * - ``+test=same_path``
      - Same-path requests at distances 0 to 5 on both pipes and the transmit
-       port, races and transmit priority
-   * - ``+test=credit``
-     - Credit arithmetic, saturation, sends against the sign test, and a
-       response one cycle behind a granted or denied challenge
+       port, races and transmit priority. Then credit arithmetic, saturation,
+       sends against the sign test, and a response one cycle behind a granted
+       or denied challenge
    * - ``+test=conflicts``
-     - Bank and token conflicts, token reservations against responses, and the
+     - Bank and token conflicts, the round-robin order on every bank after
+       each possible winner, token reservations against responses, and the
        bound on a response's wait
-   * - ``+test=backpressure``
-     - ``vdp_ready`` low and toggling, full skids, transmit at full rate
    * - ``+test=sweep``
      - Ring sweep in mid-traffic with ``vd0_ready`` low
    * - ``+test=reset_core``
-     - Core reset alone at the minimum length, in mid-traffic and in each
-       cycle of a snapshot transfer, with accesses at the first edge of the
-       reset and in the first cycle after it
+     - Core reset alone at the minimum length, in mid-traffic, in each cycle
+       of a snapshot transfer (with a counter read in every ring cycle) and of
+       a configuration transfer, with accesses at the first edge of the reset
+       and in the first cycle after it
    * - ``+test=reset_ring``
      - Ring reset alone at the minimum length, in each cycle of a
        configuration transfer, with words at its first edge and in the first
        cycle after it
    * - ``+test=reset_both``
      - Both resets at the minimum length, together and overlapped, from random
-       start states
+       start states, and a core reset inside a long ring reset
    * - ``+test=ring``
      - All registers, replies, passing words, snapshot and configuration
    * - ``+test=random``
-     - Random traffic against the reference model
+     - ``vdp_ready`` low and toggling, full skids and transmit at full rate,
+       then random traffic against the reference model
+   * - ``+test=token_wait``
+     - A response that loses its bank twice and then meets four reserved token
+       writes, and a pipe 1 response behind a stream of pipe 0 responses to
+       its token SRAM, against the four-cycle bound on the token read wait
+   * - ``+test=status_reset``
+     - STATUS read in every ring cycle across core resets, with and without a
+       configuration transfer under way
 
 ``make path-map-test`` checks the path mapping at each bank count from 6 to
 10 over all 65,536 hash values. Port traces of the workload are kept for the
 cycle-exact comparison after any restructuring and for the second revision.
 
-The twelve testbench runs and ``make path-map-test`` pass on the RTL, and
-the workload's figures are given under Latency and rate.
+Ten of the twelve testbench runs and ``make path-map-test`` pass on the RTL,
+and the workload's figures are given under Latency and rate. The runs
+``+test=token_wait`` and ``+test=status_reset`` fail on the RTL and stand in
+``tb/pending``.
 
 Model results
 -------------
@@ -834,8 +843,12 @@ and gives pipe 0 the token SRAM first. With the built rule the model found a
 response that loses its bank twice and is then refused four times, a wait of
 six cycles, and with pipe 0 always first a steady stream of pipe 0 responses
 to one token SRAM can hold pipe 1's responses to that SRAM indefinitely.
-Both are open: the specification's bound of four cycles holds only for
-refusals by reservations, and the pipe 1 case is not yet covered by a test.
+Both are open. The specification's text bounds only the refusals by
+reservations at four, its table of meeting requests gives a wait of at most
+four cycles, and it gives pipe 1's wait behind pipe 0 no bound at all.
+``+test=token_wait`` drives the two patterns and holds the whole wait to four
+cycles. It measures 6 cycles, and 16 cycles for pipe 1 behind 16 pipe 0
+responses.
 
 
 Second revision

@@ -24,9 +24,15 @@ if {$step eq "detailed"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 
   # FILL AND DECAP
-  # Decap cells carry M1 shapes, so they go in before the router and not after it.
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  # Decap cells carry M1 shapes, so they go in before the router and not after it. A gap
+  # takes the threshold flavour of its neighbours, so every flavour is offered.
+  set fill_cells {}
+  foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
   global_connect
   check_placement
   detailed_route -output_drc $build/7_route_drc.rpt -verbose 1

@@ -84,6 +84,8 @@ module qmv_config_xfer (
     end
   end
 
-  assign pending = busy | queued;
+  // The hold counts too, since queued follows it by one cycle and STATUS bit 1 must
+  // read 1 whenever bit 2 does
+  assign pending = busy | queued | handshake_hold;
 
 endmodule

@@ -24,25 +24,25 @@ module qmv_crc16 #(
 
   // CONTRIBUTION OF EACH SLICE BIT
   // Bits go in most significant first, so the slice is already in stream order.
-  function automatic logic [SLICE_BITS-1:0][15:0] columns();
+  function automatic logic [SLICE_BITS*16-1:0] columns();
     logic [15:0] state;
-    logic [SLICE_BITS-1:0][15:0] result;
+    logic [SLICE_BITS*16-1:0] result;
     state = shift(16'h0, 1'b1);
     result = '0;
     for (int position = MESSAGE_BITS - 1; position >= 0; position--) begin
       if (position >= 8 * FIRST_BYTE && position < 8 * (FIRST_BYTE + SLICE_BYTES))
-        result[SLICE_BITS - 1 - (position - 8 * FIRST_BYTE)] = state;
+        result[16 * (SLICE_BITS - 1 - (position - 8 * FIRST_BYTE)) +: 16] = state;
       state = shift(state, 1'b0);
     end
     return result;
   endfunction
 
-  localparam logic [SLICE_BITS-1:0][15:0] COLUMNS = columns();
+  localparam logic [SLICE_BITS*16-1:0] COLUMNS = columns();
 
   function automatic logic [SLICE_BITS-1:0] taps(input logic [3:0] bit_index);
     logic [SLICE_BITS-1:0] result;
     for (int index = 0; index < SLICE_BITS; index++)
-      result[index] = COLUMNS[index][bit_index];
+      result[index] = COLUMNS[16 * index + bit_index];
     return result;
   endfunction
 

@@ -30,25 +30,25 @@ module qmv_crc32c #(
   endfunction
 
   // CONTRIBUTION OF EACH SLICE BIT
-  function automatic logic [SLICE_BITS-1:0][31:0] columns();
+  function automatic logic [SLICE_BITS*32-1:0] columns();
     logic [31:0] state;
-    logic [SLICE_BITS-1:0][31:0] result;
+    logic [SLICE_BITS*32-1:0] result;
     state = shift(32'h0, 1'b1);
     result = '0;
     for (int position = MESSAGE_BITS - 1; position >= 0; position--) begin
       if (position >= 8 * FIRST_BYTE && position < 8 * (FIRST_BYTE + SLICE_BYTES))
-        result[slice_index(position)] = state;
+        result[32 * slice_index(position) +: 32] = state;
       state = shift(state, 1'b0);
     end
     return result;
   endfunction
 
-  localparam logic [SLICE_BITS-1:0][31:0] COLUMNS = columns();
+  localparam logic [SLICE_BITS*32-1:0] COLUMNS = columns();
 
   function automatic logic [SLICE_BITS-1:0] taps(input logic [4:0] bit_index);
     logic [SLICE_BITS-1:0] result;
     for (int index = 0; index < SLICE_BITS; index++)
-      result[index] = COLUMNS[index][bit_index];
+      result[index] = COLUMNS[32 * index + bit_index];
     return result;
   endfunction
 

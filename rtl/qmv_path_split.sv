@@ -12,19 +12,19 @@ module qmv_path_split #(
   // and one correction step replaces the divider. The tables are ANDed with a
   // one-hot digit because an indexed lookup becomes a ROM in synthesis, which
   // moves the register ahead of it behind the table.
-  function automatic logic [10:0][31:0] digit_table(input int scale);
-    logic [10:0][31:0] result;
+  function automatic logic [11*32-1:0] digit_table(input int scale);
+    logic [11*32-1:0] result;
     logic [10:0] entry;
     for (int value = 0; value < 32; value++) begin
       entry = {7'((value * scale) / BANKS), 4'((value * scale) % BANKS)};
       for (int index = 0; index < 11; index++)
-        result[index][value] = entry[index];
+        result[32 * index + value] = entry[index];
     end
     return result;
   endfunction
 
-  localparam logic [10:0][31:0] HIGH_DIGIT = digit_table(32);
-  localparam logic [10:0][31:0] LOW_DIGIT = digit_table(1);
+  localparam logic [11*32-1:0] HIGH_DIGIT = digit_table(32);
+  localparam logic [11*32-1:0] LOW_DIGIT = digit_table(1);
 
   logic [10:0] high;
   logic [10:0] low;
@@ -35,8 +35,8 @@ module qmv_path_split #(
   assign low_select = 32'b1 << path[4:0];
 
   for (genvar index = 0; index < 11; index++) begin : g_digit
-    assign high[index] = |(HIGH_DIGIT[index] & high_select);
-    assign low[index] = |(LOW_DIGIT[index] & low_select);
+    assign high[index] = |(HIGH_DIGIT[32 * index +: 32] & high_select);
+    assign low[index] = |(LOW_DIGIT[32 * index +: 32] & low_select);
   end
 
   // REMAINDER CORRECTION

@@ -94,3 +94,9 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "qmv_engine"
+text = ["if (!cm_valid[2])"]
+reason = "At 10 banks the capacity is 1,024 paths, so every 10-bit transmit path index is in range and a transmit request in CM always holds cm_valid[2]. The zero credit of an out-of-range request needs BANKS of 7 or less."

@@ -86,6 +86,8 @@ module qmv_tb;
   `include "qmv_tb_score.svh"
   `include "qmv_tb_ports.svh"
   `include "qmv_tb_tests.svh"
+  `include "qmv_tb_token.svh"
+  `include "qmv_tb_status.svh"
 
   // CLOCKS
   // clk_ring starts at a phase that no clk_core edge ever meets.
@@ -134,16 +136,22 @@ module qmv_tb;
     case (test_name)
       "workload": test_workload();
       "migration": test_migration();
-      "same_path": test_same_path();
-      "credit": test_credit();
+      "same_path": begin
+        test_same_path();
+        test_credit();
+      end
       "conflicts": test_conflicts();
-      "backpressure": test_backpressure();
       "sweep": test_sweep();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "ring": test_ring();
-      "random": test_random();
+      "random": begin
+        test_backpressure();
+        test_random();
+      end
+      "token_wait": test_token_wait();
+      "status_reset": test_status_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

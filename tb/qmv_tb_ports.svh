@@ -266,6 +266,15 @@
   logic s_ring_out_valid;
   logic [47:0] s_ring_out_data;
 
+  // Replies to reads of this node, kept while a test asks for them.
+  typedef struct {
+    int        t;
+    bit [7:0]  addr;
+    bit [31:0] data;
+  } reply_t;
+  reply_t read_replies [$];
+  bit reply_logging = 1'b0;
+
   always @(negedge clk_ring) begin
     s_ring_out_valid = ring_out_valid;
     s_ring_out_data = ring_out_data;
@@ -352,6 +361,9 @@
 
     // a word taken before this edge is judged before this edge's reset level is
     ring_check(prev_valid, prev_word, prev_class, s_ring_out_valid, s_ring_out_data);
+    if (reply_logging && prev_valid && prev_class == RING_PASS && s_ring_out_valid && prev_word[47:46] == 2'd1 &&
+        prev_word[45:40] == 6'h11)
+      read_replies.push_back('{t: ring_cyc, addr: prev_word[39:32], data: s_ring_out_data[31:0]});
     if (prev_id != 0) begin
       ring_done_word = s_ring_out_data;
       ring_done_valid = s_ring_out_valid;

@@ -24,6 +24,22 @@
   bit [63:0] last_word [3];
   int last_latency [3];
 
+  // Latencies by requester and transfer edge, kept while a test asks for them.
+  typedef struct {
+    int who;
+    int t_xfer;
+    int latency;
+  } latency_t;
+  latency_t latency_log [$];
+  bit latency_logging = 1'b0;
+
+  function automatic int latency_at(int who, int t_xfer);
+    foreach (latency_log[i])
+      if (latency_log[i].who == who && latency_log[i].t_xfer == t_xfer)
+        return latency_log[i].latency;
+    return -1;
+  endfunction
+
   typedef struct {
     int t;
     int lane;
@@ -138,6 +154,8 @@
                      cyc - r.t_xfer, latency_limit, req_text(r)));
     last_word[p] = word;
     last_latency[p] = cyc - r.t_xfer;
+    if (latency_logging)
+      latency_log.push_back('{who: p, t_xfer: r.t_xfer, latency: cyc - r.t_xfer});
     if (r.want[7] && word[6:0] != r.want[6:0])
       fail($sformatf("pipe %0d verdict %s, the test expects verdict %0d with flags %b, for %s", p, word_text(p, word),
                      r.want[1:0], r.want[6:2], req_text(r)));
@@ -163,6 +181,8 @@
                      latency_limit, req_text(r)));
     last_word[TX] = r.word;
     last_latency[TX] = cyc - r.t_xfer;
+    if (latency_logging)
+      latency_log.push_back('{who: TX, t_xfer: r.t_xfer, latency: cyc - r.t_xfer});
     if (r.want[2] && {gnt, retry} != r.want[1:0])
       fail($sformatf("grant %s, the test expects gnt %0d retry %0d, for %s", word_text(TX, r.word), r.want[1],
                      r.want[0], req_text(r)));

@@ -404,6 +404,23 @@
     send_rx(0, pkt(d, d3, 100), s + 5 * PERIOD / 2, want_rx(VD_HOLD, 1, 0, 1));
     send_rx(1, pkt(y, y.addr, 100), sx + 5 * PERIOD / 2, want_rx(VD_FORWARD, 1));
     wait_quiet(8);
+
+    // Another connection one cycle behind a granted send on a stale PENDING entry. Its base
+    // is the transmit commit, which keeps the old epoch, so the packet installs its own
+    // connection. The pipe 1 case runs 10 cycles later, since the transmit port takes one
+    // request a cycle.
+    t = cyc + 6;
+    for (int p = 0; p < 2; p++) begin
+      conn_t m;
+      conn_t n;
+      m = conn_on(fresh_path_in_bank(p), 0);
+      n = conn_on(m.path, 1);
+      send_rx(p, pkt(m, m.addr, 100), t + 10 * p, want_rx(VD_FORWARD, 1));
+      send_rx(p, pkt(m, addr_other_than(m.addr), 400), t + 10 * p + 3, want_rx(VD_HOLD, 1, 0, 1));
+      send_tx(m.path, 10, 1'b0, 64'd0, t + 10 * p + 3 + 5 * PERIOD / 2, WANT_GRANT);
+      send_rx(p, pkt(n, n.addr, 100), t + 10 * p + 3 + 5 * PERIOD / 2, want_rx(VD_FORWARD, 1));
+    end
+    wait_quiet(8);
     snapshot_check("after the migration cases");
   endtask
 
@@ -638,6 +655,52 @@
       stall_expected += 3;
     end
 
+    // round-robin order on every bank after each possible winner: a lone request of
+    // requester w, then all three on other rows of the bank in the next cycle, which pass
+    // in the order w+1, w+2, w
+    latency_logging = 1'b1;
+    for (int b = 0; b < banks; b++) begin
+      for (int w = 0; w < 3; w++) begin
+        int paths [4];
+        int sent [3];
+        int a;
+        for (int i = 0; i < 4; i++)
+          paths[i] = fresh_path_in_bank(b);
+        a = cyc + 8;
+        for (int r = 0; r < 3; r++) begin
+          int at;
+          at = (r == TX) ? a - 1 : a - 2;
+          sent[r] = at;
+          if (r == w) begin
+            if (r == TX) begin
+              send_tx(paths[3], 10, 1'b0, 64'd0, at - 1, WANT_GRANT);
+            end else begin
+              conn_t lone;
+              lone = conn_on(paths[3], 0);
+              send_rx(r, pkt(lone, lone.addr, 100), at - 1, want_rx(VD_FORWARD, 1));
+            end
+          end
+          if (r == TX) begin
+            send_tx(paths[r], 10, 1'b0, 64'd0, at, WANT_GRANT);
+          end else begin
+            conn_t c;
+            c = conn_on(paths[r], 0);
+            send_rx(r, pkt(c, c.addr, 100), at, want_rx(VD_FORWARD, 1));
+          end
+        end
+        wait_quiet(2);
+        for (int k = 0; k < 3; k++) begin
+          int r;
+          r = (w + 1 + k) % 3;
+          check(latency_at(r, sent[r]) == 9 + k,
+                $sformatf("bank %0d after a lone %s: %s took %0d cycles, expected %0d as number %0d of the round-robin order",
+                          b, who_name(w), who_name(r), latency_at(r, sent[r]), 9 + k, k + 1));
+        end
+        stall_expected += 3;
+      end
+    end
+    latency_logging = 1'b0;
+
     // two PATH_RESPONSE reads on one token SRAM
     for (int i = 0; i < 5; i++) begin
       conn_t u;
@@ -856,9 +919,16 @@
     check(value[2:0] == 3'b000, $sformatf("STATUS reads 0x%08h after reset", value));
   endtask
 
+  // A packet of a new connection on a free path, which gets FORWARD.
+  task automatic send_install(int p);
+    conn_t c;
+    c = conn_on(fresh_path(), 0);
+    send_rx(p, pkt(c, c.addr, 100), 0, want_rx(VD_FORWARD, 1));
+  endtask
+
   // TEST: CORE RESET ALONE
   task automatic test_reset_core();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     traffic_setup(16, 1'b0);
 
     // in mid-traffic, traffic held valid through the reset
@@ -885,13 +955,19 @@
       snapshot_check($sformatf("after core reset %0d in traffic", i));
     end
 
-    // in each cycle of a counter snapshot transfer
+    // In each cycle of a counter snapshot transfer. Counter 0 is read in every ring cycle
+    // from the write on, and may return only 0 or the count before the write, never the
+    // copy of an earlier snapshot. A packet on a new path moves counter 0 past that copy.
     for (int k = 0; k < 20; k++) begin
       int id;
       bit done;
       bit [31:0] status;
+      bit [31:0] counted;
+      int write_edge;
       traffic_run(12, 60, 40);
+      send_install(0);
       wait_quiet(4);
+      counted = count_m[0];
       id = ring_next_id;
       done = 1'b0;
       fork
@@ -904,18 +980,66 @@
       join_none
       while (prev_id != id)
         @(ring_tick);
+      write_edge = ring_cyc;
+      read_replies = {};
+      reply_logging = 1'b1;
+      for (int i = 0; i < 16; i++)
+        ring_stim.push_back('{valid: 1'b1, word: ring_word(2'd1, 6'h11, 8'h10, 32'd0), id: 0});
       wait_cycles(k);
       core_reset_pulse(16000);
       while (!done)
         @(ring_tick);
       wait_core_open();
+      reply_logging = 1'b0;
+      check(read_replies.size() == 16, $sformatf("%0d of 16 counter reads answered around a core reset %0d cycles into a snapshot transfer",
+                                                 read_replies.size(), k));
+      foreach (read_replies[i])
+        check(read_replies[i].data == 0 || read_replies[i].data == counted,
+              $sformatf("counter 0 read %0d ring cycles after a SNAPSHOT write returned %0d, expected 0 or %0d, with a core reset %0d cycles into the transfer",
+                        read_replies[i].t - write_edge, read_replies[i].data, counted, k));
       repeat (4) @(ring_tick);
       ring_status(status);
       check(!status[0], $sformatf("snapshot still valid after a core reset %0d cycles into its transfer", k));
       traffic_run(6, 100, 100);
+      send_install(0);
       wait_quiet(4);
       stall_known = 1'b0;
       snapshot_check($sformatf("after core reset %0d cycles into a snapshot transfer", k));
+    end
+
+    // In each cycle of a configuration transfer: a core reset k clk_core cycles after the
+    // ring edge that sampled an EPOCH_PERIOD write. The ring resends after the reset, so the
+    // core then runs with the written period and refreshes an entry once it has passed.
+    for (int k = 0; k < 27; k += 3) begin
+      int id;
+      bit done;
+      bit [31:0] period;
+      conn_t e;
+      int t;
+      period = (k % 2 == 0) ? 32'd64 : 32'd96;
+      config_settle();
+      id = ring_next_id;
+      done = 1'b0;
+      fork
+        begin
+          bit v;
+          bit [47:0] w;
+          ring_send(ring_word(2'd2, 6'h11, 8'h03, period), v, w);
+          done = 1'b1;
+        end
+      join_none
+      while (prev_id != id)
+        @(ring_tick);
+      wait_cycles(k);
+      core_reset_pulse(16000);
+      while (!done)
+        @(ring_tick);
+      wait_core_open();
+      e = conn_on(fresh_path(), 0);
+      t = cyc + 6;
+      send_rx(0, pkt(e, e.addr, 100), t, want_rx(VD_FORWARD, 1));
+      send_rx(0, pkt(e, e.addr, 100), t + int'(period) + 20, want_rx(VD_FORWARD, 1));
+      wait_quiet(4);
     end
   endtask
 
@@ -985,6 +1109,34 @@
       stall_known = 1'b0;
       snapshot_check($sformatf("after reset %0d of both domains", i));
     end
+
+    // A core reset inside a long ring reset. The ring cannot resend, so the core runs with
+    // the reset value of EPOCH_PERIOD and not with the short period that the ring sent
+    // before: no refresh after one short period and no replacement after two and a half.
+    set_epoch_period(512);
+    wait_cycles(20);
+    #((1 + $urandom_range(3997)) * 1ps);
+    rst_ring_n = 1'b0;
+    wait_cycles(40);
+    core_reset_pulse(16000);
+    wait_core_open();
+    begin
+      conn_t e;
+      conn_t e2;
+      int t;
+      e = conn_on(fresh_path(), 0);
+      e2 = conn_on(e.path, 1);
+      t = cyc + 6;
+      send_rx(0, pkt(e, e.addr, 100), t, want_rx(VD_FORWARD, 1));
+      send_rx(0, pkt(e, e.addr, 100), t + 600, want_rx(VD_FORWARD, 0));
+      send_rx(1, pkt(e2, e2.addr, 100), t + 1400, want_rx(VD_FORWARD, 0, 0, 0, 0, 1));
+      wait_quiet(4);
+    end
+    #((1 + $urandom_range(3997)) * 1ps);
+    rst_ring_n = 1'b1;
+    ring_defaults_check();
+    stall_known = 1'b0;
+    snapshot_check("after a core reset inside a ring reset");
 
     // scan_mode bypasses the reset synchronisers: with both reset pins high it
     // must not reset either domain, so traffic carries on with ready high.

@@ -1,0 +1,94 @@
+BUILD_DIR ?= build/qmv
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+IVERILOG ?= iverilog
+VVP ?= vvp
+
+.PHONY: four-state four-state-bad-input four-state-compile check-layout check-layout-bad-input
+
+# FOUR-STATE SIMULATION
+# The RTL with every input unknown until the resets, then idle.
+FOUR_STATE_DIR = $(BUILD_DIR)/four_state
+FOUR_STATE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FOUR_STATE_SOURCES = tests/four_state/four_state_tb.sv $(FOUR_STATE_RTL) sim/fakeregfile_128x64.v sim/fakeram_256x64.v
+FOUR_STATE_TIMEOUT = 600
+
+four-state-compile:
+	@test -n "$(FOUR_STATE_RTL)" || { echo "four_state: FAIL, no RTL files in design.json"; exit 1; }
+	@mkdir -p $(FOUR_STATE_DIR)
+	@rm -f $(FOUR_STATE_DIR)/four_state.vvp
+	@$(IVERILOG) -g2012 -s four_state_tb -o $(FOUR_STATE_DIR)/four_state.vvp $(FOUR_STATE_SOURCES) \
+	  > $(FOUR_STATE_DIR)/compile.log 2>&1 \
+	  || { grep -E "error|sorry" $(FOUR_STATE_DIR)/compile.log | head -20; \
+	       echo "four_state: FAIL, Icarus cannot compile the RTL (see $(FOUR_STATE_DIR)/compile.log)"; exit 1; }
+
+# Every control output must be known in every cycle after the resets.
+four-state: four-state-compile
+	@timeout $(FOUR_STATE_TIMEOUT) $(VVP) -n $(FOUR_STATE_DIR)/four_state.vvp > $(FOUR_STATE_DIR)/run.log 2>&1; \
+	status=$$?; grep "^four_state\|^FOUR STATE" $(FOUR_STATE_DIR)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^FOUR STATE PASS" $(FOUR_STATE_DIR)/run.log \
+	   || grep -q "^FOUR STATE FAIL" $(FOUR_STATE_DIR)/run.log; then \
+	  echo "four_state: FAIL (simulator exit $$status, see $(FOUR_STATE_DIR)/run.log)"; exit 1; \
+	fi
+
+# A run in which either reset is never applied must fail with an unknown control output.
+four-state-bad-input: four-state-compile
+	@for reset in core ring; do \
+	  log=$(FOUR_STATE_DIR)/skip_$$reset.log; \
+	  timeout $(FOUR_STATE_TIMEOUT) $(VVP) -n $(FOUR_STATE_DIR)/four_state.vvp +skip_reset=$$reset > $$log 2>&1; \
+	  echo "without the $$reset reset:"; grep "^four_state\|^FOUR STATE" $$log; \
+	  grep -q "^FOUR STATE FAIL" $$log && grep -q "is X or Z" $$log \
+	    || { echo "four_state_bad_input: FAIL, the run without the $$reset reset is not caught"; exit 1; }; \
+	done
+	@echo "four_state_bad_input: PASS"
+
+# LAYOUT METRICS
+# The database of one stage is read as it stands and never rebuilt from here. Stages
+# before the clock tree have no skew or insertion delay to measure.
+LAYOUT_CHECK_THREADS ?= 4
+LAYOUT_STAGES_WITHOUT_TREE = 2_floorplan 3_place 4_scan
+LAYOUT_BAD_DIR = $(BUILD_DIR)/check_layout_bad
+LAYOUT_CHECK = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD_DIR) COMMIT_REGISTERS="$(COMMIT_REGISTERS)" \
+  $(OPENROAD) -python -exit -no_init -threads $(LAYOUT_CHECK_THREADS) flow/check_layout.py
+
+check-layout:
+	@test -n "$(STAGE)" || { echo "check_layout: FAIL, give STAGE, for example STAGE=5_cts"; exit 1; }
+	@test -f $(BUILD_DIR)/$(STAGE).odb || { echo "check_layout: FAIL, $(BUILD_DIR)/$(STAGE).odb is missing"; exit 1; }
+	@rm -f $(BUILD_DIR)/check_layout_$(STAGE).txt
+	@$(LAYOUT_CHECK) $(BUILD_DIR)/$(STAGE).odb $(if $(filter $(STAGE),$(LAYOUT_STAGES_WITHOUT_TREE)),--no-clock) \
+	  --out $(BUILD_DIR)/check_layout_$(STAGE).txt > $(BUILD_DIR)/check_layout_$(STAGE).log 2>&1; \
+	status=$$?; \
+	if [ -f $(BUILD_DIR)/check_layout_$(STAGE).txt ]; then cat $(BUILD_DIR)/check_layout_$(STAGE).txt; \
+	else tail -20 $(BUILD_DIR)/check_layout_$(STAGE).log; fi; \
+	if [ $$status -ne 0 ]; then echo "check_layout: FAIL, $(STAGE)"; exit 1; fi
+
+# The placed database passes without a tree. It must fail when its missing tree is not
+# declared, and a copy with 40 % of the cells in SLVT must fail on the SLVT share.
+check-layout-bad-input:
+	@test -f $(BUILD_DIR)/3_place.odb \
+	  || { echo "check_layout_bad_input: FAIL, $(BUILD_DIR)/3_place.odb is missing"; exit 1; }
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	@$(LAYOUT_CHECK) $(BUILD_DIR)/3_place.odb --no-clock --out $(LAYOUT_BAD_DIR)/clean.txt \
+	  > $(LAYOUT_BAD_DIR)/clean.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BAD_DIR)/clean.log; \
+	       echo "check_layout_bad_input: FAIL, the placed database does not pass"; exit 1; }
+	@if $(LAYOUT_CHECK) $(BUILD_DIR)/3_place.odb --out $(LAYOUT_BAD_DIR)/no_tree.txt \
+	     > $(LAYOUT_BAD_DIR)/no_tree.log 2>&1; then \
+	  echo "check_layout_bad_input: FAIL, the placed database passes without --no-clock"; exit 1; fi
+	@grep "MISS" $(LAYOUT_BAD_DIR)/no_tree.txt
+	@for clock in clk_core clk_ring; do \
+	  grep -q "^check_layout: MISS $$clock has no clock tree" $(LAYOUT_BAD_DIR)/no_tree.txt \
+	    || { echo "check_layout_bad_input: FAIL, the missing $$clock tree is not reported"; exit 1; }; \
+	done
+	@$(OPENROAD) -python -exit -no_init tests/layout_check/slvt_swap.py $(BUILD_DIR)/3_place.odb \
+	  $(LAYOUT_BAD_DIR)/slvt.odb 40 > $(LAYOUT_BAD_DIR)/slvt_swap.log 2>&1 \
+	  || { tail -5 $(LAYOUT_BAD_DIR)/slvt_swap.log; exit 1; }
+	@grep "^slvt_swap" $(LAYOUT_BAD_DIR)/slvt_swap.log
+	@if $(LAYOUT_CHECK) $(LAYOUT_BAD_DIR)/slvt.odb --no-clock --out $(LAYOUT_BAD_DIR)/slvt.txt \
+	     > $(LAYOUT_BAD_DIR)/slvt.log 2>&1; then \
+	  echo "check_layout_bad_input: FAIL, the SLVT copy passes"; exit 1; fi
+	@grep "MISS" $(LAYOUT_BAD_DIR)/slvt.txt
+	@grep -q "^check_layout: MISS SLVT share" $(LAYOUT_BAD_DIR)/slvt.txt \
+	  || { echo "check_layout_bad_input: FAIL, the SLVT share is not reported"; exit 1; }
+	@echo "check_layout_bad_input: PASS"
