@@ -28,6 +28,13 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
 read_slang --top qmv -G BANKS=$::env(BANKS) --ignore-assertions -j $::env(THREADS) {*}$::env(RTL_FILES)
 hierarchy -check -top qmv
 
+# KEPT REGISTERS
+# t_in_range has no reset and, at full capacity, a constant data input, so
+# opt_dff would fold it to 1, a value it takes only at its first load. The
+# rtl check compares from any start state, so an init value keeps the
+# register until the flops are named, and is then removed.
+setattr -set init 1'b0 w:u_tx.t_in_range
+
 # COARSE
 # Synchronous resets stay in the data logic (opt -nosdff), so that a register
 # with both a reset and an enable keeps one enable that includes the reset,
@@ -57,11 +64,16 @@ opt -full -nosdff
 techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -fast -nosdff
 chformal -remove
-opt_clean -purge
+opt_clean
 
 # REGISTER NAMES
-splitnets
+# Flops are named before the purge, while each net still carries the name of
+# the register that drives it. The purge keeps the alphabetically first alias
+# instead (g_credit in place of u_engine.g_credit).
 yosys rename -wire {t:$_*DFF*}
+opt_clean -purge
+splitnets
+setattr -unset init w:u_tx.t_in_range
 
 # CLOCK GATES
 # SE is tied low here. The floorplan stage connects it to scan_en.

@@ -49,19 +49,19 @@ reason = "ring reset pin, asserted and released through the ring domain's two-fl
 
 [[crossing]]
 scheme = "reset"
-from = ["u_control.core_reset_q", "u_control.ring_reset_q"]
+from = ["u_control.u_core_reset_sync.reset_q", "u_control.u_ring_reset_sync.reset_q"]
 modes = ["func"]
 reason = "each domain sees the other's registered reset through a two-flop synchroniser of its own"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.snap_req", "u_control.snap_ack", "u_control.u_config_xfer.xfer_req", "u_control.u_config_xfer.u_ack_sync.d"]
+from = ["u_control.u_snapshot_request.snap_req", "u_control.u_snapshot.snap_ack", "u_control.u_config_xfer.xfer_req", "u_control.u_core_config.xfer_ack"]
 reason = "toggle request and acknowledge of the snapshot and configuration handshakes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.snapshot"]
-to = ["ring_out_data"]
+from = ["u_control.u_snapshot.snapshot"]
+to = ["u_control.u_ring_node.ring_out_data"]
 reason = "counter holding register, written before the acknowledge toggles and read by the ring side only after it sees the acknowledge"
 
 [[crossing]]
