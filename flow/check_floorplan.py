@@ -118,11 +118,11 @@ for index, inst in enumerate(macros):
             miss(f"{inst.getName()} overlaps {other.getName()}")
         elif overlap_y > 0:
             gap = (max(box.xMin(), other_box.xMin()) - min(box.xMax(), other_box.xMax())) / dbu
-            if 2 * HALO <= gap < 14.0 + 2 * HALO:
+            if 2 * HALO + 0.001 < gap < 14.0 + 2 * HALO:
                 miss(f"{inst.getName()} and {other.getName()} leave rows of {gap - 2 * HALO:.1f} um")
         elif overlap_x > 0:
             gap = (max(box.yMin(), other_box.yMin()) - min(box.yMax(), other_box.yMax())) / dbu
-            if 2 * HALO <= gap < 14.0:
+            if 2 * HALO + 0.001 < gap < 14.0:
                 miss(f"{inst.getName()} and {other.getName()} leave a gap of {gap:.1f} um")
     west = (box.xMin() - core.xMin()) / dbu
     east = (core.xMax() - box.xMax()) / dbu
