@@ -21,9 +21,8 @@ CLOCK_PERIOD_PS = 888
 SYNTH_VT = LVT SLVT
 CLOCK_GATE_MIN_FLOPS = 4
 
-# The commit registers of the engine, by name. Bits 0 and 1 of cm_commit take
-# the name of their alias verdicts[p].committed.
-COMMIT_REGISTERS = u_engine.cm_* u_engine.tx_cm_* u_engine.verdicts*.committed*
+# The commit registers of the engine, by name.
+COMMIT_REGISTERS = u_engine.cm_* u_engine.tx_cm_*
 
 export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
 export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS
@@ -47,6 +46,7 @@ ci-flow: synth place check-place
 -include tb/bench.mk
 -include tests/checks.mk
 -include tests/scan_shift/scan_shift.mk
+-include flow/handoff.mk
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs and settings change, never on
@@ -192,12 +192,12 @@ signoff: final
 	exit $$status
 
 # OWN CHECKS
-# A check that fails is a miss. A miss listed in signoff/pending under qmv:own:KEY is
+# A check that fails is a miss. A miss listed in signoff/pending under own:KEY is
 # reported and passes, and a listed check that passes fails until its row is removed.
 OWN_STAGE ?= 8_final
 
 define own_check
-	@listed=$$(grep -s "^qmv:own:$(1) " signoff/pending); \
+	@listed=$$(grep -s "^own:$(1) " signoff/pending); \
 	if $(MAKE) --no-print-directory $(2); then \
 	  if [ -n "$$listed" ]; then echo "own check $(1): PASS but listed in signoff/pending, remove the row"; exit 1; fi; \
 	  echo "own check $(1): PASS"; \

@@ -171,40 +171,53 @@ hand-off gives each chain's length, order and inversion.
 Hand-off views
 ==============
 
-Each revision is to be handed off with the views below, built by the Makefile
-from a clean checkout. The Makefile has no target for them yet, and none of
-them exists now. The flow stops at global placement, and the only layout it
-produces is the placed database of the base revision (``build/qmv/3_place.odb``,
-from ``make place``).
+``make handoff`` builds the views of a revision from its final database
+(``build/qmv/8_final.odb``) into ``build/qmv/handoff/``. It then reads them back
+in a session of their own and writes ``summary.txt`` beside them, with the
+outline, pin and arc counts and the clock insertion of each model. The views
+were last built on the routed database of the base revision, which is not
+signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 60 20
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-     - Now
-   * - GDS
-     - Final layout, SRAM and cell views merged
-     - not built
-   * - LEF
-     - Abstract with the outline, pins, obstructions on M1 to M7 and the
-       supply straps on M8 and M9
-     - not built
-   * - Liberty
-     - Timing model at SS, TT and FF. Each corner is written in a separate
-       session and from constraints without a driving cell, so the chip's
-       driver is counted once.
-     - not built
-   * - Netlist
-     - Final Verilog netlist with scan stitched
-     - not built
-   * - SPEF
-     - Parasitics for each corner, from the sign-off extraction
-     - not built
-   * - SDC
-     - Constraints for ``func`` and ``shift``
-     - not built
+   * - ``qmv.gds``
+     - Final layout with the cell views merged. The SRAM macros are empty
+       cells, because the kit has no layout for them.
+   * - ``qmv.lef``
+     - Abstract with the outline and the signal pins. M1 to M8 are obstructed
+       over the whole outline. M9 holds only the VDD and VSS straps, which are
+       the supply pins, and has no obstruction, so the chip can land its vias on
+       them. Chip signals must not be routed over the block on M9.
+   * - ``qmv_slow.lib``, ``qmv_fast.lib``
+     - Timing models of the ``func`` mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C), with the supplies as power pins
+   * - ``qmv.v``
+     - Netlist with scan stitched, without fill, decap and tap cells
+   * - ``qmv_pg.v``
+     - The same netlist with supply pins and every physical cell
+   * - ``qmv_slow.spef``, ``qmv_fast.spef``
+     - Parasitics extracted from the routed database with the kit's RC rules
+   * - ``qmv_func.sdc``, ``qmv_shift.sdc``
+     - Constraints of each mode, with every port delay written against the
+       register clock pin nearest the mean clock arrival at both corners
+
+Notes on the models:
+
+- Each model is written in a session that holds only its own corner. With both
+  corners loaded, the fast model takes the slow clock-to-output, about 160 ps
+  too late.
+- The models are written from the ``func`` constraints without their driving
+  cell, so the chip counts its own drivers once, on the clock ports and the
+  data inputs. Port delays, loads and derates are not part of a model.
+- There is no ``shift`` model and no TT model. Scan shift is timed at the chip
+  on the netlist with its SPEF and ``qmv_shift.sdc``.
+- ASAP7 has one set of RC rules, so both SPEF files hold the same parasitics.
+- The SRAM macros have only a typical view, so their arcs in both models are
+  typical figures (*estimate*).
 
 With them come the feed-point list, the scan chain description, and the
 cycle-by-cycle comparison of the two revisions' port traces on the workload.

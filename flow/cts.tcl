@@ -175,10 +175,93 @@ dict for {macro iterms} $pins_of {
     [$nearest getName] [expr {double($best) / $dbu}]]
 }
 
+# PORT REGISTERS AT THE MEAN ARRIVAL
+# Port budgets count from the mean clock arrival, and registers on port paths must stay
+# within 5% of the period of it. Port registers behind a shallow gated branch came out
+# early (the transmit skid 69 ps before the mean in full-pass-1), so each leaf net of
+# early port registers gets a buffer ahead of them, one per round. The latencies come
+# from the SDC's own measure, before the SDC is read again with the tree built, since a
+# port delay with a reference pin cannot be set twice.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk_|rst_|scan_)} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs [get_ports -filter "direction == output" {rx* vd* tx_* rtt_* ring_*}]
+# Each search frees the paths of the one before, so each is read at once.
+set port_clock_pins {}
+foreach direction {-from -to} ports [list $data_inputs $data_outputs] {
+  foreach path [find_timing_paths $direction $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        dict set port_clock_pins "[get_full_name [$pin instance]]/CLK" 1
+      }
+    }
+  }
+}
+puts "cts: [dict size $port_clock_pins] registers on port paths"
+
+# The first measure sets the clocks propagated, and only the next one sees the tree.
+foreach clock {clk_core clk_ring} {
+  ::clock_arrival::measure $clock
+}
+set early_limit 20e-12
+set port_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set early {}
+  foreach clock {clk_core clk_ring} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means slow]
+    dict for {pin corners} $pins {
+      set pin_name [get_full_name $pin]
+      if {[dict exists $port_clock_pins $pin_name] && [dict get $corners slow] < $mean - $early_limit} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin_name
+      }
+    }
+  }
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net pin_names} $early {
+    set x 0
+    set y 0
+    foreach pin_name $pin_names {
+      lassign [centre [[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getBBox]] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set count [llength $pin_names]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net] -load_pins [get_pins $pin_names] \
+      -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+      -buffer_name port_clock_buffer -net_name port_clock
+    incr port_buffers
+  }
+  puts "cts: round $round delayed [dict size $early] leaf nets of early port registers"
+  estimate_parasitics -placement
+}
+foreach clock {clk_core clk_ring} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach corner {slow fast} {
+    set mean [dict get $means $corner]
+    set offsets {}
+    dict for {pin corners} $pins {
+      if {[dict exists $port_clock_pins [get_full_name $pin]]} {
+        lappend offsets [expr {([dict get $corners $corner] - $mean) * 1e12}]
+      }
+    }
+    puts [format "cts: %s %s port registers from %.1f to %.1f ps of the mean %.1f ps" $clock $corner \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [expr {$mean * 1e12}]]
+  }
+}
+
 # CONSTRAINTS AFTER THE TREE
 # With the tree built, the SDC propagates the clocks and counts the port budgets from
 # the register nearest the mean arrival.
-set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
@@ -270,7 +353,7 @@ foreach row $rows {
   puts $handle $row
 }
 puts $handle $loop_line
-puts $handle "cells: $placed_cells placed, $enable_cells on scan_en, $tree_cells clock buffers, $macro_buffers SRAM clock buffers, $design_cells from repair_design, $setup_cells from setup repair, $hold_cells from hold repair"
+puts $handle "cells: $placed_cells placed, $enable_cells on scan_en, $tree_cells clock buffers, $macro_buffers SRAM clock buffers, $port_buffers port clock buffers, $design_cells from repair_design, $setup_cells from setup repair, $hold_cells from hold repair"
 close $handle
 puts [exec cat $build/5_cts_report.txt]
 puts "cts: done after [expr {[clock seconds] - $start}] s"

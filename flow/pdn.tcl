@@ -32,11 +32,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
-# The core M5 straps pass over every macro column and land on the macros' M4 supply pins.
+# Each macro draws its whole current through the M5 straps over it. With only the core's
+# 0.12 um straps every 5.4 um, a state bank dropped 25.8 mV on VSS (full-pass-1), so the
+# macros get 0.312 um M5 straps every 2.16 um of their own, tied to the M4 pins below and
+# the M6 straps above (13.0 mV in a trial on the same layout).
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram_256x64} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.312 -spacing 0.096 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 global_connect

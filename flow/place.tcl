@@ -68,6 +68,29 @@ if {[llength $macro_errors]} {
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 puts "place: global placement done after [expr {[clock seconds] - $start}] s"
 
+# TIES AND PORT BUFFERS
+# Synthesis leaves one tie cell for each constant. The constant 1 reached 642 pins
+# across the die from a single tie, 9.8 ns of slew in full-pass-1, so each load now
+# gets a tie beside it.
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+
+# Every data port gets a buffer of its own, which later repair must not take out as
+# a removable buffer.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -inputs -outputs
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers"
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

@@ -108,11 +108,12 @@ foreach register [all_registers -cells] {
 
 # REPAIR ON GLOBAL ROUTES
 # The routed clock nets left fast-corner hold 12 ps short where the tree's estimate had
-# met it (route-1), so hold is repaired again on the global routes. The commit loop keeps
+# met it (tree-2), so slew, setup and hold are repaired again on the global routes. The commit loop keeps
 # the reserve bound of the tree stage while buffers go in.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - 150}] -from $commit_registers -to $commit_registers
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 unset_path_exceptions -from $commit_registers -to $commit_registers
