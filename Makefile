@@ -28,7 +28,7 @@ export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
 export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place scan cts global-route route final signoff congestion-map own-checks own-checks-rtl own-checks-placed check-place early ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place scan cts global-route route eco final signoff congestion-map own-checks own-checks-rtl own-checks-placed check-place early ci-flow ci clean-flow FORCE
 
 all: place
 
@@ -39,6 +39,7 @@ scan: $(BUILD_DIR)/4_scan.odb
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
 final: $(BUILD_DIR)/8_final.gds
 ci-flow: synth place check-place
 
@@ -172,8 +173,20 @@ $(BUILD_DIR)/6_grt_congestion.png: $(BUILD_DIR)/6_grt_congestion.inputs
 
 congestion-map: $(BUILD_DIR)/6_grt_congestion.png
 
+# TIMING ECO
+# Setup and hold that the routed database still misses, with its own extraction,
+# repaired by new and resized cells only, and the changed nets routed again.
+$(BUILD_DIR)/7_eco.inputs: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$@,$< flow/eco.tcl $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.inputs
+	rm -f $@
+	$(OPENROAD) -exit -no_init flow/eco.tcl > $(BUILD_DIR)/7_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/7_eco.log; exit 1; }
+	@test -f $@
+	@cat $(BUILD_DIR)/eco_report.txt
+
 # FINAL DATABASE AND GDS
-$(BUILD_DIR)/8_final.inputs: $(BUILD_DIR)/7_route.odb FORCE
+$(BUILD_DIR)/8_final.inputs: $(BUILD_DIR)/7_eco.odb FORCE
 	$(call stamp,$@,$< flow/final.tcl flow/picture.tcl flow/stream.py,$(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.inputs

@@ -200,8 +200,9 @@ their inputs small.
 
 Port registers must stay within 30 ps of the mean clock arrival, which the
 port budgets below assume. Insertion delay is about 300 ps at SS with the clock
-wires estimated on M5 (*estimate*, since no recorded run has built the tree
-yet). Port delays count from the mean arrival, so latency does not enter the
+wires estimated on M5 (*estimate*). The first trees built (full-pass-1) gave
+a mean arrival of about 320 ps and a latest register or SRAM pin of about
+380 ps at SS. Port delays count from the mean arrival, so latency does not enter the
 port budgets.
 
 
@@ -661,6 +662,15 @@ the M6 straps over half the M7 pitch (1.4 mV), the M7 straps over half the M8
 pitch (0.9 mV) and about 1 mV in via stacks, in the hot region. Every figure in
 this section is an *estimate* until the first drop map from sign-off replaces
 it, and the strap coverage is then adjusted where the map shows the drop.
+
+The first sign-off run (full-pass-1) put every worst point on a state bank:
+25.8 mV (3.69%) on VSS and 23.1 mV on VDD, against 14 mV planned. A bank draws
+its whole current through the M5 straps over it, and the core's 0.12 um straps
+every 5.4 um were the narrow part, which the sheet estimate above leaves out.
+The macro grid now adds 0.312 um M5 straps every 2.16 um over each macro, tied
+to the M4 pins and the M6 straps. On the same layout that gave 13.0 mV
+(1.86%), and doubling the M7 straps instead gave 21.2 mV. ``runs/`` holds the
+trials and the drop of the signed-off layout.
 
 Reset lengths
 -------------

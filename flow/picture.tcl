@@ -1,5 +1,5 @@
 # save_image needs the GUI, so a second session draws the database off screen.
-proc draw_layout {odb png script} {
+proc draw_layout {odb png script {pixels 800}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -10,7 +10,7 @@ proc draw_layout {odb png script} {
   puts $channel "gui::set_display_controls {Nets/Power} visible false"
   puts $channel "gui::set_display_controls {Nets/Ground} visible false"
   puts $channel "gui::set_display_controls {Instances/Physical/*} visible false"
-  puts $channel "save_image -area {0 0 $width_um $height_um} -resolution [expr {$width_um / 800.0}] $png"
+  puts $channel "save_image -area {0 0 $width_um $height_um} -resolution [expr {$width_um / double($pixels)}] $png"
   puts $channel "exit"
   close $channel
   file delete $png

@@ -1,0 +1,179 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/qmv"}]
+set sdc [expr {[info exists ::env(ECO_SDC_FILE)] ? $::env(ECO_SDC_FILE) : "constraints/func.sdc"}]
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/7_route.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build/7_eco.odb"}]
+set start [clock seconds]
+set_thread_count $::env(THREADS)
+
+# READ
+# The routed database is extracted with the kit's RC rules, the one set that serves
+# both corners, and each corner reads the same SPEF.
+suppress_message STA 1212
+read_db $input
+define_process_corner -ext_model_index 0 rc
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+define_corners slow fast
+foreach {corner pvt} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $pvt]
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeram_256x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+# The SPEF goes in ahead of the SDC, as in sign-off, so that the port budgets count
+# from the register nearest the mean arrival with extracted wires. Read after it, the
+# reference register of full-pass-1 read setup 24 ps better than sign-off.
+source $platform/setRC.tcl
+read_spef -corner slow $build/eco.spef
+read_spef -corner fast $build/eco.spef
+set ::clock_tree_built 1
+read_sdc $sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+proc slack_line {label} {
+  return [format "%-8s setup SS %7.1f ps, hold FF %7.1f ps" $label \
+    [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+}
+set before_line [slack_line before]
+puts "eco: $before_line"
+
+# CONNECTIONS BEFORE
+proc connections {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set before [connections]
+
+# REPAIR
+# Fill leaves the rows so that new buffers find room, and every placed cell is
+# locked, so only new and resized cells move. Each fill cell is noted first, so that
+# it can go back where no new or resized cell now stands.
+set fill {}
+set masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set masters [$inst getName] [$master getName]
+  if {[$master isFiller]} {
+    lappend fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+detailed_placement
+foreach inst $locked {
+  if {![catch {$inst getName}]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# WIRES OF CHANGED NETS
+# A net whose pins changed loses its wires and is routed again.
+set after [connections]
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets changed after [expr {[clock seconds] - $start}] s"
+global_route -end_incremental
+
+# With nothing changed the routed database passes on as it is.
+if {$changed == 0} {
+  set handle [open $build/eco_report.txt w]
+  puts $handle "eco: $before_line"
+  puts $handle "eco: no net changed, the routed database is kept"
+  close $handle
+  puts [exec cat $build/eco_report.txt]
+  file copy -force $input $output
+  exit
+}
+
+# FILL
+# Fill goes back wherever its place is still free. The routes around it were made with
+# its M1 shapes in place, while a decap cell put in a new gap broke M1 and M2 spacing to
+# them (515 router violations in a trial on full-pass-1). New gaps take plain filler,
+# which has no M1 shape but the rails.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    dict lappend touched [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set db [ord::get_db]
+set restored 0
+foreach entry $fill {
+  lassign $entry name master_name location orient
+  set master [$db findMaster $master_name]
+  lassign $location x y
+  set x_max [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $touched $y]} {
+    foreach span [dict get $touched $y] {
+      lassign $span low high
+      if {$low < $x_max && $x < $high} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+filler_placement {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+global_connect
+puts "eco: [llength $fill] fill cells noted, $restored put back"
+
+# ROUTE
+check_placement
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+write_db $output
+
+set violations 0
+if {[file exists $build/eco_drc.rpt]} {
+  set handle [open $build/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+estimate_parasitics -placement
+set handle [open $build/eco_report.txt w]
+puts $handle "eco: $before_line"
+puts $handle "eco: $changed nets changed, $violations router violations after [expr {[clock seconds] - $start}] s"
+close $handle
+puts [exec cat $build/eco_report.txt]
