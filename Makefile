@@ -28,7 +28,7 @@ export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
 export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place scan cts global-route route eco final signoff congestion-map own-checks own-checks-rtl own-checks-placed check-place early ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place scan cts global-route route eco final signoff congestion-map own-checks own-checks-rtl own-checks-placed commit-loop drop-map check-place early ci-flow ci clean-flow FORCE
 
 all: place
 
@@ -204,6 +204,19 @@ signoff: final
 	$(MAKE) own-checks OWN_STAGE=8_final || status=1; \
 	exit $$status
 
+# DROP MAPS
+# Static drop of each rail from the last sign-off run, in mV below VDD (0.7 V at TT)
+# and above VSS.
+drop-map:
+	@for net in VDD VSS; do \
+	  test -f $(SIGNOFF_OUT)/ir/$$net.voltage.csv || { echo "drop map: $(SIGNOFF_OUT)/ir/$$net.voltage.csv is missing"; exit 1; }; \
+	  { echo x,y,value; awk -F, -v net=$$net 'NR > 1 { v = $$6 * 1000; if (net == "VDD") v = 700 - v; print $$4 "," $$5 "," v }' \
+	      $(SIGNOFF_OUT)/ir/$$net.voltage.csv; } > $(BUILD_DIR)/drop_$$net.csv; \
+	  $(PYTHON) flow/heatmap.py $(BUILD_DIR)/drop_$$net.csv $(BUILD_DIR)/drop_$$net.png --columns x,y,value \
+	    --width-um $$(awk '/^floorplan: die/ {print $$3}' $(BUILD_DIR)/2_floorplan.log) \
+	    --height-um $$(awk '/^floorplan: die/ {print $$5}' $(BUILD_DIR)/2_floorplan.log) --scale 0 21 --bin-um 3 || exit 1; \
+	done
+
 # OWN CHECKS
 # A check that fails is a miss. A miss listed in signoff/pending under own:KEY is
 # reported and passes, and a listed check that passes fails until its row is removed.
@@ -232,7 +245,15 @@ own-checks-placed:
 	$(call own_check,layout_placed,check-layout STAGE=3_place)
 	$(call own_check,layout_bad_input,check-layout-bad-input)
 
+# The commit loop's reserve for the second revision, on the routed database with the
+# SPEF of the last sign-off run.
+commit-loop:
+	LOOP_ODB=$(BUILD_DIR)/$(OWN_STAGE).odb LOOP_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/commit_loop.tcl > $(BUILD_DIR)/commit_loop.log 2>&1; \
+	status=$$?; grep "^commit_loop" $(BUILD_DIR)/commit_loop.log || tail -5 $(BUILD_DIR)/commit_loop.log; exit $$status
+
 own-checks: own-checks-rtl own-checks-placed
+	$(call own_check,commit_loop,commit-loop)
 	$(call own_check,layout,check-layout STAGE=$(OWN_STAGE))
 	$(call own_check,scan_shift,scan-shift SCAN_SHIFT_STAGE=$(OWN_STAGE))
 	$(call own_check,scan_shift_bad_input,scan-shift-bad-input SCAN_SHIFT_STAGE=$(OWN_STAGE))

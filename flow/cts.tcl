@@ -306,7 +306,7 @@ set design_cells [expr {[count_cells] - $before}]
 puts "cts: repair_design added $design_cells cells after [expr {[clock seconds] - $start}] s"
 
 set before [count_cells]
-repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal
 set setup_cells [expr {[count_cells] - $before}]
 puts "cts: setup repair added $setup_cells cells after [expr {[clock seconds] - $start}] s"
 

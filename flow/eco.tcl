@@ -82,8 +82,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+# This extraction reads the same slack as sign-off (setup 18.1 ps and hold 3.9 ps on
+# full-pass-2 in both), so the repair keeps no margin and touches only real misses.
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -hold -hold_margin 0 -max_buffer_percent 2
 detailed_placement
 foreach inst $locked {
   if {![catch {$inst getName}]} {
@@ -121,8 +123,9 @@ if {$changed == 0} {
 # FILL
 # Fill goes back wherever its place is still free. The routes around it were made with
 # its M1 shapes in place, while a decap cell put in a new gap broke M1 and M2 spacing to
-# them (515 router violations in a trial on full-pass-1). New gaps take plain filler,
-# which has no M1 shape but the rails.
+# them (515 router violations in a trial on full-pass-1). The placer's own fill step
+# does not see cells created after detailed placement, so the gaps are filled here with
+# plain filler, which has no M1 shape but the rails.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -133,32 +136,54 @@ foreach inst [$block getInsts] {
 }
 set db [ord::get_db]
 set restored 0
+set plain 0
 foreach entry $fill {
   lassign $entry name master_name location orient
   set master [$db findMaster $master_name]
   lassign $location x y
   set x_max [expr {$x + [$master getWidth]}]
-  set free 1
+  set spans {}
   if {[dict exists $touched $y]} {
     foreach span [dict get $touched $y] {
       lassign $span low high
       if {$low < $x_max && $x < $high} {
-        set free 0
-        break
+        lappend spans $span
       }
     }
   }
-  if {$free} {
+  if {![llength $spans]} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr restored
+    continue
+  }
+
+  # The sites of this fill cell that no new cell covers take one plain filler each, in
+  # the same threshold flavour.
+  set filler [$db findMaster FILLERxp5_ASAP7_75t_[lindex [split $master_name _] end]]
+  set site [$filler getWidth]
+  for {set site_x $x} {$site_x < $x_max} {incr site_x $site} {
+    set covered 0
+    foreach span $spans {
+      lassign $span low high
+      if {$low < $site_x + $site && $site_x < $high} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      set inst [odb::dbInst_create $block $filler "${name}_$site_x"]
+      $inst setOrient $orient
+      $inst setLocation $site_x $y
+      $inst setPlacementStatus PLACED
+      incr plain
+    }
   }
 }
-filler_placement {FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
-puts "eco: [llength $fill] fill cells noted, $restored put back"
+puts "eco: [llength $fill] fill cells noted, $restored put back, $plain plain fillers in the gaps"
 
 # ROUTE
 check_placement

@@ -75,8 +75,9 @@ puts "place: global placement done after [expr {[clock seconds] - $start}] s"
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 
-# Every data port gets a buffer of its own, which later repair must not take out as
-# a removable buffer.
+# Every data port gets a buffer of its own. Setup repair runs without buffer removal in
+# every stage, so that none of them is taken out again. Marked dont_touch instead, they
+# stopped hold repair at the inputs (RSZ-3009).
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -88,7 +89,6 @@ foreach inst [$block getInsts] {
     lappend port_buffers [$inst getName]
   }
 }
-set_dont_touch [get_cells $port_buffers]
 puts "place: [llength $port_buffers] port buffers"
 
 # DESIGN REPAIR
@@ -96,7 +96,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 puts "place: repair done after [expr {[clock seconds] - $start}] s"
 
 # LEGALISATION

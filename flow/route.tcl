@@ -114,7 +114,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - 150}] -from $commit_registers -to $commit_registers
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 unset_path_exceptions -from $commit_registers -to $commit_registers
 global_route -start_incremental

@@ -106,3 +106,87 @@ Causes and fixes
 
 Not run in full-pass-1: the project's own scan shift simulation and layout
 checks on the routed database, and the hand-off views.
+
+full-pass-2: the signed-off run
+-------------------------------
+
+full-pass-2 took the same RTL and synthesis through the fixed flow. The
+placement stage added 1,142 port buffers and a tie cell for each constant
+load. The tree stage delayed 87 leaf nets of early port registers in one
+round, which left them between -13.1 and +25.2 ps of the mean at SS and
+between -8.2 and +15.7 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - hold WNS FF (ps)
+     - commit loop (ps)
+   * - tree (5_cts)
+     - 19.2
+     - 4.1
+     - 180.4
+   * - global route, after repair (6_grt)
+     - 9.5
+     - 6.4
+     - 156.8
+   * - routed, extracted (sign-off)
+     - 18.1
+     - 3.9
+     - 131.3
+
+Global routing had no overflow and detailed routing ended with no router
+violation (``7_route: 0 router violations after 2562 s``). The timing ECO
+stage extracted the routed database and read the same slack as sign-off
+(``eco: before setup SS 18.1 ps, hold FF 3.9 ps``). With no margin it has
+nothing to repair and passes the database on. A trial with a 5 ps margin
+inserted 5 hold buffers and was stopped during its routing, so the ECO's
+re-routing with the changed fill has not been seen to finish.
+
+The whole sign-off run ended ``SIGNOFF PASS qmv: 28 passed``. Its main figures
+are in ``runs/signoff.csv`` and its worst paths in ``runs/worst_paths.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-pass-1
+     - full-pass-2
+   * - setup slack, SS (ps)
+     - -21.0
+     - 18.1
+   * - hold slack, FF (ps)
+     - -0.3
+     - 3.9
+   * - worst static drop
+     - 25.8 mV (3.69%)
+     - 13.0 mV (1.86%)
+   * - slew misses
+     - 21 pins and one tie net
+     - none
+   * - ports without a buffer
+     - 17
+     - 0
+   * - cells (no taps or fill)
+     - 45,439
+     - 45,746
+   * - power on the workload
+     - 177.3 mW
+     - 177.3 mW
+
+The project's own checks on the routed database, run by ``make own-checks``:
+
+- Scan shift: all 8 chains (980, 6 x 979 on ``clk_core``, 139 on
+  ``clk_ring``) return their own pattern after their listed length.
+- Layout: SLVT share 3.1% of 45,746 cells, utilisation 58.2%. clk_core
+  arrivals run from 267.7 to 351.0 ps (mean 309.9 ps), so insertion misses the
+  plan's estimate of 300 ps, and the 603 commit registers spread over
+  47.0 ps against the 30 ps of skew in the loop budget. Both are listed.
+- Commit loop: 131.3 ps at SS on the extracted layout, from
+  ``cm_forward[175]`` to ``cm_entry[1]``, against the 150 ps reserve. Listed.
+  Global routing estimated 156.8 ps, so the loop lost 25 ps to extraction,
+  much of it through the clock spread above.
+
+Not run on full-pass-2: the hand-off views (``make handoff`` ran on
+full-pass-1 only).

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Setup and hold slack are the worst at the slow
 (SS) and fast (FF) corners in ``func`` mode, with placement parasitics and
-ideal clocks. Overflow and DRC count are blank until a run reaches global and
+ideal clocks up to loop-place-1, and with the parasitics the row names after. Overflow and DRC count are blank until a run reaches global and
 detailed routing. Area is the standard-cell area plus macros, as the placer
 reports it.
 
@@ -77,6 +77,62 @@ reports it.
      -
      - 10,884
 
+   * - tree-1
+     - 10
+     - clock tree
+     - 42,194
+     - 37.2
+     - 0
+     - 4.0
+     - 74.7
+     -
+     -
+     -
+   * - tree-2
+     - 10
+     - global route
+     - 42,224
+     - 19.7
+     - 0
+     - -12.1
+     - 154.6
+     - 0
+     -
+     -
+   * - route-1
+     - 10
+     - global route with repair (detailed route stopped, DPL-0050)
+     -
+     - 4.3
+     - 0
+     - 5.9
+     - 151.4
+     - 0
+     -
+     -
+   * - full-pass-1
+     - 10
+     - whole sign-off (extracted)
+     - 45,439
+     - -21.0
+     - -127.4
+     - -0.3
+     - 157.6 (global route)
+     - 0
+     - 0
+     - 11,970
+   * - full-pass-2
+     - 10
+     - whole sign-off, SIGNOFF PASS (extracted)
+     - 45,746
+     - 18.1
+     - 0
+     - 3.9
+     - 131.3
+     - 0
+     - 0
+     - 11,977
+
 Records of the runs that decided something:
 
 - ``trial_placement.rst``: the scan-enable case analysis, timing repair at
@@ -84,3 +140,7 @@ Records of the runs that decided something:
 - ``first_pass.rst``: scan stitching, the clock tree and routing of the
   placed trial design.
 - ``commit_loop.rst``: the commit units evaluated for each forward source.
+- ``clock_tree.rst``: the commit-loop reserve through the tree and hold at
+  global route (tree-1, tree-2, route-1).
+- ``full_pass.rst``: the first whole sign-off runs, full-pass-1 and the
+  signed-off full-pass-2.
