@@ -33,7 +33,7 @@ export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
 export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RESERVE_PS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place scan cts global-route route eco final signoff merge-signoff merge-own-checks congestion-map own-checks own-checks-rtl own-checks-placed commit-loop drop-map check-place early ci-flow ci clean-flow FORCE
+.PHONY: all synth floorplan place scan cts global-route route eco final signoff merge-signoff merge-own-checks check-macros check-macros-bad-input congestion-map own-checks own-checks-rtl own-checks-placed commit-loop drop-map check-place early ci-flow ci clean-flow FORCE
 
 all: place
 
@@ -184,13 +184,18 @@ congestion-map: $(BUILD_DIR)/6_grt_congestion.png
 
 # TIMING ECO
 # Setup and hold that the routed database still misses, with its own extraction,
-# repaired by new and resized cells only, and the changed nets routed again.
+# repaired by new and resized cells only. When nets change, a second session makes the
+# edits in a fresh copy of the routed database and routes the changed nets alone.
+ECO_SCRIPTS = flow/eco.tcl flow/eco_apply.py flow/eco_hold.py flow/eco_fill.tcl
+
 $(BUILD_DIR)/7_eco.inputs: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$@,$< flow/eco.tcl $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,$@,$< $(ECO_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.inputs
-	rm -f $@
+	rm -f $@ $(BUILD_DIR)/eco_edits.txt
 	$(OPENROAD) -exit -no_init flow/eco.tcl > $(BUILD_DIR)/7_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/7_eco.log; exit 1; }
+	@test -f $@ || $(OPENROAD) -python -exit -no_init -threads $(THREADS) flow/eco_apply.py > $(BUILD_DIR)/7_eco_apply.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/7_eco_apply.log; rm -f $@; exit 1; }
 	@test -f $@
 	@cat $(BUILD_DIR)/eco_report.txt
 
@@ -205,14 +210,17 @@ $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.inputs
 	@tail -1 $(BUILD_DIR)/8_stream.log
 
 # SIGN-OFF
-# The whole sign-off run on the final database and GDS, then the project's own checks.
+# The whole sign-off run on the final database and GDS, then the project's own checks,
+# for the base and then for the second revision, which its ECO builds on the base.
 SIGNOFF_OUT = build/signoff/qmv
 
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the base's run, and
+# MERGE_SIGNOFF_FLAGS goes to the second revision's.
 signoff: final
 	signoff run signoff/qmv.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) own-checks OWN_STAGE=8_final || status=1; \
 	$(MAKE) unit-picture || status=1; \
+	$(MAKE) merge-signoff || status=1; \
 	exit $$status
 
 # The second revision, by the functional ECO on the routed base (flow/merge.mk).
@@ -220,7 +228,7 @@ MERGE_SIGNOFF_OUT = build/signoff/qmv-merge
 MERGE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("build/qmv-merge/design.json"))["files"]))' 2>/dev/null)
 
 merge-signoff: merge-final
-	signoff run signoff/qmv-merge.toml --out $(MERGE_SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/qmv-merge.toml $(MERGE_SIGNOFF_FLAGS) --out $(MERGE_SIGNOFF_OUT); status=$$?; \
 	$(MAKE) merge-own-checks || status=1; \
 	$(MAKE) unit-picture BUILD_DIR=build/qmv-merge || status=1; \
 	exit $$status
@@ -230,6 +238,80 @@ merge-own-checks:
 	$(call own_check,merge_layout,check-layout BUILD_DIR=build/qmv-merge STAGE=8_final)
 	$(call own_check,merge_commit_loop,commit-loop BUILD_DIR=build/qmv-merge SIGNOFF_OUT=$(MERGE_SIGNOFF_OUT) COMMIT_RESERVE_PS=0)
 	$(call own_check,merge_scan_shift,scan-shift BUILD_DIR=build/qmv-merge SCAN_SHIFT_STAGE=8_final)
+	$(call own_check,merge_macros,check-macros BUILD_DIR=build/qmv-merge)
+	$(call own_check,merge_macros_bad_input,check-macros-bad-input BUILD_DIR=build/qmv-merge)
+
+# SRAM PLACEMENT OF THE SECOND REVISION
+# The frozen table of the sign-off run cannot hold the macros alone, so each macro of
+# the revision is compared with the base: master, origin, orientation and status.
+MACRO_BASE_ODB ?= build/qmv/8_final.odb
+MACRO_ECO_ODB ?= build/qmv-merge/8_final.odb
+MACRO_BAD_DIR = $(BUILD_DIR)/check_macros_bad
+MACRO_CHECK = $(OPENROAD) -python -exit -no_init -threads 1 flow/check_macros.py
+
+check-macros:
+	@mkdir -p $(BUILD_DIR)
+	@rm -f $(BUILD_DIR)/check_macros.txt
+	@BASE_ODB=$(MACRO_BASE_ODB) ECO_ODB=$(MACRO_ECO_ODB) MACRO_REPORT=$(BUILD_DIR)/check_macros.txt \
+	  $(MACRO_CHECK) > $(BUILD_DIR)/check_macros.log 2>&1; \
+	status=$$?; \
+	if [ -f $(BUILD_DIR)/check_macros.txt ]; then cat $(BUILD_DIR)/check_macros.txt; \
+	else tail -20 $(BUILD_DIR)/check_macros.log; echo "check_macros: FAIL, exit $$status without a report"; exit 1; fi; \
+	exit $$status
+
+# The first macro of the base is moved east by one site and the last one is mirrored
+# in place, in a copy that the check must fail with both named.
+define MACRO_DAMAGE_TCL
+read_db $(MACRO_BASE_ODB)
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$$block getInsts] {
+  if {[[$$inst getMaster] isBlock]} { lappend macros $$inst }
+}
+set site [[[lindex [$$block getRows] 0] getSite] getWidth]
+set moved [lindex $$macros 0]
+set status [$$moved getPlacementStatus]
+lassign [$$moved getLocation] x y
+$$moved setPlacementStatus PLACED
+$$moved setLocation [expr {$$x + $$site}] $$y
+$$moved setPlacementStatus $$status
+set mirrored [lindex $$macros end]
+set status [$$mirrored getPlacementStatus]
+set orient [expr {[$$mirrored getOrient] eq "MX" ? "R0" : "MX"}]
+lassign [$$mirrored getLocation] x y
+$$mirrored setPlacementStatus PLACED
+$$mirrored setOrient $$orient
+$$mirrored setLocation $$x $$y
+$$mirrored setPlacementStatus $$status
+set expected [open $(MACRO_BAD_DIR)/expected.txt w]
+puts $$expected "check_macros: MISS [$$moved getName] is "
+puts $$expected "check_macros: MISS [$$mirrored getName] is "
+close $$expected
+write_db $(MACRO_BAD_DIR)/moved.odb
+endef
+
+check-macros-bad-input: export MACRO_DAMAGE = $(MACRO_DAMAGE_TCL)
+check-macros-bad-input:
+	@test -f $(MACRO_BASE_ODB) || { echo "check_macros_bad_input: FAIL, $(MACRO_BASE_ODB) is missing"; exit 1; }
+	@mkdir -p $(MACRO_BAD_DIR)
+	@rm -f $(MACRO_BAD_DIR)/moved.odb $(MACRO_BAD_DIR)/expected.txt $(MACRO_BAD_DIR)/moved.txt
+	@printf '%s\n' "$$MACRO_DAMAGE" | $(OPENROAD) -exit -no_init -threads 1 /dev/stdin > $(MACRO_BAD_DIR)/damage.log 2>&1 \
+	  || { tail -5 $(MACRO_BAD_DIR)/damage.log; echo "check_macros_bad_input: FAIL, no damaged copy"; exit 1; }
+	@BASE_ODB=$(MACRO_BASE_ODB) ECO_ODB=$(MACRO_BAD_DIR)/moved.odb MACRO_REPORT=$(MACRO_BAD_DIR)/moved.txt \
+	  $(MACRO_CHECK) > $(MACRO_BAD_DIR)/moved.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || [ ! -f $(MACRO_BAD_DIR)/moved.txt ]; then \
+	  tail -20 $(MACRO_BAD_DIR)/moved.log; \
+	  echo "check_macros_bad_input: FAIL, the check of the damaged copy exits with $$status, not 1"; exit 1; \
+	fi
+	@grep "MISS\|differ" $(MACRO_BAD_DIR)/moved.txt
+	@while read -r line; do \
+	  grep -qF "$$line" $(MACRO_BAD_DIR)/moved.txt \
+	    || { echo "check_macros_bad_input: FAIL, not reported: $$line"; exit 1; }; \
+	done < $(MACRO_BAD_DIR)/expected.txt
+	@grep -q "^check_macros: 2 of [0-9]* macros differ" $(MACRO_BAD_DIR)/moved.txt \
+	  || { echo "check_macros_bad_input: FAIL, other macros than the two damaged ones differ"; exit 1; }
+	@echo "check_macros_bad_input: PASS"
 
 # DROP MAPS
 # Static drop of each rail from the last sign-off run, in mV below VDD (0.7 V at TT)

@@ -1043,6 +1043,11 @@ base. The RTL change is a patch that ``make`` applies to a copy.
 - SRAM placement, pins and the clock tree are frozen. At most 400 cells are
   added or moved, and the new flops join existing clock leaf nets and scan
   chains.
+- The sign-off run holds the outline, pins and clock tree to the base, and
+  ``make check-macros`` holds the macros: each one must keep the base's
+  master, origin, orientation and placement status. Its bad-input test moves
+  one macro of a copy of the base by one site and mirrors another, and the
+  check must fail on both.
 - The ECO script is proved equivalent to the patched RTL and signed off
   against the same limits, with the same outline and pins.
 - The port traces of the two revisions on the workload match cycle for cycle

@@ -46,6 +46,14 @@ proc slack_line {label} {
 set before_line [slack_line before]
 puts "eco: $before_line"
 
+# CELLS BEFORE
+set cells_before {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+
 # SLEW BY THRESHOLD SWAP
 # A driver whose extracted slew still breaks the limit takes its SLVT twin, which has the
 # same footprint and pins, so its wires stay as they are. In the first run of record a
@@ -104,17 +112,7 @@ set before [connections]
 
 # REPAIR
 # Fill leaves the rows so that new buffers find room, and every placed cell is
-# locked, so only new and resized cells move. Each fill cell is noted first, so that
-# it can go back where no new or resized cell now stands.
-set fill {}
-set masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  dict set masters [$inst getName] [$master getName]
-  if {[$master isFiller]} {
-    lappend fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
-  }
-}
+# locked, so only new cells move.
 remove_fillers
 global_route -start_incremental
 set locked {}
@@ -127,7 +125,10 @@ foreach inst [$block getInsts] {
 # This extraction reads the same slack as sign-off (setup 18.1 ps and hold 3.9 ps on
 # full-pass-2 in both), so the repair keeps no margin and touches only real misses.
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-repair_timing -hold -hold_margin 0 -max_buffer_percent 2
+# ECO_HOLD_MARGIN is set only to try the path with changed nets on a database that
+# already meets hold.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 detailed_placement
 foreach inst $locked {
   if {![catch {$inst getName}]} {
@@ -135,29 +136,26 @@ foreach inst $locked {
   }
 }
 
-# WIRES OF CHANGED NETS
-# A net whose pins changed loses its wires and is routed again.
+# CHANGED NETS
 set after [connections]
-set changed 0
+set changed_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+    lappend changed_nets $net
   }
 }
+set changed [llength $changed_nets]
 puts "eco: $changed nets changed after [expr {[clock seconds] - $start}] s"
 global_route -end_incremental
 
 # With nothing changed the routed database passes on as it is, with the threshold swaps
 # made in a fresh copy of it. The extraction above reorders the routed wires and drops
-# the router's enclosure patches, so this session's database is never written without
-# a new detailed route (thousands of M2 and M3 violations in the run of record).
+# the router's enclosure patches, so this session's database is never written (its
+# wires gave thousands of M2 and M3 violations in the run of record).
 if {$changed == 0} {
   set handle [open $build/eco_report.txt w]
   puts $handle "eco: $before_line"
@@ -181,86 +179,54 @@ if {$changed == 0} {
   exit
 }
 
-# FILL
-# Fill goes back wherever its place is still free. The routes around it were made with
-# its M1 shapes in place, while a decap cell put in a new gap broke M1 and M2 spacing to
-# them (515 router violations in a trial on full-pass-1). The placer's own fill step
-# does not see cells created after detailed placement, so the gaps are filled here with
-# plain filler, which has no M1 shape but the rails.
-set touched {}
+# EDITS
+# The edits go to a file, and flow/eco_apply.py makes them in a fresh copy of the
+# routed database, where only the changed nets are routed again.
+set handle [open $build/eco_edits.txt w]
+set added 0
+set resized 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $handle "remove $name"
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    set box [$inst getBBox]
-    dict lappend touched [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-set db [ord::get_db]
-set restored 0
-set plain 0
-foreach entry $fill {
-  lassign $entry name master_name location orient
-  set master [$db findMaster $master_name]
-  lassign $location x y
-  set x_max [expr {$x + [$master getWidth]}]
-  set spans {}
-  if {[dict exists $touched $y]} {
-    foreach span [dict get $touched $y] {
-      lassign $span low high
-      if {$low < $x_max && $x < $high} {
-        lappend spans $span
-      }
-    }
-  }
-  if {![llength $spans]} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
+  set master_name [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  if {![dict exists $cells_before $name]} {
+    puts $handle "cell $name $master_name $x $y [$inst getOrient]"
+    incr added
     continue
   }
-
-  # The sites of this fill cell that no new cell covers take one plain filler each, in
-  # the same threshold flavour.
-  set filler [$db findMaster FILLERxp5_ASAP7_75t_[lindex [split $master_name _] end]]
-  set site [$filler getWidth]
-  for {set site_x $x} {$site_x < $x_max} {incr site_x $site} {
-    set covered 0
-    foreach span $spans {
-      lassign $span low high
-      if {$low < $site_x + $site && $site_x < $high} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} {
-      set inst [odb::dbInst_create $block $filler "${name}_$site_x"]
-      $inst setOrient $orient
-      $inst setLocation $site_x $y
-      $inst setPlacementStatus PLACED
-      incr plain
-    }
+  lassign [dict get $cells_before $name] master_before location_before orient_before
+  if {$master_name ne $master_before} {
+    puts $handle "swap $name $master_name"
+    incr resized
+  }
+  if {[list $x $y] ne $location_before || [$inst getOrient] ne $orient_before} {
+    puts $handle "place $name $x $y [$inst getOrient]"
   }
 }
-global_connect
-puts "eco: [llength $fill] fill cells noted, $restored put back, $plain plain fillers in the gaps"
-
-# ROUTE
-check_placement
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-write_db $output
-
-set violations 0
-if {[file exists $build/eco_drc.rpt]} {
-  set handle [open $build/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
+foreach name [dict keys $before] {
+  if {![dict exists $after $name]} {
+    puts $handle "drop $name"
+  }
 }
-estimate_parasitics -placement
+foreach net $changed_nets {
+  puts $handle "net [$net getName]"
+  foreach iterm [$net getITerms] {
+    puts $handle "pin [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    puts $handle "port [$net getName] [$bterm getName]"
+  }
+}
+close $handle
+
 set handle [open $build/eco_report.txt w]
 puts $handle "eco: $before_line"
 puts $handle "eco: [llength $swapped] drivers swapped to SLVT for slew, $slew_left pins still over the slew limit"
-puts $handle "eco: $changed nets changed, $violations router violations after [expr {[clock seconds] - $start}] s"
+puts $handle "eco: $changed nets changed, $added cells added, $resized swapped or resized, edits in $build/eco_edits.txt"
 close $handle
 puts [exec cat $build/eco_report.txt]

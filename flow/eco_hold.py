@@ -100,3 +100,26 @@ def release_wiring(block, held, store):
             copy.setIsJumper(guide.isJumper())
             copy.setIsConnectedToTerm(guide.isConnectedToTerm())
     odb.dbDatabase.destroy(store)
+
+
+def route_held(block, free, areas, snapshot, detail, attempts=3):
+    """Route the nets in free with every other routed net held by hold_wiring, which may
+    add nets to free. detail(held) runs the detailed router and returns the pins, as
+    instance/terminal names, that it stopped on for want of an access point (DRT-1231).
+    Each such pin frees its own net, which loses its wire, and the route runs again.
+    Return the names of the nets held in the last route."""
+    for _ in range(attempts):
+        held, store = hold_wiring(block, free, areas, snapshot)
+        stuck = detail(held)
+        release_wiring(block, held, store)
+        if not stuck:
+            return held
+        for pin in stuck:
+            inst_name, term = pin.rsplit("/", 1)
+            net = block.findInst(inst_name).findITerm(term).getNet()
+            if net.getName() in free:
+                raise RuntimeError(f"pin {pin} of a net being routed has no access point")
+            free.add(net.getName())
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+    raise RuntimeError(f"the router still finds pins without access points after {attempts} routes")

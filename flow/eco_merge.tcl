@@ -26,6 +26,32 @@ if {$merge_step eq "read"} {
   return
 }
 
+# SLACK QUERIES
+proc commit_registers {} {
+  set registers {}
+  foreach register [all_registers -cells] {
+    set name [get_full_name $register]
+    foreach pattern $::env(COMMIT_REGISTERS) {
+      if {[string match $pattern $name]} {
+        lappend registers $register
+        break
+      }
+    }
+  }
+  return $registers
+}
+
+proc commit_loop_slack {} {
+  set registers [commit_registers]
+  set loop [lindex [find_timing_paths -from $registers -to $registers -path_delay max -scenes slow] 0]
+  return [get_property $loop slack]
+}
+
+proc new_cell_slack {} {
+  set paths [find_timing_paths -through [get_cells eco_merge_*] -path_delay max -group_path_count 1 -scenes slow]
+  return [get_property [lindex $paths 0] slack]
+}
+
 # TIMING
 # The routed layout is extracted with the kit's RC rules, as in the base's timing ECO,
 # and the SPEF goes in ahead of the SDC, as in sign-off. This runs in a session of its
@@ -45,19 +71,16 @@ if {$merge_step eq "timing"} {
   # a session driven from Python stopped with signal 11.
   set setup [sta::worst_slack -max -scene slow]
   set hold [sta::worst_slack -min -scene fast]
-  set registers {}
-  foreach register [all_registers -cells] {
-    set name [get_full_name $register]
-    foreach pattern $::env(COMMIT_REGISTERS) {
-      if {[string match $pattern $name]} {
-        lappend registers $register
-        break
-      }
-    }
-  }
-  set loop [lindex [find_timing_paths -from $registers -to $registers -path_delay max -scenes slow] 0]
+  set loop_slack [commit_loop_slack]
+
+  # A new search frees the path ends of the last one, so the reports come after.
+  report_checks -path_delay max -group_path_count 5 -scenes slow -fields {fanout cap slew} -digits 1 \
+    > $build/merge_${merge_label}_paths.rpt
+  set registers [commit_registers]
+  report_checks -from $registers -to $registers -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 \
+    >> $build/merge_${merge_label}_paths.rpt
   set ::merge_timing($merge_label) [format "%-8s setup SS %7.1f ps, hold FF %7.1f ps, commit loop %7.1f ps" \
-    $merge_label $setup $hold [get_property $loop slack]]
+    $merge_label $setup $hold $loop_slack]
   puts "eco_merge: $::merge_timing($merge_label)"
   set handle [open $build/merge_$merge_label.timing w]
   puts $handle $::merge_timing($merge_label)
@@ -65,23 +88,72 @@ if {$merge_step eq "timing"} {
   return
 }
 
-# CONSTRAINTS FOR REPAIR
-# The ECO session reads the SDC for the repair round and extracts nothing itself.
-if {$merge_step eq "constraints"} {
+# SIZING BEFORE THE ROUTE
+# The new cells, and the base cells that drive them, are sized and swapped in
+# threshold on placement estimates, before any wire is drawn. The caller marks every
+# other cell do-not-touch. The worst paths through the new cells and the commit loop
+# are written for the run record.
+if {$merge_step eq "presize"} {
   read_sdc $::env(MERGE_SDC_FILE)
+  estimate_parasitics -placement
+  set before [new_cell_slack]
+  repair_timing -setup -setup_margin $::env(MERGE_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -max_passes 100
+  set after [new_cell_slack]
+  set loop [commit_loop_slack]
+  set ::merge_presize [format "placed   through new cells %7.1f ps before sizing, %7.1f ps after, commit loop %7.1f ps" \
+    $before $after $loop]
+  puts "eco_merge: $::merge_presize"
+  report_checks -through [get_cells eco_merge_*] -path_delay max -group_path_count 5 -scenes slow \
+    -fields {fanout cap slew} -digits 1 > $build/merge_presize_paths.rpt
   return
 }
 
-# REPAIR
-# Setup and hold that the routed layout still misses are repaired by new and resized
-# cells, with no margin, as in the base's timing ECO, and works on placement estimates.
-# Setup is repaired by sizing, threshold swaps and pin swaps only: a buffering move
-# asked the global router for a net's tree and stopped (RSZ-0074), because the route
-# kept since the incremental global route reached 6 of the net's 7 pins.
-if {$merge_step eq "repair"} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_gate_cloning
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 2
+# RESIDUAL SETUP
+# Setup that the extracted layout still misses is mended without moving a wire: each
+# L or R cell on a failing path takes its SLVT twin, which has the same footprint and
+# pins. The SPEF of the timing session stays valid, and the next timing session
+# extracts again.
+if {$merge_step eq "residual"} {
+  set db [ord::get_db]
+  set ::merge_swapped {}
+  for {set round 0} {$round < 4} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0 -scenes slow] {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL"} {
+          dict set candidates [$inst getName] $inst
+        }
+      }
+    }
+    set count 0
+    dict for {name inst} $candidates {
+      set master_name [[$inst getMaster] getName]
+      if {[string match {SDFH*} $master_name] || [string match {ICG*} $master_name]
+          || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+        continue
+      }
+      set twin [$db findMaster ${stem}SL]
+      if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+        lappend ::merge_swapped "$name $master_name ${stem}SL"
+        incr count
+      }
+    }
+    puts "eco_merge: residual round $round, [dict size $candidates] cells on failing paths, $count swapped to SLVT"
+    if {$count == 0} {
+      break
+    }
+  }
+  return
+}
+
+# PARASITICS FOR REPAIR
+# The ECO session reads the SPEF that a timing session wrote and extracts nothing itself.
+if {$merge_step eq "parasitics"} {
+  read_spef -corner slow $build/merge_$merge_label.spef
+  read_spef -corner fast $build/merge_$merge_label.spef
+  read_sdc $::env(MERGE_SDC_FILE)
   return
 }
 
@@ -123,7 +195,9 @@ if {$merge_step eq "open"} {
 if {$merge_step eq "place"} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::merge_masters [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::merge_masters $name]
+        && [dict get $::merge_masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -159,67 +233,16 @@ if {$merge_step eq "reroute"} {
   puts "eco_merge: [llength $::merge_changed] nets changed"
   global_route -end_incremental -verbose
 
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::merge_masters $name] || [dict get $::merge_masters $name] ne [[$inst getMaster] getName]} {
-      set box [$inst getBBox]
-      dict lappend touched [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-  }
-  set db [ord::get_db]
-  set restored 0
-  set plain 0
-  foreach entry $::merge_fill {
-    lassign $entry name master_name location orient
-    set master [$db findMaster $master_name]
-    lassign $location x y
-    set x_max [expr {$x + [$master getWidth]}]
-    set spans {}
-    if {[dict exists $touched $y]} {
-      foreach span [dict get $touched $y] {
-        lassign $span low high
-        if {$low < $x_max && $x < $high} {
-          lappend spans $span
-        }
-      }
-    }
-    if {![llength $spans]} {
-      set inst [odb::dbInst_create $block $master $name]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr restored
-      continue
-    }
-    set filler [$db findMaster FILLERxp5_ASAP7_75t_[lindex [split $master_name _] end]]
-    set site [$filler getWidth]
-    for {set site_x $x} {$site_x < $x_max} {incr site_x $site} {
-      set covered 0
-      foreach span $spans {
-        lassign $span low high
-        if {$low < $site_x + $site && $site_x < $high} {
-          set covered 1
-          break
-        }
-      }
-      if {!$covered} {
-        set inst [odb::dbInst_create $block $filler "${name}_$site_x"]
-        $inst setOrient $orient
-        $inst setLocation $site_x $y
-        $inst setPlacementStatus PLACED
-        incr plain
-      }
-    }
-  }
-  global_connect
+  source [file join [file dirname [info script]] eco_fill.tcl]
+  lassign [eco_fill_restore $::merge_fill $::merge_masters] restored plain
   check_placement
   puts "eco_merge: [llength $::merge_fill] fill cells noted, $restored put back, $plain plain fillers in the gaps"
   return
 }
 
 # DETAILED ROUTE
-# The router sees only the changed nets as its own. The caller holds every other net as
+# The router sees only the changed nets as its own, for a bounded number of
+# iterations: in merge-delta-2 the last three marks stood from the 8th to the 64th. The caller holds every other net as
 # special wiring, so that the router neither rips it up nor works on the marks that its
 # checker finds in the routed base (587 on full-pass-2). A pin
 # without an access point (DRT-1231) stops the router, and the pin goes back to the
@@ -235,7 +258,9 @@ if {$merge_step eq "detail"} {
   }
   set ::merge_stuck_pins {}
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/merge_drc.rpt -verbose 1} message]
+  file delete $build/merge_drc.rpt
+  set failed [catch {detailed_route -output_drc $build/merge_drc.rpt -droute_end_iter $::env(MERGE_ROUTE_ITERATIONS) \
+    -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {$failed} {
     foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log] {

@@ -23,9 +23,15 @@ HANDOFF_RUN = BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOF
 HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
   $(OPENROAD) -exit -no_init -threads 1 flow/handoff_check.tcl
 
-.PHONY: handoff FORCE
+.PHONY: handoff handoff-revision FORCE
 
-handoff: $(HANDOFF_DIR)/summary.txt $(HANDOFF_WORK)/check_bad_input.txt
+# Both revisions have views of their own, each in its build folder. The second
+# revision's stand in for the base's as the same block, qmv.
+handoff:
+	$(MAKE) --no-print-directory handoff-revision BUILD_DIR=build/qmv
+	$(MAKE) --no-print-directory handoff-revision BUILD_DIR=build/qmv-merge
+
+handoff-revision: $(HANDOFF_DIR)/summary.txt $(HANDOFF_WORK)/check_bad_input.txt
 	@cat $(HANDOFF_DIR)/summary.txt
 
 # CONTENT STAMPS

@@ -1,27 +1,55 @@
 MERGE_DIR ?= build/qmv-merge
 MERGE_BASE_DIR ?= build/qmv
 MERGE_THREADS ?= 4
-MERGE_SCRIPTS = flow/eco_merge.py flow/eco_merge.tcl flow/eco_netlist.py flow/eco_hold.py
+MERGE_SCRIPTS = flow/eco_merge.py flow/eco_merge.tcl flow/eco_netlist.py flow/eco_hold.py flow/eco_fill.tcl
+# Sizing before the route keeps the base flow's margin from placement to global route,
+# and the route starts only with the margin that it keeps from global route to
+# extraction (flow/cts.tcl, flow/route.tcl).
+MERGE_SETUP_MARGIN ?= 30
+MERGE_ROUTE_MARGIN ?= 10
+MERGE_ROUTE_ITERATIONS ?= 20
+# The delta maps without the base's weak and slow cells; its full adders and AND-OR
+# selects are written into it as cells.
+MERGE_DELTA_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* TIE* *DFF* DHL* DLL* FAx1* HAxp5* CKINV* DECAP* FILLER* TAPCELL*
+MERGE_DELTA_ABC = +strash;&get -n;&dch;&nf -R 1000;&put
 
-.PHONY: merge-eco merge-final
+.PHONY: merge-delta merge-eco merge-final
+
+# DELTA NETLIST
+# The change alone, mapped from eco/merge_delta.sv with the base's libraries.
+$(MERGE_DIR)/merge_delta.inputs: FORCE
+	@mkdir -p $(MERGE_DIR)
+	$(call stamp,$@,eco/merge_delta.sv flow/merge_delta.tcl,DONT_USE=$(MERGE_DELTA_DONT_USE) ABC=$(MERGE_DELTA_ABC) $(shell $(YOSYS) -V))
+
+$(MERGE_DIR)/merge_delta.v: $(MERGE_DIR)/merge_delta.inputs
+	DELTA_SOURCE=eco/merge_delta.sv DELTA_DONT_USE="$(MERGE_DELTA_DONT_USE)" DELTA_ABC_SCRIPT="$(MERGE_DELTA_ABC)" \
+	  BUILD_DIR=$(MERGE_DIR) $(YOSYS) -c flow/merge_delta.tcl > $(MERGE_DIR)/merge_delta.log 2>&1 \
+	  || { tail -20 $(MERGE_DIR)/merge_delta.log; exit 1; }
+	@grep -m1 "cells$$" $(MERGE_DIR)/merge_delta_area.txt | sed 's|^ *|merge delta: |'
+
+merge-delta: $(MERGE_DIR)/merge_delta.v
 
 # MERGE ECO
 # The patched netlist imported into the routed base database, routed, filled and
 # extracted, with the scan chain listing of the revision.
-$(MERGE_DIR)/7_eco.inputs: $(MERGE_BASE_DIR)/8_final.odb $(MERGE_DIR)/1_synth.v FORCE
+$(MERGE_DIR)/7_eco.inputs: $(MERGE_BASE_DIR)/8_final.odb $(MERGE_DIR)/1_synth.v $(MERGE_DIR)/merge_delta.v FORCE
 	$(call stamp,$@,$(MERGE_BASE_DIR)/8_final.odb $(MERGE_BASE_DIR)/scan_chains.txt $(MERGE_DIR)/1_synth.v \
-	  $(MERGE_SCRIPTS) constraints/func.sdc,THREADS=$(MERGE_THREADS) COMMIT=$(COMMIT_REGISTERS) $(shell $(OPENROAD) -version))
+	  $(MERGE_DIR)/merge_delta.v eco/merge_delta.sv $(MERGE_SCRIPTS) constraints/func.sdc,THREADS=$(MERGE_THREADS) \
+	  COMMIT=$(COMMIT_REGISTERS) MARGINS=$(MERGE_SETUP_MARGIN)/$(MERGE_ROUTE_MARGIN) ITERATIONS=$(MERGE_ROUTE_ITERATIONS) $(shell $(OPENROAD) -version))
 
 $(MERGE_DIR)/7_eco.odb: $(MERGE_DIR)/7_eco.inputs
 	rm -f $@ $(MERGE_DIR)/scan_chains.txt
 	BUILD_DIR=$(MERGE_DIR) MERGE_BASE_DIR=$(MERGE_BASE_DIR) MERGE_THREADS=$(MERGE_THREADS) \
-	  MERGE_SDC_FILE=constraints/func.sdc \
+	  MERGE_SDC_FILE=constraints/func.sdc MERGE_SETUP_MARGIN=$(MERGE_SETUP_MARGIN) MERGE_ROUTE_MARGIN=$(MERGE_ROUTE_MARGIN) \
+	  MERGE_ROUTE_ITERATIONS=$(MERGE_ROUTE_ITERATIONS) \
 	  $(OPENROAD) -python -exit -threads $(MERGE_THREADS) flow/eco_merge.py > $(MERGE_DIR)/7_eco.log 2>&1 \
 	  || { grep "^eco_merge" $(MERGE_DIR)/7_eco.log | tail -20; rm -f $@; exit 1; }
 	@test -f $@
 	@grep -v "^eco_merge: changed" $(MERGE_DIR)/eco_merge_report.txt
 
-merge-eco: $(MERGE_DIR)/7_eco.odb
+# The patched synthesis has its rule in a make of its own (eco/eco.mk), so it runs first.
+merge-eco: merge-synth
+	$(MAKE) --no-print-directory $(MERGE_DIR)/7_eco.odb
 
 # FINAL DATABASE AND GDS
 # The base's own final and stream steps, run in the revision's folder.
@@ -37,4 +65,5 @@ $(MERGE_DIR)/8_final.gds: $(MERGE_DIR)/8_final.inputs
 	  || { tail -20 $(MERGE_DIR)/8_stream.log; exit 1; }
 	@tail -1 $(MERGE_DIR)/8_stream.log
 
-merge-final: $(MERGE_DIR)/8_final.gds
+merge-final: merge-eco
+	$(MAKE) --no-print-directory $(MERGE_DIR)/8_final.gds

@@ -1,9 +1,14 @@
 BUILD_DIR ?= build/qmv
 OPENROAD ?= openroad
+ECO_PICTURE_ODB ?= build/qmv-merge/8_final.odb
+ECO_PICTURE_BASE_ODB ?= build/qmv/8_final.odb
+ECO_PICTURE = $(basename $(ECO_PICTURE_ODB))_eco
 
-.PHONY: unit-picture FORCE
+.PHONY: unit-picture eco-picture FORCE
 
 unit-picture: $(BUILD_DIR)/8_final_units.png
+
+eco-picture: $(ECO_PICTURE).png
 
 # UNIT PICTURE
 # The picture only reads the final database, so a missing database stops here and
@@ -18,3 +23,19 @@ $(BUILD_DIR)/8_final_units.png: $(BUILD_DIR)/8_final_units.inputs
 	  || { tail -20 $(BUILD_DIR)/8_final_units.log; exit 1; }
 	@test -f $@
 	@cat $(BUILD_DIR)/8_final_units.txt
+
+# ECO PICTURE
+# The second revision's new, resized and moved cells over the placement that it
+# shares with the base.
+$(ECO_PICTURE).inputs: FORCE
+	@for database in $(ECO_PICTURE_ODB) $(ECO_PICTURE_BASE_ODB); do \
+	  test -f $$database || { echo "eco picture: $$database is missing, run make final and make merge-final"; exit 1; }; \
+	done
+	$(call stamp,$@,$(ECO_PICTURE_ODB) $(ECO_PICTURE_BASE_ODB) flow/unit_picture.py flow/png.py,$(shell $(OPENROAD) -version))
+
+$(ECO_PICTURE).png: $(ECO_PICTURE).inputs
+	rm -f $@ $(ECO_PICTURE).txt
+	$(OPENROAD) -python -exit flow/unit_picture.py $(ECO_PICTURE_ODB) $@ --base $(ECO_PICTURE_BASE_ODB) > $(ECO_PICTURE).log 2>&1 \
+	  || { tail -20 $(ECO_PICTURE).log; exit 1; }
+	@test -f $@
+	@cat $(ECO_PICTURE).txt

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("picture")
 parser.add_argument("--height", type=int, default=800, help="picture height in pixels")
+parser.add_argument("--base", metavar="BASE_ODB", help="draw the cells that differ from this database instead of the units")
 args = parser.parse_args()
 
 # UNITS
@@ -95,81 +96,151 @@ unplaced = [inst for inst in cells if inst.getPlacementStatus() not in ("PLACED"
 if unplaced:
     sys.exit(f"unit_picture: {len(unplaced)} of {len(cells)} standard cells are not placed")
 
-# NETLIST GRAPH
-drivers = collections.defaultdict(set)
-sinks = collections.defaultdict(set)
-clock_driver = set()
-for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND"):
-        continue
-    sources = []
-    loads = []
-    for iterm in net.getITerms():
-        direction = iterm.getIoType()
-        if direction == "OUTPUT":
-            sources.append(iterm.getInst())
-        elif direction == "INPUT":
-            loads.append(iterm.getInst())
-    for source in sources:
-        if net.getSigType() == "CLOCK":
-            clock_driver.add(source.getName())
-        for load in loads:
-            drivers[load.getName()].add(source.getName())
-            sinks[source.getName()].add(load.getName())
+# UNITS OF THE CELLS
+def units():
+    # Netlist graph
+    drivers = collections.defaultdict(set)
+    sinks = collections.defaultdict(set)
+    clock_driver = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        sources = []
+        loads = []
+        for iterm in net.getITerms():
+            direction = iterm.getIoType()
+            if direction == "OUTPUT":
+                sources.append(iterm.getInst())
+            elif direction == "INPUT":
+                loads.append(iterm.getInst())
+        for source in sources:
+            if net.getSigType() == "CLOCK":
+                clock_driver.add(source.getName())
+            for load in loads:
+                drivers[load.getName()].add(source.getName())
+                sinks[source.getName()].add(load.getName())
 
-# UNIT OF EACH CELL
-# Registers and SRAM wrapper cells keep their hierarchical names, and the macros
-# belong to their wrappers. Every other cell takes the unit of the nearest register
-# or macro that it drives, found by a breadth-first search backwards from all of
-# them at once. Where one cell reaches several units at the same depth the most
-# frequent one wins, ties in legend order. Cells that reach no register (output
-# buffers, for example) then take the unit of the nearest register that drives them.
-unit = {}
-for inst in macros:
-    name = inst.getName()
-    unit[name] = "token" if "token_banks" in name else "crossbar"
-for inst in cells:
-    named = unit_of_name(inst.getName())
-    if named:
-        unit[inst.getName()] = named
-by_name = len(unit) - len(macros)
+    # Unit of each cell
+    # Registers and SRAM wrapper cells keep their hierarchical names, and the macros
+    # belong to their wrappers. Every other cell takes the unit of the nearest register
+    # or macro that it drives, found by a breadth-first search backwards from all of
+    # them at once. Where one cell reaches several units at the same depth the most
+    # frequent one wins, ties in legend order. Cells that reach no register (output
+    # buffers, for example) then take the unit of the nearest register that drives them.
+    unit = {}
+    for inst in macros:
+        name = inst.getName()
+        unit[name] = "token" if "token_banks" in name else "crossbar"
+    for inst in cells:
+        named = unit_of_name(inst.getName())
+        if named:
+            unit[inst.getName()] = named
+    by_name = len(unit) - len(macros)
+
+    def spread(neighbours):
+        frontier = list(unit)
+        reached = 0
+        while frontier:
+            votes = collections.defaultdict(collections.Counter)
+            for name in frontier:
+                for other in neighbours[name]:
+                    if other not in unit:
+                        votes[other][unit[name]] += 1
+            for other, counter in votes.items():
+                unit[other] = max(counter, key=lambda key: (counter[key], -ORDER[key]))
+            reached += len(votes)
+            frontier = list(votes)
+        return reached
+
+    forward = spread(drivers)
+    backward = spread(sinks)
+
+    # Clock buffers and inverters are drawn as the tree. A clock gate keeps the unit of
+    # the registers it gates.
+    clock_cells = 0
+    for inst in cells:
+        name = inst.getName()
+        if name in clock_driver and not inst.getMaster().getName().startswith("ICG"):
+            unit[name] = "clock"
+            clock_cells += 1
+
+    members = collections.defaultdict(list)
+    for inst in cells:
+        members[unit.setdefault(inst.getName(), "none")].append(inst)
+    groups = [(LABELS[key], COLOURS[key], members[key]) for key, _, _ in UNITS if members[key]]
+    drawn = [(inst, COLOURS[unit[inst.getName()]], 1) for inst in cells]
+
+    notes = [f"unit_picture: {len(cells)} standard cells, {by_name} by name, {forward} through their loads, "
+             f"{backward} through their drivers, {clock_cells} clock buffers, {len(members['none'])} unassigned"]
+    for register, number in sorted(unmatched.items()):
+        notes.append(f"unit_picture: engine register {register} ({number} cells) has no unit and is drawn as other engine")
+    return "cells by unit", "unit", groups, drawn, notes
 
 
-def spread(neighbours):
-    frontier = list(unit)
-    reached = 0
-    while frontier:
-        votes = collections.defaultdict(collections.Counter)
-        for name in frontier:
-            for other in neighbours[name]:
-                if other not in unit:
-                    votes[other][unit[name]] += 1
-        for other, counter in votes.items():
-            unit[other] = max(counter, key=lambda key: (counter[key], -ORDER[key]))
-        reached += len(votes)
-        frontier = list(votes)
-    return reached
+# CHANGES AGAINST THE BASE
+# A cell is new when the base holds no instance of its name. A flip in place
+# counts as a move. New and changed cells are drawn above the others and at
+# least 3 pixels square, because a standard cell is about one pixel at the
+# usual height.
+NEW_COLOUR = bytes((220, 20, 60))
+CHANGED_COLOUR = bytes((30, 110, 230))
+KEPT_COLOUR = bytes((205, 205, 205))
+MARK_PIXELS = 3
 
 
-forward = spread(drivers)
-backward = spread(sinks)
+def changes(path):
+    base = odb.dbDatabase.create()
+    if odb.read_db(base, path) is None:
+        sys.exit(f"unit_picture: cannot read {path}")
+    placement = {}
+    base_cells = []
+    for inst in base.getChip().getBlock().getInsts():
+        master = inst.getMaster()
+        placement[inst.getName()] = (master.getName(), tuple(inst.getLocation()), inst.getOrient())
+        if not master.isBlock() and master.getType() in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW"):
+            base_cells.append(inst.getName())
+    odb.dbDatabase.destroy(base)
 
-# Clock buffers and inverters are drawn as the tree. A clock gate keeps the unit of
-# the registers it gates.
-clock_cells = 0
-for inst in cells:
-    name = inst.getName()
-    if name in clock_driver and not inst.getMaster().getName().startswith("ICG"):
-        unit[name] = "clock"
-        clock_cells += 1
+    new = []
+    changed = []
+    kept = []
+    resized = 0
+    moved = 0
+    for inst in cells:
+        before = placement.get(inst.getName())
+        if before is None:
+            new.append(inst)
+            continue
+        master, location, orient = before
+        other_master = master != inst.getMaster().getName()
+        other_place = location != tuple(inst.getLocation()) or orient != inst.getOrient()
+        resized += other_master
+        moved += other_place
+        if other_master or other_place:
+            changed.append(inst)
+        else:
+            kept.append(inst)
+    names = {inst.getName() for inst in cells}
+    removed = sum(1 for name in base_cells if name not in names)
 
-counts = collections.Counter()
-areas = collections.Counter()
-for inst in cells:
-    key = unit.setdefault(inst.getName(), "none")
-    counts[key] += 1
-    box = inst.getBBox()
-    areas[key] += box.getDX() * box.getDY() / dbu / dbu
+    groups = [
+        ("new cell", NEW_COLOUR, new),
+        ("resized or moved", CHANGED_COLOUR, changed),
+        ("unchanged", KEPT_COLOUR, kept),
+    ]
+    drawn = [(inst, KEPT_COLOUR, 1) for inst in kept]
+    drawn += [(inst, CHANGED_COLOUR, MARK_PIXELS) for inst in changed]
+    drawn += [(inst, NEW_COLOUR, MARK_PIXELS) for inst in new]
+    notes = [f"unit_picture: {len(cells)} standard cells against {path}, {len(new)} new, {len(changed)} resized or moved "
+             f"({resized} with another master, {moved} with another location), {len(kept)} unchanged, "
+             f"{removed} of the base removed"]
+    return "cells against the base", "class", groups, drawn, notes
+
+
+if args.base:
+    title, heading, groups, drawn, notes = changes(args.base)
+else:
+    title, heading, groups, drawn, notes = units()
 
 # FONT
 # A 5 x 9 bitmap, rows from the top, with two rows below the baseline.
@@ -240,10 +311,8 @@ MACRO_FILL = bytes((232, 232, 232))
 scale = (args.height - 2 * MARGIN) / die.dy()
 die_width = round(die.dx() * scale)
 die_height = round(die.dy() * scale)
-legend_units = [key for key, _, _ in UNITS if counts[key]]
-count_text = {key: f"{counts[key]:,}" for key in legend_units}
-label_columns = max(len(LABELS[key]) for key in legend_units) + 2
-count_columns = max(len(text) for text in count_text.values())
+label_columns = max(len(label) for label, _, _ in groups) + 2
+count_columns = max(len(f"{len(members):,}") for _, _, members in groups)
 legend_x = MARGIN + die_width + 3 * MARGIN
 width = legend_x + (4 + label_columns + count_columns) * GLYPH_WIDTH * TEXT_SCALE + MARGIN
 height = args.height
@@ -265,13 +334,16 @@ def outline(x0, y0, x1, y1, colour):
     fill(x1 - 1, y0, x1, y1, colour)
 
 
-# Database box to picture box, rows counted from the top.
-def frame(box):
+# Database box to picture box, rows counted from the top, grown about its
+# centre to at least the given size.
+def frame(box, least=1):
     x0 = MARGIN + int((box.xMin() - die.xMin()) * scale)
     x1 = MARGIN + int((box.xMax() - die.xMin()) * scale)
     y0 = MARGIN + die_height - int((box.yMax() - die.yMin()) * scale)
     y1 = MARGIN + die_height - int((box.yMin() - die.yMin()) * scale)
-    return x0, y0, max(x1, x0 + 1), max(y1, y0 + 1)
+    x_grow = max(0, least - (x1 - x0))
+    y_grow = max(0, least - (y1 - y0))
+    return x0 - x_grow // 2, y0 - y_grow // 2, x1 + x_grow - x_grow // 2, y1 + y_grow - y_grow // 2
 
 
 # Upright text starts at (x, y), its top left corner. Turned text reads from the
@@ -297,8 +369,8 @@ outline(MARGIN - 1, MARGIN - 1, MARGIN + die_width + 1, MARGIN + die_height + 1,
 for inst in macros:
     fill(*frame(inst.getBBox()), MACRO_FILL)
 
-for inst in cells:
-    fill(*frame(inst.getBBox()), COLOURS[unit[inst.getName()]])
+for inst, colour, least in drawn:
+    fill(*frame(inst.getBBox(), least), colour)
 
 # Each macro is outlined and labelled along its long side, at the largest text
 # size up to the legend's that fits.
@@ -323,14 +395,15 @@ for inst in macros:
 line_height = (GLYPH_HEIGHT + 4) * TEXT_SCALE
 box_size = CAP_HEIGHT * TEXT_SCALE
 top = MARGIN
-text(legend_x, top, "cells by unit", INK, TEXT_SCALE)
+text(legend_x, top, title, INK, TEXT_SCALE)
 top += line_height + TEXT_SCALE * 4
-for key in legend_units:
-    fill(legend_x, top, legend_x + box_size, top + box_size, COLOURS[key])
+for label, colour, members in groups:
+    fill(legend_x, top, legend_x + box_size, top + box_size, colour)
     label_x = legend_x + 3 * GLYPH_WIDTH * TEXT_SCALE
-    text(label_x, top, LABELS[key], INK, TEXT_SCALE)
-    count_x = label_x + (label_columns + count_columns - len(count_text[key])) * GLYPH_WIDTH * TEXT_SCALE
-    text(count_x, top, count_text[key], INK, TEXT_SCALE)
+    text(label_x, top, label, INK, TEXT_SCALE)
+    count = f"{len(members):,}"
+    count_x = label_x + (label_columns + count_columns - len(count)) * GLYPH_WIDTH * TEXT_SCALE
+    text(count_x, top, count, INK, TEXT_SCALE)
     top += line_height
 top += TEXT_SCALE * 4
 fill(legend_x, top, legend_x + box_size, top + box_size, MACRO_FILL)
@@ -341,16 +414,16 @@ png.write(args.picture, width, height, pixels)
 
 # SHARES
 # The table goes to the log and to a report beside the picture.
-total = sum(counts.values())
-total_area = sum(areas.values())
-lines = [f"unit_picture: {len(cells)} standard cells, {by_name} by name, {forward} through their loads, "
-         f"{backward} through their drivers, {clock_cells} clock buffers, {counts['none']} unassigned"]
-for register, number in sorted(unmatched.items()):
-    lines.append(f"unit_picture: engine register {register} ({number} cells) has no unit and is drawn as other engine")
-lines.append(f"{'unit':<20} {'cells':>7} {'share':>7} {'area um2':>9} {'share':>7}")
-for key in legend_units:
-    lines.append(f"{LABELS[key]:<20} {counts[key]:>7} {100 * counts[key] / total:>6.1f}% "
-                 f"{areas[key]:>9.1f} {100 * areas[key] / total_area:>6.1f}%")
+areas = []
+for _, _, members in groups:
+    boxes = [inst.getBBox() for inst in members]
+    areas.append(sum(box.getDX() * box.getDY() for box in boxes) / dbu / dbu)
+total = len(cells)
+total_area = sum(areas)
+lines = notes + [f"{heading:<20} {'cells':>7} {'share':>7} {'area um2':>9} {'share':>7}"]
+for (label, _, members), area in zip(groups, areas):
+    lines.append(f"{label:<20} {len(members):>7} {100 * len(members) / total:>6.1f}% "
+                 f"{area:>9.1f} {100 * area / total_area:>6.1f}%")
 lines.append(f"{'total':<20} {total:>7} {100.0:>6.1f}% {total_area:>9.1f} {100.0:>6.1f}%")
 lines.append(f"unit_picture: {width} x {height} pixels written to {args.picture}")
 report = "\n".join(lines) + "\n"

@@ -23,12 +23,13 @@ value = "cells_added + cells_moved"
 max = 400
 
 [[goal]]
-figure = "eco_registers"
+figure = "eco_flops"
 value = "registers - 6994"
 min = 1
 max = 2
 
+# Gates are every new cell that is not a flop, buffers and inverters included.
 [[goal]]
 figure = "eco_gates"
-value = "cells_added"
-max = 152
+value = "cells_added - registers + 6994"
+max = 149

@@ -94,9 +94,14 @@ workload's trace still matches the committed reference cycle for cycle.
   shorter than the specified minimum opens (*piccolo-QMV plan*, Mutants).
 - The worst setup path (+1.3 ps) is the east input `tx_req_chal[8]` into the
   transmit skid.
-- A timing ECO that changes nets still re-routes the whole design, and its
-  database is written after an extraction that reorders the wires. The stage
-  changes no net in record-1.
+- The timing ECO changes no net in record-1. When it does change nets, a
+  second session makes its edits in a fresh copy of the routed database and
+  routes only the changed nets, with every other net held as it was routed
+  (`flow/eco_apply.py`). This was tried on record-1 with a 7 ps hold margin
+  (`ECO_HOLD_MARGIN=7`): 4 hold buffers went in, and 16 nets were routed (8
+  changed, 8 crossing the new cells) with no router violation in 132 s. The
+  wires of all other nets stayed as routed. No sign-off run has checked such
+  a result.
 - Second revision: the ECO copies 366 gates where the change needs about 147
   (patched synthesis) and the limit is 150, its routed result misses setup by
   295.9 ps, and its repair round stopped (RSZ-0074). No sign-off, own checks
