@@ -171,13 +171,14 @@ hand-off gives each chain's length, order and inversion.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of a revision from its final database
-(``build/qmv/8_final.odb``) into ``build/qmv/handoff/``. It then reads them back
-in a session of their own and writes ``summary.txt`` beside them, with the
-outline, pin and arc counts and the clock insertion of each model. The views
-of the base revision were built from the signed-off database of run record-1.
-``make handoff BUILD_DIR=build/qmv-merge`` builds those of the second revision
-in the same way.
+``make handoff`` builds the views of both revisions, each from its final
+database (``build/qmv/8_final.odb`` and ``build/qmv-merge/8_final.odb``) into
+the ``handoff/`` folder beside it. ``make handoff-revision BUILD_DIR=...``
+builds one. Each set is then read back in a session of its own, and
+``summary.txt`` beside it gives the outline, pin and arc counts and the clock
+insertion of each model. The second revision's views describe the same block,
+``qmv``, with the same outline and pins, so they replace the base's one for
+one.
 
 .. list-table::
    :header-rows: 1

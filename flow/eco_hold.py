@@ -41,23 +41,28 @@ def crosses(shapes, index):
     return False
 
 
-def hold_wiring(block, free, areas, snapshot):
+def hold_wiring(block, free, areas, snapshot, keep=(), always=()):
     """Turn every routed signal net outside free into special wiring with the same
     shapes, so that the detailed router takes it as fixed. The block is written to
     snapshot first and read back at once, and release_wiring copies the wires and route
     guides back from that copy. A net with a shape in one of the areas, given as (layer
     name, box), loses its wire and joins free instead, because the router could not
-    reach the new pins under it. Return the held nets' names and the copy."""
+    reach the new pins under it. A net with a shape in one of the keep areas stays a
+    signal net with its wire, for the router to check and move, unless it is named in
+    always. Return the held nets' names and the copy."""
     odb.write_db(block.getDb(), snapshot)
     store = odb.dbDatabase.create()
     odb.read_db(store, snapshot)
     held = []
     index = area_index(areas)
+    keep_index = area_index(keep)
     for net in block.getNets():
         wire = net.getWire()
         if wire is None or net.isSpecial() or net.getName() in free:
             continue
         shapes = wire_shapes(wire)
+        if net.getName() not in always and crosses(shapes, keep_index):
+            continue
         odb.dbWire_destroy(wire)
         if crosses(shapes, index):
             free.add(net.getName())

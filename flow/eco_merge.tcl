@@ -257,6 +257,7 @@ if {$merge_step eq "detail"} {
     odb::dbAccessPoint_destroy $access_point
   }
   set ::merge_stuck_pins {}
+  set ::merge_unguided {}
   utl::teeStringBegin
   file delete $build/merge_drc.rpt
   set failed [catch {detailed_route -output_drc $build/merge_drc.rpt -droute_end_iter $::env(MERGE_ROUTE_ITERATIONS) \
@@ -266,10 +267,14 @@ if {$merge_step eq "detail"} {
     foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
       lappend ::merge_stuck_pins $pin
     }
-    if {![llength $::merge_stuck_pins]} {
+    foreach {line net} [regexp -all -inline -line {DRT-0218\] Guide is not connected to design for net (\S+)} $route_log] {
+      lappend ::merge_unguided $net
+    }
+    if {![llength $::merge_stuck_pins] && ![llength $::merge_unguided]} {
       error "eco_merge: detailed route failed: $message"
     }
-    puts "eco_merge: DRT-1231 on [llength $::merge_stuck_pins] pins after [expr {[clock seconds] - $round_start}] s"
+    puts "eco_merge: DRT-1231 on [llength $::merge_stuck_pins] pins and DRT-0218 on [llength $::merge_unguided] nets\
+      after [expr {[clock seconds] - $round_start}] s"
     return
   }
   set ::merge_violations 0

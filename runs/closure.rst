@@ -304,3 +304,108 @@ re-routed nets and held wires that the router did not report (184 to 254 in a
 region check), KLayout DRC was not run on any ECO result, clock leaf nets that
 cross new cells are routed again, and the import copies the patched netlist's
 structure instead of rewiring base gates.
+
+Second revision as a delta, merge-delta-1 to merge-delta-4
+----------------------------------------------------------
+
+merge-eco-1 and the freeze-base trials copied the patched synthesis's cones,
+so the ECO carried 319 to 366 gates and a 13-level L3 path of copied cells.
+We read that path again before the rewrite. From ``rd_len3`` to ``rq_len3`` it
+crossed the carry cells of a 16-bit ripple laid out far from both register
+rows, and after sizing it still missed by 20 ps. The patch was then written as
+a delta of its own, ``eco/merge_delta.sv``: its inputs are base nets and
+register pins named by bind lines, its outputs take over register data pins
+and, for the verdict's committed flag, the sinks of ``cm_commit[0]`` that reach
+only the changed verdict FIFO and counter registers. ``flow/merge_delta.tcl``
+maps it alone with the base's libraries. The script proves the edited
+database equal to the patched synthesis at every register input, clock-gate
+enable, macro pin and port before it places anything.
+
+That proof failed once, as it should, on a wrong binding. The first delta took
+the RD valid bits from ``rq_valid``'s data input, which carries the reset, so
+pipe 1's L3 kept its own value during reset where the patch adds. 32 compare
+points (``rq_len3`` and ``rq_forward_len3`` of pipe 1) differed. Binding the
+RD valid registers and putting the reset into the new flop's input alone fixed
+it, at no gate.
+
+merge-delta-1 mapped the sum as a 16-bit ripple of the library's full adder
+(93 gates). It was stopped before the route. On placement estimates after
+sizing, the worst path read:
+
+.. code-block:: text
+
+                         355.8  355.8   clock network delay (propagated)
+        3   10.8  141.9  120.0  475.7 ^ u_engine.rd_len3[17]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+        1   13.1   73.1   34.2  509.9 v _51328_/Y (INVx3_ASAP7_75t_SL)
+        1    2.2   85.6   66.0  576.0 ^ eco_merge_75/CON (FAx1_ASAP7_75t_SL)
+      ... 13 more carry stages, 31 to 62 ps each ...
+        1    2.4  115.1   43.8 1233.6 v eco_merge_73/SN (FAx1_ASAP7_75t_SL)
+        2   10.6  136.8   78.3 1311.9 ^ eco_merge_74/Y (AOI22x1_ASAP7_75t_SL)
+                         271.5 1159.5   clock network delay (propagated)
+                               -218.8   slack (VIOLATED)
+
+Of the 967 ps from the launch clock, 657 ps are the 15 carry stages (slews of
+100 to 135 ps out of the full adder's weak CON output), 154 ps the register and
+its inverter, and 78 ps the select into two registers. The capture clock
+arrives 84 ps before the launch clock, since ``rq_len3`` sits behind a clock
+gate. Wire is a small share: the cells sat between the two register rows, in
+the channel west of banks 6 and 7. Logic depth was the cause, so the adder
+became a carry select, at 19 more gates: bits 0 to 8 ripple, bits 9 to 15
+ripple twice (carry in 0 and 1), and the low carry picks one in the AND-OR
+cell that already selects between the sum and pipe 1's own L3.
+
+merge-delta-2 (112 gates and the flop, one inverter more for the take) placed
+at -180.8 ps through the new cells and reached +31.8 ps after sizing on
+placement estimates, with the commit loop at 57.1 ps. Sizing resized 7 base
+inverters on the ``rd_len3`` outputs and swapped the new cells to SLVT where
+needed. The route freed 263 changed nets and 477 nets over new cells and held
+47,081 as special wiring. Router marks went 2,935, 713 and 690 over the first
+iterations and 3 from the 8th to the 64th (1,295 s), all end-of-line keep-out
+on M2 between one re-routed net and one held net. Extracted, the result read:
+
+.. code-block:: text
+
+   after    setup SS    -3.3 ps, hold FF     5.2 ps, commit loop    42.1 ps
+
+The worst setup path is the low carry chain (bits 1 to 8) into the high
+select, with the capture clock again 79 ps early; 3.3 ps is within reach of
+threshold swaps on the select cells, which were still LVT. The commit loop's
+path runs from ``cm_forward`` through the race select's retry into the merge
+(``eco_merge_10``, OR3, 62 ps) and pipe 1's retry (AND2, 47 ps): the merge
+costs 108 ps of the loop's 150 ps reserve on the routed layout.
+
+Two changes followed. The router now stops after 20 iterations, frees the
+held nets that its marks name and runs again. A residual setup miss now gets
+SLVT twins on the failing paths, which move no wire, and a new extraction,
+instead of a sizing round that re-routes. merge-delta-3 freed the marked net
+without its wire, and the router stopped on DRT-0218 (no guide), so a freed
+net now keeps its wires for the router to rip up.
+
+A sign-off trial (``signoff run signoff/qmv-merge.toml`` on merge-delta-2's
+database after the base's final step and GDS, on record-1's base) passed
+frozen, equivalence, bench, crossings, coverage, grid, structure, electrical
+and macros, and failed three checks:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS: -0.003273 ns, u_engine.rd_len3[17]$_DFFE_PP_/QN to u_engine.rq_len3[28]$_DFFE_PP_/D
+   FAIL  lvs     shorts: 1 shorts: net2050 to net2252
+   FAIL  drc     rule/M2.S.6: 32 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+                 rule/M3.S.6: 69 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+                 rule/M4.S.2: 2, rule/M5.S.2: 4
+
+The slack matches the script's own extraction to the tenth of a picosecond.
+The DRC marks are the held-wiring weakness seen in the freeze-base trials: the
+router keeps the spacing to a held wire but not the corner-to-corner rule, and
+does not report it. Three ways out were tried:
+
+- merge-delta-5 held nothing and let the router work on every net with its
+  wires. Its first iteration alone took 22 minutes and left 2,550 marks, most
+  of them in base wiring that sign-off passes, and was stopped.
+- merge-delta-6 kept every net within 3 um of a changed net's route guides
+  as a signal net (about 18,000) and held the rest. Two iterations took 24
+  minutes, and the third stopped on DRT-1231 at a scan-enable pin of a kept
+  net (``u_engine.rq_bank[4]``). It was stopped.
+- merge-delta-7 routes as merge-delta-2 and then runs a clean-up pass in which
+  the routed nets and every net with a wire within 0.5 um of them, on the same
+  layer, are signal nets with their wires.
