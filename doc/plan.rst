@@ -1037,6 +1037,11 @@ base. The RTL change is a patch that ``make`` applies to a copy.
   1's retry. Pipe 1's credit adders are unchanged. Counted in the patched
   synthesis, the new logic is about 147 gates (142 at RQ) and one flop, with a
   spread of about 10 gates between equivalent ways of writing it.
+- The ECO does not take the patched synthesis over. It adds the change as a
+  delta of its own (``eco/merge_delta.sv``) on base nets: 112 gates mapped,
+  113 with one inverter for the verdict's take-over, and the flop. The L3 sum
+  is a carry select of full adders, 19 gates more than a ripple, which missed
+  by 219 ps after placement.
 - The first form of the change (a carry-save row into pipe 1's adders) widened
   them to 17 bits and changed the function of about 224 of their cells, which
   an ECO would have to rebuild, so the rule gained the 16-bit limit.

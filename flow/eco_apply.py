@@ -73,6 +73,12 @@ def find(kind, name):
 tech = openroad.Tech()
 design = openroad.Design(tech)
 tcl(f"read_db {INPUT}")
+
+# The held wiring needs the router's patches, which only a DEF gives.
+PATCH_DEF = os.path.join(BUILD_DIR, "eco_patches.def")
+tcl(f"write_def {PATCH_DEF}")
+patches = eco_hold.def_patches(PATCH_DEF)
+os.remove(PATCH_DEF)
 tcl(f"set_thread_count {os.environ.get('THREADS', '4')}")
 tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
 block = design.getBlock()
@@ -260,7 +266,7 @@ def detail(held):
 
 
 try:
-    eco_hold.route_held(block, free, areas, SNAPSHOT, detail)
+    eco_hold.route_held(block, free, areas, SNAPSHOT, detail, patches=patches)
 except RuntimeError as error:
     fail(str(error))
 os.remove(SNAPSHOT)

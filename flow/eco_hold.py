@@ -19,6 +19,35 @@ def wire_shapes(wire):
     return shapes
 
 
+def def_patches(path):
+    """The router's patches (RECT) of every routed net in a DEF, as net name to a list of
+    (layer name, box). The wire path walker leaves them out."""
+    patches = {}
+    net = None
+    layer = None
+    in_nets = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            fields = line.split()
+            if fields[:1] == ["-"]:
+                net = fields[1]
+            for position, field in enumerate(fields):
+                if field in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    layer = fields[position + 1]
+                elif field == "RECT" and fields[position - 1] == ")":
+                    x, y = int(fields[position - 3]), int(fields[position - 2])
+                    dx1, dy1, dx2, dy2 = (int(value) for value in fields[position + 2:position + 6])
+                    patches.setdefault(net, []).append((layer, (x + dx1, y + dy1, x + dx2, y + dy2)))
+    return patches
+
+
 def area_index(areas):
     index = {}
     for name, box in areas:
@@ -41,7 +70,7 @@ def crosses(shapes, index):
     return False
 
 
-def hold_wiring(block, free, areas, snapshot, keep=(), always=()):
+def hold_wiring(block, free, areas, snapshot, keep=(), always=(), patches=None):
     """Turn every routed signal net outside free into special wiring with the same
     shapes, so that the detailed router takes it as fixed. The block is written to
     snapshot first and read back at once, and release_wiring copies the wires and route
@@ -73,6 +102,11 @@ def hold_wiring(block, free, areas, snapshot, keep=(), always=()):
                 odb.dbSBox_create(special, layer, point[0], point[1], "NONE")
             else:
                 odb.dbSBox_create(special, layer, *box, "NONE")
+
+        # Without its patches a held net showed the router less metal than it has:
+        # corner-to-corner marks on M2 and M3 and one short in merge-delta-2.
+        for layer_name, box in (patches or {}).get(net.getName(), ()):
+            odb.dbSBox_create(special, block.getTech().findLayer(layer_name), *box, "NONE")
 
         # The router checks every guide against the pins of a signal net.
         for guide in list(net.getGuides()):
@@ -107,14 +141,14 @@ def release_wiring(block, held, store):
     odb.dbDatabase.destroy(store)
 
 
-def route_held(block, free, areas, snapshot, detail, attempts=3):
+def route_held(block, free, areas, snapshot, detail, attempts=3, patches=None):
     """Route the nets in free with every other routed net held by hold_wiring, which may
     add nets to free. detail(held) runs the detailed router and returns the pins, as
     instance/terminal names, that it stopped on for want of an access point (DRT-1231).
     Each such pin frees its own net, which loses its wire, and the route runs again.
     Return the names of the nets held in the last route."""
     for _ in range(attempts):
-        held, store = hold_wiring(block, free, areas, snapshot)
+        held, store = hold_wiring(block, free, areas, snapshot, patches=patches)
         stuck = detail(held)
         release_wiring(block, held, store)
         if not stuck:

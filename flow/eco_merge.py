@@ -725,9 +725,11 @@ if min(presize_slacks[1:]) < float(os.environ.get("MERGE_ROUTE_MARGIN", "0")):
 # ROUTE
 # Only the changed nets are routed, with every other net held as special wiring so
 # that the router neither moves it nor works on the marks that its checker finds in
-# the routed base. A second pass gives the router the routed nets and their
-# neighbours as signal nets. A pin that the router finds without an access point
-# frees its own net, which is routed again with the others.
+# the routed base. The held wiring takes each net's patches from the base's DEF. A
+# pin that the router finds without an access point frees its own net, which is
+# routed again with the others.
+base_patches = eco_hold.def_patches(os.path.join(BASE_DIR, "8_final.def"))
+log(f"{sum(len(items) for items in base_patches.values())} patches of {len(base_patches)} nets read from the base's DEF")
 rerouted = set()
 
 
@@ -746,25 +748,11 @@ def new_cell_areas():
     return areas
 
 
-def near_wires(names):
-    """Each routed shape of the named nets, grown by CLEANUP_HALO on its own layer."""
-    halo = int(float(os.environ.get("MERGE_CLEANUP_HALO_UM", "0.5")) * block.getDbUnitsPerMicron())
-    areas = []
-    for name in names:
-        net = block.findNet(name)
-        if net is None or net.getWire() is None:
-            continue
-        for layer, _, box in eco_hold.wire_shapes(net.getWire()):
-            if box is not None:
-                areas.append((layer.getName(), (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
-    return areas
-
-
 def route_pass(free, areas, keep, label, always=()):
     """One detailed route with every net outside free held, except those crossing keep
     and not named in always. Return the pins that the router stopped on (DRT-1231)."""
     snapshot = os.path.join(BUILD_DIR, "merge_hold.odb")
-    held, store = eco_hold.hold_wiring(block, free, areas, snapshot, keep, always)
+    held, store = eco_hold.hold_wiring(block, free, areas, snapshot, keep, always, base_patches)
     kept = sum(1 for net in block.getNets()
                if net.getWire() is not None and not net.isSpecial() and net.getName() not in free)
     log(f"{label}: {len(free)} nets to route, {kept} near them as they stand, {len(held)} held as special wiring")
@@ -798,28 +786,6 @@ def route():
     else:
         fail("the router still finds pins without access points after three attempts")
     rerouted.update(free)
-
-    # Clean-up pass: the router does not check corner-to-corner spacing against held
-    # wiring, which left 101 such marks on M2 and M3 and one short for sign-off in
-    # merge-delta-2. The routed nets and every net with a wire near them go to the
-    # router as signal nets with their wires, so that it checks and mends them.
-    # A net on a macro pin, or one whose stored guides miss its pins (DRT-0218 in
-    # merge-delta-7), or whose pin has no access point, is held instead.
-    keep = near_wires(free)
-    always = {net.getName() for net in block.getNets()
-              if any(iterm.getInst().getMaster().isBlock() for iterm in net.getITerms())}
-    for attempt in range(4):
-        stuck, unguided = route_pass(set(free), (), keep, "clean-up", always)
-        if not stuck and not unguided:
-            break
-        for pin in stuck:
-            inst_name, term = pin.rsplit("/", 1)
-            always.add(block.findInst(inst_name).findITerm(term).getNet().getName())
-        always.update(name.replace("\\", "") if block.findNet(name) is None else name for name in unguided)
-        log(f"clean-up: DRT-1231 on {len(stuck)} pins and DRT-0218 on {len(unguided)} nets kept near the route, "
-            f"run again with them held")
-    else:
-        log("clean-up: the router still finds pins without access points; the first pass stands")
 
 
 route()

@@ -123,13 +123,35 @@ if {$merge_step eq "residual"} {
       foreach pin [[$path_end path] pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst ne "NULL"} {
-          dict set candidates [$inst getName] $inst
+          dict set candidates [$inst getName] [list $inst [$pin instance]]
         }
       }
     }
     set count 0
-    dict for {name inst} $candidates {
+    dict for {name pair} $candidates {
+      lassign $pair inst sta_inst
       set master_name [[$inst getMaster] getName]
+
+      # A cell on a path with little hold slack keeps its threshold: in merge-delta-9
+      # the swaps took fast-corner hold from 5.4 to -1.2 ps.
+      set hold_room 1e9
+      foreach pin [get_pins -quiet -of_objects $sta_inst -filter "direction==output"] {
+        set hold_room [expr {min($hold_room, [get_property $pin slack_min])}]
+      }
+      if {$hold_room < $::env(MERGE_HOLD_ROOM_PS)} {
+        continue
+      }
+
+      # The clock tree is frozen.
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell} {
+        continue
+      }
       if {[string match {SDFH*} $master_name] || [string match {ICG*} $master_name]
           || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
         continue

@@ -409,3 +409,91 @@ does not report it. Three ways out were tried:
 - merge-delta-7 routes as merge-delta-2 and then runs a clean-up pass in which
   the routed nets and every net with a wire within 0.5 um of them, on the same
   layer, are signal nets with their wires.
+
+merge-delta-7 and merge-delta-8 stopped in the clean-up pass on DRT-0218: the
+route guides stored in the base database miss the pins of about a thousand of
+the kept nets, and the router refuses a signal net whose guides do not reach
+its pins. Holding those nets as well left the same message for others.
+
+The cause of the marks lies elsewhere. The walker that turns a net's wire
+into held shapes (``dbWirePathItr``) returns its segments and vias, but not
+the router's patches, the short RECT pieces that fill a minimum area or an
+end-of-line gap. The base carries 71,706 of them on 30,903 nets. A held net
+therefore showed the router less metal than it has, and new wires came within
+the corner spacing of a patch, or onto it (the LVS short). The held wiring now
+takes each net's patches from the base's DEF (``eco_hold.def_patches``), and
+the clean-up pass is gone. The base's timing ECO, which holds wiring the same
+way, writes a DEF of its routed database for the same purpose.
+
+merge-delta-9 ran the whole script with the patches held. The route took
+1,057 s and left 18 router marks against held nets (14 end-of-line keep-out,
+4 metal spacing). Figures from the script's own extraction:
+
+.. code-block:: text
+
+   before   setup SS     1.3 ps, hold FF     6.3 ps, commit loop   149.9 ps
+   after    setup SS    -2.4 ps, hold FF     5.4 ps, commit loop    40.8 ps
+   residual round 0, 54 cells on failing paths, 37 swapped to SLVT
+   residual round 1, 32 cells on failing paths, 28 swapped to SLVT
+   residual setup SS     0.3 ps, hold FF    -1.2 ps, commit loop    66.0 ps
+   cells added 114, removed 14, moved or resized 70
+
+The hold miss is a scan link (``rd_path[19]`` QN to ``rd_path[2]`` SI) with
+no cell on it, whose capture clock arrives 30 ps after its launch clock; the
+swaps reached cells on the launch side of other paths through it. The residual
+step now leaves cells with under 10 ps of hold slack and clock cells alone.
+That change has not been run.
+
+A sign-off run on merge-delta-9's database as routed, before the residual
+swaps, now passes LVS (the short is gone with the patches), frozen,
+equivalence, bench, macros, coverage and gate simulation. It fails setup by
+2.4 ps (``cm_commit[2]`` into a state bank's write data) and DRC:
+
+.. code-block:: text
+
+   fail rule/M2.S.6: 32 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (47.25, 83.26) ...
+   fail rule/M3.S.6: 71 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (52.91, 80.25) ...
+
+The corner marks stand where merge-delta-2 had them, so the patches were not
+their cause. The router does not check this rule against held wiring, and
+its own marks (18) do not include them. What is left to try: a clean-up pass
+whose kept nets get route guides made from their own wires, since the stored
+guides miss their pins (DRT-0218), or a re-route of every net in the region
+of the change from fresh global-route guides.
+
++------------------------+----------------+----------------+----------------+
+| figure                 | merge-eco-1    | merge-delta-2  | merge-delta-9  |
++========================+================+================+================+
+| gates added            | 366            | 113            | 113            |
++------------------------+----------------+----------------+----------------+
+| flops added            | 1              | 1              | 1              |
++------------------------+----------------+----------------+----------------+
+| cells added + moved    |                | 121            | 184            |
++------------------------+----------------+----------------+----------------+
+| setup SS (ps)          | -295.9         | -3.3           | +0.3           |
++------------------------+----------------+----------------+----------------+
+| hold FF (ps)           | 4.4            | 5.2            | -1.2           |
++------------------------+----------------+----------------+----------------+
+| commit loop (ps)       | 6.8            | 42.1           | 66.0           |
++------------------------+----------------+----------------+----------------+
+| router marks           | 0              | 3              | 18             |
++------------------------+----------------+----------------+----------------+
+| sign-off DRC marks     | not run        | 107            | 103            |
++------------------------+----------------+----------------+----------------+
+| sign-off LVS           | not run        | 1 short        | clean          |
++------------------------+----------------+----------------+----------------+
+
+Run of record, record-2
+-----------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+09b61ae with an empty build folder. The base signed off (SIGNOFF PASS, 28
+checks), its own checks passed with the two listed misses, and each of its
+116 sign-off figures equals record-1's but for one simulation's run time.
+Stage times: synthesis 43 s, floorplan 35 s, placement 175 s, scan 10 s,
+clock tree 299 s, global route 724 s, detailed route 3,408 s, timing ECO
+118 s, final 18 s, sign-off 705 s. The command then went on to the second
+revision, and its ECO was stopped at the start, since at that commit its
+route was known to leave DRC marks (merge-delta-2). ``make handoff-revision
+BUILD_DIR=build/qmv`` then built the base's views in the same clone and
+passed its read-back check, with the same figures as record-1's.

@@ -165,6 +165,50 @@ reports it.
      - 0
      - 0
      - 11,994
+   * - record-2
+     - 10
+     - ``make signoff`` from a fresh clone, base SIGNOFF PASS (extracted), run of record; its second revision stopped
+     - 45,887
+     - 1.3
+     - 0
+     - 6.3
+     - 149.9
+     - 0
+     - 0
+     - 11,994
+   * - merge-delta-1
+     - 10
+     - second revision ECO, ripple adder, stopped after sizing on placement estimates
+     - 45,987
+     - -218.8
+     -
+     -
+     - 59.1
+     -
+     -
+     -
+   * - merge-delta-2
+     - 10
+     - second revision ECO, carry select, routed and extracted; sign-off trial: DRC 107, LVS 1 short
+     - 45,987
+     - -3.3
+     - -7.7
+     - 5.2
+     - 42.1
+     -
+     - 3
+     -
+   * - merge-delta-9
+     - 10
+     - second revision ECO, patches held, residual swaps; sign-off trial before the swaps: DRC 103, LVS clean
+     - 45,987
+     - 0.3
+     -
+     - -1.2
+     - 66.0
+     -
+     - 18
+     -
 
 Records of the runs that decided something:
 

@@ -22,34 +22,40 @@ in `doc/images/qmv_routed.png`.
 
 ## Base revision `qmv`
 
-The run of record is record-1: `make signoff THREADS=8` in a fresh clone with
-an empty build folder, started at commit bf801bf and completed at 277f2e6
-after two fixes to the timing ECO stage (`runs/closure.rst`). It gives
-SIGNOFF PASS for `qmv` (28 checks passed) in both modes at SS, TT and FF with
-extracted parasitics, and `runs/signoff.csv` was recorded from it.
+The run of record is record-2: `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+in a fresh clone of 09b61ae with an empty build folder. It gives SIGNOFF PASS
+for `qmv` (28 checks passed) in both modes at SS, TT and FF with extracted
+parasitics, and `runs/signoff.csv` was recorded from it. Each of its 116
+sign-off figures equals that of record-1, the earlier run of record at 277f2e6,
+except the run time of one simulation: the scripts of the stages up to routing
+are the same, and the timing ECO changed no net in either. Stage times: synthesis 43 s, floorplan 35 s, placement
+175 s, scan 10 s, clock tree 299 s, global route 724 s, detailed route
+3,408 s, timing ECO 118 s, final 18 s, sign-off 705 s. The same command then
+went on to the second revision, whose ECO at that commit was stopped (see
+below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 888 ps | setup +1.3 ps (SS), hold +6.3 ps (FF), extracted, both modes | record-1 |
-| commit loop reserve at sign-off | at least 150 ps | 149.9 ps at SS, extracted (**missed by 0.1 ps**) | record-1 |
+| clk_core period, SS | 888 ps | setup +1.3 ps (SS), hold +6.3 ps (FF), extracted, both modes | record-2 |
+| commit loop reserve at sign-off | at least 150 ps | 149.9 ps at SS, extracted (**missed by 0.1 ps**) | record-2 |
 | throughput | 2.25 G descriptors/s (2.0 per cycle) | 2.000 per cycle, 2.252 G/s at 888 ps | bench `+test=workload` |
 | descriptor-to-verdict latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | token read wait | at most 15 cycles (derived for the built arbitration) | 6, 1, 1, 2 and 2 cycles in the bench patterns; 15 reached, 16 not, in the pipeline model | bench `+test=conflicts`, `make model` |
-| utilisation | 52% at the floorplan | 52.1% at the floorplan, 52.7% placed, 58.2% routed | record-1 |
-| outline | 1.5:1, west and east long; frozen at RTL freeze | die 121.608 x 182.412 um (22,183 um2, goal met), core 117.288 x 177.930 um | record-1 |
-| size | about 48,000 standard-cell instances | 45,887 routed without taps and fill; 33,245 placed; 32,171 synthesised | record-1 |
-| SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | record-1 |
-| SLVT share | at most 25% of cells | 3.1% | record-1, `make check-layout` |
-| static IR drop | within 3% per rail (21 mV) | 13.4 mV (1.91%), from the bump feed points | record-1 |
-| power on the sustained workload | none | 177.3 mW, 154.7 mW of it in the SRAMs (macro figures are estimates) | record-1 |
-| DRC, LVS, routing | clean | clean (the SRAMs are abstracts without layout) | record-1 |
-| scan shift | every chain | 8 chains (7 on clk_core, 1 on clk_ring) shift their own pattern | record-1, `make scan-shift` |
-| clk_core insertion delay | plan's estimate 300 ps | 358.0 ps (**missed**) | record-1, `make check-layout` |
-| commit-register skew | 30 ps in the loop budget | 38.6 ps over 539 registers (**missed**) | record-1, `make check-layout` |
+| utilisation | 52% at the floorplan | 52.1% at the floorplan, 52.7% placed, 58.2% routed | record-2 |
+| outline | 1.5:1, west and east long; frozen at RTL freeze | die 121.608 x 182.412 um (22,183 um2, goal met), core 117.288 x 177.930 um | record-2 |
+| size | about 48,000 standard-cell instances | 45,887 routed without taps and fill; 33,245 placed; 32,171 synthesised | record-2 |
+| SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | record-2 |
+| SLVT share | at most 25% of cells | 3.1% | record-2, `make check-layout` |
+| static IR drop | within 3% per rail (21 mV) | 13.4 mV (1.91%), from the bump feed points | record-2 |
+| power on the sustained workload | none | 177.3 mW, 154.7 mW of it in the SRAMs (macro figures are estimates) | record-2 |
+| DRC, LVS, routing | clean | clean (the SRAMs are abstracts without layout) | record-2 |
+| scan shift | every chain | 8 chains (7 on clk_core, 1 on clk_ring) shift their own pattern | record-2, `make scan-shift` |
+| clk_core insertion delay | plan's estimate 300 ps | 358.0 ps (**missed**) | record-2, `make check-layout` |
+| commit-register skew | 30 ps in the loop budget | 38.6 ps over 539 registers (**missed**) | record-2, `make check-layout` |
 
 `runs/runs.rst` holds every run with its figures, `runs/closure.rst` the
-record of the runs behind record-1, and `runs/worst_paths.txt` the worst path
-of record-1 for each mode, corner and check.
+record of the runs behind record-1 and record-2, and `runs/worst_paths.txt`
+the worst path of record-1 for each mode, corner and check.
 
 ## Second revision `qmv-merge`
 
@@ -63,12 +69,39 @@ sign-off's `bench` check (`+test=merge` covers every reachable pairing), and
 workload matches the base record for all 3,090 records, and every difference
 of the merge workload follows a merge on its path.
 
-The second revision is **not signed off**, and release 1.0 is not made. The
-ECO script (`flow/eco_merge.py`, `make merge-eco`, then `make merge-signoff`)
-ran once on the routed base of record-1 (run merge-eco-1 in
-`runs/closure.rst`): it routed its 740 changed nets with no violation, but
-copied 366 gates against the limit of 150, left setup at -295.9 ps at SS, and
-stopped in its repair round. `make signoff` therefore builds the base alone.
+The ECO (`make merge-eco`, `flow/eco_merge.py`) works on the routed base
+database. The change is written as a delta of its own, `eco/merge_delta.sv`:
+a carry-select L3 sum from the library's full adders, the tag compare, the
+merge select and the verdict's committed flag, with each input bound to a base
+net or register pin and each output taking over register data pins or the
+sinks of one base net. `flow/merge_delta.tcl` maps it to 112 gates; with one
+inverter for the take-over the patch is **113 gates and 1 flop**, against the
+specification's under 150 and at most 2. Before placement, the script proves
+the edited database equal to the patched synthesis at all 15,967 register
+inputs, clock-gate enables, macro pins and ports. The new cells are placed at
+the centre of their pins, sized on placement estimates (+31.8 ps through the
+new cells, commit loop 57.1 ps), and their 263 changed nets are routed with
+every other net held as it stands. The picture `doc/images/qmv_merge_eco.png`
+shows the new cells of run merge-delta-9 over the base placement.
+
+The second revision is **not signed off**, and release 1.0 is not made.
+Its best result is run merge-delta-9, on the routed base of record-1, whose
+sign-off figures equal record-2's but for one simulation's run time
+(`runs/closure.rst`): 114 cells added
+(113 gates and the flop), 14 base buffers removed, 70 base cells resized or
+swapped in threshold, and after the route and 65 residual threshold swaps,
+setup +0.3 ps at SS, the commit loop 66.0 ps, and hold -1.2 ps at FF on a scan
+path, all from the script's own extraction. A sign-off run on that database
+before its residual swaps passed frozen, equivalence, bench, LVS, coverage,
+macros and gate simulation, and failed DRC with 103 corner-to-corner spacing
+marks on M2 and M3 between re-routed and held wires, and setup by 2.4 ps. The
+router leaves 18 end-of-line and spacing marks against held nets. In record-2,
+`make signoff` signed off the base and was stopped at the second revision's
+ECO, whose routing at that commit was known to leave these marks.
+
+`make signoff` runs the base's sign-off and own checks and then
+`make merge-signoff` (the ECO, its final database, sign-off and own checks);
+`make handoff` builds the views of both.
 
 ## RTL freeze
 
@@ -82,9 +115,9 @@ workload's trace still matches the committed reference cycle for cycle.
 ## Open items
 
 - The commit loop keeps 149.9 ps at SS against its 150 ps reserve
-  (`make commit-loop`). The merge adds about 36 ps on the loop's paths before
-  placement (`runs/closure.rst`), so the reserve is larger than the second
-  revision needs, but it stays until that revision signs off.
+  (`make commit-loop`). On the routed second revision the merge takes 84 to
+  108 ps of it (`runs/closure.rst`), so the reserve covers the merge, but it
+  stays until that revision signs off.
 - clk_core insertion delay is 358.0 ps against the plan's 300 ps, and the
   commit registers spread over 38.6 ps against the 30 ps of the loop budget.
   The ungated registers sit on a tree of their own from the port, and moving
@@ -92,20 +125,23 @@ workload's trace still matches the committed reference cycle for cycle.
 - Three mutants survive: bit 22 of the epoch counter and bit 26 of a counter,
   which no short run reaches, and the ring's settle window, which only a reset
   shorter than the specified minimum opens (*piccolo-QMV plan*, Mutants).
-- The worst setup path (+1.3 ps) is the east input `tx_req_chal[8]` into the
-  transmit skid.
-- The timing ECO changes no net in record-1. When it does change nets, a
+- The worst setup path of the base (+1.3 ps) is the east input
+  `tx_req_chal[8]` into the transmit skid.
+- The timing ECO changes no net in record-2. When it does change nets, a
   second session makes its edits in a fresh copy of the routed database and
-  routes only the changed nets, with every other net held as it was routed
-  (`flow/eco_apply.py`). This was tried on record-1 with a 7 ps hold margin
-  (`ECO_HOLD_MARGIN=7`): 4 hold buffers went in, and 16 nets were routed (8
-  changed, 8 crossing the new cells) with no router violation in 132 s. The
-  wires of all other nets stayed as routed. No sign-off run has checked such
-  a result.
-- Second revision: the ECO copies 366 gates where the change needs about 147
-  (patched synthesis) and the limit is 150, its routed result misses setup by
-  295.9 ps, and its repair round stopped (RSZ-0074). No sign-off, own checks
-  or hand-off views of `qmv-merge` exist yet, and no `v1.0` tag.
+  routes only the changed nets, with every other net held as it was routed,
+  patches included (`flow/eco_apply.py`). This was tried on record-1 with a
+  7 ps hold margin (`ECO_HOLD_MARGIN=7`): 4 hold buffers went in, and 16 nets
+  were routed with no router violation in 106 s. No sign-off run has checked
+  such a result, and the second revision shows that held wiring can leave
+  corner-to-corner marks that the router does not report.
+- Second revision: DRC (103 corner-to-corner marks around the re-routed
+  nets), setup (-2.4 ps before and +0.3 ps after the residual swaps) and hold
+  (-1.2 ps at FF after them) are open, and so are its own checks, hand-off
+  views, the clean-checkout `make signoff` of both revisions, `signoff run
+  --release` on either, and the `v1.0` tag. The residual swaps now leave cells
+  with under 10 ps of hold slack and clock cells alone; that change has not
+  been run.
 
 ## Layout of the repository
 
@@ -135,11 +171,12 @@ also needs Debian's `rumur`.
     make place                 # floorplan, grid, scan swap, placement, timing
     make scan cts global-route route eco   # the later stages, one database each
     make final                 # build/qmv/8_final.odb, DEF, GDS and pictures
-    make signoff               # the flow to GDS, the whole sign-off run and the own checks
-    make handoff               # LEF, Liberty per corner, netlists, SPEF and SDC in build/qmv/handoff
+    make signoff               # both revisions to GDS, their sign-off runs and own checks
+    make handoff               # LEF, Liberty per corner, netlists, SPEF and SDC of both revisions
     make own-checks            # four-state simulation, floorplan, layout, commit loop, scan shift
     make merge-src merge-bench # the second revision's patched copy and its bench
     make merge-signoff         # the ECO on the routed base, its sign-off and own checks (not passing yet)
+    make eco-picture           # the second revision's new and changed cells over the base placement
     make revisions             # port traces of both revisions compared record by record
     make unit-picture          # the placement coloured by unit
     make bench                 # the testbench runs on the RTL
