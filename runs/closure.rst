@@ -442,7 +442,15 @@ The hold miss is a scan link (``rd_path[19]`` QN to ``rd_path[2]`` SI) with
 no cell on it, whose capture clock arrives 30 ps after its launch clock; the
 swaps reached cells on the launch side of other paths through it. The residual
 step now leaves cells with under 10 ps of hold slack and clock cells alone.
-That change has not been run.
+merge-delta-10 ran with that change and the same route (18 router marks):
+
+.. code-block:: text
+
+   after    setup SS    -2.4 ps, hold FF     5.4 ps, commit loop    40.8 ps
+   residual setup SS     0.1 ps, hold FF     5.4 ps, commit loop    40.8 ps
+   cells added 114, removed 14, moved or resized 26
+
+No sign-off run has judged merge-delta-10.
 
 A sign-off run on merge-delta-9's database as routed, before the residual
 swaps, now passes LVS (the short is gone with the patches), frozen,

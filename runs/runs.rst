@@ -209,6 +209,17 @@ reports it.
      -
      - 18
      -
+   * - merge-delta-10
+     - 10
+     - second revision ECO, residual swaps sparing hold-critical and clock cells; not judged by sign-off
+     - 45,987
+     - 0.1
+     -
+     - 5.4
+     - 40.8
+     -
+     - 18
+     -
 
 Records of the runs that decided something:
 

@@ -98,6 +98,10 @@ marks on M2 and M3 between re-routed and held wires, and setup by 2.4 ps. The
 router leaves 18 end-of-line and spacing marks against held nets. In record-2,
 `make signoff` signed off the base and was stopped at the second revision's
 ECO, whose routing at that commit was known to leave these marks.
+Run merge-delta-10, with the residual swaps sparing hold-critical and clock
+cells, reached setup +0.1 ps, hold +5.4 ps and the commit loop 40.8 ps with 21
+swaps and 140 cells added or changed (own extraction, no sign-off run); its
+route is merge-delta-9's, so the DRC marks stand.
 
 `make signoff` runs the base's sign-off and own checks and then
 `make merge-signoff` (the ECO, its final database, sign-off and own checks);
@@ -137,11 +141,10 @@ workload's trace still matches the committed reference cycle for cycle.
   corner-to-corner marks that the router does not report.
 - Second revision: DRC (103 corner-to-corner marks around the re-routed
   nets), setup (-2.4 ps before and +0.3 ps after the residual swaps) and hold
-  (-1.2 ps at FF after them) are open, and so are its own checks, hand-off
-  views, the clean-checkout `make signoff` of both revisions, `signoff run
-  --release` on either, and the `v1.0` tag. The residual swaps now leave cells
-  with under 10 ps of hold slack and clock cells alone; that change has not
-  been run.
+  (-1.2 ps at FF after them in merge-delta-9, +5.4 ps in merge-delta-10,
+  which sign-off has not judged) are open, and so are its own checks,
+  hand-off views, the clean-checkout `make signoff` of both revisions,
+  `signoff run --release` on either, and the `v1.0` tag.
 
 ## Layout of the repository
 
