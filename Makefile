@@ -186,7 +186,7 @@ congestion-map: $(BUILD_DIR)/6_grt_congestion.png
 # Setup and hold that the routed database still misses, with its own extraction,
 # repaired by new and resized cells only. When nets change, a second session makes the
 # edits in a fresh copy of the routed database and routes the changed nets alone.
-ECO_SCRIPTS = flow/eco.tcl flow/eco_apply.py flow/eco_hold.py flow/eco_fill.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/eco_apply.py flow/eco_route.py flow/eco_fill.tcl
 
 $(BUILD_DIR)/7_eco.inputs: $(BUILD_DIR)/7_route.odb FORCE
 	$(call stamp,$@,$< $(ECO_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))

@@ -1,5 +1,4 @@
 import os
-import re
 import sys
 import time
 
@@ -8,7 +7,7 @@ import openroad
 
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, FLOW_DIR)
-import eco_hold  # noqa: E402
+import eco_route  # noqa: E402
 
 START = time.time()
 BUILD_DIR = os.environ.get("BUILD_DIR", "build/qmv")
@@ -17,7 +16,6 @@ OUTPUT = os.environ.get("ECO_OUTPUT", os.path.join(BUILD_DIR, "7_eco.odb"))
 EDITS = os.path.join(BUILD_DIR, "eco_edits.txt")
 REPORT = os.path.join(BUILD_DIR, "eco_report.txt")
 DRC_REPORT = os.path.join(BUILD_DIR, "eco_drc.rpt")
-SNAPSHOT = os.path.join(BUILD_DIR, "eco_hold.odb")
 
 
 def log(message):
@@ -74,11 +72,6 @@ tech = openroad.Tech()
 design = openroad.Design(tech)
 tcl(f"read_db {INPUT}")
 
-# The held wiring needs the router's patches, which only a DEF gives.
-PATCH_DEF = os.path.join(BUILD_DIR, "eco_patches.def")
-tcl(f"write_def {PATCH_DEF}")
-patches = eco_hold.def_patches(PATCH_DEF)
-os.remove(PATCH_DEF)
 tcl(f"set_thread_count {os.environ.get('THREADS', '4')}")
 tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
 block = design.getBlock()
@@ -209,7 +202,6 @@ tcl("check_placement")
 # Besides the changed nets, every net of a cell that moved or took other pin shapes
 # loses its wires.
 free = set(changed)
-areas = []
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isFiller():
@@ -221,9 +213,6 @@ for inst in block.getInsts():
     for iterm in inst.getITerms():
         if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND"):
             free.add(iterm.getNet().getName())
-    box = inst.getBBox()
-    for layer in ("M1", "M2", "M3"):
-        areas.append((layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
 for name in free:
     net = block.findNet(name)
     if net.getWire() is not None:
@@ -242,39 +231,16 @@ log(f"{tcl('llength $eco_fill')} fill cells noted, {restored} put back, {plain} 
 
 
 # DETAILED ROUTE
-# The router sees only the freed nets as its own, and every other net is held as
-# special wiring. The access points that the route stored are dropped and found again,
-# because with new cells the router followed stale ones into a crash (signal 11 in
-# updateDbAccessPoints).
-def detail(held):
-    log(f"{len(free)} nets to route ({len(changed)} changed), {len(held)} held as special wiring")
-    begun = time.time()
-    tcl("foreach access_point [[ord::get_db_block] getAccessPoints] {odb::dbAccessPoint_destroy $access_point}")
-    if os.path.exists(DRC_REPORT):
-        os.remove(DRC_REPORT)
-    failed = design.evalTclString(
-        f"utl::teeStringBegin; set route_failed [catch {{detailed_route -output_drc {DRC_REPORT} -verbose 1}} "
-        "route_message]; set route_log [utl::teeStringEnd]; set route_failed")
-    if failed == "0":
-        log(f"detailed route took {time.time() - begun:.0f} s")
-        return []
-    stuck = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", design.evalTclString("set route_log"))
-    if not stuck:
-        fail(f"detailed route failed: {design.evalTclString('set route_message')}")
-    log(f"DRT-1231 on {len(stuck)} pins after {time.time() - begun:.0f} s, their nets are freed and routed again")
-    return stuck
-
-
+# The freed nets are routed with every other net kept as a routed signal net
+# (eco_route.py).
 try:
-    eco_hold.route_held(block, free, areas, SNAPSHOT, detail, patches=patches)
+    seconds, marks, routes, moved = eco_route.route(design, block, free, DRC_REPORT, None, log)
 except RuntimeError as error:
     fail(str(error))
-os.remove(SNAPSHOT)
-
-violations = 0
-if os.path.exists(DRC_REPORT):
-    with open(DRC_REPORT) as handle:
-        violations = len(re.findall(r"^\s*violation type", handle.read(), re.MULTILINE))
+violations = sum(marks.values())
+log(f"detailed route: {len(free)} nets ({len(changed)} changed) in {routes} routes, {seconds:.0f} s, "
+    f"{len(moved)} kept nets changed by the router, first {moved[:5]}")
+free.update(moved)
 tcl(f"write_db {OUTPUT}")
 log(f"{len(free)} nets routed, {violations} router violations, {OUTPUT} written after {time.time() - START:.0f} s")
 if violations:

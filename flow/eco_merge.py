@@ -8,7 +8,7 @@ import odb
 import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import eco_hold  # noqa: E402
+import eco_route  # noqa: E402
 import eco_netlist  # noqa: E402
 
 START = time.time()
@@ -723,69 +723,56 @@ if min(presize_slacks[1:]) < float(os.environ.get("MERGE_ROUTE_MARGIN", "0")):
     fail(f"the placed change misses the route margin of {os.environ.get('MERGE_ROUTE_MARGIN', '0')} ps: {presize_line}")
 
 # ROUTE
-# Only the changed nets are routed, with every other net held as special wiring so
-# that the router neither moves it nor works on the marks that its checker finds in
-# the routed base. The held wiring takes each net's patches from the base's DEF. A
-# pin that the router finds without an access point frees its own net, which is
-# routed again with the others.
-base_patches = eco_hold.def_patches(os.path.join(BASE_DIR, "8_final.def"))
-log(f"{sum(len(items) for items in base_patches.values())} patches of {len(base_patches)} nets read from the base's DEF")
+# The changed nets, and every net of a cell that is new, moved or took another master,
+# lose their wires inside the incremental global route, and the detailed router routes
+# them with every other net kept as a routed signal net (eco_route.py).
 rerouted = set()
+route_marks = {}
 
 
-def new_cell_areas():
-    """M1 to M3 over every new, moved or resized cell, where a held wire would keep the
-    router from the new pins."""
-    areas = []
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        name = inst.getName()
-        if master.isFiller() or base_cells.get(name) == (master.getName(), inst.getLocation(), inst.getOrient()):
-            continue
-        box = inst.getBBox()
-        for layer in ("M1", "M2", "M3"):
-            areas.append((layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-    return areas
-
-
-def route_pass(free, areas, keep, label, always=()):
-    """One detailed route with every net outside free held, except those crossing keep
-    and not named in always. Return the pins that the router stopped on (DRT-1231)."""
-    snapshot = os.path.join(BUILD_DIR, "merge_hold.odb")
-    held, store = eco_hold.hold_wiring(block, free, areas, snapshot, keep, always, base_patches)
-    kept = sum(1 for net in block.getNets()
-               if net.getWire() is not None and not net.isSpecial() and net.getName() not in free)
-    log(f"{label}: {len(free)} nets to route, {kept} near them as they stand, {len(held)} held as special wiring")
-    step("detail")
-    eco_hold.release_wiring(block, held, store)
-    stuck = [pin for pin in design.evalTclString("join $merge_stuck_pins \\n").split("\n") if pin]
-    unguided = [net for net in design.evalTclString("join $merge_unguided \\n").split("\n") if net]
-    return stuck, unguided
+def pin_shapes(master):
+    return sorted((mterm.getName(), box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                  for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry())
 
 
 def route():
+    shapes = {}
+    extra = set()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        base = base_cells.get(inst.getName())
+        if master.isFiller() or base == (master.getName(), inst.getLocation(), inst.getOrient()):
+            continue
+        if base is not None and base[1:] == (inst.getLocation(), inst.getOrient()):
+            for name in (base[0], master.getName()):
+                if name not in shapes:
+                    shapes[name] = pin_shapes(db.findMaster(name))
+            if shapes[base[0]] == shapes[master.getName()]:
+                continue
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND"):
+                extra.add(iterm.getNet().getName())
+    tcl("set ::merge_extra {" + " ".join(sorted(extra)) + "}")
+    wired = {net.getName() for net in block.getNets() if net.getWire() is not None}
     step("reroute")
     free = set(design.evalTclString("join $merge_changed \\n").split("\n")) - {""}
-
-    # First pass: the changed nets, and the nets over new cells without their wires.
-    for attempt in range(3):
-        stuck, unguided = route_pass(free, new_cell_areas(), (), "route")
-        if unguided:
-            fail(f"the router finds no guide for nets {unguided[:4]}")
-        if not stuck:
-            break
-        for pin in stuck:
-            inst_name, term = pin.rsplit("/", 1)
-            net = block.findInst(inst_name).findITerm(term).getNet()
-            if net.getName() in free:
-                fail(f"pin {pin} of a changed net has no access point")
-            free.add(net.getName())
-            if net.getWire() is not None:
-                odb.dbWire_destroy(net.getWire())
-        log(f"DRT-1231 on {len(stuck)} pins, their nets freed and routed again")
-    else:
-        fail("the router still finds pins without access points after three attempts")
+    lost = sorted(name for name in wired - free
+                  if block.findNet(name) is not None and block.findNet(name).getWire() is None)
+    if lost:
+        log(f"{len(lost)} more nets lost their wires in the global route and are routed too, first {lost[:5]}")
+        free.update(lost)
+    log(f"{len(free)} nets to route: connections changed or on {len(extra)} nets of new, moved or resized cells")
+    try:
+        seconds, marks, routes, moved = eco_route.route(design, block, free, os.path.join(BUILD_DIR, "merge_drc.rpt"),
+                                                 int(os.environ.get("MERGE_ROUTE_ITERATIONS", "20")), log)
+    except RuntimeError as error:
+        fail(str(error))
+    route_marks.update(marks)
     rerouted.update(free)
+    rerouted.update(moved)
+    log(f"detailed route: {len(free)} nets freed and {len(moved)} kept nets changed by the router, first {moved[:5]}")
+    log(f"detailed route: {routes} routes, {seconds:.0f} s, router marks {sum(marks.values())} "
+        + ", ".join(f"{kind} {layer} {count}" for (kind, layer), count in sorted(marks.items())))
 
 
 route()
@@ -828,7 +815,7 @@ for inst in block.getInsts():
         added_cells.append(name)
     elif base_cells[name] != (inst.getMaster().getName(), inst.getLocation(), inst.getOrient()):
         moved_cells.append(name)
-violations = int(design.evalTclString("set merge_violations"))
+violations = sum(route_marks.values())
 log(f"cells added {len(added_cells)}, removed {len(removed_cells)}, moved or resized {len(moved_cells)}")
 log(f"nets rerouted {len(rerouted)}, router violations {violations}, residual rounds {residual_rounds}")
 log(f"antenna violations {antennas}")

@@ -233,7 +233,8 @@ if {$merge_step eq "place"} {
 }
 
 # GLOBAL ROUTE AND FILL
-# A net whose pins changed loses its wires and is routed again. Fill goes back where its
+# A net whose pins changed, or that the caller names in merge_extra (the nets of new,
+# moved and resized cells), loses its wires and is routed again. Fill goes back where its
 # place is still free, and plain FILLERxp5 of the same flavour fills the gaps beside new
 # cells. A decap cell in a new gap broke M1 and M2 spacing to the routes made with the
 # old fill (base timing ECO, full-pass-1).
@@ -245,67 +246,21 @@ if {$merge_step eq "reroute"} {
     if {[$net isSpecial]} {
       continue
     }
-    if {![dict exists $::merge_connections $name] || [dict get $::merge_connections $name] ne [dict get $after $name]} {
+    if {![dict exists $::merge_connections $name] || [dict get $::merge_connections $name] ne [dict get $after $name]
+        || $name in $::merge_extra} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       lappend ::merge_changed $name
     }
   }
-  puts "eco_merge: [llength $::merge_changed] nets changed"
+  puts "eco_merge: [llength $::merge_changed] nets lose their wires"
   global_route -end_incremental -verbose
 
   source [file join [file dirname [info script]] eco_fill.tcl]
   lassign [eco_fill_restore $::merge_fill $::merge_masters] restored plain
   check_placement
   puts "eco_merge: [llength $::merge_fill] fill cells noted, $restored put back, $plain plain fillers in the gaps"
-  return
-}
-
-# DETAILED ROUTE
-# The router sees only the changed nets as its own, for a bounded number of
-# iterations: in merge-delta-2 the last three marks stood from the 8th to the 64th. The caller holds every other net as
-# special wiring, so that the router neither rips it up nor works on the marks that its
-# checker finds in the routed base (587 on full-pass-2). A pin
-# without an access point (DRT-1231) stops the router, and the pin goes back to the
-# caller.
-if {$merge_step eq "detail"} {
-  set round_start [clock seconds]
-
-  # The access points that the base's route stored are dropped, and the router finds
-  # them again. With new cells, its writer followed stale ones into a crash (signal 11
-  # in updateDbAccessPoints).
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-  }
-  set ::merge_stuck_pins {}
-  set ::merge_unguided {}
-  utl::teeStringBegin
-  file delete $build/merge_drc.rpt
-  set failed [catch {detailed_route -output_drc $build/merge_drc.rpt -droute_end_iter $::env(MERGE_ROUTE_ITERATIONS) \
-    -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {$failed} {
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-      lappend ::merge_stuck_pins $pin
-    }
-    foreach {line net} [regexp -all -inline -line {DRT-0218\] Guide is not connected to design for net (\S+)} $route_log] {
-      lappend ::merge_unguided $net
-    }
-    if {![llength $::merge_stuck_pins] && ![llength $::merge_unguided]} {
-      error "eco_merge: detailed route failed: $message"
-    }
-    puts "eco_merge: DRT-1231 on [llength $::merge_stuck_pins] pins and DRT-0218 on [llength $::merge_unguided] nets\
-      after [expr {[clock seconds] - $round_start}] s"
-    return
-  }
-  set ::merge_violations 0
-  if {[file exists $build/merge_drc.rpt]} {
-    set handle [open $build/merge_drc.rpt]
-    set ::merge_violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-  }
-  puts "eco_merge: detailed route, $::merge_violations router violations after [expr {[clock seconds] - $round_start}] s"
   return
 }
 

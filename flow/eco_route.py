@@ -1,0 +1,131 @@
+"""Incremental detailed route of an ECO on a routed database, shared by the base's
+timing ECO (eco_apply.py) and the second revision's ECO (eco_merge.py).
+
+The caller opens an incremental global route (global_route -start_incremental), makes
+its edits, takes the wires off every net to be routed again and closes the global route
+(global_route -end_incremental), which gives those nets new guides. Every other net
+keeps its wires as a routed signal net, so that the detailed router checks each new
+wire against all of them, corner-to-corner spacing included. With wires in the
+database, the router works in its incremental mode: its first three iterations route
+only the nets without wires, and later ones rip up only around the marks that remain.
+
+The clock tree's nets carry non-default rules (double spacing). Read back from the
+database, their wires break that spacing at the cells' pins, where the router placed
+its pin-access vias with the default rules: the unedited base read back gave 558 marks
+(M1 and M2 metal spacing, every one on a net with such a rule) in the router's first
+iteration, and the router could not clear them in its second. A net that keeps its
+wires therefore loses its rule for the route and takes it back afterwards; a net that
+is routed again keeps its rule. New wires next to a kept clock net are thus held to the
+kit's spacing, not to the tree's doubled spacing.
+"""
+import os
+import re
+import time
+
+import odb
+
+
+def drop_rules(block, free):
+    """Take the non-default rule off every net outside free and return the rules by net
+    name."""
+    rules = {}
+    for net in block.getNets():
+        rule = net.getNonDefaultRule()
+        if rule is not None and net.getName() not in free:
+            rules[net.getName()] = rule
+            net.setNonDefaultRule(None)
+    return rules
+
+
+def restore_rules(block, rules):
+    for name, rule in rules.items():
+        net = block.findNet(name)
+        if net is not None:
+            net.setNonDefaultRule(rule)
+
+
+def count_marks(report):
+    """The router's marks in its DRC report, by type and layer; an absent report means
+    no mark."""
+    counts = {}
+    if os.path.exists(report):
+        with open(report) as handle:
+            for kind, layer in re.findall(r"violation type: (.*?)\n.*?on Layer (\S+)", handle.read(), re.S):
+                counts[(kind, layer)] = counts.get((kind, layer), 0) + 1
+    return counts
+
+
+def fingerprints(block):
+    """Each routed signal net's wire as a hash of its shapes, by net name."""
+    prints = {}
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    walker = odb.dbWirePathItr()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.isSpecial():
+            continue
+        walker.begin(wire)
+        shapes = []
+        while walker.getNextPath(path):
+            while walker.getNextShape(shape):
+                item = shape.shape
+                shapes.append((item.isVia(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+        prints[net.getName()] = hash(tuple(sorted(shapes)))
+    return prints
+
+
+def route(design, block, free, report, iterations, log, attempts=3):
+    # iterations bounds the router's iterations (-droute_end_iter); None leaves its default.
+    """Route the nets in free, which the caller has freed of their wires inside an
+    incremental global route, with every other net kept as a routed signal net. A pin
+    that the router finds without an access point (DRT-1231) frees its own net, which
+    loses its wires in a new incremental global route, and the route runs again.
+    Return (seconds, marks by type and layer, routes run, names of the kept nets whose
+    wires the router changed). Raise RuntimeError when a
+    route fails otherwise, or when pins still lack access after the attempts."""
+    begun = time.time()
+    limit = "" if iterations is None else f"-droute_end_iter {iterations} "
+    before = fingerprints(block)
+    for attempt in range(1, attempts + 1):
+        rules = drop_rules(block, free)
+        kept = sum(1 for net in block.getNets() if net.getWire() is not None and not net.isSpecial())
+        log(f"route {attempt}: {len(free)} nets to route, {kept} routed nets kept as signal nets, "
+            f"{len(rules)} kept nets without their non-default rule for the route")
+
+        # The access points that the base's route stored are dropped, and the router finds
+        # them again. With new cells, its writer followed stale ones into a crash (signal
+        # 11 in updateDbAccessPoints).
+        for access_point in block.getAccessPoints():
+            odb.dbAccessPoint_destroy(access_point)
+        if os.path.exists(report):
+            os.remove(report)
+        failed = design.evalTclString(
+            "utl::teeStringBegin; set route_failed [catch {detailed_route "
+            f"-output_drc {report} {limit}-verbose 1}} route_message]; "
+            "set route_log [utl::teeStringEnd]; set route_failed")
+        restore_rules(block, rules)
+        if failed == "0":
+            after = fingerprints(block)
+            moved = sorted(name for name, value in before.items() if name not in free and after.get(name) != value)
+            return time.time() - begun, count_marks(report), attempt, moved
+        route_log = design.evalTclString("set route_log")
+        stuck = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", route_log)
+        if not stuck:
+            raise RuntimeError(f"detailed route failed: {design.evalTclString('set route_message')}")
+        nets = set()
+        for pin in stuck:
+            inst_name, term = pin.rsplit("/", 1)
+            net = block.findInst(inst_name).findITerm(term).getNet()
+            if net.getName() in free:
+                raise RuntimeError(f"pin {pin} of a net being routed has no access point")
+            nets.add(net)
+        log(f"DRT-1231 on {len(stuck)} pins after {time.time() - begun:.0f} s: "
+            f"{sorted(net.getName() for net in nets)[:5]} lose their wires and are routed too")
+        design.evalTclString("global_route -start_incremental")
+        for net in nets:
+            free.add(net.getName())
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        design.evalTclString("global_route -end_incremental")
+    raise RuntimeError(f"the router still finds pins without access points after {attempts} routes")
