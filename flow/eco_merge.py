@@ -19,6 +19,7 @@ BASE_CHAINS = os.path.join(BASE_DIR, "scan_chains.txt")
 BASE_NETLIST = os.path.join(BASE_DIR, "1_synth.v")
 NETLIST = os.environ.get("MERGE_NETLIST", os.path.join(BUILD_DIR, "1_synth.v"))
 DELTA_SOURCE = os.environ.get("MERGE_DELTA_SOURCE", "eco/merge_delta.sv")
+ECO_NETLIST = os.environ.get("MERGE_ECO_NETLIST", os.path.join(BUILD_DIR, "1_eco.v"))
 DELTA_NETLIST = os.environ.get("MERGE_DELTA_NETLIST", os.path.join(BUILD_DIR, "merge_delta.v"))
 OUTPUT = os.path.join(BUILD_DIR, "7_eco.odb")
 PROOFS = os.path.join(BUILD_DIR, "eco_merge_proofs")
@@ -690,6 +691,18 @@ while candidates:
         odb.dbWire_destroy(net.getWire())
     odb.dbNet_destroy(net)
 log(f"sweep: {len(removed)} base cells removed")
+
+# THE REVISION'S NETLIST
+# The edited netlist, proved equal to the patched synthesis above, is written before
+# any sizing, without fill, decap and tap cells. Sign-off proves it against the patched
+# RTL (its rtl check) and the layout against it (its equiv check). The patched synthesis
+# maps even the untouched cones afresh, and against that mapping sign-off's solver left
+# 40 registers of the receive pipes' tag and hash logic undecided in merge-delta-11,
+# whose layout keeps the base's mapping there.
+physical = [master.getName() for lib in db.getLibs() for master in lib.getMasters()
+            if master.getName().startswith(("DECAP", "FILLER", "TAPCELL"))]
+tcl("write_verilog -remove_cells {" + " ".join(physical) + "} " + ECO_NETLIST)
+log(f"netlist of the revision written to {ECO_NETLIST}")
 
 tcl("global_connect")
 step("place")

@@ -34,14 +34,15 @@ merge-delta: $(MERGE_DIR)/merge_delta.v
 
 # MERGE ECO
 # The patched netlist imported into the routed base database, routed, filled and
-# extracted, with the scan chain listing of the revision.
+# extracted, with the scan chain listing of the revision and its netlist before sizing
+# (1_eco.v), which sign-off proves against the patched RTL.
 $(MERGE_DIR)/7_eco.inputs: $(MERGE_BASE_DIR)/8_final.odb $(MERGE_DIR)/1_synth.v $(MERGE_DIR)/merge_delta.v FORCE
 	$(call stamp,$@,$(MERGE_BASE_DIR)/8_final.odb $(MERGE_BASE_DIR)/scan_chains.txt $(MERGE_DIR)/1_synth.v \
 	  $(MERGE_DIR)/merge_delta.v eco/merge_delta.sv $(MERGE_SCRIPTS) constraints/func.sdc,THREADS=$(MERGE_THREADS) \
 	  COMMIT=$(COMMIT_REGISTERS) MARGINS=$(MERGE_SETUP_MARGIN)/$(MERGE_ROUTE_MARGIN) ITERATIONS=$(MERGE_ROUTE_ITERATIONS) HOLD_ROOM=$(MERGE_HOLD_ROOM_PS) $(shell $(OPENROAD) -version))
 
 $(MERGE_DIR)/7_eco.odb: $(MERGE_DIR)/7_eco.inputs
-	rm -f $@ $(MERGE_DIR)/scan_chains.txt
+	rm -f $@ $(MERGE_DIR)/scan_chains.txt $(MERGE_DIR)/1_eco.v
 	BUILD_DIR=$(MERGE_DIR) MERGE_BASE_DIR=$(MERGE_BASE_DIR) MERGE_THREADS=$(MERGE_THREADS) \
 	  MERGE_SDC_FILE=constraints/func.sdc MERGE_SETUP_MARGIN=$(MERGE_SETUP_MARGIN) MERGE_ROUTE_MARGIN=$(MERGE_ROUTE_MARGIN) \
 	  MERGE_ROUTE_ITERATIONS=$(MERGE_ROUTE_ITERATIONS) MERGE_HOLD_ROOM_PS=$(MERGE_HOLD_ROOM_PS) \

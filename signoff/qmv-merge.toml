@@ -3,9 +3,13 @@ design = "build/qmv-merge/design.json"
 patience = 4
 
 # The patched RTL is copied and patched by make merge-src, synthesized by make
-# merge-synth, and imported into the routed base by make merge-eco.
+# merge-synth, and imported into the routed base by make merge-eco as a delta. The
+# revision's netlist is the one that make merge-eco writes after the delta import and
+# before any sizing (build/qmv-merge/1_eco.v): its own proof shows it equal to the
+# patched synthesis at every sink, rtl proves it against the patched RTL, and equiv
+# proves the layout against it.
 [files]
-synth = "build/qmv-merge/1_synth.v"
+synth = "build/qmv-merge/1_eco.v"
 odb = "build/qmv-merge/8_final.odb"
 gds = "build/qmv-merge/8_final.gds"
 
