@@ -4,18 +4,15 @@ piccolo-QMV integration notes
 
 piccolo-QMV is delivered as one hard block, a single instance for the chip,
 shared by both 400 GbE ports. It holds 14 SRAM macros (ten state banks and
-four token SRAMs) and about 38,000 cells placed flat (*estimate*, 29,911 at
-placement before the clock tree and hold repair). Two revisions are
-delivered, the base revision and the second revision with merged commits. Both
-have the same outline, pins and views, so the chip can take either one without
-change. The port behaviour is
-specified in *piccolo-QMV interface*, and the sizes are derived in
-*piccolo-QMV plan*.
+four token SRAMs) and 45,887 cells placed flat, without taps and fill (run of
+record). Two revisions are delivered, the base revision and the second
+revision with merged commits. Both have the same outline, pins and views, so
+the chip can take either one without change. The port behaviour is specified
+in *piccolo-QMV interface*, and the sizes are derived in *piccolo-QMV plan*.
 
-The flow has been run through global placement (run trial-place-b10). The
-outline and pins below come from that run and are to be fixed at RTL freeze.
-The insertion delay, power and drop figures are still the plan's estimates,
-and the signed-off figures replace them at hand-off.
+The outline and pins below were fixed at RTL freeze. The README gives the
+signed-off figures of each revision and the run that made them; the figures
+below that are marked *estimate* are the plan's.
 
 
 Outline and pins
@@ -59,9 +56,10 @@ Clocks
 - In shift mode both run at 10 ns.
 - Each clock pin is assumed to be driven by ``BUFx4_ASAP7_75t_R`` or stronger.
 - Port delays count from the mean clock arrival at the block's port registers.
-  The Liberty view carries the block's insertion delay, about 300 ps at SS
-  (*estimate*). The chip's clock tree must balance its flops at the ports
-  against that arrival.
+  The Liberty view carries the block's insertion delay: clk_core arrives at its
+  registers 270.4 to 358.0 ps after the pin at SS in the run of record (the
+  plan's estimate was 300 ps). The chip's clock tree must balance its flops at
+  the ports against that arrival.
 
 
 Resets
@@ -128,8 +126,10 @@ Power
 =====
 
 - Supplies are VDD and VSS, at 0.63 V at SS and 0.7 V at TT.
-- Power is about 128 mW at TT (*estimate*), 80 mW of it in the SRAMs. The
-  density reaches about 9.4 W/mm2 over the banks and the central channel.
+- Power on the sustained workload is 177.3 mW in the run of record, 154.7 mW
+  of it in the SRAMs, whose figures are estimates from their Liberty views (the
+  plan's estimate was 128 mW at TT). The density reaches about 9.4 W/mm2 over
+  the banks and the central channel (*estimate*).
 - The block is fed from the chip's bumps above it, on a 50 um pitch for each
   rail. Each feed point is taken as the size of a 16 um bump pad, on the M9
   straps under it. The hand-off lists the feed points that the block was signed
@@ -137,8 +137,8 @@ Power
 - The static drop limit is 3% of the supply (21 mV) from the package to the
   cells. The block takes 2% (14 mV) from its feed points down. The chip's share
   is the remaining 1% (7 mV), which covers the bumps and any chip-level metal
-  between the package and the feed points. The block's measured drop replaces
-  its 2% at hand-off, and the chip's share is then what is left.
+  between the package and the feed points. The block's measured drop in the
+  run of record is 13.4 mV (1.91%), inside its 2%.
 
 
 Scan

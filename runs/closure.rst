@@ -505,3 +505,114 @@ revision, and its ECO was stopped at the start, since at that commit its
 route was known to leave DRC marks (merge-delta-2). ``make handoff-revision
 BUILD_DIR=build/qmv`` then built the base's views in the same clone and
 passed its read-back check, with the same figures as record-1's.
+
+Second revision: a route that sees every wire it keeps
+------------------------------------------------------
+
+Why the router marks the routed base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+route-probe-1 read record-1's ``8_final.odb`` in a fresh session, made no
+edit, and ran ``detailed_route -droute_end_iter 1`` at 4 threads. With wires
+in the database the router runs its first three iterations in its incremental
+mode, which routes only nets without wires. Iteration 0 took 24 minutes and
+left 558 marks; iteration 1 took 26 minutes and left all 558. Every mark is a
+metal spacing mark on M1 or M2, and every one has a net with a non-default
+rule on one side (the clock tree's ``CTS_NDR_*`` rules, double spacing, on
+196 nets):
+
+=====  =======================================  =====
+layer  other side                               marks
+=====  =======================================  =====
+M2     VDD or VSS rail                          295
+M1     VDD or VSS rail                          192
+M2     a signal net without a rule              39
+M1     a cell's own shape                       32
+=====  =======================================  =====
+
+The same probe on ``7_route.odb`` (the router's own output, before the timing
+ECO and final steps) counted the same marks at every tenth of iteration 0
+until it was stopped at 60%, so no later step causes them. The marks sit at
+the clock nets' pin-access vias, which the base's router placed at the kit's
+spacing; read back from the database, the wires are held to the rule's doubled
+spacing. Sign-off passes the same geometry. The 2,550 marks of merge-delta-5,
+which was stopped after its first iteration, included these.
+
+The fix (``flow/eco_route.py``): a net that keeps its wires loses its
+non-default rule for the route and takes it back after; a net that is routed
+again keeps its rule. New wires beside a kept clock net are therefore held to
+the kit's spacing, not to the tree's doubled spacing. This is listed as a
+weakness in the README.
+
+Attempt 1: the incremental route as OpenROAD intends it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+merge-delta-11 (trial folder t11, 8 threads, record-1's base, the committed
+delta): one session on the routed base; ``global_route -start_incremental``;
+the edits, placement and sizing as before; the wires of the changed nets and
+of every net on a new, moved or resized cell destroyed (268 nets);
+``global_route -end_incremental``; fill back; then ``detailed_route`` with
+the 47,558 other routed nets kept as signal nets with their wires. Nothing is
+held as special wiring any more, in either ECO stage.
+
+======================  ========  ======
+iteration               marks     time
+======================  ========  ======
+0 (incremental)         1,983     6.0 m
+1                       145       6.0 m
+2                       112       0.4 m
+3                       4
+4                       0
+======================  ========  ======
+
+Iteration 0 routes the new nets across the kept wiring (short 885, end-of-line
+keep-out 485, end-of-line 99, spacing 115, cut spacing 186, recheck 213), and
+the later iterations rip up and route again around the marks only. The route
+took 935 s in all and the whole ECO script 1,225 s. Figures from the script's
+own extraction, against the base:
+
+=====================  ===========  ===============
+figure                 base         merge-delta-11
+=====================  ===========  ===============
+setup SS (ps)          +1.3         +0.7
+hold FF (ps)           +6.3         +5.9
+commit loop (ps)       149.9        39.7
+cells added            -            114 (113 gates, 1 flop)
+cells removed          -            14
+cells moved, resized   -            7
+nets re-routed         -            268 freed
+router marks           0            0
+residual swaps         -            none needed
+=====================  ===========  ===============
+
+The count of kept nets that the router changed in its later iterations was
+added to the script after this run (``eco_route.fingerprints``); the record
+run gives it.
+
+A sign-off run (``signoff run signoff/qmv-merge.toml``, whole) on merge-delta-11
+after the final step passed routing, DRC, LVS, macros, frozen, slack (36 of
+36 items, both modes, SS, TT and FF, extracted), bench, coverage, mutants,
+gate simulation, rtl, IR drop and the goals. The corner marks of the
+held-wiring route are gone. It failed only equiv: 40 registers of the receive
+pipes' tag and hash logic (``u_rx0.s1_ctag_part``, ``s1_hash_part`` and the
+like, XOR trees of the CRC units) were left undecided at the solver's
+conflict limit, between the layout and the patched synthesis. The change does
+not touch those cones: the patched synthesis maps them afresh, differently
+from the base synthesis whose mapping the layout keeps, and merge-delta-9's
+trial had decided the same pairs. The revision's netlist for sign-off is now
+the ECO's own, written by ``flow/eco_merge.py`` after the delta import and
+the sweep, before any sizing (``build/qmv-merge/1_eco.v``). The script proves
+it equal to the patched synthesis at every sink, sign-off's rtl check proves
+it against the patched RTL, and its equiv check proves the layout against it.
+On merge-delta-11's layout with that netlist (merge-delta-12, the same script
+stopped before the route), ``--only rtl,equiv,size,structure,design`` passed
+all five, with the base's note that 143 of 22,993 rtl compare points rest on
+20,000 random cycles.
+
+The base's timing ECO uses the same route (``flow/eco_apply.py``). forced-eco-2
+made record-1's timing ECO change nets with ``ECO_HOLD_MARGIN=7`` (4 hold
+buffers, 2 twin swaps, 8 nets changed) and routed them with every other net
+kept: 8 nets, 0 router marks, no kept net changed by the router, 995 s for the
+route (its first iteration passes over the whole die) and 1,008 s in all. No
+sign-off run has judged that database; the run of record's timing ECO changes
+no net.

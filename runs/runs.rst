@@ -220,6 +220,17 @@ reports it.
      -
      - 18
      -
+   * - merge-delta-11
+     - 10
+     - second revision ECO routed with every other net kept as a signal net (0 router marks); sign-off trial: every layout check passed, equiv left 40 registers undecided against the patched synthesis
+     - 45,987
+     - 0.7
+     -
+     - 5.9
+     - 39.7
+     -
+     - 0
+     -
 
 Records of the runs that decided something:
 
@@ -232,5 +243,5 @@ Records of the runs that decided something:
   global route (tree-1, tree-2, route-1).
 - ``full_pass.rst``: the first whole sign-off runs, full-pass-1 and the
   signed-off full-pass-2.
-- ``closure.rst``: the commit-loop attempts, the fair token arbitration and
-  the run of record, record-1.
+- ``closure.rst``: the commit-loop attempts, the fair token arbitration, the
+  runs of record, and the second revision's ECO route.
