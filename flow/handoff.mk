@@ -23,7 +23,15 @@ HANDOFF_RUN = BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOF
 HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
   $(OPENROAD) -exit -no_init -threads 1 flow/handoff_check.tcl
 
-.PHONY: handoff handoff-revision FORCE
+.PHONY: handoff handoff-revision handoff-final FORCE
+
+# The views only read a final database and GDS, so a missing one stops here and never
+# starts a flow. With BUILD_DIR=build/qmv-merge, a rule on 8_final.gds would have
+# run the base's stages in the second revision's folder.
+handoff-final:
+	@for file in $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds; do \
+	  test -f $$file || { echo "handoff: $$file is missing, run make signoff (or make final and make merge-final)"; exit 1; }; \
+	done
 
 # Both revisions have views of their own, each in its build folder. The second
 # revision's stand in for the base's as the same block, qmv.
@@ -44,7 +52,7 @@ define handoff_stamp
 endef
 
 # ABSTRACT, NETLISTS AND GDS
-$(HANDOFF_WORK)/layout.inputs: $(BUILD_DIR)/8_final.gds FORCE
+$(HANDOFF_WORK)/layout.inputs: handoff-final FORCE
 	$(call handoff_stamp,$@,$(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds flow/handoff.tcl,$(shell $(OPENROAD) -version))
 
 $(HANDOFF_DIR)/qmv.lef: $(HANDOFF_WORK)/layout.inputs
@@ -61,7 +69,7 @@ $(HANDOFF_DIR)/qmv.gds: $(HANDOFF_WORK)/layout.inputs
 
 # PARASITICS AND TIMING MODELS
 # One session for each corner.
-$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/corner_%.inputs): $(HANDOFF_WORK)/corner_%.inputs: $(BUILD_DIR)/8_final.gds FORCE
+$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/corner_%.inputs): $(HANDOFF_WORK)/corner_%.inputs: handoff-final FORCE
 	$(call handoff_stamp,$@,$(BUILD_DIR)/8_final.odb flow/handoff.tcl constraints/func.sdc $(HANDOFF_SDC_HELPER) \
 	  $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,CORNER=$* $(shell $(OPENROAD) -version))
 

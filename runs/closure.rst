@@ -616,3 +616,95 @@ kept: 8 nets, 0 router marks, no kept net changed by the router, 995 s for the
 route (its first iteration passes over the whole die) and 1,008 s in all. No
 sign-off run has judged that database; the run of record's timing ECO changes
 no net.
+
+Run of record, record-3, and release 1.0
+----------------------------------------
+
+record-3 is one uninterrupted ``make signoff THREADS=8 SIGNOFF_FLAGS=--record
+MERGE_SIGNOFF_FLAGS=--record`` in a fresh clone of bb8d8e6 with an empty build
+folder. It took 7,468 s and ended with exit 0:
+
+- ``qmv``: SIGNOFF PASS, 28 checks passed (not applicable: frozen, antenna,
+  rebuilt, levels, faults, and record, which was written).
+- ``qmv-merge``: SIGNOFF PASS, 29 checks passed (not applicable: antenna,
+  rebuilt, levels, faults, and record, which was written).
+- Own checks: every one passed except the three listed misses
+  (``own:layout``, ``own:commit_loop``, ``own:merge_layout``).
+
+Stage times (from the outputs' times):
+
+===========================================  ======
+stage                                        s
+===========================================  ======
+base synthesis                               44
+floorplan                                    35
+placement                                    194
+scan                                         9
+clock tree                                   284
+global route and repair                      541
+detailed route                               3,245
+timing ECO (no net changed)                  92
+final and GDS                                13
+base sign-off                                608
+base own checks and picture                  268
+second revision: patched copy and synthesis  45
+delta mapping                                3
+ECO script (its own log: 1,233 s)            1,124
+final and GDS                                125
+second revision sign-off                     679
+second revision own checks and picture       159
+===========================================  ======
+
+The base did not repeat record-2 exactly. Its placement differs in one cell:
+``_52155_`` (an inverter) is mirrored (MY) where record-2 has it unmirrored,
+with every location equal; ``optimize_mirroring`` is the step that sets it.
+The tree's hold buffers then differ in 34 placements, and the routes after.
+The base's figures moved within the record check's 2%: setup +0.7 ps (record-2
++1.3), hold +7.1 ps (+6.3), commit loop 148.5 ps (149.9), wire 368,220 um
+(368,234), clk_core insertion 358.2 ps (358.0), commit-register skew 38.7 ps
+(38.6). The claim that runs repeat exactly at a fixed thread count therefore
+holds from the clock tree on (record-1 and record-2), not for placement; the
+cause inside ``optimize_mirroring`` was not found.
+
+The second revision on record-3's base, against the base:
+
+=========================  ==========  ===================================
+figure                     base        qmv-merge
+=========================  ==========  ===================================
+gates and flops added      -           113 gates, 1 flop (sign-off goals)
+cells added                -           114 (7 of them swapped to SLVT)
+cells removed              -           14
+cells resized or moved     -           7 (new master, same place)
+nets re-routed             -           268 freed, 66 kept nets changed by the router
+router marks               0           0 (839 s, one route)
+setup SS (ps)              +0.7        -8.1 after the route, +0.5 after 7 residual swaps
+hold FF (ps)               +7.1        +6.3
+commit loop (ps)           148.5       40.1 (reserve 0 for this revision)
+sign-off routing rules     0           0 over the whole die
+sign-off DRC               0           0 in the 50 of 247 windows drawn
+LVS                        clean       clean
+IR drop                    13.4 mV     13.5 mV
+=========================  ==========  ===================================
+
+Sign-off's setup and hold on the second revision: +0.5 ps and +23.3 ps at SS,
++93.9 ps and +12.1 ps at TT, +143.6 ps and +6.3 ps at FF in ``func``; ``shift``
+has +482.9 ps of setup at SS and the same hold. Excerpt of its layout checks
+(``build/signoff/qmv-merge/report.json``)::
+
+    routing  pass  opens: 0 of 47828 signal nets open
+    routing  pass  rules: 0 violations
+    routing  pass  shorts: 0 shorts
+    drc      pass  deck: ran 258 rules; markers in .../drc/violations.txt
+                   figure drc_violations 0
+                   note: the deck ran on 50 of the die's 247 windows; --seed
+                         draws others
+                   note: 39261 markers lie in 18 rules that stock blocks break
+                         too, and are not judged
+    lvs      pass  opens: 0 of 47830 nets open; shorts: 0 shorts
+    goals    pass  eco_cells 114 (at most 400), eco_flops 1 (1 to 2),
+                   eco_gates 113 (at most 149)
+
+The residual step was needed here and not in merge-delta-11, whose base was
+record-1's: the route around the change differs with the base's wiring.
+``doc/images/qmv_merge_eco.png`` (``make eco-picture``) shows record-3's new
+and changed cells over the base placement.

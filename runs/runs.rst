@@ -231,6 +231,28 @@ reports it.
      -
      - 0
      -
+   * - record-3
+     - 10
+     - ``make signoff`` from a fresh clone of bb8d8e6 (``v1.0``), base SIGNOFF PASS (extracted), run of record
+     - 45,887
+     - 0.7
+     - 0
+     - 7.1
+     - 148.5
+     - 0
+     - 0
+     - 11,994
+   * - record-3 qmv-merge
+     - 10
+     - the same command's second revision: ECO on record-3's base, SIGNOFF PASS (extracted), run of record
+     - 45,987
+     - 0.5
+     - 0
+     - 6.3
+     - 40.1
+     - 0
+     - 0
+     - 12,008
 
 Records of the runs that decided something:
 

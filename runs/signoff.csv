@@ -13,12 +13,40 @@ qmv,core_area_um2,20869.1
 qmv,die_area_um2,22182.8
 qmv,excepted_endpoints,1928
 qmv,exceptions,16
-qmv,hold_slack_ns,0.006318
+qmv,hold_slack_ns,0.00711
 qmv,max_delays_ns,10.888
 qmv,period_ns,0.888
-qmv,power_mw,177.303
-qmv,setup_slack_ns,0.001289
+qmv,power_mw,177.304
+qmv,setup_slack_ns,0.000693
 qmv,synth_cells,32171
 qmv,throughput_gdps,2.25225
 qmv,timed_endpoints,30828
-qmv,wire_length_um,368234
+qmv,wire_length_um,368220
+qmv-merge,bench_descriptors_per_cycle,2
+qmv-merge,bench_latency_cycles,9
+qmv-merge,bench_merge_groups,546
+qmv-merge,bench_merges,546
+qmv-merge,bench_response_wait_pipe0_stream,1
+qmv-merge,bench_response_wait_pipe1,1
+qmv-merge,bench_response_wait_reserved,6
+qmv-merge,bench_response_wait_shared_older_pipe0,2
+qmv-merge,bench_response_wait_shared_older_pipe1,2
+qmv-merge,bench_response_wait_shared_younger_pipe0,2
+qmv-merge,bench_response_wait_shared_younger_pipe1,2
+qmv-merge,cell_area_um2,6390.71
+qmv-merge,core_area_um2,20869.1
+qmv-merge,die_area_um2,22182.8
+qmv-merge,eco_cells,114
+qmv-merge,eco_flops,1
+qmv-merge,eco_gates,113
+qmv-merge,excepted_endpoints,1928
+qmv-merge,exceptions,16
+qmv-merge,hold_slack_ns,0.006258
+qmv-merge,max_delays_ns,10.888
+qmv-merge,period_ns,0.888
+qmv-merge,power_mw,177.438
+qmv-merge,setup_slack_ns,0.000452
+qmv-merge,synth_cells,45987
+qmv-merge,throughput_gdps,2.25225
+qmv-merge,timed_endpoints,30832
+qmv-merge,wire_length_um,372853

@@ -20,42 +20,73 @@ them, the token SRAMs and the transmit port east. Combinational cells take the
 unit of the registers they drive (`flow/unit_picture.py`). The routed layout is
 in `doc/images/qmv_routed.png`.
 
+## Release 1.0 and the run of record
+
+The run of record is record-3: one uninterrupted
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record`
+in a fresh clone of bb8d8e6, tagged `v1.0`, with an empty build folder. It
+built the base from the RTL, signed it off and ran its own checks, then built
+the second revision by its ECO on the routed base and signed that off too, in
+7,468 s with exit 0:
+
+- `qmv`: **SIGNOFF PASS** (28 checks), both modes at SS, TT and FF with
+  extracted parasitics.
+- `qmv-merge`: **SIGNOFF PASS** (29 checks), the same modes and corners.
+- Own checks: all pass except three listed misses, the commit-loop reserve
+  and the clock tree's insertion and skew of each revision (below).
+
+Stage times: synthesis 44 s, floorplan 35 s, placement 194 s, scan 9 s, clock
+tree 284 s, global route 541 s, detailed route 3,245 s, timing ECO 92 s, final
+13 s, base sign-off 608 s, base own checks 268 s; second revision: patched
+synthesis 45 s, delta 3 s, ECO 1,124 s, final 125 s, sign-off 679 s, own
+checks 159 s. `runs/signoff.csv` was recorded from this run for both
+revisions, and `make handoff` then built the views of both in the same clone
+(`doc/integration.rst` says how each was checked).
+
+`signoff run --release` on each revision, in the same clone after the run:
+`SIGNOFF PASS qmv: 29 passed` and `SIGNOFF PASS qmv-merge: 30 passed`
+(the record check now included), both with the release bars met. Sign-off
+does not judge the project's own checks.
+
+**Release 1.0 is not signed off in three respects**, each listed in
+`signoff/pending`: the commit loop keeps 148.5 ps against the plan's 150 ps
+reserve, and the clk_core tree misses the plan's 300 ps insertion estimate
+(358.2 ps) and the loop budget's 30 ps commit-register skew (38.7 ps in the
+base, 35.5 ps in the second revision).
+
+record-3's base did not repeat record-2 exactly: the detailed placer's
+mirroring step left one inverter mirrored where record-2 has it unmirrored, and
+the tree and routes differ from there (`runs/closure.rst`). Its figures lie
+within sign-off's 2% of record-2's.
+
 ## Base revision `qmv`
 
-The run of record is record-2: `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-in a fresh clone of 09b61ae with an empty build folder. It gives SIGNOFF PASS
-for `qmv` (28 checks passed) in both modes at SS, TT and FF with extracted
-parasitics, and `runs/signoff.csv` was recorded from it. Each of its 116
-sign-off figures equals that of record-1, the earlier run of record at 277f2e6,
-except the run time of one simulation: the scripts of the stages up to routing
-are the same, and the timing ECO changed no net in either. Stage times: synthesis 43 s, floorplan 35 s, placement
-175 s, scan 10 s, clock tree 299 s, global route 724 s, detailed route
-3,408 s, timing ECO 118 s, final 18 s, sign-off 705 s. The same command then
-went on to the second revision, whose ECO at that commit was stopped (see
-below).
+Figures of record-3. The earlier runs of record, record-1 (277f2e6) and
+record-2 (09b61ae), signed off the base alone with equal figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 888 ps | setup +1.3 ps (SS), hold +6.3 ps (FF), extracted, both modes | record-2 |
-| commit loop reserve at sign-off | at least 150 ps | 149.9 ps at SS, extracted (**missed by 0.1 ps**) | record-2 |
+| clk_core period, SS | 888 ps | setup +0.7 ps (SS), hold +7.1 ps (FF), extracted, both modes | record-3 |
+| commit loop reserve at sign-off | at least 150 ps | 148.5 ps at SS, extracted (**missed by 1.5 ps**) | record-3 |
 | throughput | 2.25 G descriptors/s (2.0 per cycle) | 2.000 per cycle, 2.252 G/s at 888 ps | bench `+test=workload` |
 | descriptor-to-verdict latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | token read wait | at most 15 cycles (derived for the built arbitration) | 6, 1, 1, 2 and 2 cycles in the bench patterns; 15 reached, 16 not, in the pipeline model | bench `+test=conflicts`, `make model` |
-| utilisation | 52% at the floorplan | 52.1% at the floorplan, 52.7% placed, 58.2% routed | record-2 |
-| outline | 1.5:1, west and east long; frozen at RTL freeze | die 121.608 x 182.412 um (22,183 um2, goal met), core 117.288 x 177.930 um | record-2 |
-| size | about 48,000 standard-cell instances | 45,887 routed without taps and fill; 33,245 placed; 32,171 synthesised | record-2 |
-| SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | record-2 |
-| SLVT share | at most 25% of cells | 3.1% | record-2, `make check-layout` |
-| static IR drop | within 3% per rail (21 mV) | 13.4 mV (1.91%), from the bump feed points | record-2 |
-| power on the sustained workload | none | 177.3 mW, 154.7 mW of it in the SRAMs (macro figures are estimates) | record-2 |
-| DRC, LVS, routing | clean | clean (the SRAMs are abstracts without layout) | record-2 |
-| scan shift | every chain | 8 chains (7 on clk_core, 1 on clk_ring) shift their own pattern | record-2, `make scan-shift` |
-| clk_core insertion delay | plan's estimate 300 ps | 358.0 ps (**missed**) | record-2, `make check-layout` |
-| commit-register skew | 30 ps in the loop budget | 38.6 ps over 539 registers (**missed**) | record-2, `make check-layout` |
+| utilisation | 52% at the floorplan | 52.1% at the floorplan, 52.7% placed, 58.2% routed | record-3 |
+| outline | 1.5:1, west and east long; frozen at RTL freeze | die 121.608 x 182.412 um (22,183 um2, goal met), core 117.288 x 177.930 um | record-3 |
+| size | about 48,000 standard-cell instances | 45,887 routed without taps and fill; 33,253 placed; 32,171 synthesised | record-3 |
+| SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | record-3 |
+| SLVT share | at most 25% of cells | 3.1% | record-3, `make check-layout` |
+| static IR drop | within 3% per rail (21 mV) | 13.4 mV (1.91%), from the bump feed points | record-3 |
+| power on the sustained workload | none | 177.3 mW at TT, 154.7 mW of it in the SRAMs (macro figures are estimates) | record-3 |
+| DRC, LVS, routing | clean | clean (the SRAMs are abstracts without layout) | record-3 |
+| scan shift | every chain | 8 chains (7 on clk_core, 1 on clk_ring) shift their own pattern | record-3, `make scan-shift` |
+| clk_core insertion delay | plan's estimate 300 ps | 358.2 ps (**missed**) | record-3, `make check-layout` |
+| commit-register skew | 30 ps in the loop budget | 38.7 ps over 539 registers (**missed**) | record-3, `make check-layout` |
 
 `runs/runs.rst` holds every run with its figures, `runs/closure.rst` the
-record of the runs behind record-1 and record-2, and `runs/worst_paths.txt`
-the worst path of record-1 for each mode, corner and check.
+record of the runs behind record-1, record-2 and record-3, and
+`runs/worst_paths.txt` the worst path of record-1 for each mode, corner and
+check.
 
 ## Second revision `qmv-merge`
 
@@ -75,33 +106,32 @@ a carry-select L3 sum from the library's full adders, the tag compare, the
 merge select and the verdict's committed flag, with each input bound to a base
 net or register pin and each output taking over register data pins or the
 sinks of one base net. `flow/merge_delta.tcl` maps it to 112 gates; with one
-inverter for the take-over the patch is **113 gates and 1 flop**, against the
-specification's under 150 and at most 2. Before placement, the script proves
-the edited database equal to the patched synthesis at all 15,967 register
-inputs, clock-gate enables, macro pins and ports. The new cells are placed at
-the centre of their pins, sized on placement estimates (+31.8 ps through the
-new cells, commit loop 57.1 ps), and their 263 changed nets are routed with
-every other net held as it stands. The picture `doc/images/qmv_merge_eco.png`
-shows the new cells of run merge-delta-9 over the base placement.
+inverter for the take-over the patch is **113 gates and 1 flop**. Before
+placement, the script proves the edited database equal to the patched
+synthesis at all 15,967 register inputs, clock-gate enables, macro pins and
+ports, and writes it as the revision's netlist (`build/qmv-merge/1_eco.v`),
+which sign-off proves against the patched RTL (rtl) and the layout against
+(equiv). The new cells are placed at the centre of their pins and sized on
+placement estimates. Then one incremental route (`flow/eco_route.py`, shared
+with the base's timing ECO) routes the changed nets and the nets of every new
+or resized cell, with every other net kept as a routed signal net that the
+router checks and may move. Setup that the extracted layout still misses is
+mended by footprint-preserving SLVT swaps only, sparing hold-critical and
+clock cells. The picture `doc/images/qmv_merge_eco.png` shows record-3's new
+cells over the base placement.
 
-The second revision is **not signed off**, and release 1.0 is not made.
-Its best result is run merge-delta-9, on the routed base of record-1, whose
-sign-off figures equal record-2's but for one simulation's run time
-(`runs/closure.rst`): 114 cells added
-(113 gates and the flop), 14 base buffers removed, 70 base cells resized or
-swapped in threshold, and after the route and 65 residual threshold swaps,
-setup +0.3 ps at SS, the commit loop 66.0 ps, and hold -1.2 ps at FF on a scan
-path, all from the script's own extraction. A sign-off run on that database
-before its residual swaps passed frozen, equivalence, bench, LVS, coverage,
-macros and gate simulation, and failed DRC with 103 corner-to-corner spacing
-marks on M2 and M3 between re-routed and held wires, and setup by 2.4 ps. The
-router leaves 18 end-of-line and spacing marks against held nets. In record-2,
-`make signoff` signed off the base and was stopped at the second revision's
-ECO, whose routing at that commit was known to leave these marks.
-Run merge-delta-10, with the residual swaps sparing hold-critical and clock
-cells, reached setup +0.1 ps, hold +5.4 ps and the commit loop 40.8 ps with 21
-swaps and 140 cells added or changed (own extraction, no sign-off run); its
-route is merge-delta-9's, so the DRC marks stand.
+| target | specification | measured | run |
+|---|---|---|---|
+| patch size | under 150 gates, at most 2 flops | 113 gates, 1 flop | record-3, sign-off goals |
+| cells added or moved | at most 400 | 114 added (7 of them then swapped to SLVT), 7 resized in place, 14 base cells removed | record-3 |
+| clk_core period, SS | 888 ps | setup +0.5 ps (SS), hold +6.3 ps (FF), extracted, both modes | record-3 |
+| commit loop | closes | 40.1 ps of slack at SS, extracted | record-3, `make commit-loop` |
+| DRC, LVS, routing | clean | clean; 268 nets routed, 66 kept nets moved by the router, 0 router marks | record-3 |
+| static IR drop | within 3% per rail (21 mV) | 13.5 mV | record-3 |
+| outline, pins, macros | unchanged | equal to the base (`[frozen]`, `make check-macros`) | record-3 |
+| scan shift | every chain | 8 chains with the new flop shift their own pattern | record-3, `make scan-shift` |
+| clk_core insertion delay | plan's estimate 300 ps | 359.9 ps (**missed**, the base's tree) | record-3, `make check-layout` |
+| commit-register skew | 30 ps in the loop budget | 35.5 ps (**missed**, the base's tree) | record-3, `make check-layout` |
 
 `make signoff` runs the base's sign-off and own checks and then
 `make merge-signoff` (the ECO, its final database, sign-off and own checks);
@@ -118,33 +148,36 @@ workload's trace still matches the committed reference cycle for cycle.
 
 ## Open items
 
-- The commit loop keeps 149.9 ps at SS against its 150 ps reserve
-  (`make commit-loop`). On the routed second revision the merge takes 84 to
-  108 ps of it (`runs/closure.rst`), so the reserve covers the merge, but it
-  stays until that revision signs off.
-- clk_core insertion delay is 358.0 ps against the plan's 300 ps, and the
-  commit registers spread over 38.6 ps against the 30 ps of the loop budget.
+- The commit loop keeps 148.5 ps at SS against its 150 ps reserve
+  (`make commit-loop`, `own:commit_loop`). The second revision needed 108.4
+  ps of it and keeps 40.1 ps.
+- clk_core insertion delay is 358.2 ps against the plan's 300 ps, and the
+  commit registers spread over 38.7 ps against the 30 ps of the loop budget
+  (`own:layout`; 359.9 and 35.5 ps in the second revision, `own:merge_layout`).
   The ungated registers sit on a tree of their own from the port, and moving
   them onto the gates' tree did not help the loop (`runs/closure.rst`).
 - Three mutants survive: bit 22 of the epoch counter and bit 26 of a counter,
   which no short run reaches, and the ring's settle window, which only a reset
   shorter than the specified minimum opens (*piccolo-QMV plan*, Mutants).
-- The worst setup path of the base (+1.3 ps) is the east input
-  `tx_req_chal[8]` into the transmit skid.
-- The timing ECO changes no net in record-2. When it does change nets, a
-  second session makes its edits in a fresh copy of the routed database and
-  routes only the changed nets, with every other net held as it was routed,
-  patches included (`flow/eco_apply.py`). This was tried on record-1 with a
-  7 ps hold margin (`ECO_HOLD_MARGIN=7`): 4 hold buffers went in, and 16 nets
-  were routed with no router violation in 106 s. No sign-off run has checked
-  such a result, and the second revision shows that held wiring can leave
-  corner-to-corner marks that the router does not report.
-- Second revision: DRC (103 corner-to-corner marks around the re-routed
-  nets), setup (-2.4 ps before and +0.3 ps after the residual swaps) and hold
-  (-1.2 ps at FF after them in merge-delta-9, +5.4 ps in merge-delta-10,
-  which sign-off has not judged) are open, and so are its own checks,
-  hand-off views, the clean-checkout `make signoff` of both revisions,
-  `signoff run --release` on either, and the `v1.0` tag.
+- In record-1 the worst setup path of the base (+1.3 ps) was the east input
+  `tx_req_chal[8]` into the transmit skid. record-3's worst path (+0.7 ps)
+  was not read.
+- Runs do not repeat exactly from placement on: the mirroring step left one
+  cell's orientation different between record-2 and record-3, with the same
+  scripts and thread count. The cause was not found.
+- The ECO route takes the clock tree's non-default rules (double spacing) off
+  every net that keeps its wires, for the route only: read back from the
+  database, the base's own clock wiring breaks them at the pins' access vias
+  (558 router marks on the unedited base). New wires beside a kept clock net
+  are therefore held to the kit's spacing, not to the doubled one. Sign-off's
+  routing check holds such nets to the kit's spacing as well.
+- Each ECO route passes over the whole die in its first iteration (about
+  6 minutes at 8 threads), however small the change.
+- The timing ECO changes no net in record-3. Its route with changed nets was
+  run on record-1 with a 7 ps hold margin (`ECO_HOLD_MARGIN=7`, 8 nets,
+  0 router marks), and no sign-off run has checked such a result.
+- Sign-off's DRC deck runs on 50 of the die's 247 windows; its routing rules
+  cover the whole die.
 
 ## Layout of the repository
 
@@ -178,7 +211,7 @@ also needs Debian's `rumur`.
     make handoff               # LEF, Liberty per corner, netlists, SPEF and SDC of both revisions
     make own-checks            # four-state simulation, floorplan, layout, commit loop, scan shift
     make merge-src merge-bench # the second revision's patched copy and its bench
-    make merge-signoff         # the ECO on the routed base, its sign-off and own checks (not passing yet)
+    make merge-signoff         # the ECO on the routed base, its sign-off and own checks
     make eco-picture           # the second revision's new and changed cells over the base placement
     make revisions             # port traces of both revisions compared record by record
     make unit-picture          # the placement coloured by unit
