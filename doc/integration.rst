@@ -222,16 +222,24 @@ Notes on the models:
 - The SRAM macros have only a typical view, so their arcs in every model are
   typical figures (*estimate*).
 
-How the views of record-1 were checked, from ``summary.txt``:
+How the views of the run of record, record-3, were checked: ``make handoff``
+in the clone of that run built both sets, read each back in a session of its
+own and wrote ``summary.txt`` beside it; each set's check passed, and its
+bad-input test failed on the damaged copies as it should.
 
-- The LEF outline is 121.608 x 182.412 um with 1,164 signal pins, the die
-  that sign-off measured, and its pins equal the ports of ``qmv.v``.
-- The models give clk_core insertion of 247.6 to 353.3 ps at SS, against 270.4
-  to 358.0 ps that ``make check-layout`` measured on the extracted database
-  without derates. Every clock arc of the fast model is faster than the slow
-  one (243 arcs), and the TT model lies between.
-- Both SDC files read on ``qmv.v`` without a warning, and every loaded driver
-  of the netlist is annotated from each SPEF.
+- LEF: both outlines are 121.608 x 182.412 um with 1,164 signal pins, the die
+  that sign-off measured, and the pins equal the ports of each ``qmv.v``. Both
+  have VDD and VSS only on M9 and the same obstructions.
+- Liberty: clk_core insertion at SS is 247.8 to 353.4 ps in the base's model
+  and 249.3 to 354.6 ps in the second revision's, against 270.6 to 358.2 ps
+  and 272.6 to 359.9 ps that ``make check-layout`` measured on each extracted
+  database without derates. Every clock arc of each fast model is faster than
+  the slow one (243 arcs), and each TT model lies between. The worst
+  clock-to-output at SS is 646.3 ps (base) and 648.1 ps (second revision).
+- SDC and SPEF: both SDC files read on each ``qmv.v`` without a warning, and
+  every loaded driver is annotated from each SPEF (47,706 nets in the base,
+  47,826 in the second revision). Two unloaded inputs, ``rx0_desc[0]`` and
+  ``rx1_desc[0]``, have no wire.
 - Not checked: the models' timing against sign-off's own slack, since a model
   leaves out the paths inside the block.
 

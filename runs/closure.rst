@@ -708,3 +708,19 @@ The residual step was needed here and not in merge-delta-11, whose base was
 record-1's: the route around the change differs with the base's wiring.
 ``doc/images/qmv_merge_eco.png`` (``make eco-picture``) shows record-3's new
 and changed cells over the base placement.
+
+After the run, ``signoff run --release`` in the same clone gave SIGNOFF PASS
+for ``qmv`` (29 checks, record included) and ``qmv-merge`` (30), with the
+release bars met. ``make handoff`` built and checked the base's views. For the
+second revision, the views' rule on ``8_final.gds`` fell to the base's own
+rule (both exist for ``build/qmv-merge``), which started the base's flow from
+synthesis in the second revision's folder; it was stopped at placement, and
+its synthesis had overwritten the patched one. The views now only test that
+the final database and GDS exist (``handoff-final``). ``make merge-synth``
+rebuilt the patched synthesis, identical to the earlier one byte for byte, and
+``make handoff`` at e25eb4c built and checked the second revision's views
+without touching its final database, which is the one that sign-off passed
+(00:41 in the run). The base's make rules and ``flow/merge.mk`` still both
+name ``build/qmv-merge/7_eco.odb`` and ``8_final.gds``: a make of the base's
+targets with ``BUILD_DIR=build/qmv-merge`` runs the base's recipes there.
+

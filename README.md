@@ -40,8 +40,10 @@ tree 284 s, global route 541 s, detailed route 3,245 s, timing ECO 92 s, final
 13 s, base sign-off 608 s, base own checks 268 s; second revision: patched
 synthesis 45 s, delta 3 s, ECO 1,124 s, final 125 s, sign-off 679 s, own
 checks 159 s. `runs/signoff.csv` was recorded from this run for both
-revisions, and `make handoff` then built the views of both in the same clone
-(`doc/integration.rst` says how each was checked).
+revisions. `make handoff` then built the views of both in the same clone:
+the base's at bb8d8e6, and the second revision's after e25eb4c, since at
+bb8d8e6 the hand-off of `build/qmv-merge` started the base's flow in that
+folder and was stopped (`doc/integration.rst` says how each set was checked).
 
 `signoff run --release` on each revision, in the same clone after the run:
 `SIGNOFF PASS qmv: 29 passed` and `SIGNOFF PASS qmv-merge: 30 passed`
@@ -178,6 +180,10 @@ workload's trace still matches the committed reference cycle for cycle.
   0 router marks), and no sign-off run has checked such a result.
 - Sign-off's DRC deck runs on 50 of the die's 247 windows; its routing rules
   cover the whole die.
+- The base's make rules and the second revision's both name
+  `build/qmv-merge/7_eco.odb` and `8_final.gds`, so a base target made with
+  `BUILD_DIR=build/qmv-merge` runs the base's recipes in that folder. Use the
+  `merge-*` targets for the second revision.
 
 ## Layout of the repository
 
