@@ -183,21 +183,27 @@ $(BUILD_DIR)/6_grt_congestion.png: $(BUILD_DIR)/6_grt_congestion.inputs
 congestion-map: $(BUILD_DIR)/6_grt_congestion.png
 
 # TIMING ECO
-# Setup and hold that the routed database still misses, with its own extraction,
-# repaired by new and resized cells only. When nets change, a second session makes the
-# edits in a fresh copy of the routed database and routes the changed nets alone.
-ECO_SCRIPTS = flow/eco.tcl flow/eco_apply.py flow/eco_route.py flow/eco_fill.tcl
+# Slew, setup and hold that the routed database still misses, with its own extraction,
+# repaired by new and resized cells only. When cells change, a second session makes the
+# edits in a fresh copy of the routed database and routes the changed nets alone. The
+# result is extracted again, and any miss stops the flow before sign-off (the failed
+# database is kept as 7_eco_failed.odb).
+ECO_SCRIPTS = flow/eco.tcl flow/eco_apply.py flow/eco_route.py flow/eco_fill.tcl flow/eco_check.tcl
+ECO_CHECK = $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_check.tcl
 
 $(BUILD_DIR)/7_eco.inputs: $(BUILD_DIR)/7_route.odb FORCE
 	$(call stamp,$@,$< $(ECO_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.inputs
-	rm -f $@ $(BUILD_DIR)/eco_edits.txt
+	rm -f $@ $(BUILD_DIR)/eco_edits.txt $(BUILD_DIR)/eco_check.txt $(BUILD_DIR)/7_eco_failed.odb
 	$(OPENROAD) -exit -no_init flow/eco.tcl > $(BUILD_DIR)/7_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/7_eco.log; exit 1; }
 	@test -f $@ || $(OPENROAD) -python -exit -no_init -threads $(THREADS) flow/eco_apply.py > $(BUILD_DIR)/7_eco_apply.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/7_eco_apply.log; rm -f $@; exit 1; }
 	@test -f $@
 	@cat $(BUILD_DIR)/eco_report.txt
+	ECO_CHECK_INPUT=$@ ECO_CHECK_REPORT=$(BUILD_DIR)/eco_check.txt $(ECO_CHECK) > $(BUILD_DIR)/7_eco_check.log 2>&1 \
+	  || { cat $(BUILD_DIR)/eco_check.txt; tail -5 $(BUILD_DIR)/7_eco_check.log; mv $@ $(BUILD_DIR)/7_eco_failed.odb; exit 1; }
+	@cat $(BUILD_DIR)/eco_check.txt
 
 # FINAL DATABASE AND GDS
 $(BUILD_DIR)/8_final.inputs: $(BUILD_DIR)/7_eco.odb FORCE
@@ -327,19 +333,28 @@ drop-map:
 	done
 
 # OWN CHECKS
-# A check that fails is a miss. A miss listed in signoff/pending under own:KEY is
-# reported and passes, and a listed check that passes fails until its row is removed.
+# A check that fails is a miss. A miss listed in signoff/pending under own:KEY passes
+# only within the bounds that its row states as [bounds NAME=VALUE ...]: the check takes
+# them as OWN_BOUNDS, passes a figure within its bound with "within the listed bound",
+# and fails beyond it. A listed check that meets its limits fails until its row is removed.
 OWN_STAGE ?= 8_final
+OWN_DIR = build/own
 
 define own_check
-	@listed=$$(grep -s "^own:$(1) " signoff/pending); \
-	if $(MAKE) --no-print-directory $(2); then \
-	  if [ -n "$$listed" ]; then echo "own check $(1): PASS but listed in signoff/pending, remove the row"; exit 1; fi; \
-	  echo "own check $(1): PASS"; \
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/$(1).out $(OWN_DIR)/$(1).status; \
+	listed=$$(grep -s "^own:$(1) " signoff/pending); \
+	bounds=$$(printf '%s' "$$listed" | sed -n 's/.*\[bounds \([^]]*\)\].*/\1/p'); \
+	if [ -n "$$listed" ] && [ -z "$$bounds" ]; then echo "own check $(1): FAIL, its row in signoff/pending states no bounds"; exit 1; fi; \
+	{ $(MAKE) --no-print-directory $(2) OWN_BOUNDS="$$bounds"; echo $$? > $(OWN_DIR)/$(1).status; } 2>&1 | tee $(OWN_DIR)/$(1).out; \
+	status=$$(cat $(OWN_DIR)/$(1).status); \
+	if [ "$$status" != 0 ]; then \
+	  echo "own check $(1): FAIL$${bounds:+, beyond the bounds listed in signoff/pending ($$bounds)}"; exit 1; \
+	elif grep -q "within the listed bound" $(OWN_DIR)/$(1).out; then \
+	  echo "own check $(1): MISS within its listed bounds ($$bounds): $${listed#* }"; \
 	elif [ -n "$$listed" ]; then \
-	  echo "own check $(1): MISS, listed: $${listed#* }"; \
+	  echo "own check $(1): PASS but listed in signoff/pending, remove the row"; exit 1; \
 	else \
-	  echo "own check $(1): FAIL"; exit 1; \
+	  echo "own check $(1): PASS"; \
 	fi
 endef
 

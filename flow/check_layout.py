@@ -33,17 +33,40 @@ notes = []
 misses = []
 
 
-def row(figure, value, limit=None, unit=""):
+# LISTED BOUNDS
+# A miss listed in signoff/pending passes only up to the bound that its row states,
+# given here as OWN_BOUNDS, for example "clk_core_insertion_ps=375".
+bounds = {}
+for item in os.environ.get("OWN_BOUNDS", "").split():
+    key, _, value = item.partition("=")
+    try:
+        bounds[key] = float(value)
+    except ValueError:
+        print(f"check_layout: FAIL, cannot read the bound '{item}'")
+        sys.exit(1)
+used_bounds = set()
+
+
+def row(figure, value, limit=None, unit="", key=None):
     if limit is None:
         rows.append((figure, f"{value:.1f} {unit}", "-", "-"))
         return
     result = "PASS" if value <= limit else "MISS"
-    rows.append((figure, f"{value:.1f} {unit}", f"{limit:.1f} {unit}", result))
-    if result == "MISS":
+    if result == "MISS" and key in bounds:
+        used_bounds.add(key)
+        if value <= bounds[key]:
+            result = f"MISS, within the listed bound {bounds[key]:.1f} {unit}"
+            notes.append(f"{figure} is {value:.1f} {unit}, limit {limit:.1f} {unit}, within the listed bound")
+        else:
+            misses.append(f"{figure} is {value:.1f} {unit}, beyond the listed bound {bounds[key]:.1f} {unit}")
+    elif result == "MISS":
         misses.append(f"{figure} is {value:.1f} {unit}, limit {limit:.1f} {unit}")
+    rows.append((figure, f"{value:.1f} {unit}", f"{limit:.1f} {unit}", result))
 
 
 def finish():
+    for key in sorted(set(bounds) - used_bounds):
+        notes.append(f"the listed bound {key} is not needed, since its figure meets the limit or is not measured")
     lines = [f"check_layout: {options.database}, stage {stage}"]
     lines += [f"check_layout: {note}" for note in notes]
     lines.append(f"{'figure':<50} {'value':>24} {'limit':>10}  result")
@@ -201,13 +224,15 @@ for clock in CLOCKS:
     notes.append(f"{clock} earliest at {earliest[1]}, latest at {latest[1]}")
     spread = f"{earliest[0]:.1f} / {mean:.1f} / {latest[0]:.1f} ps"
     rows.append((f"{clock} arrival min / mean / max", spread, "-", "-"))
-    row(f"{clock} insertion delay, latest of {len(arrivals)} pins", latest[0], INSERTION_PS, "ps")
+    row(f"{clock} insertion delay, latest of {len(arrivals)} pins", latest[0], INSERTION_PS, "ps",
+        f"{clock}_insertion_ps")
     row(f"{clock} skew, all register clock pins", latest[0] - earliest[0], unit="ps")
     if clock == "clk_core" and commit_patterns:
         if commit_arrivals:
             first, last = min(commit_arrivals), max(commit_arrivals)
             notes.append(f"commit registers earliest at {first[1]}, latest at {last[1]}")
-            row(f"{clock} skew, {len(commit_arrivals)} commit registers", last[0] - first[0], COMMIT_SKEW_PS, "ps")
+            row(f"{clock} skew, {len(commit_arrivals)} commit registers", last[0] - first[0], COMMIT_SKEW_PS, "ps",
+                "commit_skew_ps")
         else:
             misses.append(f"no register matches the commit register patterns {' '.join(commit_patterns)}")
 

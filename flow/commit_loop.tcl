@@ -44,7 +44,22 @@ if {$path eq ""} {
 set slack [get_property $path slack]
 puts [format "commit_loop: %d registers, %.1f ps slack at SS from %s to %s, reserve %.0f ps" [llength $registers] \
   $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $reserve]
+# A miss listed in signoff/pending passes only down to the bound that its row states
+# (OWN_BOUNDS, for example "slack_ps=140").
+set bound ""
+if {[info exists ::env(OWN_BOUNDS)]} {
+  foreach item $::env(OWN_BOUNDS) {
+    if {![regexp {^slack_ps=(-?[0-9.]+)$} $item -> bound]} {
+      puts "commit_loop: FAIL, cannot read the bound '$item'"
+      exit 1
+    }
+  }
+}
 if {$slack < $reserve} {
+  if {$bound ne "" && $slack >= $bound} {
+    puts "commit_loop: MISS, the loop keeps [format %.1f $slack] ps of the $reserve ps reserve, within the listed bound of $bound ps"
+    exit 0
+  }
   puts "commit_loop: MISS, the loop keeps [format %.1f $slack] ps of the $reserve ps reserve"
   exit 1
 }

@@ -301,7 +301,7 @@ set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - $commit_reserve}] -from $commit_r
 
 # TIMING REPAIR
 set before [count_cells]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set design_cells [expr {[count_cells] - $before}]
 puts "cts: repair_design added $design_cells cells after [expr {[clock seconds] - $start}] s"
 
@@ -312,17 +312,19 @@ puts "cts: setup repair added $setup_cells cells after [expr {[clock seconds] - 
 
 # The setup margin covers the step from placement parasitics to global routing, which
 # cost 24 ps in the first run. A hold margin of 20 ps ran past 40% of the cells in
-# buffers (RSZ-0060), so hold keeps 10.
+# buffers (RSZ-0060), so hold keeps 10. Hold repair keeps the setup margin too: a hold
+# buffer goes in only where setup keeps it afterwards (without it, record-3's global-route
+# hold repair took setup from 11.2 to 4.0 ps).
 set before [count_cells]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 40
 set hold_cells [expr {[count_cells] - $before}]
 puts "cts: hold repair added $hold_cells cells after [expr {[clock seconds] - $start}] s"
 
 unset_path_exceptions -from $commit_registers -to $commit_registers
 
 # LEGALISATION
+# No optimize_mirroring, as in placement (runs/repeatability.rst).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 write_db $build/5_cts.odb

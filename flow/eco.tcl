@@ -54,44 +54,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SLEW BY THRESHOLD SWAP
-# A driver whose extracted slew still breaks the limit takes its SLVT twin, which has the
-# same footprint and pins, so its wires stay as they are. In the first run of record a
-# placement buffer (BUFx2) on 24 loads gave 338 ps against 320 ps.
-proc slew_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators -digits 4
-  set text [utl::teeStringEnd]
-  set pins {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    lappend pins $pin
-  }
-  return $pins
-}
-set swapped {}
-set swap_masters {}
-foreach pin [slew_violators] {
-  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst [$driver instance]]
-  set master_name [[$inst getMaster] getName]
-  if {[lsearch -exact $swapped [$inst getName]] >= 0 || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
-    continue
-  }
-  set twin [[ord::get_db] findMaster ${stem}SL]
-  if {$twin ne "NULL" && [$inst swapMaster $twin]} {
-    lappend swapped [$inst getName]
-    dict set swap_masters [$inst getName] ${stem}SL
-    puts "eco: [$inst getName] $master_name to ${stem}SL for the slew at $pin"
-  }
-}
-read_spef -corner slow $build/eco.spef
-read_spef -corner fast $build/eco.spef
-set slew_left [llength [slew_violators]]
-puts "eco: [llength $swapped] drivers swapped to SLVT, $slew_left pins still over the slew limit"
-
 # CONNECTIONS BEFORE
 # Supply nets are left out, because taking the fill out changes their pins.
 proc connections {} {
@@ -111,29 +73,33 @@ proc connections {} {
 set before [connections]
 
 # REPAIR
-# Fill leaves the rows so that new buffers find room, and every placed cell is
-# locked, so only new cells move.
+# Slew, capacitance, setup and hold are mended by sizing and buffering on the extracted
+# wires. This extraction reads the same slack as sign-off (setup 18.1 ps and hold 3.9 ps
+# on full-pass-2 in both), so the margins only cover the new cells' own wires. Fill
+# leaves the rows so that new buffers find room.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+# ECO_HOLD_MARGIN is set only to try the path with changed nets on a database that
+# already meets hold.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 2
+
+# Every cell that kept its master and place is locked, so only new and resized cells
+# move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-# This extraction reads the same slack as sign-off (setup 18.1 ps and hold 3.9 ps on
-# full-pass-2 in both), so the repair keeps no margin and touches only real misses.
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
-# ECO_HOLD_MARGIN is set only to try the path with changed nets on a database that
-# already meets hold.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 detailed_placement
 foreach inst $locked {
-  if {![catch {$inst getName}]} {
-    $inst setPlacementStatus PLACED
-  }
+  $inst setPlacementStatus PLACED
 }
 
 # CHANGED NETS
@@ -151,33 +117,6 @@ foreach net [$block getNets] {
 set changed [llength $changed_nets]
 puts "eco: $changed nets changed after [expr {[clock seconds] - $start}] s"
 global_route -end_incremental
-
-# With nothing changed the routed database passes on as it is, with the threshold swaps
-# made in a fresh copy of it. The extraction above reorders the routed wires and drops
-# the router's enclosure patches, so this session's database is never written (its
-# wires gave thousands of M2 and M3 violations in the run of record).
-if {$changed == 0} {
-  set handle [open $build/eco_report.txt w]
-  puts $handle "eco: $before_line"
-  puts $handle "eco: [llength $swapped] drivers swapped to SLVT for slew, $slew_left pins still over the slew limit"
-  puts $handle "eco: no net changed, the routed database is kept"
-  close $handle
-  puts [exec cat $build/eco_report.txt]
-  if {![llength $swapped]} {
-    file copy -force $input $output
-    exit
-  }
-  set copy [odb::dbDatabase_create]
-  odb::read_db $copy $input
-  set copy_block [[$copy getChip] getBlock]
-  dict for {name master} $swap_masters {
-    if {![[$copy_block findInst $name] swapMaster [$copy findMaster $master]]} {
-      error "eco: $name cannot take $master in the copy"
-    }
-  }
-  odb::write_db $copy $output
-  exit
-}
 
 # EDITS
 # The edits go to a file, and flow/eco_apply.py makes them in a fresh copy of the
@@ -224,9 +163,26 @@ foreach net $changed_nets {
 }
 close $handle
 
+# With no edit at all the routed database passes on as it is. The extraction above
+# reorders the routed wires and drops the router's enclosure patches, so this session's
+# database is never written (its wires gave thousands of M2 and M3 violations in the
+# run of record).
+set removed [llength [regexp -all -inline -line {^remove } [exec cat $build/eco_edits.txt]]]
+set moved [llength [regexp -all -inline -line {^place } [exec cat $build/eco_edits.txt]]]
 set handle [open $build/eco_report.txt w]
 puts $handle "eco: $before_line"
-puts $handle "eco: [llength $swapped] drivers swapped to SLVT for slew, $slew_left pins still over the slew limit"
-puts $handle "eco: $changed nets changed, $added cells added, $resized swapped or resized, edits in $build/eco_edits.txt"
+puts $handle "eco: [slack_line repaired] (estimated for new wires)"
+puts $handle "eco: $changed nets changed, $added cells added, $resized swapped or resized, $removed removed, $moved moved"
 close $handle
+if {$changed + $added + $resized + $removed + $moved == 0} {
+  file delete $build/eco_edits.txt
+  file copy -force $input $output
+  set handle [open $build/eco_report.txt a]
+  puts $handle "eco: no edit, the routed database is kept"
+  close $handle
+} else {
+  set handle [open $build/eco_report.txt a]
+  puts $handle "eco: edits in $build/eco_edits.txt"
+  close $handle
+}
 puts [exec cat $build/eco_report.txt]

@@ -720,9 +720,15 @@ for inst in added:
 touched = [inst for inst in block.getInsts() if inst.getName() not in free and not inst.getMaster().isFiller()]
 for inst in touched:
     inst.setDoNotTouch(True)
+touched_nets = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")
+                and not net.isDoNotTouch() and not any(iterm.getInst().getName() in free for iterm in net.getITerms())]
+for net in touched_nets:
+    net.setDoNotTouch(True)
 step("presize")
 for inst in touched:
     inst.setDoNotTouch(False)
+for net in touched_nets:
+    net.setDoNotTouch(False)
 presize_line = design.evalTclString("set ::merge_presize")
 log(presize_line)
 step("place")

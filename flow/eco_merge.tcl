@@ -90,13 +90,15 @@ if {$merge_step eq "timing"} {
 
 # SIZING BEFORE THE ROUTE
 # The new cells, and the base cells that drive them, are sized and swapped in
-# threshold on placement estimates, before any wire is drawn. The caller marks every
-# other cell do-not-touch. The worst paths through the new cells and the commit loop
+# threshold on placement estimates, before any wire is drawn, and their nets are
+# repaired to 80% of the slew limit, as in the base flow. The caller marks every
+# other cell and net do-not-touch. The worst paths through the new cells and the commit loop
 # are written for the run record.
 if {$merge_step eq "presize"} {
   read_sdc $::env(MERGE_SDC_FILE)
   estimate_parasitics -placement
   set before [new_cell_slack]
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin $::env(MERGE_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -max_passes 100
   set after [new_cell_slack]

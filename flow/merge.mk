@@ -2,7 +2,8 @@ MERGE_DIR ?= build/qmv-merge
 MERGE_BASE_DIR ?= build/qmv
 # The router repeats exactly only at one thread count: the base's, unless set.
 MERGE_THREADS ?= $(THREADS)
-MERGE_SCRIPTS = flow/eco_merge.py flow/eco_merge.tcl flow/eco_netlist.py flow/eco_route.py flow/eco_fill.tcl
+MERGE_SCRIPTS = flow/eco_merge.py flow/eco_merge.tcl flow/eco_netlist.py flow/eco_route.py flow/eco_fill.tcl \
+  flow/eco_check.tcl
 # Sizing before the route keeps the base flow's margin from placement to global route,
 # and the route starts only with the margin that it keeps from global route to
 # extraction (flow/cts.tcl, flow/route.tcl).
@@ -42,7 +43,7 @@ $(MERGE_DIR)/7_eco.inputs: $(MERGE_BASE_DIR)/8_final.odb $(MERGE_DIR)/1_synth.v 
 	  COMMIT=$(COMMIT_REGISTERS) MARGINS=$(MERGE_SETUP_MARGIN)/$(MERGE_ROUTE_MARGIN) ITERATIONS=$(MERGE_ROUTE_ITERATIONS) HOLD_ROOM=$(MERGE_HOLD_ROOM_PS) $(shell $(OPENROAD) -version))
 
 $(MERGE_DIR)/7_eco.odb: $(MERGE_DIR)/7_eco.inputs
-	rm -f $@ $(MERGE_DIR)/scan_chains.txt $(MERGE_DIR)/1_eco.v
+	rm -f $@ $(MERGE_DIR)/scan_chains.txt $(MERGE_DIR)/1_eco.v $(MERGE_DIR)/eco_check.txt $(MERGE_DIR)/7_eco_failed.odb
 	BUILD_DIR=$(MERGE_DIR) MERGE_BASE_DIR=$(MERGE_BASE_DIR) MERGE_THREADS=$(MERGE_THREADS) \
 	  MERGE_SDC_FILE=constraints/func.sdc MERGE_SETUP_MARGIN=$(MERGE_SETUP_MARGIN) MERGE_ROUTE_MARGIN=$(MERGE_ROUTE_MARGIN) \
 	  MERGE_ROUTE_ITERATIONS=$(MERGE_ROUTE_ITERATIONS) MERGE_HOLD_ROOM_PS=$(MERGE_HOLD_ROOM_PS) \
@@ -50,6 +51,10 @@ $(MERGE_DIR)/7_eco.odb: $(MERGE_DIR)/7_eco.inputs
 	  || { grep "^eco_merge" $(MERGE_DIR)/7_eco.log | tail -20; rm -f $@; exit 1; }
 	@test -f $@
 	@grep -v "^eco_merge: changed" $(MERGE_DIR)/eco_merge_report.txt
+	BUILD_DIR=$(MERGE_DIR) THREADS=$(MERGE_THREADS) ECO_CHECK_INPUT=$@ ECO_CHECK_REPORT=$(MERGE_DIR)/eco_check.txt \
+	  $(OPENROAD) -exit -no_init -threads $(MERGE_THREADS) flow/eco_check.tcl > $(MERGE_DIR)/7_eco_check.log 2>&1 \
+	  || { cat $(MERGE_DIR)/eco_check.txt; tail -5 $(MERGE_DIR)/7_eco_check.log; mv $@ $(MERGE_DIR)/7_eco_failed.odb; exit 1; }
+	@cat $(MERGE_DIR)/eco_check.txt
 
 # The patched synthesis has its rule in a make of its own (eco/eco.mk), so it runs first.
 merge-eco: merge-synth

@@ -92,16 +92,20 @@ foreach inst [$block getInsts] {
 puts "place: [llength $port_buffers] port buffers"
 
 # DESIGN REPAIR
+# Slew is repaired to 80% of each pin's limit at every stage up to global route, so
+# that extraction cannot push a net over it (doc/plan.rst, "Margins").
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 puts "place: repair done after [expr {[clock seconds] - $start}] s"
 
 # LEGALISATION
+# optimize_mirroring is left out: its candidate order comes from a map keyed by net
+# addresses, so equal-length nets are taken in a different order from run to run, and
+# record-3 mirrored one inverter that record-2 did not (runs/repeatability.rst).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # SUPPLY

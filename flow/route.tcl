@@ -110,12 +110,16 @@ foreach register [all_registers -cells] {
 # The routed clock nets left fast-corner hold 12 ps short where the tree's estimate had
 # met it (tree-2), so slew, setup and hold are repaired again on the global routes. The commit loop keeps
 # the reserve bound of the tree stage while buffers go in.
+# The margins are derived in doc/plan.rst ("Margins"): extracted setup came out up to
+# 12.9 ps below this stage's estimate, so setup is repaired to 25 ps here, and hold
+# repair keeps that setup margin. Slew is repaired to 80% of each pin's limit.
+set setup_margin 25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - $::env(COMMIT_RESERVE_PS)}] -from $commit_registers -to $commit_registers
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 15 -setup_margin $setup_margin -max_buffer_percent 10
 unset_path_exceptions -from $commit_registers -to $commit_registers
 global_route -start_incremental
 detailed_placement
@@ -145,6 +149,22 @@ if {[llength $commit_registers]} {
     [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# SLEW AFTER GLOBAL ROUTE
+# No pin may come within 10% of its slew limit at either corner here (doc/plan.rst,
+# "Margins"). The ratio is the worst slack over limit of any pin, both corners together.
+set slew_lines {}
+foreach corner {slow fast} {
+  utl::teeStringBegin
+  report_check_types -max_slew -scenes $corner -digits 4
+  set text [utl::teeStringEnd]
+  if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> pin limit slew slack]} {
+    error "route: no max slew line for corner $corner"
+  }
+  lappend slew_lines [format "slew %-4s worst %s %.1f ps of %.1f ps (%.0f%%)" $corner $pin $slew $limit [expr {100.0 * $slew / $limit}]]
+}
+set slew_ratio [sta::max_slew_check_slack_limit]
+set slew_floor 0.10
+
 set handle [open $build/6_grt_report.txt w]
 puts $handle "6_grt, mode func, global routing parasitics"
 puts $handle [format "%-6s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
@@ -152,7 +172,15 @@ foreach row $rows {
   puts $handle $row
 }
 puts $handle $loop_line
+foreach line $slew_lines {
+  puts $handle $line
+}
+puts $handle [format "slew margin %.3f of the limit (at least %.2f)" $slew_ratio $slew_floor]
 puts $handle "overflow $overflow"
 close $handle
 puts [exec cat $build/6_grt_report.txt]
+if {$slew_ratio < $slew_floor} {
+  file rename -force $build/6_grt.odb $build/6_grt_slew_miss.odb
+  error "route: a pin's slew is within [expr {int(100 * $slew_floor)}]% of its limit after global route (ratio $slew_ratio); database kept as 6_grt_slew_miss.odb"
+}
 puts "route: done after [expr {[clock seconds] - $start}] s"

@@ -5,7 +5,7 @@ PYTHON ?= python3
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-.PHONY: four-state four-state-bad-input four-state-compile check-layout check-layout-bad-input
+.PHONY: four-state four-state-bad-input four-state-compile check-layout check-layout-bad-input eco-check-bad-input
 
 # FOUR-STATE SIMULATION
 # The RTL with every input unknown until the resets, then idle.
@@ -92,3 +92,32 @@ check-layout-bad-input:
 	@grep -q "^check_layout: MISS SLVT share" $(LAYOUT_BAD_DIR)/slvt.txt \
 	  || { echo "check_layout_bad_input: FAIL, the SLVT share is not reported"; exit 1; }
 	@echo "check_layout_bad_input: PASS"
+
+# ECO CHECK ON A BAD INPUT
+# A copy of the ECO's result whose worst setup paths are slowed to RVT must stop the
+# flow, as any timing miss after an ECO does. The copy's paths are chosen on the
+# result's own extraction.
+ECO_CHECK_BAD_DIR = $(BUILD_DIR)/eco_check_bad
+ECO_CHECK_RUN = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(ECO_CHECK_BAD_DIR) THREADS=$(LAYOUT_CHECK_THREADS) \
+  $(OPENROAD) -exit -no_init -threads $(LAYOUT_CHECK_THREADS) flow/eco_check.tcl
+
+eco-check-bad-input:
+	@test -f $(BUILD_DIR)/7_eco.odb || { echo "eco_check_bad_input: FAIL, $(BUILD_DIR)/7_eco.odb is missing"; exit 1; }
+	@mkdir -p $(ECO_CHECK_BAD_DIR)
+	@rm -f $(ECO_CHECK_BAD_DIR)/slow.odb $(ECO_CHECK_BAD_DIR)/slow.txt $(ECO_CHECK_BAD_DIR)/result.spef
+	@ECO_CHECK_INPUT=$(BUILD_DIR)/7_eco.odb ECO_CHECK_REPORT=$(ECO_CHECK_BAD_DIR)/result.txt $(ECO_CHECK_RUN) \
+	  > $(ECO_CHECK_BAD_DIR)/result.log 2>&1; \
+	test -s $(ECO_CHECK_BAD_DIR)/result.spef || { tail -5 $(ECO_CHECK_BAD_DIR)/result.log; echo "eco_check_bad_input: FAIL, no extraction"; exit 1; }
+	@DAMAGE_INPUT=$(BUILD_DIR)/7_eco.odb DAMAGE_SPEF=$(ECO_CHECK_BAD_DIR)/result.spef DAMAGE_OUTPUT=$(ECO_CHECK_BAD_DIR)/slow.odb \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads 1 tests/eco_check/slow_path.tcl > $(ECO_CHECK_BAD_DIR)/damage.log 2>&1 \
+	  || { tail -5 $(ECO_CHECK_BAD_DIR)/damage.log; echo "eco_check_bad_input: FAIL, no damaged copy"; exit 1; }
+	@grep "^slow paths" $(ECO_CHECK_BAD_DIR)/damage.log
+	@ECO_CHECK_INPUT=$(ECO_CHECK_BAD_DIR)/slow.odb ECO_CHECK_REPORT=$(ECO_CHECK_BAD_DIR)/slow.txt $(ECO_CHECK_RUN) \
+	  > $(ECO_CHECK_BAD_DIR)/slow.log 2>&1; \
+	status=$$?; \
+	test -f $(ECO_CHECK_BAD_DIR)/slow.txt || { tail -5 $(ECO_CHECK_BAD_DIR)/slow.log; echo "eco_check_bad_input: FAIL, no report"; exit 1; }; \
+	cat $(ECO_CHECK_BAD_DIR)/slow.txt; \
+	if [ $$status -eq 0 ] || ! grep -q "^eco check: FAIL, setup at slow" $(ECO_CHECK_BAD_DIR)/slow.txt; then \
+	  echo "eco_check_bad_input: FAIL, the slowed copy is not caught"; exit 1; \
+	fi
+	@echo "eco_check_bad_input: PASS"
