@@ -57,6 +57,7 @@ ci-flow: synth place check-place
 -include tb/trace/revisions.mk
 -include flow/picture.mk
 -include flow/merge.mk
+-include flow/paths.mk
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs and settings change, never on

@@ -1,0 +1,25 @@
+# WORST PATHS
+# The worst setup and hold path of each mode and corner from the last sign-off run of
+# each revision, cut from its timing reports into runs/worst_paths_REVISION.txt. RUN
+# names the run in the file's first line, with the commit of this checkout. The rules
+# only read sign-off's folders and never start the flow.
+WORST_PATHS_DIR ?= runs
+WORST_PATHS_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+
+.PHONY: worst-paths worst-paths-qmv worst-paths-qmv-merge
+
+worst-paths: worst-paths-qmv worst-paths-qmv-merge
+
+define worst_paths
+	@test -n "$(RUN)" || { echo "worst paths: name the sign-off run, e.g. RUN=record-3"; exit 1; }
+	@test -n "$(WORST_PATHS_COMMIT)" || { echo "worst paths: no commit, set WORST_PATHS_COMMIT"; exit 1; }
+	@test -d $(2) || { echo "worst paths: $(2) is missing, run make signoff first"; exit 1; }
+	@mkdir -p $(WORST_PATHS_DIR)
+	$(PYTHON) flow/path_excerpts.py $(2) $(1) $(RUN) $(WORST_PATHS_COMMIT) $(WORST_PATHS_DIR)/worst_paths_$(1).txt
+endef
+
+worst-paths-qmv:
+	$(call worst_paths,qmv,$(SIGNOFF_OUT))
+
+worst-paths-qmv-merge:
+	$(call worst_paths,qmv-merge,$(MERGE_SIGNOFF_OUT))
