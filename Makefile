@@ -223,7 +223,11 @@ SIGNOFF_OUT = build/signoff/qmv
 
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the base's run, and
 # MERGE_SIGNOFF_FLAGS goes to the second revision's.
+# The run records the machine that it ran on.
 signoff: final
+	@mkdir -p build/signoff
+	@{ grep -m1 "model name" /proc/cpuinfo; grep -m1 "cpu family" /proc/cpuinfo; grep -m1 "^model\s" /proc/cpuinfo; \
+	  grep -m1 stepping /proc/cpuinfo; echo "cores: $$(nproc)"; echo "threads: $(THREADS)"; } | tee build/signoff/machine.txt
 	signoff run signoff/qmv.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) own-checks OWN_STAGE=8_final || status=1; \
 	$(MAKE) unit-picture || status=1; \
@@ -381,6 +385,7 @@ own-checks: own-checks-rtl own-checks-placed
 	$(call own_check,layout,check-layout STAGE=$(OWN_STAGE))
 	$(call own_check,scan_shift,scan-shift SCAN_SHIFT_STAGE=$(OWN_STAGE))
 	$(call own_check,scan_shift_bad_input,scan-shift-bad-input SCAN_SHIFT_STAGE=$(OWN_STAGE))
+	$(call own_check,eco_check_bad_input,eco-check-bad-input)
 
 # CHECKS
 check-place: $(BUILD_DIR)/3_place.odb
