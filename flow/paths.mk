@@ -23,3 +23,23 @@ worst-paths-qmv:
 
 worst-paths-qmv-merge:
 	$(call worst_paths,qmv-merge,$(MERGE_SIGNOFF_OUT))
+
+# STAGE FINGERPRINTS
+# Counts and hashes of each stage's cells, connections and wires, so that two runs can
+# be compared stage by stage after their databases are gone.
+FINGERPRINT_STAGES ?= 2_floorplan 3_place 4_scan 5_cts 6_grt 7_route 7_eco 8_final
+
+.PHONY: fingerprints
+
+fingerprints:
+	@for stage in $(FINGERPRINT_STAGES); do \
+	  test -f $(BUILD_DIR)/$$stage.odb || { echo "fingerprints: $(BUILD_DIR)/$$stage.odb is missing"; exit 1; }; \
+	done
+	@rm -f $(BUILD_DIR)/fingerprints.txt
+	@printf '%s\n' $(FINGERPRINT_STAGES) | xargs -P 4 -I STAGE sh -c \
+	  '$(OPENROAD) -python -exit -no_init -threads 1 flow/fingerprint.py $(BUILD_DIR)/STAGE.odb $(BUILD_DIR)/STAGE.fingerprint \
+	    > $(BUILD_DIR)/STAGE.fingerprint.log 2>&1 || { tail -3 $(BUILD_DIR)/STAGE.fingerprint.log; exit 1; }'
+	@for stage in $(FINGERPRINT_STAGES); do \
+	  printf '%s ' $$stage; cat $(BUILD_DIR)/$$stage.fingerprint || exit 1; \
+	done > $(BUILD_DIR)/fingerprints.txt
+	@cat $(BUILD_DIR)/fingerprints.txt
