@@ -4,11 +4,13 @@ ECO_PICTURE_ODB ?= build/qmv-merge/8_final.odb
 ECO_PICTURE_BASE_ODB ?= build/qmv/8_final.odb
 ECO_PICTURE = $(basename $(ECO_PICTURE_ODB))_eco
 
-.PHONY: unit-picture eco-picture FORCE
+.PHONY: unit-picture eco-picture routed-picture FORCE
 
 unit-picture: $(BUILD_DIR)/8_final_units.png
 
 eco-picture: $(ECO_PICTURE).png
+
+routed-picture: $(BUILD_DIR)/8_final_routed.png
 
 # UNIT PICTURE
 # The picture only reads the final database, so a missing database stops here and
@@ -39,3 +41,17 @@ $(ECO_PICTURE).png: $(ECO_PICTURE).inputs
 	  || { tail -20 $(ECO_PICTURE).log; exit 1; }
 	@test -f $@
 	@cat $(ECO_PICTURE).txt
+
+# ROUTED PICTURE
+# The picture only reads the final database, so a missing database stops here and
+# never starts the flow.
+$(BUILD_DIR)/8_final_routed.inputs: FORCE
+	@test -f $(BUILD_DIR)/8_final.odb || { echo "routed picture: $(BUILD_DIR)/8_final.odb is missing, run make final"; exit 1; }
+	$(call stamp,$@,$(BUILD_DIR)/8_final.odb flow/routed_picture.py flow/font.py flow/png.py,$(shell $(OPENROAD) -version))
+
+$(BUILD_DIR)/8_final_routed.png: $(BUILD_DIR)/8_final_routed.inputs
+	rm -f $@ $(BUILD_DIR)/8_final_routed.txt
+	$(OPENROAD) -python -exit flow/routed_picture.py $(BUILD_DIR)/8_final.odb $@ > $(BUILD_DIR)/8_final_routed.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/8_final_routed.log; rm -f $@; exit 1; }
+	@test -f $@
+	@cat $(BUILD_DIR)/8_final_routed.txt

@@ -221,6 +221,7 @@ also needs Debian's `rumur`.
     make eco-picture           # the second revision's new and changed cells over the base placement
     make revisions             # port traces of both revisions compared record by record
     make unit-picture          # the placement coloured by unit
+    make routed-picture        # the final routing: supply straps, two signal layers, SRAMs, clock trees
     make bench                 # the testbench runs on the RTL
     make path-map-test         # path mapping at every BANKS from 6 to 10
     make trace-compare         # port traces of the workload against tests/cases/
