@@ -231,6 +231,7 @@ signoff: final
 	signoff run signoff/qmv.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) own-checks OWN_STAGE=8_final || status=1; \
 	$(MAKE) unit-picture || status=1; \
+	$(MAKE) routed-picture || status=1; \
 	$(MAKE) fingerprints || status=1; \
 	$(MAKE) merge-signoff || status=1; \
 	exit $$status
@@ -243,6 +244,7 @@ merge-signoff: merge-final
 	signoff run signoff/qmv-merge.toml $(MERGE_SIGNOFF_FLAGS) --out $(MERGE_SIGNOFF_OUT); status=$$?; \
 	$(MAKE) merge-own-checks || status=1; \
 	$(MAKE) unit-picture BUILD_DIR=build/qmv-merge || status=1; \
+	$(MAKE) routed-picture BUILD_DIR=build/qmv-merge || status=1; \
 	$(MAKE) fingerprints BUILD_DIR=build/qmv-merge FINGERPRINT_STAGES="7_eco 8_final" || status=1; \
 	exit $$status
 
