@@ -573,6 +573,59 @@ over all ``func`` paths is +46.5 ps at SS and +147.9 ps at FF (run
 trial-place-b10, placement parasitics, ideal clocks). Hold is not repaired
 before the clock tree, and the worst hold slack is -14.9 ps at FF.
 
+Repair margins
+--------------
+
+The flow repairs on estimates, and sign-off judges the extracted layout. The
+margins at each stage come from how far the extracted result has moved from
+the global-route estimate in the recorded runs, and from run to run. All
+figures are at SS for setup and FF for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - run
+     - setup, global route
+     - setup, extracted
+     - change
+     - hold FF, extracted
+   * - record-1 and record-2
+     - +4.0 ps
+     - +1.3 ps
+     - -2.7 ps
+     - +6.3 ps
+   * - record-3
+     - +4.0 ps
+     - +0.7 ps
+     - -3.3 ps
+     - +7.1 ps
+   * - clean run of 37da499, other machine
+     - +2.4 ps
+     - -10.5 ps
+     - -12.9 ps
+     - +5.3 ps
+
+- Setup fell by up to 12.9 ps from global route to extraction, and the
+  extracted result spread over 11.8 ps between runs. Setup is repaired to
+  25 ps on global routes, which covers the largest fall with about as much
+  again to spare, and to 30 ps after the tree, where the step to global
+  routes cost 24 ps in the first run.
+- Hold repair keeps the setup margin of its stage, because hold buffers took
+  record-3's global-route setup from +11.2 to +4.0 ps. Hold is repaired to
+  15 ps on global routes. Extracted hold has come out 5.3 to 7.1 ps above
+  zero with that margin, so it stays.
+- Slew is repaired to 80% of each pin's limit at placement, after the tree
+  and on global routes, and no pin may be within 10% of its limit at either
+  corner after global route. One net at 90% of its limit there read 105% of
+  it once extracted (337 ps of 320 ps at FF in the failing run).
+- The ECO stages repair on their own extraction, which reads the same slack
+  as sign-off (within 0.1 ps on record-3's base), so they keep 5 ps of setup,
+  3 ps of hold and 5% of slew for the new cells' own wires.
+
+What the margins cost, from the same synthesis netlist, is in the run
+records (``runs/repeatability.rst``).
+
 Latency and rate
 ----------------
 

@@ -18,8 +18,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # SLOW PATHS
-# Every LVT and SLVT cell on the 200 worst setup paths takes its RVT twin, which has the
-# same footprint, so the copy keeps its wires and only its timing gets worse.
+# Every LVT and SLVT cell on the 200 worst setup paths of each group takes its RVT
+# twin, which has the same footprint, so the copy keeps its wires and only its timing
+# gets worse.
 set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1]
 set swapped {}
 foreach path $paths {

@@ -1,0 +1,146 @@
+Repeatability and margins
+=========================
+
+Release 1.0 signed off once. The same commit, run as a new user would on
+another machine (``make signoff THREADS=8`` from a fresh clone of 37da499,
+empty build folder), ended without sign-off after 6,484 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL qmv (not signed off): 26 passed; failed: slack, electrical
+   fail setup/func/SS: -0.010545 ns, u_engine.rd_path[21]$_DFFE_PP_/QN to u_engine.rq_entry[128]$_DFFE_PP_/D; 1 of 15176 endpoints miss
+   fail slew/func/FF: 34 pins over; worst _28964_/B 0.3373 ns (at most 0.32)
+   SIGNOFF FAIL qmv-merge (not signed off): 28 passed; failed: electrical
+   fail slew/func/SS: 3 pins over; worst eco_merge_105/B 0.326 ns (at most 0.32)
+
+Its databases are not kept, and the machine's CPU model was not recorded.
+We took two questions from it: where runs first differ, and why a run that
+differs a little lands on the wrong side of zero.
+
+First differing stage
+---------------------
+
+We compared the databases of record-2 and record-3 (this machine, 8 threads,
+the same synthesis netlist) cell by cell: name, master, location,
+orientation, instance and net order, and every net's pins.
+
+- Synthesis netlists and floorplans are equal.
+- After placement one cell differs: ``_52155_`` (``INVx1``) is ``R0`` in
+  record-2 and ``MY`` in record-3, at the same location. Every other cell,
+  every net and every pin list is equal, in the same order.
+- ``optimize_mirroring`` is the only step that sets ``MY``. It mirrored 11,525
+  cells in record-2 and 11,526 in record-1, record-3 and the qmv-trial run.
+
+The step builds its candidate list from an ``std::unordered_map`` keyed by net
+address and then sorts it by net length with an unstable sort, so nets of
+equal length can be taken in another order when the heap is laid out
+differently, and the greedy choice of one cell can then change. We tried to
+show this on the smallest case: the placed database of this flow written just
+before the step, and the step run alone on it six times, three of them with
+0.001 to 3 MB of the heap taken first to move its addresses. All six mirrored
+the same 11,526 cells with equal orientations, as did three runs on record-3's
+placed database. The step therefore differed once in four whole runs and
+never in nine runs of its own, and we could not reproduce the difference in
+a smaller case.
+
+We left the step out of placement and of the tree stage. The cost at
+placement is 1.1% of half-perimeter wire length (264,237 um with the step,
+267,271 um without it); the worst setup slack at placement stays +37.4 ps.
+What it costs after routing is in the table below.
+
+Two runs on one machine
+-----------------------
+
+``make global-route THREADS=8`` ran twice side by side from empty folders
+(runs rep-a and rep-b, 16 threads on 15 cores). ``make fingerprints`` hashes
+each stage's cells (name, master, location, orientation), connections and
+wires:
+
+.. code-block:: text
+
+   2_floorplan qmv cells 37700 d6e8cd8b644ae780 nets 33994 91edec46935ab718
+   3_place qmv cells 38793 8df758722911e64a nets 35087 818b5b461dae31ee
+   4_scan qmv cells 38785 5d512fa0630ba4bd nets 35079 ecd7ec7232fdcd3e
+   5_cts qmv cells 49149 ea227c8a30a5e7f1 nets 45443 bce466d56837b755
+   6_grt qmv cells 51329 476df87d921b39a9 nets 47623 2445bd82108f1afe
+
+Both runs gave these lines exactly, and equal global-route reports. The
+detailed route repeated exactly in record-1 and record-2 from equal trees.
+``make signoff`` now writes the fingerprints of every stage of both revisions
+to ``build/*/fingerprints.txt``, with the machine's CPU model in
+``build/signoff/machine.txt``, so that a run on another machine can be
+compared stage by stage after its databases are gone.
+
+Why a small difference failed
+-----------------------------
+
+The flow closed global route with about 4 ps of setup to spare, and the
+extracted layout then fell 2.7 to 12.9 ps below that. Three causes stand out:
+
+- Hold repair after the tree and on global routes ran with no setup margin,
+  so hold buffers could take setup down to zero. In record-3's global route,
+  setup repair reached +11.2 ps and hold repair then took it to +4.0 ps.
+- Slew was repaired to the limit itself. A net at 90% of its limit at global
+  route (record-3's worst pin at FF read 287.6 ps of 320 ps) can pass the
+  limit once extracted: the failing run's ``_28964_/B`` net, a BUFx5 on 26
+  loads, read 337 ps at FF.
+- The base's timing ECO mended slew only by threshold twins, and it locked
+  every cell before its repair, so it made no edit in the failing run and
+  passed the misses on to sign-off.
+
+The fixes are in ``flow/place.tcl``, ``flow/cts.tcl``, ``flow/route.tcl``,
+``flow/eco.tcl``, ``flow/eco_merge.py`` and the new ``flow/eco_check.tcl``.
+The margins are derived in *piccolo-QMV plan*, Repair margins.
+
+- Hold repair keeps the stage's setup margin (30 ps after the tree, 25 ps on
+  global routes).
+- Setup is repaired to 25 ps on global routes (10 ps before).
+- ``repair_design`` runs with 20% slew and 10% capacitance margins at
+  placement, after the tree and on global routes. The global-route stage
+  stops when any pin is within 10% of its slew limit at either corner.
+- The base's timing ECO mends slew, capacitance, setup and hold by sizing and
+  buffering on its extraction, and only cells that keep their master are
+  locked while the new ones are legalised. The second revision's ECO repairs
+  its new cells' nets to 80% of the slew limit before the route.
+- Both ECO results are extracted once more (``flow/eco_check.tcl``); a setup,
+  hold, slew, capacitance or fan-out miss at either corner stops the flow
+  before sign-off. ``make eco-check-bad-input`` puts every LVT and SLVT cell
+  on the 200 worst setup paths of each path group into RVT and must be
+  caught. On record-3's base that was 1,334 cells on 475 paths, and the check
+  failed it at -319.1 ps of setup at SS.
+
+At the tree and global route, against record-3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure (estimates)
+     - record-3
+     - rep-a
+   * - tree: setup SS, hold FF
+     - +27.2, +4.7 ps
+     - +31.7, +6.0 ps
+   * - tree: commit loop
+     - 162.1 ps
+     - 178.2 ps
+   * - tree: cells (taps aside)
+     - 43,282
+     - 43,620
+   * - global route: setup SS, hold FF
+     - +4.0, +8.9 ps
+     - +25.6, +13.1 ps
+   * - global route: commit loop
+     - 130.2 ps
+     - 175.0 ps
+   * - global route: hold buffers added
+     - 643
+     - 2,173
+   * - global route: worst slew, SS and FF
+     - 318.0, 287.6 ps
+     - 247.8, 233.3 ps
+
+The net behind ``_28964_/B`` is now built by placement's slew repair as
+``place1919`` (BUFx10) on 99 loads, at 129.9 ps of slew at SS and 53.2 ps at
+FF on global routes. ``_39219_`` (AND3x1 on 9 loads) keeps 68.2 ps of setup
+slack on its worst path there, at 223.0 ps of slew.
