@@ -12,6 +12,15 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 
+# REVISION FOLDERS
+# Every later revision is built by its own rules in build/qmv-NAME (make NAME-final),
+# where the base stages must never run.
+REVISION_DIRS = build/qmv-merge build/qmv-fix
+REVISION_DIR := $(firstword $(foreach dir,$(REVISION_DIRS),$(if $(filter $(abspath $(dir)) $(realpath $(dir)),\
+  $(abspath $(BUILD_DIR)) $(realpath $(BUILD_DIR))),$(dir))))
+REVISION_STOP = $(BUILD_DIR) is the folder of revision $(notdir $(REVISION_DIR)), where the base stages do not run; \
+  use make $(patsubst qmv-%,%,$(notdir $(REVISION_DIR)))-final
+
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES = constraints/func.sdc constraints/shift.sdc
 MODES = func shift
@@ -35,6 +44,7 @@ export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RES
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place scan cts global-route route eco final signoff merge-signoff merge-own-checks check-macros check-macros-bad-input congestion-map own-checks own-checks-rtl own-checks-placed commit-loop drop-map check-place early ci-flow ci clean-flow FORCE
 
+ifeq ($(REVISION_DIR),)
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth_timing.txt
@@ -47,6 +57,16 @@ route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/7_eco.odb
 final: $(BUILD_DIR)/8_final.gds
 ci-flow: synth place check-place
+else
+# BASE STAGES IN A REVISION FOLDER
+# The stage rules are not defined for a revision's folder. A stage target, or a file
+# there without a rule of the revision's own, stops here before any tool starts.
+all synth floorplan place scan cts global-route route eco final congestion-map ci-flow:
+	$(error $@: $(REVISION_STOP))
+
+$(BUILD_DIR)/%:
+	$(error $@: $(REVISION_STOP))
+endif
 
 -include model/model.mk
 -include tb/bench.mk
@@ -83,6 +103,9 @@ define timing
 endef
 
 # SYNTHESIS
+# The second revision's synthesis is this rule, run by merge-synth in the revision's
+# folder with the patched files on the command line. It is the one stage kept there.
+ifneq ($(if $(REVISION_DIR),$(findstring command line,$(origin RTL_FILES)),base),)
 $(BUILD_DIR)/1_synth.inputs: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or has no files"; exit 1; }
 	$(call stamp,$@,$(RTL_FILES) flow/synth.tcl flow/synth_stats.py,BANKS=$(BANKS) VT=$(SYNTH_VT) PERIOD=$(CLOCK_PERIOD_PS) GATES=$(CLOCK_GATE_MIN_FLOPS) $(shell $(YOSYS) -V))
@@ -93,7 +116,9 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
 	mv $@.tmp $@
 	$(PYTHON) flow/synth_stats.py $@ $(BUILD_DIR)/synth_area.txt $(BANKS) > $(BUILD_DIR)/synth_stats.txt
 	cat $(BUILD_DIR)/synth_stats.txt
+endif
 
+ifeq ($(REVISION_DIR),)
 $(BUILD_DIR)/1_synth_timing.inputs: $(BUILD_DIR)/1_synth.v FORCE
 	$(call stamp,$@,$< $(SDC_FILES) flow/sta.tcl,COMMIT=$(COMMIT_REGISTERS) $(shell $(OPENROAD) -version))
 
@@ -215,6 +240,7 @@ $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.inputs
 	$(OPENROAD) -exit -no_init flow/final.tcl > $(BUILD_DIR)/8_final.log 2>&1 || { tail -20 $(BUILD_DIR)/8_final.log; exit 1; }
 	$(PYTHON_EXE) flow/stream.py > $(BUILD_DIR)/8_stream.log 2>&1 || { tail -20 $(BUILD_DIR)/8_stream.log; exit 1; }
 	@tail -1 $(BUILD_DIR)/8_stream.log
+endif
 
 # SIGN-OFF
 # The whole sign-off run on the final database and GDS, then the project's own checks,
