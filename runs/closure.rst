@@ -724,3 +724,56 @@ without touching its final database, which is the one that sign-off passed
 name ``build/qmv-merge/7_eco.odb`` and ``8_final.gds``: a make of the base's
 targets with ``BUILD_DIR=build/qmv-merge`` runs the base's recipes there.
 
+
+Base rules in a revision folder
+-------------------------------
+
+The base's stage rules are written against ``BUILD_DIR``, and
+``flow/merge.mk`` names the same files in ``build/qmv-merge`` (``7_eco.odb``,
+``8_final.gds`` and their stamps). With ``BUILD_DIR=build/qmv-merge`` the
+base's recipes took over, so ``make route BUILD_DIR=build/qmv-merge`` or
+``make final BUILD_DIR=build/qmv-merge`` synthesised the base RTL into the
+revision's folder and went on from there, as the hand-off did at bb8d8e6.
+
+The Makefile now lists the revision folders in ``REVISION_DIRS``
+(``build/qmv-merge`` and the planned ``build/qmv-fix``). For such a folder the
+base's stage rules are not defined, and a stage target, or a file there
+without a rule of the revision's own, stops before any tool starts::
+
+    $ make route BUILD_DIR=build/qmv-merge
+    Makefile:65: *** route: build/qmv-merge is the folder of revision qmv-merge,
+    where the base stages do not run; use make merge-final.  Stop.
+
+Synthesis is the one stage kept there, for ``make merge-synth``, which runs it
+in the revision's folder with the patched files on the command line.
+
+We checked it in a scratch clone with an empty build folder, with ``YOSYS``,
+``OPENROAD`` and ``PYTHON_EXE`` pointed at a script that logs each call and
+fails:
+
+- ``make final``, ``make route`` and ``make synth`` with
+  ``BUILD_DIR=build/qmv-merge``, and ``make build/qmv-merge/7_route.odb`` with
+  the same folder, stop with the message at once. No tool is called and the
+  build folder stays empty. At 37da499 each of them called Yosys on the base
+  RTL in ``build/qmv-merge``. ``make synth`` in the base folder still calls it.
+- ``make handoff BUILD_DIR=build/qmv-merge`` stops, as at 37da499, on the
+  missing final database, without a tool. With the hand-off rules of bb8d8e6
+  and a base final database present, ``make -n handoff-revision
+  BUILD_DIR=build/qmv-merge`` planned the base's flow from synthesis. It now
+  stops on ``build/qmv-merge/1_synth.v`` with the message.
+- Dry runs (``make -n``) at 37da499 and after the change, each from an empty
+  build folder, print the same commands for ``signoff``, ``merge-final``,
+  ``merge-signoff``, ``merge-synth``, ``merge-delay``, ``handoff``,
+  ``handoff BUILD_DIR=build/qmv-merge`` (with a dummy final database and GDS in
+  ``build/qmv-merge``, no base stage planned), ``ci``, ``merge-own-checks``,
+  each own check of the revision and ``unit-picture`` with
+  ``BUILD_DIR=build/qmv-merge``, ``eco-picture`` and the base's stages. The
+  four overriding-recipe warnings of each make with
+  ``BUILD_DIR=build/qmv-merge`` are gone.
+- One plan changed. ``make merge-final BUILD_DIR=build/qmv-merge`` planned the
+  base's flow from synthesis to detailed route in the revision's folder,
+  because the ECO's own make inherits ``BUILD_DIR``. It now plans the same
+  commands as ``make merge-final``.
+
+Note that ``make -n signoff`` runs ``signoff run`` itself, because the same
+recipe line calls make. Its results were the same in both dry runs.

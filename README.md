@@ -180,10 +180,11 @@ workload's trace still matches the committed reference cycle for cycle.
   0 router marks), and no sign-off run has checked such a result.
 - Sign-off's DRC deck runs on 50 of the die's 247 windows; its routing rules
   cover the whole die.
-- The base's make rules and the second revision's both name
-  `build/qmv-merge/7_eco.odb` and `8_final.gds`, so a base target made with
-  `BUILD_DIR=build/qmv-merge` runs the base's recipes in that folder. Use the
-  `merge-*` targets for the second revision.
+- The base's make rules and the second revision's both named
+  `build/qmv-merge/7_eco.odb` and `8_final.gds`. The overlap is closed. The
+  base's stage rules are not defined for a revision's folder (`REVISION_DIRS`
+  in the Makefile), so a base target made with `BUILD_DIR=build/qmv-merge`
+  stops at once and names `make merge-final` (`runs/closure.rst`).
 
 ## Layout of the repository
 
