@@ -146,6 +146,7 @@ module qmv_tb;
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "ring": test_ring();
+      "counter_long": test_counter_long();
       "random": begin
         test_backpressure();
         test_random();

@@ -108,11 +108,16 @@
   } segment_t;
   segment_t segments [$];
 
+  // A period that the run can't reach holds the epoch.
+  function automatic bit epoch_holds(bit [31:0] period);
+    return period == 0 || period > 32'(watchdog_cycles);
+  endfunction
+
   function automatic void segment_open(int from, bit known, int period, int t0_lo, int t0_hi);
     segment_t s;
     s.from = from;
     s.known = known;
-    s.period = (period == 0 || period >= 32'h0010_0000) ? 0 : period;
+    s.period = epoch_holds(32'(period)) ? 0 : period;
     if (t0_hi - t0_lo > 1023) begin
       t0_lo = t0_hi - 1023;
       if (s.period != 0)

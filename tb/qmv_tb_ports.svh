@@ -476,11 +476,11 @@
     serve_write(8'h03, value);
     serve_settle();
     if (value != core_period) begin
-      if (value == 0 || value >= EPOCH_DEFAULT)
+      if (epoch_holds(value))
         segment_open(start - 2, 1'b0, 0, 0, 0);
       else
         segment_open(start - 2, 1'b0, int'(value), 0, 0);
-      if (value == 0 || value >= EPOCH_DEFAULT)
+      if (epoch_holds(value))
         segment_open(cyc + 2, 1'b1, 0, cyc, cyc);
     end
     core_period = value;

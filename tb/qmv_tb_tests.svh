@@ -1280,6 +1280,65 @@
     send_rx(0, pkt(e, e.addr, 100), t + 1400, want_rx(VD_FORWARD, 0));
     wait_quiet(4);
     snapshot_check("after the epoch cases");
+    test_epoch_long();
+  endtask
+
+  // LONG COUNTS
+  // Bit 22 of the epoch counter is first set in an epoch longer than 2^22 cycles, so the
+  // ring run ends with one such epoch (about 4.2 million cycles). Bit 26 of a counter
+  // needs 2^26 verdicts, over 67 million cycles, so +test=counter_long is no sign-off run
+  // and runs under make long-mutants.
+  localparam int LONG_EPOCH_PERIOD = 32'h0040_0001;
+  localparam int LONG_HOLDS = 32'h0400_0000;
+
+  task automatic test_epoch_long();
+    conn_t f;
+    int t;
+    int verdicts_before;
+    watchdog_cycles = cyc + LONG_EPOCH_PERIOD + 20000;
+    set_epoch_period(LONG_EPOCH_PERIOD);
+    sweep_and_wait();
+
+    // opened in epoch 0, no refresh before the period ends, refresh after it
+    f = conn_on(fresh_path(), 0);
+    t = cyc + 6;
+    verdicts_before = verdicts_checked;
+    send_rx(0, pkt(f, f.addr, 100), t, want_rx(VD_FORWARD, 1));
+    send_rx(0, pkt(f, f.addr, 100), t + LONG_EPOCH_PERIOD - 1000, want_rx(VD_FORWARD, 0));
+    send_rx(0, pkt(f, f.addr, 100), t + LONG_EPOCH_PERIOD + 1000, want_rx(VD_FORWARD, 1));
+    wait_until(t + LONG_EPOCH_PERIOD + 1000);
+    wait_quiet(4);
+    check(verdicts_checked == verdicts_before + 3,
+          $sformatf("%0d verdicts in the long epoch, expected 3", verdicts_checked - verdicts_before));
+    snapshot_check("after the long epoch");
+  endtask
+
+  // TEST: 2^26 HOLD VERDICTS ON PIPE 1
+  task automatic test_counter_long();
+    conn_t c [16];
+    int sent;
+    watchdog_cycles = cyc + LONG_HOLDS + 40000;
+    set_epoch_period(0);
+    sweep_and_wait();
+
+    // sixteen PENDING paths, then a stream of held packets over them
+    for (int i = 0; i < 16; i++) begin
+      c[i] = conn_on(fresh_path(), 0);
+      send_rx(1, pkt(c[i], c[i].old_addr, 100), 0, want_rx(VD_FORWARD, 1));
+      send_rx(1, pkt(c[i], c[i].addr, 100), 0, want_rx(VD_HOLD, 1, 0, 1));
+    end
+    wait_quiet(4);
+    sent = 0;
+    while (sent < LONG_HOLDS) begin
+      while (rx_stim_size(1) < 8 && sent < LONG_HOLDS) begin
+        send_rx(1, pkt(c[sent % 16], c[sent % 16].addr, 100), 0, want_rx(VD_HOLD, 1));
+        sent = sent + 1;
+      end
+      @(core_tick);
+    end
+    wait_quiet(4);
+    check(count_m[5] > 32'(LONG_HOLDS), $sformatf("%0d HOLD verdicts on pipe 1, expected over 2^26", count_m[5]));
+    snapshot_check("after 2^26 HOLD verdicts on pipe 1");
   endtask
 
   // TEST: RANDOM
