@@ -72,6 +72,7 @@ endif
 -include tb/bench.mk
 -include tests/checks.mk
 -include tests/scan_shift/scan_shift.mk
+-include tests/long_mutants/long_mutants.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 -include tb/trace/revisions.mk

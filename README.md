@@ -228,6 +228,7 @@ also needs Debian's `rumur`.
     make trace-compare         # port traces of the workload against tests/cases/
     make congestion-map        # the global route's congestion as a picture
     make model                 # the Murphi models (outside CI)
+    make long-mutants          # mutants 10 and 96 on patched RTL copies, 67 million cycles (outside CI)
 
 `build/` holds every output. Each stage reruns when the content of its inputs
 changes, and the thread count is fixed at 8 so that runs repeat exactly.
