@@ -878,7 +878,8 @@ added to the specification, and each counterexample becomes a testbench case.
      - Both resets at the minimum length, together and overlapped, from random
        start states, and a core reset inside a long ring reset
    * - ``+test=ring``
-     - All registers, replies, passing words, snapshot and configuration
+     - All registers, replies, passing words, snapshot and configuration,
+       then one epoch of 2^22 + 1 cycles (4.2 million cycles in all)
    * - ``+test=random``
      - ``vdp_ready`` low and toggling, full skids and transmit at full rate,
        then random traffic against the reference model
@@ -891,13 +892,17 @@ added to the specification, and each counterexample becomes a testbench case.
        configuration transfer under way, and with the core reset pin falling
        0 to 2 ns after the edge that samples an EPOCH_PERIOD write, where bit 1
        must stay 1 until the core has taken the resend
+   * - ``+test=counter_long``
+     - 2^26 HOLD verdicts on pipe 1 over 16 PENDING paths, then the counters
+       against the model (67 million cycles, ``make long-mutants`` only)
 
 ``make path-map-test`` checks the path mapping at each bank count from 6 to
 10 over all 65,536 hash values. Port traces of the workload are kept for the
 cycle-exact comparison after any restructuring and for the second revision.
 
-The eleven sign-off runs, ``make token-wait`` and ``make path-map-test`` pass
-on the RTL, and the workload's figures are given under Latency and rate.
+The eleven sign-off runs, ``make token-wait``, ``make path-map-test`` and
+``make long-mutants`` pass on the RTL, and the workload's figures are given
+under Latency and rate.
 
 Assertions
 ----------
@@ -954,14 +959,17 @@ needs 26 and 14 of them caught. With the default seed:
    :header-rows: 1
 
    * - Draw
-     - Caught before the STATUS cases
-     - Caught now
+     - Before the STATUS cases
+     - With the STATUS cases
+     - With the long epoch (function-after)
      - Bar
    * - All modules
      - 27 of 30
      - 28 of 30
+     - 29 of 30
      - 26
    * - Control logic
+     - 19 of 20
      - 19 of 20
      - 19 of 20
      - 14
@@ -974,17 +982,37 @@ is STATUS bit 1, which can drop to 0 for a cycle when a core reset catches the
 request before the ring sees that reset. ``+test=status_reset`` now catches it
 with the reset pin falling 1.4 to 2 ns after the write.
 
-Three survivors remain, and we list them as weaknesses of the bench:
+Mutant 10 (``qmv_epoch``, ``count_next[22]`` stuck at 0 in the counter's next
+value) shows only when EPOCH_PERIOD is above 2^22 and one epoch runs for 2^22
+``clk_core`` cycles, because the mutated counter returns to 0 there and never
+reaches the period. No register presets the counter. ``+test=ring`` now ends
+with EPOCH_PERIOD = 2^22 + 1 and a sweep. A path opened in epoch 0 is not
+refreshed 1,000 cycles before the period ends and is refreshed 1,000 cycles
+after it, and sign-off's mutant fails on that last verdict. The runs stay
+within the 40 s that they may take together, but the cost shows wherever they
+are repeated (run record *Long-count mutants*):
 
-- Mutant 10 (``qmv_epoch``, ``count_next[22]`` stuck at 0 in the counter's
-  next value) shows only when EPOCH_PERIOD is above 2^22 and one epoch runs for
-  2^22 ``clk_core`` cycles. That input is legal, but it takes 4.2 million cycles
-  (3.7 ms). The bench runs at about 180,000 cycles a second, so this alone
-  would take over 20 s of the 40 s that all runs may take together, and every
-  run is repeated on the netlists. No register presets the counter.
-- Mutant 95 (``qmv_counters``, bit 26 of counter 5 stuck at 0) needs 2^26 HOLD
+- All runs together: 25.0 s, 24.5 s of it in the ring run, against 0.5 s
+  (runs function-after and function-before).
+- The mutants check: 409 s instead of 299 s. Its CPU limit for the ring run
+  is 138 s (10 s for the others), and the run takes 22 to 51 s.
+- Gate-level simulation: each ring run takes 110 to 122 s on the synthesis
+  netlist and 308 to 329 s on the final one, 1,780 s for all 88 runs against
+  30 s (runs gatesim-after and gatesim-before).
+
+The case sits in the ring run and not in a run of its own, because the second
+revision adds ``+test=merge`` as its twelfth run, the most a bench may have.
+
+Two survivors remain, and we list them as weaknesses of the bench:
+
+- Mutant 96 (``qmv_counters``, bit 26 of counter 5 stuck at 0) needs 2^26 HOLD
   verdicts on pipe 1, at least 67 million cycles. The counters are read-only
-  and only a core reset clears them.
+  and only a core reset clears them. ``make long-mutants`` runs
+  ``+test=counter_long`` outside CI and sign-off, on the RTL and on a copy with
+  this mutation, and requires the first to pass and the second to fail. In
+  run long-mutants-1 the copy read 16 in counter 5 instead of 67,108,880, and
+  each run took about 440 s. The same target runs mutant 10 on a copy, which
+  fails at the cycle and on the verdict where sign-off's mutant fails.
 - Mutant 19 (``qmv_ring_guard``, ``handshake_settle[1]`` left out of the
   handshake hold) is outside the specification's inputs. The settle window is
   a four-stage delay line, so its bit 1 matters only when the ring sees a reset

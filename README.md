@@ -158,9 +158,12 @@ workload's trace still matches the committed reference cycle for cycle.
   (`own:layout`; 359.9 and 35.5 ps in the second revision, `own:merge_layout`).
   The ungated registers sit on a tree of their own from the port, and moving
   them onto the gates' tree did not help the loop (`runs/closure.rst`).
-- Three mutants survive: bit 22 of the epoch counter and bit 26 of a counter,
-  which no short run reaches, and the ring's settle window, which only a reset
-  shorter than the specified minimum opens (*piccolo-QMV plan*, Mutants).
+- Two mutants survive in sign-off: bit 26 of a counter, which needs 67
+  million cycles and is caught by `make long-mutants` outside CI, and the
+  ring's settle window, which only a reset shorter than the specified minimum
+  opens. Bit 22 of the epoch counter is now caught by the ring run, which
+  grows to 4.2 million cycles for it: about 25 s on the RTL and up to 330 s
+  in each gate-level repeat (*piccolo-QMV plan*, Mutants).
 - In record-1 the worst setup path of the base (+1.3 ps) was the east input
   `tx_req_chal[8]` into the transmit skid. record-3's worst path (+0.7 ps)
   was not read.
