@@ -232,11 +232,15 @@ log(f"{tcl('llength $eco_fill')} fill cells noted, {restored} put back, {plain} 
 
 # DETAILED ROUTE
 # The freed nets are routed with every other net kept as a routed signal net
-# (eco_route.py).
-try:
-    seconds, marks, routes, moved = eco_route.route(design, block, free, DRC_REPORT, None, log)
-except RuntimeError as error:
-    fail(str(error))
+# (eco_route.py). Swaps that keep the pins free no net, and the router's first pass over
+# the whole die then has nothing to do (569 s for no net in trial-4), so it is skipped.
+if free:
+    try:
+        seconds, marks, routes, moved = eco_route.route(design, block, free, DRC_REPORT, None, log)
+    except RuntimeError as error:
+        fail(str(error))
+else:
+    seconds, marks, routes, moved = 0, {}, 0, []
 violations = sum(marks.values())
 log(f"detailed route: {len(free)} nets ({len(changed)} changed) in {routes} routes, {seconds:.0f} s, "
     f"{len(moved)} kept nets changed by the router, first {moved[:5]}")
