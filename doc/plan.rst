@@ -605,12 +605,23 @@ figures are at SS for setup and FF for hold.
      - -10.5 ps
      - -12.9 ps
      - +5.3 ps
+   * - trial-4, with the margins below
+     - +25.6 ps
+     - -3.2 ps
+     - -28.8 ps
+     - +5.2 ps
 
-- Setup fell by up to 12.9 ps from global route to extraction, and the
-  extracted result spread over 11.8 ps between runs. Setup is repaired to
-  25 ps on global routes, which covers the largest fall with about as much
-  again to spare, and to 30 ps after the tree, where the step to global
-  routes cost 24 ps in the first run.
+- Register-to-register paths fell by up to 12.9 ps from global route to
+  extraction, and the extracted result spread over 11.8 ps between runs.
+  Setup is repaired to 25 ps on global routes, which covers that fall with
+  about as much again to spare, and to 30 ps after the tree, where the step
+  to global routes cost 24 ps in the first run.
+- Paths into the SRAMs' write pins fall further, because the pins' access
+  wiring at the macro edge is not in the global-route estimate. In trial-4
+  the worst one (``cm_commit[2]`` to a state bank's ``wdata_in[18]``) fell
+  28.8 ps to -3.2 ps. The timing ECO mends such a remainder on the extracted
+  layout (one resize, to +14.7 ps), and its check stops any run in which a
+  miss is left.
 - Hold repair keeps the setup margin of its stage, because hold buffers took
   record-3's global-route setup from +11.2 to +4.0 ps. Hold is repaired to
   15 ps on global routes. Extracted hold has come out 5.3 to 7.1 ps above

@@ -144,3 +144,64 @@ The net behind ``_28964_/B`` is now built by placement's slew repair as
 ``place1919`` (BUFx10) on 99 loads, at 129.9 ps of slew at SS and 53.2 ps at
 FF on global routes. ``_39219_`` (AND3x1 on 9 loads) keeps 68.2 ps of setup
 slack on its worst path there, at 223.0 ps of slew.
+
+trial-4
+-------
+
+trial-4 took rep-a's global route through detailed routing, the timing ECO,
+the final database and ``make signoff`` at 809459f (the same flow as the
+release commit; its pending file still listed the commit loop). The base
+signed off.
+
+.. code-block:: text
+
+   7_route: 0 router violations after 2653 s
+   eco: before   setup SS    -3.2 ps, hold FF     5.2 ps
+   eco: repaired setup SS    14.7 ps, hold FF     5.2 ps (estimated for new wires)
+   eco: 0 nets changed, 0 cells added, 1 swapped or resized, 0 removed, 0 moved
+   eco check: PASS
+   SIGNOFF PASS qmv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- The extracted route missed setup by 3.2 ps on a path into a state bank's
+  write data (``cm_commit[2]`` to ``wdata_in[18]``), 28.8 ps below its
+  global-route estimate. The ECO's one resize took it to +14.7 ps, which
+  sign-off read too; hold stayed +5.2 ps at FF.
+- The ECO skipped nothing: with only a same-pin swap it still ran the
+  router's first pass over the whole die for no net (569 s). The script now
+  skips the route when no net is freed; run on trial-4's edits, it wrote the
+  same database (equal fingerprints) in 10 s.
+- The commit loop kept 148.6 ps at SS, although global routing estimated
+  175.0 ps, because the commit registers' clock arrivals spread over 45.9 ps
+  once the tree is routed (38.7 ps in record-3). It stays listed.
+- Wire length 364,415 um against record-3's 368,220 um, cell area 6,372 um2
+  against 6,376 um2, so leaving out the mirroring cost nothing measurable
+  after routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - sign-off figure, base
+     - record-3
+     - trial-4
+   * - setup SS, hold FF (extracted)
+     - +0.7, +7.1 ps
+     - +14.7, +5.2 ps
+   * - commit loop at SS
+     - 148.5 ps
+     - 148.6 ps
+   * - clk_core insertion, commit-register skew
+     - 358.2, 38.7 ps
+     - 356.2, 45.9 ps
+   * - wire length
+     - 368,220 um
+     - 364,415 um
+   * - cell area
+     - 6,376 um2
+     - 6,372 um2
+   * - routed cells (taps and fill aside)
+     - 45,887
+     - 45,800
+   * - detailed route
+     - 3,245 s
+     - 2,653 s (16 threads on 15 cores part of the time)
