@@ -253,6 +253,39 @@ reports it.
      - 0
      - 0
      - 12,008
+   * - rep-a, rep-b
+     - 10
+     - ``make global-route`` twice side by side from empty folders, without mirroring and with the new margins; equal fingerprints at every stage (global routing estimates)
+     - 45,800
+     - 25.6
+     - 0
+     - 13.1
+     - 175.0
+     - 0
+     -
+     -
+   * - trial-4
+     - 10
+     - rep-a's global route to sign-off at 809459f: route, timing ECO (one resize from -3.2 ps), base SIGNOFF PASS (extracted); second revision ECO, see the next row
+     - 45,800
+     - 14.7
+     - 0
+     - 5.2
+     - 148.6
+     - 0
+     - 0
+     - 11,990
+   * - trial-4 qmv-merge
+     - 10
+     - second revision ECO on trial-4's base: 16 slew buffers on the new cells' nets, route -17.7 ps, 28 SLVT swaps, ECO check PASS; sign-off: every check but the record check passed
+     - 45,916
+     - 9.7
+     - 0
+     - 0.5
+     - 96.3
+     - 0
+     - 0
+     -
 
 Records of the runs that decided something:
 
@@ -267,3 +300,6 @@ Records of the runs that decided something:
   signed-off full-pass-2.
 - ``closure.rst``: the commit-loop attempts, the fair token arbitration, the
   runs of record, and the second revision's ECO route.
+- ``repeatability.rst``: where runs first differed, two runs side by side,
+  the repair margins and the ECO checks behind release 1.0.1, and trial-4.
+- ``long_mutants.rst``: mutants 10 and 96, which need long counts.
