@@ -24,6 +24,7 @@ DELTA_NETLIST = os.environ.get("MERGE_DELTA_NETLIST", os.path.join(BUILD_DIR, "m
 OUTPUT = os.path.join(BUILD_DIR, "7_eco.odb")
 PROOFS = os.path.join(BUILD_DIR, "eco_merge_proofs")
 PREFIX = "eco_merge_"
+SCAN_HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
 TCL_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "eco_merge.tcl")
 
 # The specification's limits on the change.
@@ -649,8 +650,20 @@ for register in added_registers:
     if output is None:
         output = odb.dbNet_create(block, f"{PREFIX}{register.split('.')[-1].split('$')[0]}_scan")
         inst.findITerm("QN").connect(output)
+    # The new flop's own hop to its follower has none of the base's hold buffers, and its
+    # clock leaf can run ahead of the follower's (trial-4: 0.4 ps of hold at FF on this
+    # hop), so a hold buffer beside the follower drives its scan input.
+    stem = register.split('.')[-1].split('$')[0]
+    hold_net = odb.dbNet_create(block, f"{PREFIX}{stem}_scan_hold")
+    hold = odb.dbInst_create(block, db.findMaster(SCAN_HOLD_BUFFER), f"{PREFIX}{stem}_scan_hold")
+    hold.findITerm("A").connect(output)
+    hold.findITerm("Y").connect(hold_net)
+    x, y = centre(follower.getInst())
+    hold.setLocation(x - hold.getMaster().getWidth() // 2, y - hold.getMaster().getHeight() // 2)
+    hold.setPlacementStatus("PLACED")
+    added.append(hold)
     follower.disconnect()
-    follower.connect(output)
+    follower.connect(hold_net)
     inst.findITerm("SI").connect(scan_net)
     inst.findITerm("SE").connect(neighbour.findITerm("SE").getNet())
     chains[chain].insert(position + 1, inst.getName())
