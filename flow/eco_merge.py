@@ -654,7 +654,7 @@ for register in added_registers:
     # clock leaf can run ahead of the follower's (trial-4: 0.4 ps of hold at FF on this
     # hop), so a hold buffer beside the follower drives its scan input.
     stem = register.split('.')[-1].split('$')[0]
-    hold_net = odb.dbNet_create(block, f"{PREFIX}{stem}_scan_hold")
+    hold_net = odb.dbNet_create(block, f"{PREFIX}{stem}_scan_delayed")
     hold = odb.dbInst_create(block, db.findMaster(SCAN_HOLD_BUFFER), f"{PREFIX}{stem}_scan_hold")
     hold.findITerm("A").connect(output)
     hold.findITerm("Y").connect(hold_net)

@@ -11,84 +11,104 @@ laid out flat in ASAP7 at 888 ps (1.125 GHz) at SS, 0.63 V, 100 C, with 14 SRAM
 macros. It comes in two revisions: the base `qmv`, and `qmv-merge`, which adds
 one rule by a functional ECO on the routed base.
 
-<img src="doc/images/qmv_units.png" width="480" alt="placement coloured by unit">
+<img src="doc/images/qmv_routed.png" width="560" alt="routed layout of record-5">
 
-The picture is the placement of the run of record (record-1), routing hidden,
-with each standard cell coloured by the unit it belongs to: receive pipes
-west, the bank columns with the arbiter, crossbar and commit units between
-them, the token SRAMs and the transmit port east. Combinational cells take the
-unit of the registers they drive (`flow/unit_picture.py`). The routed layout is
-in `doc/images/qmv_routed.png`.
+The picture is the routed base of the run of record, record-5
+(`make routed-picture`): the M8 and M9 supply straps, M4 and M5 signal
+wiring, the 14 SRAM macros and the clk_core and clk_ring trees traced from
+their ports. `doc/images/qmv_units.png` shows record-1's placement coloured by
+unit, and `doc/images/qmv_merge_eco.png` the second revision's new cells.
 
-## Release 1.0 and the run of record
+## Release 1.0.1
 
-The run of record is record-3: one uninterrupted
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record`
-in a fresh clone of bb8d8e6, tagged `v1.0`, with an empty build folder. It
-built the base from the RTL, signed it off and ran its own checks, then built
-the second revision by its ECO on the routed base and signed that off too, in
-7,468 s with exit 0:
+Release 1.0 (`v1.0`, bb8d8e6) signed off in one run, record-3. The same
+command in a fresh clone of 37da499 on another machine then failed sign-off
+for both revisions: the base missed setup by 10.5 ps and the slew limit at FF
+on 34 pins of one net, and the second revision the slew limit on 3 pins. At
+bb8d8e6, moreover, `make handoff` could not build the second revision's
+views. Release 1.0.1 keeps the RTL and changes the flow:
 
-- `qmv`: **SIGNOFF PASS** (28 checks), both modes at SS, TT and FF with
-  extracted parasitics.
-- `qmv-merge`: **SIGNOFF PASS** (29 checks), the same modes and corners.
-- Own checks: all pass except three listed misses, the commit-loop reserve
-  and the clock tree's insertion and skew of each revision (below).
+- **Repeatability.** Runs first differed after placement, in one inverter that
+  `optimize_mirroring` mirrored in record-3 and not in record-2. The step is
+  left out of placement and the tree stage. Two runs side by side then gave
+  equal databases at every stage through global route, and trial-4 and
+  record-5 equal ones through the timing ECO (`make fingerprints`,
+  `runs/repeatability.rst`). `make signoff` records the machine and the
+  fingerprints of every stage.
+- **Margins.** Setup is repaired to 25 ps on global routes, hold repair keeps
+  that setup margin, and slew is repaired to 80% of each pin's limit; global
+  route stops if any pin is within 10% of its limit (*piccolo-QMV plan*,
+  Repair margins).
+- **ECO stages.** The base's timing ECO mends slew, capacitance, setup and
+  hold by sizing and buffering on its own extraction; the second revision's
+  ECO repairs its new nets' slew before the route. Both results are
+  extracted once more (`flow/eco_check.tcl`), and any setup, hold, slew,
+  capacitance or fan-out miss stops the flow before sign-off.
+- **Listed misses** pass only within bounds stated in their rows of
+  `signoff/pending`, taken from the spread of the measured runs.
+- **Make rules.** The base's stage rules are not defined for a revision's
+  folder, so `make handoff` and the base targets with
+  `BUILD_DIR=build/qmv-merge` can no longer start the base flow there.
+- **Reports.** `make worst-paths` cuts the worst setup and hold path of every
+  mode and corner from sign-off's reports, and `make routed-picture` draws
+  the routed layout. Mutant 10 is now caught by sign-off's bench, and
+  mutant 96 by `make long-mutants` outside CI.
 
-Stage times: synthesis 44 s, floorplan 35 s, placement 194 s, scan 9 s, clock
-tree 284 s, global route 541 s, detailed route 3,245 s, timing ECO 92 s, final
-13 s, base sign-off 608 s, base own checks 268 s; second revision: patched
-synthesis 45 s, delta 3 s, ECO 1,124 s, final 125 s, sign-off 679 s, own
-checks 159 s. `runs/signoff.csv` was recorded from this run for both
-revisions. `make handoff` then built the views of both in the same clone:
-the base's at bb8d8e6, and the second revision's after e25eb4c, since at
-bb8d8e6 the hand-off of `build/qmv-merge` started the base's flow in that
-folder and was stopped (`doc/integration.rst` says how each set was checked).
+The release commit is **f2d52ff**. A release needs two clean-checkout runs of
+that commit, each `make signoff THREADS=8 SIGNOFF_FLAGS=--record
+MERGE_SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder,
+the second in a later session than the first. The first, record-5, is below.
+The second is still to be made, and `v1.0.1` is not tagged until it passes.
 
-`signoff run --release` on each revision, in the same clone after the run:
-`SIGNOFF PASS qmv: 29 passed` and `SIGNOFF PASS qmv-merge: 30 passed`
-(the record check now included), both with the release bars met. Sign-off
-does not judge the project's own checks.
+### Run of record record-5
 
-**Release 1.0 is not signed off in three respects**, each listed in
-`signoff/pending`: the commit loop keeps 148.5 ps against the plan's 150 ps
-reserve, and the clk_core tree misses the plan's 300 ps insertion estimate
-(358.2 ps) and the loop budget's 30 ps commit-register skew (38.7 ps in the
-base, 35.5 ps in the second revision).
+One uninterrupted `make signoff THREADS=8 SIGNOFF_FLAGS=--record
+MERGE_SIGNOFF_FLAGS=--record` in a fresh clone of f2d52ff with an empty build
+folder, on an AMD EPYC (family 25, model 1) with 15 cores:
 
-record-3's base did not repeat record-2 exactly: the detailed placer's
-mirroring step left one inverter mirrored where record-2 has it unmirrored, and
-the tree and routes differ from there (`runs/closure.rst`). Its figures lie
-within sign-off's 2% of record-2's.
+RESULTS_PLACEHOLDER
 
 ## Base revision `qmv`
 
-Figures of record-3. The earlier runs of record, record-1 (277f2e6) and
-record-2 (09b61ae), signed off the base alone with equal figures.
+Figures of record-5 (f2d52ff), equal to trial-4's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 888 ps | setup +0.7 ps (SS), hold +7.1 ps (FF), extracted, both modes | record-3 |
-| commit loop reserve at sign-off | at least 150 ps | 148.5 ps at SS, extracted (**missed by 1.5 ps**) | record-3 |
+| clk_core period, SS | 888 ps | setup +14.7 ps (SS), hold +5.2 ps (FF), extracted, both modes | record-5 |
+| commit loop reserve at sign-off | at least 150 ps | 148.6 ps at SS, extracted (**missed by 1.4 ps**, listed down to 145 ps) | record-5, `make commit-loop` |
 | throughput | 2.25 G descriptors/s (2.0 per cycle) | 2.000 per cycle, 2.252 G/s at 888 ps | bench `+test=workload` |
 | descriptor-to-verdict latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | token read wait | at most 15 cycles (derived for the built arbitration) | 6, 1, 1, 2 and 2 cycles in the bench patterns; 15 reached, 16 not, in the pipeline model | bench `+test=conflicts`, `make model` |
-| utilisation | 52% at the floorplan | 52.1% at the floorplan, 52.7% placed, 58.2% routed | record-3 |
-| outline | 1.5:1, west and east long; frozen at RTL freeze | die 121.608 x 182.412 um (22,183 um2, goal met), core 117.288 x 177.930 um | record-3 |
-| size | about 48,000 standard-cell instances | 45,887 routed without taps and fill; 33,253 placed; 32,171 synthesised | record-3 |
-| SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | record-3 |
-| SLVT share | at most 25% of cells | 3.1% | record-3, `make check-layout` |
-| static IR drop | within 3% per rail (21 mV) | 13.4 mV (1.91%), from the bump feed points | record-3 |
-| power on the sustained workload | none | 177.3 mW at TT, 154.7 mW of it in the SRAMs (macro figures are estimates) | record-3 |
-| DRC, LVS, routing | clean | clean (the SRAMs are abstracts without layout) | record-3 |
-| scan shift | every chain | 8 chains (7 on clk_core, 1 on clk_ring) shift their own pattern | record-3, `make scan-shift` |
-| clk_core insertion delay | plan's estimate 300 ps | 358.2 ps (**missed**) | record-3, `make check-layout` |
-| commit-register skew | 30 ps in the loop budget | 38.7 ps over 539 registers (**missed**) | record-3, `make check-layout` |
+| utilisation | 52% at the floorplan | 52.1% at the floorplan, 52.7% placed, 58.2% routed | record-5 |
+| outline | 1.5:1, west and east long; frozen at RTL freeze | die 121.608 x 182.412 um (22,183 um2, goal met), core 117.288 x 177.930 um | record-5 |
+| size | about 48,000 standard-cell instances | 45,800 routed without taps and fill; 33,256 placed; 32,171 synthesised | record-5 |
+| SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | record-5 |
+| SLVT share | at most 25% of cells | 3.1% | record-5, `make check-layout` |
+| static IR drop | within 3% per rail (21 mV) | 13.1 mV (1.87%), from the bump feed points | record-5 |
+| power on the sustained workload | none | 177.1 mW at TT, 154.7 mW of it in the SRAMs (macro figures are estimates) | record-5 |
+| DRC, LVS, routing | clean | clean (the SRAMs are abstracts without layout) | record-5 |
+| scan shift | every chain | 8 chains (7 on clk_core, 1 on clk_ring) shift their own pattern | record-5, `make scan-shift` |
+| clk_core insertion delay | plan's estimate 300 ps | 356.2 ps (**missed**, listed up to 370 ps) | record-5, `make check-layout` |
+| commit-register skew | 30 ps in the loop budget | 45.9 ps over 539 registers (**missed**, listed up to 51 ps) | record-5, `make check-layout` |
+
+The worst setup and hold path of each mode and corner are in
+`runs/worst_paths_qmv.txt` (record-5). What limits them:
+
+- Setup at SS (+14.7 ps): `cm_commit[2]` to a state bank's `wdata_in[18]`,
+  the write data of the commit across the bank column. The data takes
+  799 ps, with the OA222 write select as its largest stage (120.8 ps), and
+  the SRAM's typical-only setup (50 ps, derated) closes it. The timing ECO
+  took this path from -3.2 ps after the route to +14.7 ps with one resize.
+- Setup at TT and FF: the east output `tx_req_ready` against its 578 ps
+  output budget; in `shift`, the ring output registers against their 888 ps
+  bound.
+- Hold in every mode and corner (+5.2 ps at FF): a scan hop from
+  `u_tx.u_skid.head_data[78]` to a token bank's `read_row_q[4]`, where the
+  capture clock, behind a clock gate, arrives 40.4 ps after the launch.
 
 `runs/runs.rst` holds every run with its figures, `runs/closure.rst` the
-record of the runs behind record-1, record-2 and record-3, and
-`runs/worst_paths.txt` the worst path of record-1 for each mode, corner and
-check.
+record of the runs behind record-1 to record-3, and `runs/repeatability.rst`
+the runs behind release 1.0.1.
 
 ## Second revision `qmv-merge`
 
