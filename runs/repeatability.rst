@@ -205,3 +205,32 @@ signed off.
    * - detailed route
      - 3,245 s
      - 2,653 s (16 threads on 15 cores part of the time)
+
+The second revision on trial-4's base
+-------------------------------------
+
+The ECO (``flow/eco_merge.py``) ran on trial-4's final base as in record-3,
+now with slew repair on its new nets before the route.
+
+.. code-block:: text
+
+   eco_merge: placed   through new cells  -166.8 ps before sizing,    31.1 ps after, commit loop    80.1 ps
+   eco_merge: detailed route: 282 nets freed and 80 kept nets changed by the router
+   eco_merge: after    setup SS   -17.7 ps, hold FF     0.3 ps, commit loop    64.3 ps
+   eco_merge: residual round 0, 72 cells on failing paths, 28 swapped to SLVT
+   eco_merge: residual setup SS     9.7 ps, hold FF     0.5 ps, commit loop    96.3 ps
+   eco check: PASS
+
+Sign-off passed every check but the record check, which compared the patch
+with record-3's (129 gates against 113: the slew repair put 16 buffers on the
+new nets). The worst hold path, +0.5 ps at FF, is the scan hop from the new
+flop ``rq_same_tags`` to its follower in chain 5. The ECO stitches the flop
+in behind the base's hold buffers, so its own hop has none, and its clock
+leaf runs 33 ps ahead of the follower's.
+
+trial-4b gave that hop a hold buffer (BUFx2, RVT) beside the follower. The
+ECO then kept 13.3 ps of setup and 4.9 ps of hold at FF, but its netlist
+named the buffer and its output net alike, which Yosys could not read:
+sign-off's gatesim, equiv and the checks after them stopped, and the net was
+read without parasitics. The names now differ (trial-4c). The fix came after
+the release commit, so record-5's second revision keeps the +0.5 ps hop.
