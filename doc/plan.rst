@@ -573,8 +573,8 @@ over all ``func`` paths is +46.5 ps at SS and +147.9 ps at FF (run
 trial-place-b10, placement parasitics, ideal clocks). Hold is not repaired
 before the clock tree, and the worst hold slack is -14.9 ps at FF.
 
-Repair margins
---------------
+Margins
+-------
 
 The flow repairs on estimates, and sign-off judges the extracted layout. The
 margins at each stage come from how far the extracted result has moved from

@@ -90,7 +90,7 @@ extracted layout then fell 2.7 to 12.9 ps below that. Three causes stand out:
 
 The fixes are in ``flow/place.tcl``, ``flow/cts.tcl``, ``flow/route.tcl``,
 ``flow/eco.tcl``, ``flow/eco_merge.py`` and the new ``flow/eco_check.tcl``.
-The margins are derived in *piccolo-QMV plan*, Repair margins.
+The margins are derived in *piccolo-QMV plan*, Margins.
 
 - Hold repair keeps the stage's setup margin (30 ps after the tree, 25 ps on
   global routes).
@@ -234,3 +234,61 @@ named the buffer and its output net alike, which Yosys could not read:
 sign-off's gatesim, equiv and the checks after them stopped, and the net was
 read without parasitics. The names now differ (trial-4c). The fix came after
 the release commit, so record-5's second revision keeps the +0.5 ps hop.
+
+record-5, the first run of record of release 1.0.1
+--------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record``
+ran in a fresh clone of f2d52ff with an empty build folder, on an AMD EPYC
+(family 25, model 1, 15 cores), in 7,069 s with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS qmv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own check commit_loop: MISS within its listed bounds (slack_ps=145)
+   own check layout: MISS within its listed bounds (clk_core_insertion_ps=370 commit_skew_ps=51)
+   own check eco_check_bad_input: PASS
+   SIGNOFF PASS qmv-merge: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own check merge_layout: MISS within its listed bounds (clk_core_insertion_ps=370 commit_skew_ps=51)
+
+Every other own check passed. Its fingerprints equal trial-4's at every
+stage of the base (``runs/fingerprints_record-5.txt``), from another clone
+and build folder, and the ECO made the same one resize. Sign-off's own
+figures on those equal databases differ in the hundredth of a picosecond
+(setup +14.726 ps here, +14.718 ps in trial-4).
+
+What the margins cost, record-3 against record-5 (both from the same
+synthesis netlist):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure, base
+     - record-3
+     - record-5
+   * - routed cells (taps and fill aside)
+     - 45,887
+     - 45,800
+   * - hold buffers, tree stage and global route
+     - 8,519 and 643
+     - 8,813 and 2,173
+   * - cell area
+     - 6,376 um2
+     - 6,372 um2
+   * - wire length
+     - 368,220 um
+     - 364,415 um
+   * - commit loop at SS
+     - 148.5 ps
+     - 148.6 ps
+   * - setup SS, hold FF at sign-off
+     - +0.7, +7.1 ps
+     - +14.7, +5.2 ps
+   * - power at TT on the workload
+     - 177.3 mW
+     - 177.1 mW
+
+The hold buffers rose by 1,824 while the routed count fell by 87; we did
+not trace which other cells went. The commit loop did not gain from the
+margin, since its limit is the commit registers' skew after the route.

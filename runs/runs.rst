@@ -286,6 +286,50 @@ reports it.
      - 0
      - 0
      -
+   * - record-4
+     - 10
+     - ``make signoff`` from a fresh clone of a8a2769, stopped in detailed route: that commit's pending file no longer listed the commit loop, which trial-4 then showed still missing, and the bench's long epoch was still to come
+     -
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - record-5
+     - 10
+     - ``make signoff`` from a fresh clone of f2d52ff (release 1.0.1's commit), base SIGNOFF PASS (extracted), first run of record; equal to trial-4 at every stage
+     - 45,800
+     - 14.7
+     - 0
+     - 5.2
+     - 148.6
+     - 0
+     - 0
+     - 11,990
+   * - record-5 qmv-merge
+     - 10
+     - the same command's second revision: SIGNOFF PASS (extracted), first run of record
+     - 45,916
+     - 9.7
+     - 0
+     - 0.5
+     - 96.3
+     - 0
+     - 0
+     - 12,006
+   * - trial-4b qmv-merge
+     - 10
+     - the second revision's ECO with a hold buffer on the new flop's scan hop: ECO check 13.3 ps setup, 4.9 ps hold; sign-off stopped in Yosys on the buffer and its net named alike
+     - 45,917
+     - 13.3
+     -
+     - 4.9
+     - 92.2
+     -
+     - 0
+     -
 
 Records of the runs that decided something:
 

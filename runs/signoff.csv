@@ -8,20 +8,20 @@ qmv,bench_response_wait_shared_older_pipe0,2
 qmv,bench_response_wait_shared_older_pipe1,2
 qmv,bench_response_wait_shared_younger_pipe0,2
 qmv,bench_response_wait_shared_younger_pipe1,2
-qmv,cell_area_um2,6376.18
+qmv,cell_area_um2,6371.97
 qmv,core_area_um2,20869.1
 qmv,die_area_um2,22182.8
 qmv,excepted_endpoints,1928
 qmv,exceptions,16
-qmv,hold_slack_ns,0.00711
+qmv,hold_slack_ns,0.005185
 qmv,max_delays_ns,10.888
 qmv,period_ns,0.888
-qmv,power_mw,177.304
-qmv,setup_slack_ns,0.000693
+qmv,power_mw,177.138
+qmv,setup_slack_ns,0.014726
 qmv,synth_cells,32171
 qmv,throughput_gdps,2.25225
 qmv,timed_endpoints,30828
-qmv,wire_length_um,368220
+qmv,wire_length_um,364415
 qmv-merge,bench_descriptors_per_cycle,2
 qmv-merge,bench_latency_cycles,9
 qmv-merge,bench_merge_groups,546
@@ -33,20 +33,20 @@ qmv-merge,bench_response_wait_shared_older_pipe0,2
 qmv-merge,bench_response_wait_shared_older_pipe1,2
 qmv-merge,bench_response_wait_shared_younger_pipe0,2
 qmv-merge,bench_response_wait_shared_younger_pipe1,2
-qmv-merge,cell_area_um2,6390.71
+qmv-merge,cell_area_um2,6388.3
 qmv-merge,core_area_um2,20869.1
 qmv-merge,die_area_um2,22182.8
-qmv-merge,eco_cells,114
+qmv-merge,eco_cells,130
 qmv-merge,eco_flops,1
-qmv-merge,eco_gates,113
+qmv-merge,eco_gates,129
 qmv-merge,excepted_endpoints,1928
 qmv-merge,exceptions,16
-qmv-merge,hold_slack_ns,0.006258
+qmv-merge,hold_slack_ns,0.000482
 qmv-merge,max_delays_ns,10.888
 qmv-merge,period_ns,0.888
-qmv-merge,power_mw,177.438
-qmv-merge,setup_slack_ns,0.000452
-qmv-merge,synth_cells,45987
+qmv-merge,power_mw,177.286
+qmv-merge,setup_slack_ns,0.009735
+qmv-merge,synth_cells,45900
 qmv-merge,throughput_gdps,2.25225
 qmv-merge,timed_endpoints,30832
-qmv-merge,wire_length_um,372853
+qmv-merge,wire_length_um,369182

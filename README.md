@@ -38,7 +38,7 @@ views. Release 1.0.1 keeps the RTL and changes the flow:
 - **Margins.** Setup is repaired to 25 ps on global routes, hold repair keeps
   that setup margin, and slew is repaired to 80% of each pin's limit; global
   route stops if any pin is within 10% of its limit (*piccolo-QMV plan*,
-  Repair margins).
+  Margins).
 - **ECO stages.** The base's timing ECO mends slew, capacitance, setup and
   hold by sizing and buffering on its own extraction; the second revision's
   ECO repairs its new nets' slew before the route. Both results are
@@ -66,7 +66,27 @@ One uninterrupted `make signoff THREADS=8 SIGNOFF_FLAGS=--record
 MERGE_SIGNOFF_FLAGS=--record` in a fresh clone of f2d52ff with an empty build
 folder, on an AMD EPYC (family 25, model 1) with 15 cores:
 
-RESULTS_PLACEHOLDER
+| | `qmv` | `qmv-merge` |
+|---|---|---|
+| sign-off | **SIGNOFF PASS** (28 checks; record recorded) | **SIGNOFF PASS** (29 checks; record recorded) |
+| setup SS, hold FF (extracted, both modes) | +14.7 ps, +5.2 ps | +9.7 ps, +0.5 ps |
+| commit loop at SS | 148.6 ps (listed miss, bound 145 ps) | 96.3 ps after the merge logic |
+| clk_core insertion, commit-register skew | 356.2 ps, 45.9 ps (listed, bounds 370 and 51 ps) | 364.4 ps, 45.9 ps (listed, same bounds) |
+| own checks | pass, two listed misses within their bounds | pass, one listed miss within its bounds |
+| static IR drop | 13.1 mV | 13.1 mV |
+| wire length | 364,415 um | 369,182 um |
+
+The command took 7,069 s and exited 0 (detailed route 2,614 s, second
+revision's ECO 1,148 s). `runs/signoff.csv` was recorded from it, and
+`runs/fingerprints_record-5.txt` holds the fingerprints of every stage of
+both revisions. Its base is equal to trial-4's at every stage, from another
+clone and build folder on the same machine, and sign-off read the same
+figures within 0.01 ps. SIGNOFF_RELEASE_PLACEHOLDER
+
+The second revision passes with 0.5 ps of hold at FF on one scan hop (below),
+which a hold buffer mends after the release commit. The spread between the
+two runs of record, and the second run's machine, will be added with the
+second run.
 
 ## Base revision `qmv`
 
@@ -128,32 +148,46 @@ a carry-select L3 sum from the library's full adders, the tag compare, the
 merge select and the verdict's committed flag, with each input bound to a base
 net or register pin and each output taking over register data pins or the
 sinks of one base net. `flow/merge_delta.tcl` maps it to 112 gates; with one
-inverter for the take-over the patch is **113 gates and 1 flop**. Before
+inverter for the take-over the patch is 113 gates and 1 flop. Before
 placement, the script proves the edited database equal to the patched
 synthesis at all 15,967 register inputs, clock-gate enables, macro pins and
 ports, and writes it as the revision's netlist (`build/qmv-merge/1_eco.v`),
 which sign-off proves against the patched RTL (rtl) and the layout against
-(equiv). The new cells are placed at the centre of their pins and sized on
-placement estimates. Then one incremental route (`flow/eco_route.py`, shared
-with the base's timing ECO) routes the changed nets and the nets of every new
-or resized cell, with every other net kept as a routed signal net that the
-router checks and may move. Setup that the extracted layout still misses is
-mended by footprint-preserving SLVT swaps only, sparing hold-critical and
-clock cells. The picture `doc/images/qmv_merge_eco.png` shows record-3's new
-cells over the base placement.
+(equiv). The new cells are placed at the centre of their pins, their nets are
+repaired to 80% of the slew limit (16 buffers in record-5, so sign-off counts
+129 gates), and they are sized on placement estimates. Then one incremental
+route (`flow/eco_route.py`, shared with the base's timing ECO) routes the
+changed nets and the nets of every new or resized cell, with every other net
+kept as a routed signal net that the router checks and may move. Setup that
+the extracted layout still misses is mended by footprint-preserving SLVT
+swaps, sparing hold-critical and clock cells, and the result must pass the
+ECO check before sign-off. The picture `doc/images/qmv_merge_eco.png` shows
+record-5's new cells over the base placement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| patch size | under 150 gates, at most 2 flops | 113 gates, 1 flop | record-3, sign-off goals |
-| cells added or moved | at most 400 | 114 added (7 of them then swapped to SLVT), 7 resized in place, 14 base cells removed | record-3 |
-| clk_core period, SS | 888 ps | setup +0.5 ps (SS), hold +6.3 ps (FF), extracted, both modes | record-3 |
-| commit loop | closes | 40.1 ps of slack at SS, extracted | record-3, `make commit-loop` |
-| DRC, LVS, routing | clean | clean; 268 nets routed, 66 kept nets moved by the router, 0 router marks | record-3 |
-| static IR drop | within 3% per rail (21 mV) | 13.5 mV | record-3 |
-| outline, pins, macros | unchanged | equal to the base (`[frozen]`, `make check-macros`) | record-3 |
-| scan shift | every chain | 8 chains with the new flop shift their own pattern | record-3, `make scan-shift` |
-| clk_core insertion delay | plan's estimate 300 ps | 359.9 ps (**missed**, the base's tree) | record-3, `make check-layout` |
-| commit-register skew | 30 ps in the loop budget | 35.5 ps (**missed**, the base's tree) | record-3, `make check-layout` |
+| patch size | under 150 gates, at most 2 flops | 129 gates and 1 flop (113 in the delta and take-over, 16 slew buffers) | record-5, sign-off goals |
+| cells added or moved | at most 400 | 130 added, 11 resized in place (28 SLVT swaps in all), 14 base cells removed | record-5 |
+| clk_core period, SS | 888 ps | setup +9.7 ps (SS), hold +0.5 ps (FF), extracted, both modes | record-5 |
+| commit loop | closes | 96.3 ps of slack at SS, extracted | record-5, `make commit-loop` |
+| DRC, LVS, routing | clean | clean; 282 nets routed, 80 kept nets moved by the router, 0 router marks | record-5 |
+| static IR drop | within 3% per rail (21 mV) | 13.1 mV | record-5 |
+| outline, pins, macros | unchanged | equal to the base (`[frozen]`, `make check-macros`) | record-5 |
+| scan shift | every chain | 8 chains with the new flop shift their own pattern | record-5, `make scan-shift` |
+| clk_core insertion delay | plan's estimate 300 ps | 364.4 ps (**missed**, the base's tree, listed up to 370 ps) | record-5, `make check-layout` |
+| commit-register skew | 30 ps in the loop budget | 45.9 ps (**missed**, the base's tree, listed up to 51 ps) | record-5, `make check-layout` |
+
+The route lost 17.7 ps of setup on paths through new cells, which
+28 SLVT swaps mended. `runs/worst_paths_qmv-merge.txt` holds its worst
+paths (record-5). Setup at SS is limited by the new L3 sum, from
+`rd_len3[16]` through the carry-select adder to `rq_len3[28]` (756 ps of
+data), whose capture clock arrives 72.5 ps before the launch. Setup at TT
+and FF is the base's `tx_req_ready` output budget. Hold in every mode and
+corner is limited
+by the new flop's scan hop: the ECO stitches `rq_same_tags` into chain 5
+behind the base's hold buffers, and its own hop to the follower, whose clock
+arrives 33 ps later, has none. After the release commit, the ECO puts a hold
+buffer on that hop (trial-4b kept 4.9 ps at FF in the ECO's own check).
 
 `make signoff` runs the base's sign-off and own checks and then
 `make merge-signoff` (the ECO, its final database, sign-off and own checks);
@@ -170,44 +204,60 @@ workload's trace still matches the committed reference cycle for cycle.
 
 ## Open items
 
-- The commit loop keeps 148.5 ps at SS against its 150 ps reserve
-  (`make commit-loop`, `own:commit_loop`). The second revision needed 108.4
-  ps of it and keeps 40.1 ps.
-- clk_core insertion delay is 358.2 ps against the plan's 300 ps, and the
-  commit registers spread over 38.7 ps against the 30 ps of the loop budget
-  (`own:layout`; 359.9 and 35.5 ps in the second revision, `own:merge_layout`).
-  The ungated registers sit on a tree of their own from the port, and moving
-  them onto the gates' tree did not help the loop (`runs/closure.rst`).
+- **Second run of record.** Release 1.0.1 needs a second clean-checkout
+  `make signoff` of f2d52ff in a later session. Until it passes, `v1.0.1` is
+  not tagged, and nothing shows yet whether the flow repeats on another
+  machine: its fingerprints are to be compared with
+  `runs/fingerprints_record-5.txt`, stage by stage.
+- The commit loop keeps 148.6 ps at SS against its 150 ps reserve
+  (`own:commit_loop`, listed down to 145 ps). Global routing estimated
+  175.0 ps; the commit registers' arrivals spread over 45.9 ps once the tree
+  is routed.
+- clk_core insertion delay is 356.2 ps against the plan's 300 ps, and the
+  commit registers spread over 45.9 ps against the 30 ps of the loop budget
+  (`own:layout`; 364.4 and 45.9 ps in the second revision, `own:merge_layout`,
+  listed up to 370 and 51 ps). The ungated registers sit on a tree of their
+  own from the port, and moving them onto the gates' tree did not help the
+  loop (`runs/closure.rst`). The second revision's insertion lies 5.6 ps
+  inside its bound.
+- The second revision keeps 0.5 ps of hold at FF on its new flop's scan hop
+  in record-5. The hold buffer that mends it (efc7c2e) came after the release
+  commit, and its first try (trial-4b) named the buffer and its net alike, so
+  that sign-off could not read the netlist. The fixed ECO (trial-4c) has not
+  yet been judged by sign-off.
+- The global-route margin (25 ps) covers the register paths' fall to
+  extraction (up to 12.9 ps), not the SRAM write-data paths' (28.8 ps in
+  trial-4 and record-5). The timing ECO mends those on the extracted layout,
+  and its check stops the flow on any miss left.
+- The mirroring step that made record-2 and record-3 differ is left out; its
+  difference was not reproduced in nine runs of the step alone, so the cause
+  inside it stays unproven (`runs/repeatability.rst`).
+- The global-route stop on slew has not been seen to fail on a bad input.
+  The query it uses reads 0.006 of the limit on record-3's global route,
+  which the stop would refuse (it needs 0.10).
+- Sign-off's own figures on equal databases differed by up to 0.01 ps
+  between trial-4 and record-5 (setup +14.718 and +14.726 ps).
 - Two mutants survive in sign-off: bit 26 of a counter, which needs 67
   million cycles and is caught by `make long-mutants` outside CI, and the
   ring's settle window, which only a reset shorter than the specified minimum
   opens. Bit 22 of the epoch counter is now caught by the ring run, which
   grows to 4.2 million cycles for it: about 25 s on the RTL and up to 330 s
   in each gate-level repeat (*piccolo-QMV plan*, Mutants).
-- In record-1 the worst setup path of the base (+1.3 ps) was the east input
-  `tx_req_chal[8]` into the transmit skid. record-3's worst path (+0.7 ps)
-  was not read.
-- Runs do not repeat exactly from placement on: the mirroring step left one
-  cell's orientation different between record-2 and record-3, with the same
-  scripts and thread count. The cause was not found.
 - The ECO route takes the clock tree's non-default rules (double spacing) off
   every net that keeps its wires, for the route only: read back from the
   database, the base's own clock wiring breaks them at the pins' access vias
   (558 router marks on the unedited base). New wires beside a kept clock net
   are therefore held to the kit's spacing, not to the doubled one. Sign-off's
   routing check holds such nets to the kit's spacing as well.
-- Each ECO route passes over the whole die in its first iteration (about
-  6 minutes at 8 threads), however small the change.
-- The timing ECO changes no net in record-3. Its route with changed nets was
-  run on record-1 with a 7 ps hold margin (`ECO_HOLD_MARGIN=7`, 8 nets,
-  0 router marks), and no sign-off run has checked such a result.
+- Each ECO route that frees a net passes over the whole die in its first
+  iteration (about 6 to 13 minutes at 8 threads), however small the change.
+- The base's timing ECO changed no net in record-5 (one same-pin resize).
+  Its route with changed nets ran on record-1 with a forced hold margin
+  (8 nets, 0 router marks), and a forced run on record-3's route (4 new
+  cells, 7 resizes) was stopped for memory before its route ended. No
+  sign-off run has checked such a result.
 - Sign-off's DRC deck runs on 50 of the die's 247 windows; its routing rules
   cover the whole die.
-- The base's make rules and the second revision's both named
-  `build/qmv-merge/7_eco.odb` and `8_final.gds`. The overlap is closed. The
-  base's stage rules are not defined for a revision's folder (`REVISION_DIRS`
-  in the Makefile), so a base target made with `BUILD_DIR=build/qmv-merge`
-  stops at once and names `make merge-final` (`runs/closure.rst`).
 
 ## Layout of the repository
 
@@ -252,11 +302,16 @@ also needs Debian's `rumur`.
     make congestion-map        # the global route's congestion as a picture
     make model                 # the Murphi models (outside CI)
     make long-mutants          # mutants 10 and 96 on patched RTL copies, 67 million cycles (outside CI)
+    make worst-paths RUN=NAME  # worst setup and hold paths of every mode and corner, both revisions, into runs/
+    make fingerprints          # counts and hashes of every stage's cells, connections and wires
+    make eco-check-bad-input   # the post-ECO check must stop a copy slowed to RVT
 
 `build/` holds every output. Each stage reruns when the content of its inputs
 changes, and the thread count is fixed at 8 so that runs repeat exactly.
-An own check whose miss is listed in `signoff/pending` under `own:KEY` reports
-the miss and passes.
+An own check whose miss is listed in `signoff/pending` under `own:KEY` passes
+only within the bounds that its row states as `[bounds NAME=VALUE ...]`, and
+fails beyond them. The base's stage rules do not run in a revision's folder
+(`REVISION_DIRS`).
 
 ## Test command
 
