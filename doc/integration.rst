@@ -222,23 +222,23 @@ Notes on the models:
 - The SRAM macros have only a typical view, so their arcs in every model are
   typical figures (*estimate*).
 
-How the views of the run of record, record-3, were checked: ``make handoff``
-in the clone of that run built both sets, read each back in a session of its
-own and wrote ``summary.txt`` beside it; each set's check passed, and its
-bad-input test failed on the damaged copies as it should.
+How the views of the run of record, record-5, were checked: ``make handoff``
+in the clone of that run (f2d52ff) built both sets, read each back in a
+session of its own and wrote ``summary.txt`` beside it; each set's check
+passed, and its bad-input test failed on the damaged copies as it should.
 
 - LEF: both outlines are 121.608 x 182.412 um with 1,164 signal pins, the die
   that sign-off measured, and the pins equal the ports of each ``qmv.v``. Both
   have VDD and VSS only on M9 and the same obstructions.
-- Liberty: clk_core insertion at SS is 247.8 to 353.4 ps in the base's model
-  and 249.3 to 354.6 ps in the second revision's, against 270.6 to 358.2 ps
-  and 272.6 to 359.9 ps that ``make check-layout`` measured on each extracted
+- Liberty: clk_core insertion at SS is 225.0 to 352.4 ps in the base's model
+  and 229.1 to 358.5 ps in the second revision's, against 255.1 to 356.2 ps
+  and 260.5 to 364.4 ps that ``make check-layout`` measured on each extracted
   database without derates. Every clock arc of each fast model is faster than
   the slow one (243 arcs), and each TT model lies between. The worst
-  clock-to-output at SS is 646.3 ps (base) and 648.1 ps (second revision).
+  clock-to-output at SS is 645.5 ps (base) and 652.4 ps (second revision).
 - SDC and SPEF: both SDC files read on each ``qmv.v`` without a warning, and
-  every loaded driver is annotated from each SPEF (47,706 nets in the base,
-  47,826 in the second revision). Two unloaded inputs, ``rx0_desc[0]`` and
+  every loaded driver is annotated from each SPEF (47,619 nets in the base,
+  47,755 in the second revision). Two unloaded inputs, ``rx0_desc[0]`` and
   ``rx1_desc[0]``, have no wire.
 - Not checked: the models' timing against sign-off's own slack, since a model
   leaves out the paths inside the block.

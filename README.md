@@ -81,7 +81,11 @@ revision's ECO 1,148 s). `runs/signoff.csv` was recorded from it, and
 `runs/fingerprints_record-5.txt` holds the fingerprints of every stage of
 both revisions. Its base is equal to trial-4's at every stage, from another
 clone and build folder on the same machine, and sign-off read the same
-figures within 0.01 ps. SIGNOFF_RELEASE_PLACEHOLDER
+figures within 0.01 ps. In the same clone and at the same commit, `make
+handoff` built and checked the views of both revisions (`doc/integration.rst`),
+and `signoff run --release` gave `SIGNOFF PASS qmv: 29 passed` and
+`SIGNOFF PASS qmv-merge: 30 passed`, the record check included and the
+release bars met.
 
 The second revision passes with 0.5 ps of hold at FF on one scan hop (below),
 which a hold buffer mends after the release commit. The spread between the
