@@ -68,7 +68,7 @@ folder, on an AMD EPYC (family 25, model 1) with 15 cores:
 
 | | `qmv` | `qmv-merge` |
 |---|---|---|
-| sign-off | **SIGNOFF PASS** (28 checks; record recorded) | **SIGNOFF PASS** (29 checks; record recorded) |
+| sign-off | **SIGNOFF PASS** (28 checks; the record check wrote its figures) | **SIGNOFF PASS** (29 checks; the same) |
 | setup SS, hold FF (extracted, both modes) | +14.7 ps, +5.2 ps | +9.7 ps, +0.5 ps |
 | commit loop at SS | 148.6 ps (listed miss, bound 145 ps) | 96.3 ps after the merge logic |
 | clk_core insertion, commit-register skew | 356.2 ps, 45.9 ps (listed, bounds 370 and 51 ps) | 364.4 ps, 45.9 ps (listed, same bounds) |
@@ -87,10 +87,10 @@ and `signoff run --release` gave `SIGNOFF PASS qmv: 29 passed` and
 `SIGNOFF PASS qmv-merge: 30 passed`, the record check included and the
 release bars met.
 
-The second revision passes with 0.5 ps of hold at FF on one scan hop (below),
-which a hold buffer mends after the release commit. The spread between the
-two runs of record, and the second run's machine, will be added with the
-second run.
+The second revision passes with 0.5 ps of hold at FF on one scan hop (below).
+A hold buffer on that hop came after the release commit (efc7c2e), and
+sign-off has not judged it yet. The spread between the two runs of record,
+and the second run's machine, are added with the second run.
 
 ## Base revision `qmv`
 
