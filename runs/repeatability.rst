@@ -232,8 +232,11 @@ trial-4b gave that hop a hold buffer (BUFx2, RVT) beside the follower. The
 ECO then kept 13.3 ps of setup and 4.9 ps of hold at FF, but its netlist
 named the buffer and its output net alike, which Yosys could not read:
 sign-off's gatesim, equiv and the checks after them stopped, and the net was
-read without parasitics. The names now differ (trial-4c). The fix came after
-the release commit, so record-5's second revision keeps the +0.5 ps hop.
+read without parasitics. With the names apart (trial-4c), sign-off passed
+every check but the record check, which compared the patch (130 gates) with
+record-3's (113): setup +13.3 ps at SS and hold +4.9 ps at FF. The fix came
+after the release commit, so record-5's second revision keeps the +0.5 ps
+hop.
 
 record-5, the first run of record of release 1.0.1
 --------------------------------------------------

@@ -330,6 +330,17 @@ reports it.
      -
      - 0
      -
+   * - trial-4c qmv-merge
+     - 10
+     - trial-4b with the buffer and its net named apart: every sign-off check passed but the record check (patch of 130 gates against record-3's 113)
+     - 45,917
+     - 13.3
+     - 0
+     - 4.9
+     - 92.2
+     - 0
+     - 0
+     - 12,006
 
 Records of the runs that decided something:
 

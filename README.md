@@ -88,8 +88,8 @@ and `signoff run --release` gave `SIGNOFF PASS qmv: 29 passed` and
 release bars met.
 
 The second revision passes with 0.5 ps of hold at FF on one scan hop (below).
-A hold buffer on that hop came after the release commit (efc7c2e), and
-sign-off has not judged it yet. The spread between the two runs of record,
+A hold buffer on that hop came after the release commit (efc7c2e); on
+trial-4's base it kept 4.9 ps (trial-4c). The spread between the two runs of record,
 and the second run's machine, are added with the second run.
 
 ## Base revision `qmv`
@@ -227,8 +227,10 @@ workload's trace still matches the committed reference cycle for cycle.
 - The second revision keeps 0.5 ps of hold at FF on its new flop's scan hop
   in record-5. The hold buffer that mends it (efc7c2e) came after the release
   commit, and its first try (trial-4b) named the buffer and its net alike, so
-  that sign-off could not read the netlist. The fixed ECO (trial-4c) has not
-  yet been judged by sign-off.
+  that sign-off could not read the netlist. With that fixed (trial-4c, on
+  trial-4's base), sign-off passed every check but the record check, which
+  compared the patch with record-3's: setup +13.3 ps, hold +4.9 ps, 130
+  gates and 1 flop.
 - The global-route margin (25 ps) covers the register paths' fall to
   extraction (up to 12.9 ps), not the SRAM write-data paths' (28.8 ps in
   trial-4 and record-5). The timing ECO mends those on the extracted layout,
