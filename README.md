@@ -16,8 +16,9 @@ one rule by a functional ECO on the routed base.
 The picture is the routed base of the run of record, record-5
 (`make routed-picture`): the M8 and M9 supply straps, M4 and M5 signal
 wiring, the 14 SRAM macros and the clk_core and clk_ring trees traced from
-their ports. `doc/images/qmv_units.png` shows record-1's placement coloured by
-unit, and `doc/images/qmv_merge_eco.png` the second revision's new cells.
+their ports. `doc/images/qmv_merge_routed.png` is the same picture of the
+second revision, `doc/images/qmv_merge_eco.png` shows its new cells, and
+`doc/images/qmv_units.png` record-1's placement coloured by unit.
 
 ## Release 1.0.1
 
