@@ -295,3 +295,20 @@ synthesis netlist):
 The hold buffers rose by 1,824 while the routed count fell by 87; we did
 not trace which other cells went. The commit loop did not gain from the
 margin, since its limit is the commit registers' skew after the route.
+
+The global-route slew stop on a bad input
+-----------------------------------------
+
+``flow/route.tcl`` (``ROUTE_STEP=global``) ran on record-5's tree database
+with the ``func`` constraints and one line more, a slew limit of 1 ps on the
+input ``rx0_valid`` that no driver can meet (run slew-bad, 4 threads). The
+stage repaired as in record-5, wrote its report and stopped:
+
+.. code-block:: text
+
+   slew slow worst rx0_valid 16.5 ps of 1.0 ps (1649%)
+   slew fast worst rx0_valid 7.5 ps of 1.0 ps (753%)
+   slew margin -15.488 of the limit (at least 0.10)
+   Error: route.tcl, 185 route: a pin's slew is within 10% of its limit after global route (ratio -15.488226890563965); database kept as 6_grt_slew_miss.odb
+
+Its setup, hold and commit-loop lines equal record-5's at 4 threads as at 8.

@@ -239,9 +239,6 @@ workload's trace still matches the committed reference cycle for cycle.
 - The mirroring step that made record-2 and record-3 differ is left out; its
   difference was not reproduced in nine runs of the step alone, so the cause
   inside it stays unproven (`runs/repeatability.rst`).
-- The global-route stop on slew has not been seen to fail on a bad input.
-  The query it uses reads 0.006 of the limit on record-3's global route,
-  which the stop would refuse (it needs 0.10).
 - Sign-off's own figures on equal databases differed by up to 0.01 ps
   between trial-4 and record-5 (setup +14.718 and +14.726 ps).
 - Two mutants survive in sign-off: bit 26 of a counter, which needs 67
