@@ -341,6 +341,17 @@ reports it.
      - 0
      - 0
      - 12,006
+   * - slew-bad
+     - 10
+     - global route on record-5's tree with an impossible 1 ps slew limit on ``rx0_valid``: the stage stopped on its slew check, as it should (global routing estimates)
+     - 45,800
+     - 25.6
+     - 0
+     - 13.1
+     - 175.0
+     - 0
+     -
+     -
 
 Records of the runs that decided something:
 
