@@ -188,11 +188,11 @@ paths (record-5). Setup at SS is limited by the new L3 sum, from
 `rd_len3[16]` through the carry-select adder to `rq_len3[28]` (756 ps of
 data), whose capture clock arrives 72.5 ps before the launch. Setup at TT
 and FF is the base's `tx_req_ready` output budget. Hold in every mode and
-corner is limited
-by the new flop's scan hop: the ECO stitches `rq_same_tags` into chain 5
-behind the base's hold buffers, and its own hop to the follower, whose clock
-arrives 33 ps later, has none. After the release commit, the ECO puts a hold
-buffer on that hop (trial-4b kept 4.9 ps at FF in the ECO's own check).
+corner is limited by the new flop's scan hop: the ECO stitches `rq_same_tags`
+into chain 5 behind the base's hold buffers, and its own hop to the follower,
+whose clock arrives 33 ps later, has none. After the release commit, the ECO
+puts a hold buffer on that hop, which kept 4.9 ps at FF in sign-off on
+trial-4's base (trial-4c).
 
 `make signoff` runs the base's sign-off and own checks and then
 `make merge-signoff` (the ECO, its final database, sign-off and own checks);
