@@ -1,76 +1,89 @@
 MERGE_DIR := build/qmv-merge
-MERGE_PATCHES = $(sort $(wildcard eco/merge_*.patch))
-MERGE_SOURCES = $(shell find rtl sim tb model constraints tests/cases -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort) \
-                design.json doc/interface.rst Makefile
+REVISION_NAMES = merge fix
+REVISION_SOURCES = $(shell find rtl sim tb model constraints tests/cases -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort) \
+                   design.json doc/interface.rst Makefile
 MERGE_BASE_NETLIST ?= build/qmv/1_synth.v
 
-.PHONY: merge-src merge-synth merge-bench merge-delay merge-edit merge-patch
+# Patches of each revision, in the order that they are applied. The third
+# revision is the second one with the counter change on top.
+REVISION_PATCHES.merge = $(sort $(wildcard eco/merge_*.patch))
+REVISION_PATCHES.fix = $(REVISION_PATCHES.merge) $(sort $(wildcard eco/fix_*.patch))
+
+# The files that a revision's RTL patch is made against: the checkout for the
+# second revision, the second revision's patched copy for the third.
+REVISION_BELOW.merge = .
+REVISION_BELOW.fix = $(MERGE_DIR)/src
+REVISION_BELOW_TARGET.fix = merge-src
+
+.PHONY: $(foreach step,src synth bench edit patch,$(addsuffix -$(step),$(REVISION_NAMES))) merge-delay
 
 # PATCHED COPY
 # The copy is remade from scratch whenever a source or a patch changes. A hunk
 # must apply exactly (no fuzz, never reversed), because a shifted context in
 # the engine can otherwise land a hunk on the wrong statement. A failed hunk
 # stops the build and is printed with its rejects.
-$(MERGE_DIR)/src.inputs: FORCE
-	$(call stamp,$@,$(MERGE_SOURCES) $(MERGE_PATCHES) eco/eco.mk,)
+$(foreach name,$(REVISION_NAMES),build/qmv-$(name)/src.inputs): build/qmv-%/src.inputs: FORCE
+	$(call stamp,$@,$(REVISION_SOURCES) $(REVISION_PATCHES.$*) eco/eco.mk,)
 
-$(MERGE_DIR)/design.json: $(MERGE_DIR)/src.inputs
-	rm -rf $(MERGE_DIR)/src $@
-	mkdir -p $(MERGE_DIR)/src
-	@cp --parents $(MERGE_SOURCES) $(MERGE_DIR)/src/
-	@echo "merge src: $(words $(MERGE_SOURCES)) files copied"
-	@for patch in $(MERGE_PATCHES); do \
+$(foreach name,$(REVISION_NAMES),build/qmv-$(name)/design.json): build/qmv-%/design.json: build/qmv-%/src.inputs
+	rm -rf $(@D)/src $@
+	mkdir -p $(@D)/src
+	@cp --parents $(REVISION_SOURCES) $(@D)/src/
+	@echo "$* src: $(words $(REVISION_SOURCES)) files copied"
+	@for patch in $(REVISION_PATCHES.$*); do \
 	  echo "patch: $$patch"; \
-	  if ! patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(MERGE_DIR)/src < $$patch > $(MERGE_DIR)/patch.log 2>&1; then \
-	    cat $(MERGE_DIR)/patch.log; \
-	    find $(MERGE_DIR)/src -name '*.rej' -exec sh -c 'echo "==== rejected from $$1"; cat "$$1"' sh {} \; ; \
-	    echo "MERGE PATCH FAILED: $$patch does not apply to this checkout (see make merge-edit)"; \
+	  if ! patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(@D)/src < $$patch > $(@D)/patch.log 2>&1; then \
+	    cat $(@D)/patch.log; \
+	    find $(@D)/src -name '*.rej' -exec sh -c 'echo "==== rejected from $$1"; cat "$$1"' sh {} \; ; \
+	    echo "PATCH FAILED: $$patch does not apply to the copy of qmv-$* (see make $*-edit)"; \
 	    exit 1; \
 	  fi; \
-	  sed 's/^/  /' $(MERGE_DIR)/patch.log; \
+	  sed 's/^/  /' $(@D)/patch.log; \
 	done
-	$(PYTHON) -c "$$MERGE_DESIGN" $(MERGE_DIR)/src > $@.tmp
+	$(PYTHON) -c "$$REVISION_DESIGN" $(@D)/src > $@.tmp
 	mv $@.tmp $@
 
-merge-src: $(MERGE_DIR)/design.json
+$(addsuffix -src,$(REVISION_NAMES)): %-src: build/qmv-%/design.json
 
 # PATCH UPKEEP
-# The RTL patch is edited as a patched copy of the files that it changes.
-# merge-edit writes that copy from the checkout and the patch, and
-# merge-patch writes the patch back from the copy. To rebase after a base
-# change, run merge-edit, fix the hunks that it leaves in *.rej by editing the
-# copy, then run merge-patch and merge-src. merge-edit overwrites an earlier
-# copy. A file new to the patch is named in MERGE_RTL_FILES.
-MERGE_RTL_PATCH := eco/merge_rtl.patch
-MERGE_EDIT := $(MERGE_DIR)/edit
-MERGE_RTL_FILES ?= $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(MERGE_RTL_PATCH))
+# An RTL patch is edited as a patched copy of the files that it changes.
+# NAME-edit writes that copy from the files below the patch and the patch, and
+# NAME-patch writes the patch back from the copy. To rebase after a change
+# below, run NAME-edit, fix the hunks that it leaves in *.rej by editing the
+# copy, then run NAME-patch and NAME-src. NAME-edit overwrites an earlier
+# copy. A file new to the patch is named in RTL_PATCH_FILES.
+RTL_PATCH_FILES ?= $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' eco/$*_rtl.patch)
 
-merge-edit:
-	rm -rf $(MERGE_EDIT)
-	mkdir -p $(MERGE_EDIT)
-	@for file in $(MERGE_RTL_FILES); do \
-	  if [ -f $$file ]; then cp --parents $$file $(MERGE_EDIT)/; fi; \
+$(addsuffix -edit,$(REVISION_NAMES)): %-edit:
+	@test -z "$(REVISION_BELOW_TARGET.$*)" || $(MAKE) --no-print-directory $(REVISION_BELOW_TARGET.$*)
+	rm -rf build/qmv-$*/edit
+	mkdir -p build/qmv-$*/edit
+	@for file in $(RTL_PATCH_FILES); do \
+	  if [ -f $(REVISION_BELOW.$*)/$$file ]; then \
+	    mkdir -p $$(dirname build/qmv-$*/edit/$$file); cp $(REVISION_BELOW.$*)/$$file build/qmv-$*/edit/$$file; \
+	  fi; \
 	done
-	@patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(MERGE_EDIT) < $(MERGE_RTL_PATCH) \
-	  || { echo "merge edit: fix the rejected hunks by hand in $(MERGE_EDIT), then run make merge-patch"; \
-	       find $(MERGE_EDIT) -name '*.rej'; exit 1; }
-	@echo "merge edit: $(MERGE_EDIT) holds $(MERGE_RTL_FILES)"
+	@patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d build/qmv-$*/edit < eco/$*_rtl.patch \
+	  || { echo "$* edit: fix the rejected hunks by hand in build/qmv-$*/edit, then run make $*-patch"; \
+	       find build/qmv-$*/edit -name '*.rej'; exit 1; }
+	@echo "$* edit: build/qmv-$*/edit holds $(RTL_PATCH_FILES)"
 
-merge-patch:
-	@test -d $(MERGE_EDIT) || { echo "merge patch: $(MERGE_EDIT) is missing, run make merge-edit first"; exit 1; }
-	@if [ -n "$$(find $(MERGE_EDIT) -name '*.rej' -o -name '*.orig')" ]; then \
-	  echo "merge patch: remove the *.rej and *.orig files in $(MERGE_EDIT) once their hunks are resolved"; exit 1; \
+$(addsuffix -patch,$(REVISION_NAMES)): %-patch:
+	@test -d build/qmv-$*/edit || { echo "$* patch: build/qmv-$*/edit is missing, run make $*-edit first"; exit 1; }
+	@if [ -n "$$(find build/qmv-$*/edit -name '*.rej' -o -name '*.orig')" ]; then \
+	  echo "$* patch: remove the *.rej and *.orig files in build/qmv-$*/edit once their hunks are resolved"; exit 1; \
 	fi
-	@for file in $(MERGE_RTL_FILES); do \
-	  diff -uN --label a/$$file --label b/$$file $$file $(MERGE_EDIT)/$$file; \
+	@test -z "$(REVISION_BELOW_TARGET.$*)" || $(MAKE) --no-print-directory $(REVISION_BELOW_TARGET.$*)
+	@for file in $(RTL_PATCH_FILES); do \
+	  diff -uN --label a/$$file --label b/$$file $(REVISION_BELOW.$*)/$$file build/qmv-$*/edit/$$file; \
 	  test $$? -le 1 || exit 1; \
-	done > $(MERGE_RTL_PATCH).tmp
-	mv $(MERGE_RTL_PATCH).tmp $(MERGE_RTL_PATCH)
-	@grep -c '^@@' $(MERGE_RTL_PATCH) | sed 's|^|merge patch: hunks in $(MERGE_RTL_PATCH): |'
+	done > eco/$*_rtl.patch.tmp
+	mv eco/$*_rtl.patch.tmp eco/$*_rtl.patch
+	@grep -c '^@@' eco/$*_rtl.patch | sed 's|^|$* patch: hunks in eco/$*_rtl.patch: |'
 
 # Paths in the generated design.json are relative to the repository root, and
 # every path must exist in the copy.
-define MERGE_DESIGN
+define REVISION_DESIGN
 import json, os, sys
 
 source = sys.argv[1]
@@ -84,7 +97,7 @@ def moved(value):
         return [moved(item) for item in value]
     path = os.path.join(source, value)
     if not os.path.exists(path):
-        sys.exit(f"merge design: {path} is missing")
+        sys.exit(f"revision design: {path} is missing")
     return path
 
 for key in ("files", "inc", "spec", "model", "verilog"):
@@ -100,20 +113,20 @@ design["lineage"]["documents"] = moved(design["lineage"]["documents"])
 
 print(json.dumps(design, indent=2))
 endef
-export MERGE_DESIGN
+export REVISION_DESIGN
 
 # SYNTHESIS
 # The base synthesis rule, run again on the patched files.
-merge-synth: $(MERGE_DIR)/design.json
-	$(MAKE) --no-print-directory BUILD_DIR=$(MERGE_DIR) \
-	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(MERGE_DIR)/design.json"))["files"]))')" \
-	  $(MERGE_DIR)/1_synth.v
+$(addsuffix -synth,$(REVISION_NAMES)): %-synth: build/qmv-%/design.json
+	$(MAKE) --no-print-directory BUILD_DIR=build/qmv-$* \
+	  RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("build/qmv-$*/design.json"))["files"]))')" \
+	  build/qmv-$*/1_synth.v
 
 # BENCH
 # The bench of the copy, built and run inside it.
-merge-bench: $(MERGE_DIR)/design.json
-	@mkdir -p $(MERGE_DIR)/bench
-	$(MAKE) --no-print-directory -C $(MERGE_DIR)/src -f tb/bench.mk bench OUT=$(CURDIR)/$(MERGE_DIR)/bench
+$(addsuffix -bench,$(REVISION_NAMES)): %-bench: build/qmv-%/design.json
+	@mkdir -p build/qmv-$*/bench
+	$(MAKE) --no-print-directory -C build/qmv-$*/src -f tb/bench.mk bench OUT=$(CURDIR)/build/qmv-$*/bench
 
 # COMMIT LOOP DELAY
 # The loop of each synthesized netlist at SS, without wires, and the change
