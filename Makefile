@@ -438,6 +438,8 @@ ci:
 	signoff run signoff/qmv.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) merge-src
 	signoff run signoff/qmv-merge.toml --only lock,design,bench --out $(CI_OUT)/merge-function
+	$(MAKE) fix-src
+	signoff run signoff/qmv-fix.toml --only lock,design,bench --out $(CI_OUT)/fix-function
 	$(MAKE) ci-flow
 	signoff run signoff/qmv.toml --early $(BUILD_DIR)/3_place.odb --out $(CI_OUT)/early
 	$(MAKE) own-checks-rtl own-checks-placed

@@ -1056,7 +1056,8 @@ cleared by a core reset. Several events in one cycle are all counted.
      - 3
    * - 14
      - 0x1E
-     - Untracked verdicts (R2)
+     - Untracked verdicts (R2). In the third revision, untracked and
+       other-address verdicts (R2 and R6).
      - 2
 
 The events are registered before they are added. A verdict is counted at edge
@@ -1401,3 +1402,46 @@ sequence, without a retry between them, which is the purpose of the rule. A
 request one or more cycles later sees the entry as written.
 
 Each pairing of packet kinds on the two pipes is tested in this revision.
+
+
+Third revision with other-address counts
+========================================
+
+The third revision is the second revision with one change to counter 14. It
+keeps the merged commits, and everything else is the same as in the second
+revision.
+
+Counter 14 (address 0x1E) counts the other-address verdicts (R6) as well as
+the untracked verdicts (R2). A late packet from the previous address during a
+migration changes nothing and is forwarded, so in the earlier revisions it is
+seen only in its own verdict word. With the change, packets that arrive
+reordered from the old address show in the counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Verdict
+     - Counter 14, base and second revision
+     - Counter 14, third revision
+   * - R2, FORWARD with untracked
+     - 1
+     - 1
+   * - R6, FORWARD with other_address
+     - 0
+     - 1
+   * - Any other
+     - 0
+     - 0
+
+No verdict carries both flags. R2 needs a connection tag that differs from the
+entry's, and R6 one that matches it. Neither rule commits, so neither request
+contends in a same-cycle race and neither can return RETRY, and a merged pipe 1
+falls under R4. Each pipe therefore adds at most 1 a cycle, and the counter
+still takes at most 2 a cycle. The event is counted at edge n+8 like every
+other verdict event. The verdict word, the ring addresses and the snapshot are
+unchanged.
+
+A migration with late packets from the old address on both pipes is tested in
+this revision. Two of them reach CM in one cycle, and one shares its cycle with
+an untracked packet.

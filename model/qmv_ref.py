@@ -245,11 +245,12 @@ class _Outcome:
 # MODEL
 
 class Qmv:
-    def __init__(self, banks=8, epoch_period=EPOCH_PERIOD_DEFAULT, merge=False):
+    def __init__(self, banks=8, epoch_period=EPOCH_PERIOD_DEFAULT, merge=False, fix=False):
         if not 6 <= banks <= 10:
             raise ValueError("BANKS must be 6 to 10")
         self.banks = banks
-        self.merge = merge          # the second revision's merged commits
+        self.merge = merge or fix   # the second revision's merged commits
+        self.fix = fix              # the third revision's counter 14, which takes R6 too
         self.capacity = capacity(banks)
         self.tokens = [0] * 1024
         self.reset()
@@ -528,5 +529,5 @@ class Qmv:
             self._count(C_OPENED)
         if verdict.validated:
             self._count(C_VALIDATED)
-        if verdict.untracked:
+        if verdict.untracked or (self.fix and verdict.other_address):
             self._count(C_UNTRACKED)

@@ -369,3 +369,5 @@ Records of the runs that decided something:
 - ``repeatability.rst``: where runs first differed, two runs side by side,
   the repair margins and the ECO checks behind release 1.0.1, and trial-4.
 - ``long_mutants.rst``: mutants 10 and 96, which need long counts.
+- ``fix_function.rst``: the third revision's counter change, its test on
+  the second and third revisions, and their trace comparison.

@@ -306,11 +306,18 @@
 
   // MERGED COMMITS
   // The second revision is built with MERGE_REVISION defined. The same stimulus then expects
-  // pipe 1 to join pipe 0's commit where the base revision expects RETRY.
+  // pipe 1 to join pipe 0's commit where the base revision expects RETRY. The third revision
+  // (FIX_REVISION) keeps the merge and counts other-address verdicts in counter 14.
+`ifdef FIX_REVISION
+  localparam bit fix_revision = 1'b1;
+`else
+  localparam bit fix_revision = 1'b0;
+`endif
+
 `ifdef MERGE_REVISION
   localparam bit merge_revision = 1'b1;
 `else
-  localparam bit merge_revision = 1'b0;
+  localparam bit merge_revision = fix_revision;
 `endif
 
   localparam int MERGE_L3_MAX = 65535;   // summed L3 of a merged pair
@@ -705,7 +712,7 @@
         count_m[8] = count_m[8] + 1;
       if (w[5])
         count_m[9] = count_m[9] + 1;
-      if (w[2])
+      if (w[2] || (fix_revision && w[3]))
         count_m[14] = count_m[14] + 1;
     end
   endfunction

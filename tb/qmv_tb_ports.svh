@@ -516,7 +516,7 @@
     string names [15];
     names = '{"p0 FORWARD", "p0 HOLD", "p0 DROP", "p0 RETRY", "p1 FORWARD", "p1 HOLD", "p1 DROP", "p1 RETRY",
               "paths opened", "paths validated", "transmit grants", "transmit denials", "transmit retries",
-              "conflict stalls", "untracked"};
+              "conflict stalls", fix_revision ? "untracked and other-address" : "untracked"};
     serve_quiet(24);
     serve_snapshot_take();
     serve_snapshot_read(values);

@@ -72,7 +72,7 @@ class Items:
                         path = number(field(record, "rtt_path")) >> (10 * lane) & 0x3FF
                         self.events.append((cycle, lane, path))
 
-    def counters_before(self, position):
+    def counters_before(self, position, other_address_counted=False):
         """Counter values from the verdicts and grants that left before a trace position."""
         counts = [0] * 15
         for pipe in (0, 1):
@@ -83,6 +83,8 @@ class Items:
                     counts[8] += word >> 4 & 1
                     counts[9] += word >> 5 & 1
                     counts[14] += word >> 2 & 1
+                    if other_address_counted:
+                        counts[14] += word >> 3 & 1
         for item in self.grants:
             if item["position"] < position:
                 granted, retry, _ = item["word"]
@@ -102,7 +104,11 @@ def len3_of(descriptor):
 # COMPARISON
 
 class Comparison:
-    def __init__(self, base, merge, raw):
+    def __init__(self, base, merge, raw, third=False):
+        self.third = third
+        self.older, self.newer = ("second", "third") if third else ("base", "second")
+        self.no_cause = "the third revision changes no verdict, grant or event" if third \
+            else "no merge on the path before it"
         self.base = Items(base)
         self.merge = Items(merge)
         self.raw = Items(raw) if raw else None
@@ -130,8 +136,8 @@ class Comparison:
         base, merge = self.base.verdicts, self.merge.verdicts
         for pipe in (0, 1):
             if len(base[pipe]) != len(merge[pipe]):
-                self.unexplain(f"pipe {pipe}: {len(base[pipe])} verdicts in the base revision, "
-                               f"{len(merge[pipe])} in the second")
+                self.unexplain(f"pipe {pipe}: {len(base[pipe])} verdicts in the {self.older} revision, "
+                               f"{len(merge[pipe])} in the {self.newer}")
         self.first_of = {item["appear"]: index for index, item in enumerate(merge[0])}
         for index, (old, new) in enumerate(zip(base[1], merge[1])):
             if old["appear"] != new["appear"] or old["word"] & 3 != 3:
@@ -187,7 +193,7 @@ class Comparison:
                     continue
                 where = f"pipe {pipe} verdict {index} at cycle {new['cycle']}"
                 if old["appear"] != new["appear"] or old["cycle"] != new["cycle"]:
-                    self.unexplain(f"{where}: leaves at cycle {old['cycle']} in the base revision")
+                    self.unexplain(f"{where}: leaves at cycle {old['cycle']} in the {self.older} revision")
                     continue
                 path = new["word"] >> 18 & 0x3FF
                 if pipe == 1 and index in self.merged_above_limit:
@@ -205,19 +211,20 @@ class Comparison:
                                          f"{verdict_text(new['word'])}, after merge {earlier['number']}")
                 else:
                     self.unexplain(f"{where} on path {path}: {verdict_text(old['word'])} -> "
-                                   f"{verdict_text(new['word'])}, no merge on the path before it")
+                                   f"{verdict_text(new['word'])}, {self.no_cause}")
 
     def check_grants(self):
         old_grants, new_grants = self.base.grants, self.merge.grants
         if len(old_grants) != len(new_grants) or self.base.requests != self.merge.requests:
-            self.unexplain(f"transmit: {len(old_grants)} grants in the base revision, {len(new_grants)} in the second")
+            self.unexplain(f"transmit: {len(old_grants)} grants in the {self.older} revision, "
+                           f"{len(new_grants)} in the {self.newer}")
         for index, (old, new) in enumerate(zip(old_grants, new_grants)):
             if old == new:
                 continue
             path = self.merge.requests[index] if index < len(self.merge.requests) else -1
             where = f"grant {index} at cycle {new['cycle']} on path {path}"
             if old["cycle"] != new["cycle"]:
-                self.unexplain(f"{where}: at cycle {old['cycle']} in the base revision")
+                self.unexplain(f"{where}: at cycle {old['cycle']} in the {self.older} revision")
                 continue
             earlier = self.merge_before(path, new["cycle"] - 4)
             text = f"{where}: gnt/retry/credit {'/'.join(map(str, old['word']))} -> {'/'.join(map(str, new['word']))}"
@@ -225,16 +232,17 @@ class Comparison:
                 self.explained_items.add(("grant", index))
                 self.explain("path", f"{text}, after merge {earlier['number']}")
             else:
-                self.unexplain(f"{text}, no merge on the path before it")
+                self.unexplain(f"{text}, {self.no_cause}")
 
     def check_events(self):
         old_events, new_events = set(self.base.events), set(self.merge.events)
         by_cm = {(merge["cm"], merge["path"]): merge for merge in self.merges}
         for cycle, lane, path in sorted(new_events ^ old_events):
-            side = "second revision only" if (cycle, lane, path) in new_events else "base revision only"
+            newer = (cycle, lane, path) in new_events
+            side = f"{self.newer if newer else self.older} revision only"
             where = f"RTT-reset event lane {lane} at cycle {cycle} path {path} ({side})"
             merge = by_cm.get((cycle - 2, path))
-            if lane == 1 and merge and merge["merged"] >> 5 & 1 and side == "second revision only":
+            if lane == 1 and merge and merge["merged"] >> 5 & 1 and newer:
                 self.explained_items.add(("event", cycle, lane, path))
                 self.explain("merge", f"{where}: validated by merge {merge['number']}")
                 continue
@@ -243,12 +251,12 @@ class Comparison:
                 self.explained_items.add(("event", cycle, lane, path))
                 self.explain("path", f"{where}: after merge {earlier['number']}")
             else:
-                self.unexplain(f"{where}: no merge on the path before it")
+                self.unexplain(f"{where}: {self.no_cause}")
 
     def check_records(self):
         base, merge = self.base.trace, self.merge.trace
         if len(base) != len(merge):
-            self.unexplain(f"{len(base)} records in the base revision, {len(merge)} in the second")
+            self.unexplain(f"{len(base)} records in the {self.older} revision, {len(merge)} in the {self.newer}")
         self.differing = 0
         for position, (old, new) in enumerate(zip(base, merge)):
             if old == new:
@@ -338,18 +346,23 @@ class Comparison:
             return
         counter = address - 0x10
         seen = (new_word - old_word) & 0xFFFF_FFFF
-        counted = (self.merge.counters_before(position)[counter] - self.base.counters_before(position)[counter]) \
-            & 0xFFFF_FFFF
+        counted = (self.merge.counters_before(position, self.third)[counter]
+                   - self.base.counters_before(position)[counter]) & 0xFFFF_FFFF
         change = seen - (1 << 32) if seen >> 31 else seen
-        text = f"{where}: counter {counter} ({COUNTER_NAMES[counter]}) {old_word & 0xFFFF_FFFF} -> " \
+        name = "untracked and other-address" if self.third and counter == 14 else COUNTER_NAMES[counter]
+        text = f"{where}: counter {counter} ({name}) {old_word & 0xFFFF_FFFF} -> " \
                f"{new_word & 0xFFFF_FFFF}"
-        if counter != 13 and seen == counted:
+        if self.third and counter == 14 and seen == counted:
+            self.explain("counter", f"{text}, {change:+d} as the other-address verdicts above")
+        elif not self.third and counter != 13 and seen == counted:
             self.explain("counter", f"{text}, {change:+d} as the verdicts and grants above")
         else:
             self.unexplain(f"{text}, but the verdicts and grants above change it by {counted}")
 
+    # No verdict may differ between the second and third revisions, so no merge is looked for.
     def run(self):
-        self.find_merges()
+        if not self.third:
+            self.find_merges()
         self.check_verdicts()
         self.check_grants()
         self.check_events()
@@ -361,13 +374,17 @@ class Comparison:
 
 def report(name, paths, comparison, limit):
     lines = [f"Revision comparison: {name}", ""]
-    lines += [f"  base revision    {paths[0]}", f"  second revision  {paths[1]}"]
+    lines += [f"  {comparison.older + ' revision':<17}{paths[0]}", f"  {comparison.newer + ' revision':<17}{paths[1]}"]
     core = sum(1 for record in comparison.base.trace if record[0] == "C")
     ring = len(comparison.base.trace) - core
     lines += [f"  records          {len(comparison.base.trace)} ({core} clk_core, {ring} clk_ring)",
-              f"  differing        {comparison.differing}",
-              f"  merges           {len(comparison.merges)} (RETRY in the base revision, merged in the second)",
-              f"  above the limit  {comparison.above_limit} (L3 sum over 65,535, RETRY in both revisions)", ""]
+              f"  differing        {comparison.differing}"]
+    if comparison.third:
+        other = sum(item["word"] >> 3 & 1 for pipe in (0, 1) for item in comparison.merge.verdicts[pipe])
+        lines += [f"  other address    {other} verdicts (R6, counted by counter 14 in the third revision)", ""]
+    else:
+        lines += [f"  merges           {len(comparison.merges)} (RETRY in the base revision, merged in the second)",
+                  f"  above the limit  {comparison.above_limit} (L3 sum over 65,535, RETRY in both revisions)", ""]
     if comparison.merges:
         lines.append("  merge  CM cycle  path  ctag    atag   pipe 0 verdict                           "
                      "pipe 1 base -> second revision")
@@ -382,6 +399,8 @@ def report(name, paths, comparison, limit):
               "path": "Explained by an earlier merge on the same path",
               "held": "Outputs held while their valid is low, explained by the item they hold",
               "counter": "Counter replies, explained by the verdicts and grants above"}
+    if comparison.third:
+        titles["counter"] = "Counter 14 replies, explained by the other-address verdicts above"
     for kind in ("merge", "path", "held", "counter"):
         entries = comparison.explained.get(kind, [])
         if entries:
@@ -396,7 +415,11 @@ def report(name, paths, comparison, limit):
         if len(comparison.unexplained) > limit:
             lines.append(f"    ... {len(comparison.unexplained) - limit} more")
         lines.append("")
-        lines.append(f"REVISIONS DIFFER {name}: {len(comparison.unexplained)} differences without a merge")
+        cause = "an other-address verdict" if comparison.third else "a merge"
+        lines.append(f"REVISIONS DIFFER {name}: {len(comparison.unexplained)} differences without {cause}")
+    elif comparison.differing and comparison.third:
+        lines.append(f"REVISIONS EXPLAINED {name}: {comparison.differing} records differ, "
+                     f"all counter 14 replies after other-address verdicts")
     elif comparison.differing:
         lines.append(f"REVISIONS EXPLAINED {name}: {comparison.differing} records differ, "
                      f"all after {len(comparison.merges)} merges")
@@ -406,15 +429,17 @@ def report(name, paths, comparison, limit):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the port traces of the base and second revisions.")
+    parser = argparse.ArgumentParser(description="Compare the port traces of two revisions.")
     parser.add_argument("name", help="workload name for the report")
-    parser.add_argument("base", help="packed trace of the base revision")
-    parser.add_argument("merge", help="packed trace of the second revision")
+    parser.add_argument("base", help="packed trace of the base revision, or the second with --third")
+    parser.add_argument("merge", help="packed trace of the second revision, or the third with --third")
+    parser.add_argument("--third", action="store_true", help="the traces are of the second and third revisions")
     parser.add_argument("--raw", help="unpacked trace of either revision, for the connection tags")
     parser.add_argument("--limit", type=int, default=8, help="lines listed in each section")
     parser.add_argument("--report", help="file that the report is appended to")
     args = parser.parse_args()
-    comparison = Comparison(records(args.base), records(args.merge), records_raw(args.raw) if args.raw else None)
+    comparison = Comparison(records(args.base), records(args.merge), records_raw(args.raw) if args.raw else None,
+                            args.third)
     passed = comparison.run()
     text = report(args.name, (args.base, args.merge), comparison, args.limit)
     sys.stdout.write(text)

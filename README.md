@@ -198,6 +198,23 @@ trial-4's base (trial-4c).
 `make merge-signoff` (the ECO, its final database, sign-off and own checks);
 `make handoff` builds the views of both.
 
+## Third revision `qmv-fix`
+
+Counter 14 counts the other-address verdicts (R6) as well as the untracked
+ones (R2), so that packets that arrive reordered from an old address during a
+migration show in the counters (*piccolo-QMV interface*, Third revision with
+other-address counts). The change is the counter's event in
+`rtl/qmv_engine.sv`, a patch in `eco/` that `make fix-src` applies to a copy
+on top of the second revision's patches. The bench takes it behind
+`FIX_REVISION` and the model behind `fix=True`, and both keep the merge rule.
+The patched bench passes all 12 runs. `+test=migration` ends with the
+old-address case (`+test=old_address`), which fails on the second revision's
+RTL (`make fix-bench-bad-input`). `make fix-revisions` compares the port
+traces of the second and third revisions, where every difference is a counter
+14 reply after other-address verdicts. The metal-only ECO on spare cells is
+not in this checkout yet, so the revision has no netlist or layout, and
+sign-off runs only its `lock`, `design` and `bench` checks.
+
 ## RTL freeze
 
 The RTL was frozen at commit 6f92b60, and the outline with it: the floorplan
@@ -298,6 +315,9 @@ also needs Debian's `rumur`.
     make merge-signoff         # the ECO on the routed base, its sign-off and own checks
     make eco-picture           # the second revision's new and changed cells over the base placement
     make revisions             # port traces of both revisions compared record by record
+    make fix-src fix-bench     # the third revision's patched copy and its bench
+    make fix-revisions         # port traces of the second and third revisions compared
+    make fix-bench-bad-input   # the third revision's old-address case must fail on the second revision
     make unit-picture          # the placement coloured by unit
     make routed-picture        # the final routing: supply straps, two signal layers, SRAMs, clock trees
     make bench                 # the testbench runs on the RTL
