@@ -78,6 +78,7 @@ endif
 -include tb/trace/revisions.mk
 -include flow/picture.mk
 -include flow/merge.mk
+-include flow/fix.mk
 -include flow/paths.mk
 
 # CONTENT STAMPS
@@ -140,7 +141,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
 
 # GLOBAL PLACEMENT
 $(BUILD_DIR)/3_place.inputs: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< flow/place.tcl $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,$@,$< flow/place.tcl flow/spares.tcl $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
 	rm -f $@

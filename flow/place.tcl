@@ -64,6 +64,8 @@ if {[llength $macro_errors]} {
   error "place: illegal macros: [join $macro_errors {; }]"
 }
 
+source flow/spares.tcl
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 puts "place: global placement done after [expr {[clock seconds] - $start}] s"
