@@ -152,64 +152,11 @@ log(f"patched synthesis: {logic_cells(patched) - logic_cells(synthesized):+d} lo
     f"{len(added_registers)} new registers ({', '.join(added_registers)})")
 
 # A register is compared at its data pin and at the enable of its clock gates.
-sinks = []
-for register in sorted(new_registers & old_registers):
-    sinks.append(("data", register))
-    sinks.append(("enable", register))
-for name, (master, pins) in patched.insts.items():
-    cell = cells.get(master)
-    if cell is not None and not cell.state and not cell.compiled and not cell.clock_gate:
-        for pin in pins:
-            if cell.directions.get(pin.split("[")[0]) == "input" and pin.split("[")[0] != cell.clock_pin:
-                sinks.append(("macro", (name, pin)))
-for port, (direction, net) in patched.ports.items():
-    if direction == "output" and not port.startswith("scan_out"):
-        sinks.append(("port", port))
+sinks = eco_netlist.Sinks(patched, cells, new_registers & old_registers)
+sink_label = eco_netlist.sink_label
 
-
-def sink_net(side, sink):
-    kind, item = sink
-    netlist = side.netlist
-    if kind == "data":
-        master, pins = netlist.insts[item]
-        return pins.get(side.cells[master].data_pin)
-    if kind == "macro":
-        return netlist.insts[item[0]][1].get(item[1])
-    return netlist.ports[item][1]
-
-
-def sink_value(side, sink):
-    if sink[0] == "enable":
-        return side.enable(sink[1])
-    net = sink_net(side, sink)
-    return side.value(net) if net is not None else 0
-
-
-def sink_node(miter, side, sink):
-    if sink[0] == "enable":
-        return miter.enable(side, sink[1])
-    net = sink_net(side, sink)
-    return miter.net(side, net) if net is not None else miter.constant(False)
-
-
-def changed_sinks(old, new, folder):
-    differing = [sink for sink in sinks if sink_value(old, sink) != sink_value(new, sink)]
-    shown = set(differing)
-    alike = [sink for sink in sinks if sink not in shown]
-    miter = eco_netlist.Miter()
-    for sink in alike:
-        miter.compare(sink_node(miter, old, sink), sink_node(miter, new, sink))
-    proved = eco_netlist.prove(miter, folder)
-    return differing + [sink for sink, equal in zip(alike, proved) if not equal], len(differing)
-
-
-def sink_label(sink):
-    kind, item = sink
-    return f"{kind} {'/'.join(item) if kind == 'macro' else item}"
-
-
-changed, by_pattern = changed_sinks(old_side, new_side, os.path.join(PROOFS, "sinks"))
-log(f"{len(sinks)} sinks compared, {len(changed)} changed ({by_pattern} shown by a pattern), "
+changed, by_pattern = sinks.changed(old_side, new_side, os.path.join(PROOFS, "sinks"))
+log(f"{len(sinks.items)} sinks compared, {len(changed)} changed ({by_pattern} shown by a pattern), "
     f"{len(added_registers)} new registers: {', '.join(added_registers)}")
 for sink in changed:
     log(f"changed {sink_label(sink)}")
@@ -267,47 +214,11 @@ def pattern_regex(pattern):
 
 
 delta = eco_netlist.read_verilog(DELTA_NETLIST, cells)
-delta_bits = {}
-for bit in delta.ports:
-    base_name = bit.split("[")[0]
-    index = re.search(r"\[(\d+)\]$", bit)
-    delta_bits.setdefault(base_name, []).append(int(index.group(1)) if index else None)
-
-
-def expand(fields):
-    """A line whose first field has {i} stands for one line per bit of that port."""
-    port = fields[0].split("[")[0]
-    if "{" not in " ".join(fields):
-        return [fields]
-    if port not in delta_bits:
-        fail(f"delta line for {fields[0]}: no such port in {DELTA_NETLIST}")
-    return [[re.sub(r"\{([^}]*)\}", lambda match: str(eval(match.group(1), {"i": bit})), field) for field in fields]
-            for bit in sorted(delta_bits[port])]
-
-
-bindings = {}
-drives = {}
-takes = {}
-with open(DELTA_SOURCE) as handle:
-    for line in handle:
-        match = re.match(r"// (bind|drive|take) (.*)", line)
-        if not match:
-            continue
-        shape = {"bind": ("net", "d", "qn"), "drive": ("d",), "take": ("from",)}[match.group(1)]
-        if len(match.group(2).split()) < 3 or match.group(2).split()[1] not in shape:
-            fail(f"{DELTA_SOURCE}: cannot read the line '{line.strip()}'")
-        for fields in expand(match.group(2).split()):
-            if match.group(1) == "bind":
-                bindings[fields[0]] = (fields[1], fields[2])
-            elif match.group(1) == "drive":
-                drives[fields[0]] = [fields[index] for index in range(2, len(fields), 2)]
-            else:
-                takes[fields[0]] = (fields[3], [pattern_regex(item) for item in fields[5:]])
-for bit, (direction, _) in delta.ports.items():
-    if direction == "input" and bit not in bindings:
-        fail(f"delta input {bit} has no bind line")
-    if direction == "output" and bit not in drives and bit not in takes:
-        fail(f"delta output {bit} has no drive or take line")
+try:
+    bindings, drives, takes = eco_netlist.read_delta_lines(DELTA_SOURCE, delta)
+except ValueError as error:
+    fail(str(error))
+takes = {bit: (register, [pattern_regex(item) for item in patterns]) for bit, (register, patterns) in takes.items()}
 
 # Every register that a drive line names must be a changed or new register, and every
 # changed data input must come from a drive or take line.
@@ -525,13 +436,13 @@ if gate_count >= GATE_LIMIT or flop_count > FLOP_LIMIT:
 # netlist: patterns first, then ABC for the sinks that the patterns leave alike.
 edited_side = eco_netlist.Signatures(eco_netlist.netlist_from_block(block), cells, seed=3)
 patched_side = eco_netlist.Signatures(patched, cells, seed=3)
-sinks.extend(item for register in added_registers for item in (("data", register), ("enable", register)))
-mismatches, _ = changed_sinks(edited_side, patched_side, os.path.join(PROOFS, "edited"))
+sinks.add_registers(added_registers)
+mismatches, _ = sinks.changed(edited_side, patched_side, os.path.join(PROOFS, "edited"))
 for sink in mismatches[:10]:
     log(f"edited check: {sink_label(sink)} differs from the patched netlist")
 if mismatches:
     fail(f"{len(mismatches)} sinks of the edited database differ from the patched netlist")
-log(f"edited check: all {len(sinks)} sinks equal to the patched netlist")
+log(f"edited check: all {len(sinks.items)} sinks equal to the patched netlist")
 
 # NEW REGISTERS ON CLOCK AND SCAN
 # Each new flop hangs on the nearest leaf net of the clk_core tree that no clock gate
@@ -730,7 +641,8 @@ for inst in added:
             free.update(other.getInst().getName() for other in iterm.getNet().getITerms()
                         if other.isOutputSignal() and other.getInst().getMaster().getType() == "CORE"
                         and not other.getInst().getMaster().getName().startswith(("SDFH", "ICG")))
-touched = [inst for inst in block.getInsts() if inst.getName() not in free and not inst.getMaster().isFiller()]
+touched = [inst for inst in block.getInsts() if inst.getName() not in free and not inst.getMaster().isFiller()
+           and not inst.isDoNotTouch()]
 for inst in touched:
     inst.setDoNotTouch(True)
 touched_nets = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")
@@ -831,7 +743,7 @@ if setup < 0 or loop < 0:
 final = eco_netlist.netlist_from_block(block)
 final_side = eco_netlist.Signatures(final, cells, seed=2)
 check_side = eco_netlist.Signatures(patched, cells, seed=2)
-mismatches, _ = changed_sinks(final_side, check_side, os.path.join(PROOFS, "final"))
+mismatches, _ = sinks.changed(final_side, check_side, os.path.join(PROOFS, "final"))
 for sink in mismatches[:10]:
     log(f"final check: {sink_label(sink)} differs from the patched netlist")
 

@@ -208,7 +208,9 @@ if {$merge_step eq "open"} {
       lappend ::merge_fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
     }
   }
-  remove_fillers
+  if {![info exists ::merge_keep_fill] || !$::merge_keep_fill} {
+    remove_fillers
+  }
   global_route -start_incremental
   return
 }
@@ -258,11 +260,39 @@ if {$merge_step eq "reroute"} {
   }
   puts "eco_merge: [llength $::merge_changed] nets lose their wires"
   global_route -end_incremental -verbose
+  if {[info exists ::merge_keep_fill] && $::merge_keep_fill} {
+    return
+  }
 
   source [file join [file dirname [info script]] eco_fill.tcl]
   lassign [eco_fill_restore $::merge_fill $::merge_masters] restored plain
   check_placement
   puts "eco_merge: [llength $::merge_fill] fill cells noted, $restored put back, $plain plain fillers in the gaps"
+  return
+}
+
+# NET SLACKS
+# The worst setup and hold slack at each signal net's driver, for the metal-only fix,
+# which keeps its changes away from nets with little slack and reports the kept nets
+# that its route moved.
+if {$merge_step eq "slacks"} {
+  set handle [open $build/merge_${merge_label}_slacks.txt w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+          error "eco_merge: no timing pin for the driver of [$net getName]"
+        }
+        puts $handle "[$net getName] [get_property $pin slack_max] [get_property $pin slack_min]"
+        break
+      }
+    }
+  }
+  close $handle
   return
 }
 

@@ -773,3 +773,108 @@ def prove(miter, folder, conflicts=20000, bdd_nodes=2000000, bdd_seconds=120):
             if equal:
                 proved.add(output)
     return [output in proved for output in miter.outputs]
+
+
+class Sinks:
+    """The points at which two netlists of a revision are compared: every register's data
+    pin and clock-gate enable, every macro input and every output port but scan."""
+
+    def __init__(self, patched, cells, registers):
+        self.items = []
+        for register in sorted(registers):
+            self.items.append(("data", register))
+            self.items.append(("enable", register))
+        for name, (master, pins) in patched.insts.items():
+            cell = cells.get(master)
+            if cell is not None and not cell.state and not cell.compiled and not cell.clock_gate:
+                for pin in pins:
+                    if cell.directions.get(pin.split("[")[0]) == "input" and pin.split("[")[0] != cell.clock_pin:
+                        self.items.append(("macro", (name, pin)))
+        for port, (direction, net) in patched.ports.items():
+            if direction == "output" and not port.startswith("scan_out"):
+                self.items.append(("port", port))
+
+    def add_registers(self, registers):
+        self.items.extend(item for register in registers for item in (("data", register), ("enable", register)))
+
+    @staticmethod
+    def net(side, sink):
+        kind, item = sink
+        netlist = side.netlist
+        if kind == "data":
+            master, pins = netlist.insts[item]
+            return pins.get(side.cells[master].data_pin)
+        if kind == "macro":
+            return netlist.insts[item[0]][1].get(item[1])
+        return netlist.ports[item][1]
+
+    def value(self, side, sink):
+        if sink[0] == "enable":
+            return side.enable(sink[1])
+        net = self.net(side, sink)
+        return side.value(net) if net is not None else 0
+
+    def node(self, miter, side, sink):
+        if sink[0] == "enable":
+            return miter.enable(side, sink[1])
+        net = self.net(side, sink)
+        return miter.net(side, net) if net is not None else miter.constant(False)
+
+    def changed(self, old, new, folder):
+        """Sinks whose function differs: those that random patterns tell apart, then those
+        that ABC does not prove equal. Return them and the count of the first kind."""
+        differing = [sink for sink in self.items if self.value(old, sink) != self.value(new, sink)]
+        shown = set(differing)
+        alike = [sink for sink in self.items if sink not in shown]
+        miter = Miter()
+        for sink in alike:
+            miter.compare(self.node(miter, old, sink), self.node(miter, new, sink))
+        proved = prove(miter, folder)
+        return differing + [sink for sink, equal in zip(alike, proved) if not equal], len(differing)
+
+
+def sink_label(sink):
+    kind, item = sink
+    return f"{kind} {'/'.join(item) if kind == 'macro' else item}"
+
+
+def read_delta_lines(source, delta):
+    """The bind, drive and take lines of a delta's source, each line with {i} expanded
+    over the bits of its port in the mapped delta. Raise ValueError on a line that
+    cannot be read or a port that the delta lacks."""
+    delta_bits = {}
+    for bit in delta.ports:
+        index = re.search(r"\[(\d+)\]$", bit)
+        delta_bits.setdefault(bit.split("[")[0], []).append(int(index.group(1)) if index else None)
+
+    def expand(fields):
+        port = fields[0].split("[")[0]
+        if "{" not in " ".join(fields):
+            return [fields]
+        if port not in delta_bits:
+            raise ValueError(f"delta line for {fields[0]}: no such port in the delta netlist")
+        return [[re.sub(r"\{([^}]*)\}", lambda match: str(eval(match.group(1), {"i": bit})), field)
+                 for field in fields] for bit in sorted(delta_bits[port])]
+
+    bindings, drives, takes = {}, {}, {}
+    with open(source) as handle:
+        for line in handle:
+            match = re.match(r"// (bind|drive|take) (.*)", line)
+            if not match:
+                continue
+            shape = {"bind": ("net", "d", "qn"), "drive": ("d",), "take": ("from",)}[match.group(1)]
+            if len(match.group(2).split()) < 3 or match.group(2).split()[1] not in shape:
+                raise ValueError(f"{source}: cannot read the line '{line.strip()}'")
+            for fields in expand(match.group(2).split()):
+                if match.group(1) == "bind":
+                    bindings[fields[0]] = (fields[1], fields[2])
+                elif match.group(1) == "drive":
+                    drives[fields[0]] = [fields[index] for index in range(2, len(fields), 2)]
+                else:
+                    takes[fields[0]] = (fields[3], fields[5:])
+    for bit, (direction, _) in delta.ports.items():
+        if direction == "input" and bit not in bindings:
+            raise ValueError(f"delta input {bit} has no bind line")
+        if direction == "output" and bit not in drives and bit not in takes:
+            raise ValueError(f"delta output {bit} has no drive or take line")
+    return bindings, drives, takes
