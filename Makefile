@@ -414,6 +414,8 @@ commit-loop:
 own-checks: own-checks-rtl own-checks-placed
 	$(call own_check,commit_loop,commit-loop)
 	$(call own_check,layout,check-layout STAGE=$(OWN_STAGE))
+	$(call own_check,spares,check-spares SPARES_ODB=$(BUILD_DIR)/$(OWN_STAGE).odb)
+	$(call own_check,spares_bad_input,check-spares-bad-input SPARES_ODB=$(BUILD_DIR)/$(OWN_STAGE).odb)
 	$(call own_check,scan_shift,scan-shift SCAN_SHIFT_STAGE=$(OWN_STAGE))
 	$(call own_check,scan_shift_bad_input,scan-shift-bad-input SCAN_SHIFT_STAGE=$(OWN_STAGE))
 	$(call own_check,eco_check_bad_input,eco-check-bad-input)

@@ -5,7 +5,8 @@ PYTHON ?= python3
 IVERILOG ?= iverilog
 VVP ?= vvp
 
-.PHONY: four-state four-state-bad-input four-state-compile check-layout check-layout-bad-input eco-check-bad-input
+.PHONY: four-state four-state-bad-input four-state-compile check-layout check-layout-bad-input eco-check-bad-input \
+  check-spares check-spares-bad-input
 
 # FOUR-STATE SIMULATION
 # The RTL with every input unknown until the resets, then idle.
@@ -121,3 +122,58 @@ eco-check-bad-input:
 	  echo "eco_check_bad_input: FAIL, the slowed copy is not caught"; exit 1; \
 	fi
 	@echo "eco_check_bad_input: PASS"
+
+# SPARE CELLS
+# Every spare of one database, listed with its connections. A revision that uses
+# spares names them in SPARES_USED, one a line.
+SPARES_ODB ?= $(BUILD_DIR)/8_final.odb
+SPARES_USED ?=
+SPARES_REPORT ?= $(BUILD_DIR)/check_spares.txt
+SPARES_BAD_DIR = $(BUILD_DIR)/check_spares_bad
+SPARES_CHECK = BUILD_DIR=$(BUILD_DIR) COMMIT_REGISTERS="$(COMMIT_REGISTERS)" \
+  $(OPENROAD) -python -exit -no_init -threads 1 flow/check_spares.py
+
+check-spares:
+	@mkdir -p $(dir $(SPARES_REPORT))
+	@rm -f $(SPARES_REPORT)
+	@$(SPARES_CHECK) $(SPARES_ODB) $(if $(SPARES_USED),--used $(SPARES_USED)) --out $(SPARES_REPORT) \
+	  > $(SPARES_REPORT:.txt=.log) 2>&1; \
+	status=$$?; \
+	if [ ! -f $(SPARES_REPORT) ]; then \
+	  grep -v "^ *[0-9]*# " $(SPARES_REPORT:.txt=.log) | tail -5; echo "check_spares: FAIL, exit $$status without a report"; exit 1; \
+	fi; \
+	sed -n '/^check_spares: /,$$p' $(SPARES_REPORT:.txt=.log); \
+	if [ $$status -ne 0 ] || ! tail -1 $(SPARES_REPORT) | grep -q "^check_spares: PASS,"; then \
+	  echo "check_spares: FAIL, $(SPARES_ODB) (listing in $(SPARES_REPORT))"; exit 1; \
+	fi
+
+# A copy with an unused spare driving a logic net, a spare input on another cluster's
+# tie, a spare without dont_touch, spares on clk_core and scan_en, a spare not fixed and
+# a tie removed, checked with a used list that names a register and an idle spare. Every
+# fault must be named, and no fault that the undamaged database does not have.
+check-spares-bad-input:
+	@test -f $(SPARES_ODB) || { echo "check_spares_bad_input: FAIL, $(SPARES_ODB) is missing"; exit 1; }
+	@mkdir -p $(SPARES_BAD_DIR)
+	@rm -f $(SPARES_BAD_DIR)/damaged.odb $(SPARES_BAD_DIR)/expected.txt $(SPARES_BAD_DIR)/used.txt
+	@$(OPENROAD) -python -exit -no_init -threads 1 tests/spare_check/damage.py $(SPARES_ODB) $(SPARES_BAD_DIR) \
+	  > $(SPARES_BAD_DIR)/damage.log 2>&1 \
+	  || { tail -5 $(SPARES_BAD_DIR)/damage.log; echo "check_spares_bad_input: FAIL, no damaged copy"; exit 1; }
+	@grep "^damage" $(SPARES_BAD_DIR)/damage.log
+	@$(MAKE) --no-print-directory check-spares SPARES_USED= SPARES_REPORT=$(SPARES_BAD_DIR)/clean.txt \
+	  > $(SPARES_BAD_DIR)/clean.out 2>&1; \
+	test -f $(SPARES_BAD_DIR)/clean.txt \
+	  || { tail -5 $(SPARES_BAD_DIR)/clean.out; echo "check_spares_bad_input: FAIL, no report of the undamaged database"; exit 1; }
+	@if $(MAKE) --no-print-directory check-spares SPARES_ODB=$(SPARES_BAD_DIR)/damaged.odb \
+	     SPARES_USED=$(SPARES_BAD_DIR)/used.txt SPARES_REPORT=$(SPARES_BAD_DIR)/damaged.txt; then \
+	  echo "check_spares_bad_input: FAIL, the damaged copy passes"; exit 1; fi
+	@test -f $(SPARES_BAD_DIR)/damaged.txt || { echo "check_spares_bad_input: FAIL, no report of the damaged copy"; exit 1; }
+	@while read -r line; do \
+	  grep -qxF "check_spares: FAIL $$line" $(SPARES_BAD_DIR)/damaged.txt \
+	    || { echo "check_spares_bad_input: FAIL, not reported: $$line"; exit 1; }; \
+	done < $(SPARES_BAD_DIR)/expected.txt
+	@grep "^check_spares: FAIL " $(SPARES_BAD_DIR)/clean.txt > $(SPARES_BAD_DIR)/clean_faults.txt; \
+	sed 's/^/check_spares: FAIL /' $(SPARES_BAD_DIR)/expected.txt \
+	  | cat - $(SPARES_BAD_DIR)/clean_faults.txt > $(SPARES_BAD_DIR)/known_faults.txt; \
+	if grep "^check_spares: FAIL " $(SPARES_BAD_DIR)/damaged.txt | grep -vxF -f $(SPARES_BAD_DIR)/known_faults.txt; then \
+	  echo "check_spares_bad_input: FAIL, faults above were not made in the copy"; exit 1; fi
+	@echo "check_spares_bad_input: PASS"

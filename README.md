@@ -293,7 +293,7 @@ also needs Debian's `rumur`.
     make final                 # build/qmv/8_final.odb, DEF, GDS and pictures
     make signoff               # both revisions to GDS, their sign-off runs and own checks
     make handoff               # LEF, Liberty per corner, netlists, SPEF and SDC of both revisions
-    make own-checks            # four-state simulation, floorplan, layout, commit loop, scan shift
+    make own-checks            # four-state simulation, floorplan, layout, commit loop, spare cells, scan shift
     make merge-src merge-bench # the second revision's patched copy and its bench
     make merge-signoff         # the ECO on the routed base, its sign-off and own checks
     make eco-picture           # the second revision's new and changed cells over the base placement
@@ -309,6 +309,7 @@ also needs Debian's `rumur`.
     make worst-paths RUN=NAME  # worst setup and hold paths of every mode and corner, both revisions, into runs/
     make fingerprints          # counts and hashes of every stage's cells, connections and wires
     make eco-check-bad-input   # the post-ECO check must stop a copy slowed to RVT
+    make check-spares          # every spare cell of the final database, listed and checked
 
 `build/` holds every output. Each stage reruns when the content of its inputs
 changes, and the thread count is fixed at 8 so that runs repeat exactly.
@@ -316,6 +317,24 @@ An own check whose miss is listed in `signoff/pending` under `own:KEY` passes
 only within the bounds that its row states as `[bounds NAME=VALUE ...]`, and
 fails beyond them. The base's stage rules do not run in a revision's folder
 (`REVISION_DIRS`).
+
+`make check-spares` lists every spare cell and tie of `SPARES_ODB` (the final
+database by default) in `build/qmv/check_spares.txt`, with its master,
+cluster, location, placement and nets. A revision that uses spares names them
+in a file given as `SPARES_USED`, one a line. The check fails on any of these:
+
+- a spare that the list does not name drives a net or has an input off its
+  own cluster's tie
+- a spare or tie is not dont_touch or not fixed, or a cluster has lost its tie
+- a spare or tie is on a clock net or on a net that serves scan alone
+- a listed name is not a spare, or a listed spare drives nothing
+- a commit register (`COMMIT_REGISTERS`) is more than 10 um from the nearest
+  spare, measured from its centre to the spare's outline
+
+Before placement the distance is reported as not checked. `make
+check-spares-bad-input` damages a copy of the database with faults of the
+first four kinds, checks it with a list of two bad names, and fails unless
+every fault is named.
 
 ## Test command
 
