@@ -113,7 +113,6 @@ for inst in block.getInsts():
 if not spares:
     faults.append(f"{options.database} holds no spare")
     finish()
-spares.sort(key=lambda entry: entry[1].getName())
 clusters = sorted({cluster for cluster, _ in spares} | set(ties))
 
 
@@ -212,7 +211,7 @@ untouchable = []
 fixed = []
 clock_scan = []
 used_driving = []
-for cluster, inst in spares + sorted(ties.items()):
+for cluster, inst in sorted(spares + list(ties.items()), key=lambda entry: entry[1].getName()):
     name = inst.getName()
     is_tie = name.endswith("_tie")
     tie_net = f"spare_{cluster}_tie_lo"
