@@ -36,8 +36,9 @@ def finish():
     lines = [f"check_spares: {options.database}, used list {options.used or 'none'}"]
     lines += listing
     lines += [f"check_spares: {note}" for note in notes]
-    lines.append(f"{'item':<58} result")
-    lines += [f"{item:<58} {result}" for item, result in results]
+    if results:
+        lines.append(f"{'item':<58} result")
+        lines += [f"{item:<58} {result}" for item, result in results]
     lines += [f"check_spares: FAIL {text}" for text in faults]
     unchecked = sum(1 for _, result in results if result == "NOT CHECKED")
     lines.append(f"check_spares: {'FAIL' if faults else 'PASS'}, {len(faults)} faults"
