@@ -246,11 +246,12 @@ endif
 
 # SIGN-OFF
 # The whole sign-off run on the final database and GDS, then the project's own checks,
-# for the base and then for the second revision, which its ECO builds on the base.
+# for the base, then for the second revision, which its ECO builds on the base, and then
+# for the third, a metal-only fix on the second.
 SIGNOFF_OUT = build/signoff/qmv
 
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the base's run, and
-# MERGE_SIGNOFF_FLAGS goes to the second revision's.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the base's run, MERGE_SIGNOFF_FLAGS
+# goes to the second revision's and FIX_SIGNOFF_FLAGS to the third's.
 # The run records the machine that it ran on.
 signoff: final
 	@mkdir -p build/signoff
@@ -262,6 +263,7 @@ signoff: final
 	$(MAKE) routed-picture || status=1; \
 	$(MAKE) fingerprints || status=1; \
 	$(MAKE) merge-signoff || status=1; \
+	$(MAKE) fix-signoff || status=1; \
 	exit $$status
 
 # The second revision, by the functional ECO on the routed base (flow/merge.mk).
@@ -283,6 +285,7 @@ merge-own-checks:
 	$(call own_check,merge_scan_shift,scan-shift BUILD_DIR=build/qmv-merge SCAN_SHIFT_STAGE=8_final)
 	$(call own_check,merge_macros,check-macros BUILD_DIR=build/qmv-merge)
 	$(call own_check,merge_macros_bad_input,check-macros-bad-input BUILD_DIR=build/qmv-merge)
+	$(call own_check,merge_spares,check-spares BUILD_DIR=build/qmv-merge)
 
 # SRAM PLACEMENT OF THE SECOND REVISION
 # The frozen table of the sign-off run cannot hold the macros alone, so each macro of
@@ -403,6 +406,7 @@ own-checks-placed:
 	$(call own_check,floorplan,check-place)
 	$(call own_check,floorplan_bad_input,-C tests/floorplan_check BUILD_DIR=$(BUILD_DIR))
 	$(call own_check,layout_placed,check-layout STAGE=3_place)
+	$(call own_check,spares_placed,check-spares SPARES_ODB=$(BUILD_DIR)/3_place.odb SPARES_REPORT=$(BUILD_DIR)/check_spares_3_place.txt)
 	$(call own_check,layout_bad_input,check-layout-bad-input)
 
 # The commit loop's reserve for the second revision, on the routed database with the

@@ -324,6 +324,71 @@ no case over 15 cycles. Rows 23 to 26 are its findings.
        challenge for its token SRAM. The workload never makes that case.
      - ``+test=workload`` (2.000 descriptors per cycle)
 
+Spare cells and the metal-only fix
+----------------------------------
+
+The plan for spare cells and the third revision (*piccolo-QMV plan*, Spare
+cells and the third revision) was reviewed before the spares were placed,
+across ordinary operation, limits and budgets. Its first draft put the fix
+into the receive rules: a descriptor from another address on a VALIDATED entry
+of the current epoch was to be forwarded unchanged instead of opening PENDING
+(R5). Rows 27 to 31 are the faults shown, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - A validated path at B, refreshed every epoch period, rebinds to C. C's
+       packets are forwarded, the challenge to C meets a VALIDATED entry and
+       stores no token, and after the epoch tick C opens PENDING, which every
+       later C packet keeps fresh under R4 with no challenge: HOLD for good.
+     - high
+     - The rule change is dropped. The fix is the counting of other-address
+       verdicts by counter 14, which changes no rule.
+     - ``make fix-revisions`` (every difference between the second and third
+       revisions is a counter 14 reply after R6 verdicts)
+   * - 28
+     - Validation late in epoch period e, the tick, then a packet from the old
+       address before the new address refreshes. The entry's epoch is no
+       longer current, and R5 opens PENDING on the old address.
+     - medium
+     - As row 27.
+     - As row 27
+   * - 29
+     - A fix inside the commit loop through RVT spares. Each spare level
+       within 10 um drives about 2.7 fF, and NAND2x1 with INVx1 at SS cost 54
+       to 59 ps, 63 to 71 ps with the detour and derate, against 40.1 ps of
+       loop slack in the second revision.
+     - high
+     - The fix is on counter 14's event input, behind the verdict registers
+       and outside the loop. The spares in the commit channels take the low
+       threshold (LVT) for any later fix inside the loop.
+     - Sign-off of ``qmv-fix`` (setup at SS) and ``make commit-loop`` on each
+       revision
+   * - 30
+     - No timing repair is left after a metal-only route. The shared ECO route
+       moved 66 kept nets in record-3's second revision, whose route was then
+       mended only by threshold swaps, which a metal-only fix may not make.
+     - high
+     - The cluster is chosen, and its nets routed, away from nets with under
+       10 ps of slack, and the run lists each kept net that the router moved
+       with its slack before and after.
+     - Sign-off of ``qmv-fix`` (timing) and that list in the ECO's report
+   * - 31
+     - The placement stage runs ``repair_tie_fanout`` after global placement.
+       It skips dont_touch cells but not fixed ones, so each cluster's tie
+       would become one tie per input.
+     - medium
+     - Every spare, its tie cell and its tie net are dont_touch.
+     - ``make check-spares`` on each revision (each unused spare's inputs on
+       its own cluster's tie, its output open)
+
 The runs named here are the testbench runs, the two Murphi models of
 ``make model`` and the sign-off checks. Their results are kept in the run
 records.

@@ -1149,3 +1149,49 @@ base. The RTL change is a patch that ``make`` applies to a copy.
   against the same limits, with the same outline and pins.
 - The port traces of the two revisions on the workload match cycle for cycle
   except where a merge applies.
+
+
+Spare cells and the third revision
+==================================
+
+The third revision is a late fix in metal and vias alone, made on the second
+revision's final database with the base layers committed. Such a fix needs
+spare gates in the base, so the base flow places them.
+
+- **Clusters.** 59 fixed clusters are placed before global placement
+  (``flow/spares.tcl``), so the placer works round them. The outer bands get
+  one cluster on a grid of 20 um (9 in each). The two channels between the
+  macro columns, which hold the commit units, get clusters close enough that
+  every point of the channel lies within 10 um of one: 12 rows of two in the
+  central channel and 12 of one in the transmit channel. The rows above and
+  below each macro column get one cluster each where they are tall enough
+  (five), since commit registers sat 11 um from the nearest cluster under the
+  second bank column in the first trial.
+- **Contents.** Each cluster holds INVx1, INVx2, NAND2xp5, NAND2x1,
+  NOR2xp67, NOR2x1, AOI21xp5, AOI21x1, OAI21xp5, OAI21x1, XOR2xp5, XOR2x1 and
+  BUFx2, and one TIELOx1, in three rows with two sites between cells: 826
+  cells, 2.4 x 0.8 um a cluster. The clusters in and beside the channels are
+  LVT, so that a later fix inside the commit loop has a chance, and the others
+  RVT. There
+  are no flops, because a spare flop would need a clock leaf and a scan cell.
+- **Ties.** Every input of a cluster is tied to its own TIELOx1, and every
+  output is open. Spares, ties and tie nets are dont_touch, so that tie-fanout
+  repair, the tree, scan, timing repair and fill leave them alone, and FIRM.
+  ``make check-spares`` fails if an unused spare drives a net or has an input
+  off its tie.
+- **Second revision.** Its ECO script runs unchanged on the new base and takes
+  no spare: its new cells are new cells.
+- **Third revision.** Counter 14 counts the other-address verdicts (R6) as well
+  as the untracked ones (R2) (*piccolo-QMV interface*, Third revision with
+  other-address counts). The change is on the counter's event register, behind
+  the verdict registers and outside the commit loop: eight spare gates of one
+  cluster (``eco/fix_delta.v``). The old gates stay in place with open
+  outputs. No cell is added, removed, moved, resized or swapped, and sign-off
+  checks the base layers, pins, outline and clock tree against the second
+  revision.
+- **Route.** Only the nets whose pins change are routed, with every other net
+  kept as a routed net. The cluster is chosen by its wire to the bound nets
+  and the two registers, with each net under 10 ps of setup or hold slack
+  within 3 um of it counted as 20 um more, and the run lists every kept net
+  that the router moved with its slack before and after. Setup can be mended
+  only by the choice of cluster and the route's layers.

@@ -40,14 +40,16 @@ def finish():
         lines.append(f"{'item':<58} result")
         lines += [f"{item:<58} {result}" for item, result in results]
     lines += [f"check_spares: FAIL {text}" for text in faults]
+    # An item that could not be checked is no pass.
     unchecked = sum(1 for _, result in results if result == "NOT CHECKED")
-    lines.append(f"check_spares: {'FAIL' if faults else 'PASS'}, {len(faults)} faults"
+    verdict = "FAIL" if faults else "INCOMPLETE" if unchecked else "PASS"
+    lines.append(f"check_spares: {verdict}, {len(faults)} faults"
                  + (f", {unchecked} item not checked" if unchecked else ""))
     os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
     with open(out, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines[:1] + lines[1 + len(listing):]))
-    sys.exit(1 if faults else 0)
+    sys.exit(1 if faults or unchecked else 0)
 
 
 def item(text, found):

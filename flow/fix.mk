@@ -63,8 +63,11 @@ fix-signoff: fix-final
 	exit $$status
 
 fix-own-checks:
+	$(call own_check,fix_revisions,fix-revisions)
+	$(call own_check,fix_bench_bad_input,fix-bench-bad-input)
 	$(call own_check,fix_four_state,four-state BUILD_DIR=$(FIX_DIR) FOUR_STATE_RTL="$(FIX_RTL)")
 	$(call own_check,fix_layout,check-layout BUILD_DIR=$(FIX_DIR) STAGE=8_final)
 	$(call own_check,fix_commit_loop,commit-loop BUILD_DIR=$(FIX_DIR) SIGNOFF_OUT=$(FIX_SIGNOFF_OUT) COMMIT_RESERVE_PS=0)
 	$(call own_check,fix_scan_shift,scan-shift BUILD_DIR=$(FIX_DIR) SCAN_SHIFT_STAGE=8_final)
 	$(call own_check,fix_macros,check-macros BUILD_DIR=$(FIX_DIR) MACRO_ECO_ODB=$(FIX_DIR)/8_final.odb)
+	$(call own_check,fix_spares,check-spares BUILD_DIR=$(FIX_DIR) SPARES_USED=$(FIX_DIR)/spares_used.txt)

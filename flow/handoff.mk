@@ -30,14 +30,15 @@ HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HAND
 # run the base's stages in the second revision's folder.
 handoff-final:
 	@for file in $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds; do \
-	  test -f $$file || { echo "handoff: $$file is missing, run make signoff (or make final and make merge-final)"; exit 1; }; \
+	  test -f $$file || { echo "handoff: $$file is missing, run make signoff (or make final, make merge-final and make fix-final)"; exit 1; }; \
 	done
 
-# Both revisions have views of their own, each in its build folder. The second
-# revision's stand in for the base's as the same block, qmv.
+# Every revision has views of its own, each in its build folder. A later revision's
+# stand in for the base's as the same block, qmv.
 handoff:
 	$(MAKE) --no-print-directory handoff-revision BUILD_DIR=build/qmv
 	$(MAKE) --no-print-directory handoff-revision BUILD_DIR=build/qmv-merge
+	$(MAKE) --no-print-directory handoff-revision BUILD_DIR=build/qmv-fix
 
 handoff-revision: $(HANDOFF_DIR)/summary.txt $(HANDOFF_WORK)/check_bad_input.txt
 	@cat $(HANDOFF_DIR)/summary.txt

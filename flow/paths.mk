@@ -6,9 +6,9 @@
 WORST_PATHS_DIR ?= runs
 WORST_PATHS_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: worst-paths worst-paths-qmv worst-paths-qmv-merge
+.PHONY: worst-paths worst-paths-qmv worst-paths-qmv-merge worst-paths-qmv-fix
 
-worst-paths: worst-paths-qmv worst-paths-qmv-merge
+worst-paths: worst-paths-qmv worst-paths-qmv-merge worst-paths-qmv-fix
 
 define worst_paths
 	@test -n "$(RUN)" || { echo "worst paths: name the sign-off run, e.g. RUN=record-3"; exit 1; }
@@ -23,6 +23,9 @@ worst-paths-qmv:
 
 worst-paths-qmv-merge:
 	$(call worst_paths,qmv-merge,$(MERGE_SIGNOFF_OUT))
+
+worst-paths-qmv-fix:
+	$(call worst_paths,qmv-fix,$(FIX_SIGNOFF_OUT))
 
 # STAGE FINGERPRINTS
 # Counts and hashes of each stage's cells, connections and wires, so that two runs can

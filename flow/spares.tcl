@@ -29,14 +29,20 @@ set spare_row_height [$spare_site getHeight]
 set spare_blocked {}
 foreach blockage [$spare_block getBlockages] {
   set box [$blockage getBBox]
-  lappend spare_blocked [list [$box xMin] [$box xMax]]
+  lappend spare_blocked [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
 }
 set spare_bands {}
 set x [$spare_core xMin]
+set spare_columns {}
 foreach range [lsort -integer -index 0 $spare_blocked] {
-  lassign $range low high
+  lassign $range low high bottom top
   if {$low > $x} {
     lappend spare_bands [list $x $low [expr {$x > [$spare_core xMin]}]]
+    lappend spare_columns [list $low $high $bottom $top]
+  } else {
+    lassign [lindex $spare_columns end] column_low column_high column_bottom column_top
+    lset spare_columns end [list $column_low [expr {max($column_high, $high)}] \
+      [expr {min($column_bottom, $bottom)}] [expr {max($column_top, $top)}]]
   }
   set x [expr {max($x, $high)}]
 }
@@ -90,6 +96,19 @@ foreach band $spare_bands {
     for {set row 0} {$row < $count_y} {incr row} {
       lappend spare_centres [list [expr {$left + $width * ($column + 0.5) / $columns}] \
         [expr {$core_bottom + $core_height * ($row + 0.5) / $count_y}] $flavour $high]
+    }
+  }
+}
+
+# Rows above and below a macro column hold registers too (commit registers sat 11 um from
+# the nearest cluster under the second bank column in trial sp), so each such strip that
+# is tall enough gets one LVT cluster in its middle.
+foreach column $spare_columns {
+  lassign $column low high bottom top
+  foreach {strip_bottom strip_top} [list [$spare_core yMin] $bottom $top [$spare_core yMax]] {
+    if {($strip_top - $strip_bottom) / double($spare_dbu) >= $cluster_height + 1.0} {
+      lappend spare_centres [list [expr {($low + $high) / 2.0 / $spare_dbu}] \
+        [expr {($strip_bottom + $strip_top) / 2.0 / $spare_dbu}] L $high]
     }
   }
 }

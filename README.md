@@ -351,7 +351,8 @@ in a file given as `SPARES_USED`, one a line. The check fails on any of these:
 - a commit register (`COMMIT_REGISTERS`) is more than 10 um from the nearest
   spare, measured from its centre to the spare's outline
 
-Before placement the distance is reported as not checked. `make
+Before placement the distance is reported as not checked, and the check
+ends INCOMPLETE and fails. `make
 check-spares-bad-input` damages a copy of the database with faults of the
 first four kinds, checks it with a list of two bad names, and fails unless
 every fault is named.
