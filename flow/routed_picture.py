@@ -8,6 +8,7 @@ import odb
 
 import font
 import png
+import wires
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
@@ -28,6 +29,7 @@ MACRO_EDGE = (20, 20, 20)
 LAYER_COLOURS = [(0, 60, 220), (245, 150, 20)]
 CLOCK_COLOURS = [(220, 0, 120), (0, 140, 60)]
 SUPPLY_COLOURS = {"POWER": (210, 40, 40), "GROUND": (70, 70, 70)}
+CLUSTER_EDGE = (0, 0, 0)
 
 # A lone wire covers a quarter of a pixel, so its coverage is raised to stay visible.
 GAIN = 2.5
@@ -95,10 +97,6 @@ for port, nets in trees.items():
 marked = {net.getId() for net in block.getNets() if net.getSigType() == "CLOCK"}
 
 # WIRES
-# Wire paths without vias
-path_iterator = odb.dbWirePathItr()
-wire_path = odb.dbWirePath()
-path_shape = odb.dbWirePathShape()
 signal = {layer: [] for layer in args.layers}
 clock = {(port, part): [] for port in args.clocks for part in ("trunk", "leaf")}
 routed_nets = 0
@@ -110,17 +108,12 @@ for net in block.getNets():
         continue
     routed_nets += 1
     part = clock_of.get(net.getId())
-    path_iterator.begin(wire)
-    while path_iterator.getNextPath(wire_path):
-        while path_iterator.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                continue
-            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-            if part:
-                clock[part].append(box)
-            elif shape.getTechLayer().getName() in signal:
-                signal[shape.getTechLayer().getName()].append(box)
+    for shape in wires.segments(wire):
+        box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+        if part:
+            clock[part].append(box)
+        elif shape.getTechLayer().getName() in signal:
+            signal[shape.getTechLayer().getName()].append(box)
 if routed_nets == 0:
     fail(f"{args.database} holds no routed wires")
 for layer, boxes in signal.items():
@@ -156,6 +149,15 @@ for kind, boxes in supply.items():
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 if not macros:
     fail(f"{args.database} holds no SRAM macros")
+
+# SPARE CLUSTERS
+# Spares and their tie cells are named spare_NN_LABEL.
+spare_boxes = collections.defaultdict(list)
+for inst in block.getInsts():
+    if inst.getName().startswith("spare_"):
+        spare_boxes[inst.getName().split("_")[1]].append(inst.getBBox())
+clusters = [(min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
+             max(box.xMax() for box in boxes), max(box.yMax() for box in boxes)) for boxes in spare_boxes.values()]
 
 # RASTER
 # Share of each pixel covered, from SAMPLE x SAMPLE points
@@ -203,6 +205,7 @@ labels = [f"{layer} signal wires" for layer in args.layers]
 labels += [f"{port} {part}" for port in args.clocks for part in ("trunk", "leaf nets")]
 labels += [f"{supply_names[kind]} {shapes} {' '.join(args.grid_layers)}" for kind in ("POWER", "GROUND")]
 labels += ["SRAM macro"]
+labels += ["spare cluster"] if clusters else []
 sample_width = 2 * font.GLYPH_WIDTH * TEXT_SCALE
 sample_height = font.CAP_HEIGHT * TEXT_SCALE
 legend_x = MARGIN + die_width + 3 * MARGIN
@@ -259,6 +262,15 @@ for x0, y0, x1, y1 in macro_boxes:
 for port, colour in zip(args.clocks, CLOCK_COLOURS):
     paint(LEAF_OPACITY * coverage(clock[(port, "leaf")], 1.0), colour)
     paint(coverage(clock[(port, "trunk")], TRUNK_PIXELS), colour)
+
+# A cluster is drawn as two outlines just outside its cells, so that its wires stay visible.
+for x0, y0, x1, y1 in clusters:
+    left = MARGIN + int((x0 - die.xMin()) * scale)
+    right = MARGIN + int((x1 - die.xMin()) * scale)
+    upper = MARGIN + int((die.yMax() - y1) * scale)
+    lower = MARGIN + int((die.yMax() - y0) * scale)
+    outline(left - 2, upper - 2, right + 2, lower + 2, CLUSTER_EDGE)
+    outline(left - 3, upper - 3, right + 3, lower + 3, CLUSTER_EDGE)
 outline(MARGIN - 1, MARGIN - 1, MARGIN + die_width + 1, MARGIN + die_height + 1, INK)
 
 # LEGEND
@@ -286,6 +298,11 @@ def macro_sample(top):
     outline(legend_x + 1, top + 1, legend_x + sample_width - 1, top + sample_height - 1, MACRO_EDGE)
 
 
+def cluster_sample(top):
+    outline(legend_x + 2, top + 2, legend_x + sample_width - 2, top + sample_height - 2, CLUSTER_EDGE)
+    outline(legend_x + 3, top + 3, legend_x + sample_width - 3, top + sample_height - 3, CLUSTER_EDGE)
+
+
 samples = [lambda top, colour=colour, layer=layer: wire_sample(top, colour, tech.findLayer(layer).getDirection())
            for layer, colour in zip(args.layers, LAYER_COLOURS)]
 for colour in CLOCK_COLOURS[:len(args.clocks)]:
@@ -295,6 +312,7 @@ for kind in ("POWER", "GROUND"):
     samples.append(lambda top, colour=SUPPLY_COLOURS[kind]: blend(legend_x, top, legend_x + sample_width,
                                                                  top + sample_height, colour, SUPPLY_OPACITY))
 samples.append(macro_sample)
+samples.append(cluster_sample)
 
 line_height = (font.GLYPH_HEIGHT + 6) * TEXT_SCALE
 top = MARGIN
@@ -320,7 +338,7 @@ png.write(args.picture, width, height, [row.tobytes() for row in canvas.round().
 
 # REPORT
 # Log and a report beside the picture
-lines = [f"routed_picture: {routed_nets} routed nets, {len(macros)} SRAM macros"]
+lines = [f"routed_picture: {routed_nets} routed nets, {len(macros)} SRAM macros, {len(clusters)} spare clusters"]
 for layer in args.layers:
     length = sum(max(x1 - x0, y1 - y0) for x0, y0, x1, y1 in signal[layer]) / dbu
     lines.append(f"routed_picture: {layer} signal, {len(signal[layer])} wire segments, {length:.0f} um")

@@ -318,8 +318,8 @@ also needs Debian's `rumur`.
     make fix-src fix-bench     # the third revision's patched copy and its bench
     make fix-revisions         # port traces of the second and third revisions compared
     make fix-bench-bad-input   # the third revision's old-address case must fail on the second revision
-    make unit-picture          # the placement coloured by unit
-    make routed-picture        # the final routing: supply straps, two signal layers, SRAMs, clock trees
+    make unit-picture          # the placement coloured by unit, spare clusters outlined
+    make routed-picture        # the final routing: supply straps, two signal layers, SRAMs, clock trees, spare clusters
     make bench                 # the testbench runs on the RTL
     make path-map-test         # path mapping at every BANKS from 6 to 10
     make trace-compare         # port traces of the workload against tests/cases/
@@ -329,6 +329,14 @@ also needs Debian's `rumur`.
     make worst-paths RUN=NAME  # worst setup and hold paths of every mode and corner, both revisions, into runs/
     make fingerprints          # counts and hashes of every stage's cells, connections and wires
     make eco-check-bad-input   # the post-ECO check must stop a copy slowed to RVT
+
+A revision that changes no cell gets another ECO picture. `make eco-picture
+ECO_PICTURE_ODB=build/qmv-fix/8_final.odb ECO_PICTURE_BASE_ODB=build/qmv-merge/8_final.odb`
+draws the third revision's rewired cells (the used spares, the old gates left
+with open outputs and the registers whose D pin moved) and the wires of every
+net whose pins or route changed, with insets of the changed area and the used
+spare cluster. Its report lists each rewired pin and each changed net with its
+wire length by layer.
 
 `build/` holds every output. Each stage reruns when the content of its inputs
 changes, and the thread count is fixed at 8 so that runs repeat exactly.
