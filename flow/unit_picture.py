@@ -477,7 +477,7 @@ def metal(base_block, path):
               + [f"{'changed net':<32} {'change':<24} {'wire um':>9} by layer or flight lines"] + net_rows)
     return {"title": "rewired cells and changed nets", "heading": "class", "groups": groups, "drawn": drawn,
             "notes": notes, "clusters": cluster_boxes, "lines": lines, "wires": shapes, "flights": flights,
-            "insets": insets, "report": report}
+            "insets": insets, "report": report, "height": 1600}
 
 
 picture = changes(args.base) if args.base else units()
@@ -495,7 +495,7 @@ INK = bytes((40, 40, 40))
 MACRO_FILL = bytes((232, 232, 232))
 CLUSTER_EDGE = bytes((0, 0, 0))
 
-height = args.height or (1600 if insets else 800)
+height = args.height or picture.get("height", 800)
 scale = (height - 2 * MARGIN) / die.dy()
 die_width = round(die.dx() * scale)
 die_height = round(die.dy() * scale)
