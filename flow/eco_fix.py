@@ -1,6 +1,5 @@
 import os
 import re
-import subprocess
 import sys
 import time
 
@@ -10,6 +9,8 @@ import openroad
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_route  # noqa: E402
 import eco_netlist  # noqa: E402
+import eco_session  # noqa: E402
+import wires  # noqa: E402
 
 START = time.time()
 BUILD_DIR = os.environ.get("BUILD_DIR", "build/qmv-fix")
@@ -21,71 +22,25 @@ ECO_NETLIST = os.path.join(BUILD_DIR, "1_eco.v")
 OUTPUT = os.path.join(BUILD_DIR, "7_eco.odb")
 PROOFS = os.path.join(BUILD_DIR, "eco_fix_proofs")
 USED_LIST = os.path.join(BUILD_DIR, "spares_used.txt")
-TCL_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "eco_merge.tcl")
 THREADS = os.environ.get("FIX_THREADS", "8")
 SLACK_ROOM = float(os.environ.get("FIX_SLACK_ROOM_PS", "10"))
 SPARE_PREFIX = "spare_"
 
-report_lines = []
-sessions = []
-
-
-def log(message):
-    line = f"eco_fix: {message}"
-    print(line, flush=True)
-    report_lines.append(line)
-
-
-def write_report():
-    with open(os.path.join(BUILD_DIR, "eco_fix_report.txt"), "w") as handle:
-        handle.write("\n".join(report_lines) + "\n")
-
-
-def fail(message):
-    for session in sessions:
-        if session.poll() is None:
-            session.kill()
-    log(f"FAIL, {message}")
-    write_report()
-    sys.exit(1)
-
-
-def tcl(command):
-    if design.evalTclString(f"catch {{{command}}} tcl_message") != "0":
-        fail(design.evalTclString("set tcl_message"))
-
-
-def step(name):
-    tcl(f"set merge_keep_fill 1; set merge_step {name}; source {TCL_SCRIPT}")
+session = eco_session.Session("eco_fix", BUILD_DIR, THREADS, "fix", keep_fill=True)
+log = session.log
+fail = session.fail
+write_report = session.write_report
+tcl = session.tcl
+step = session.step
 
 
 def measure(label, database):
-    script = os.path.join(BUILD_DIR, f"fix_{label}.tcl")
-    with open(script, "w") as handle:
-        handle.write(f"read_db {database}\n")
-        for name in ("read", "timing", "slacks", "antennas"):
-            handle.write(f"set merge_label {label}\nset merge_step {name}\nsource {TCL_SCRIPT}\n")
-    with open(os.path.join(BUILD_DIR, f"fix_{label}.log"), "w") as log_file:
-        session = subprocess.Popen([os.environ.get("OPENROAD", "openroad"), "-exit", "-no_init", "-threads", THREADS,
-                                    script], stdout=log_file, stderr=subprocess.STDOUT)
-    sessions.append(session)
-    return session
+    return session.measure(label, database, ("read", "timing", "slacks", "antennas"))
 
 
-def measured(label, session):
-    if session.wait() != 0:
-        fail(f"the timing session {label} failed, see {os.path.join(BUILD_DIR, f'fix_{label}.log')}")
-    with open(os.path.join(BUILD_DIR, f"merge_{label}.timing")) as handle:
-        line = handle.read().strip()
-    with open(os.path.join(BUILD_DIR, f"merge_{label}.antennas")) as handle:
-        antennas = int(handle.read())
-    slacks = {}
-    with open(os.path.join(BUILD_DIR, f"merge_{label}_slacks.txt")) as handle:
-        for row in handle:
-            name, setup, hold = row.split()
-            slacks[name] = (float(setup), float(hold))
-    log(line)
-    return [float(value) for value in re.findall(r"(-?\d+\.\d+) ps", line)], antennas, slacks
+def measured(label, child):
+    _, values, antennas = session.measured(label, child)
+    return values, antennas, session.slacks(label)
 
 
 def centre(inst):
@@ -102,18 +57,10 @@ def function_of(master_name):
 
 
 def wire_boxes(net):
-    boxes = []
     wire = net.getWire()
-    if wire is not None:
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        walker = odb.dbWirePathItr()
-        walker.begin(wire)
-        while walker.getNextPath(path):
-            while walker.getNextShape(shape):
-                item = shape.shape
-                boxes.append((item.xMin(), item.yMin(), item.xMax(), item.yMax()))
-    return boxes
+    if wire is None:
+        return []
+    return [(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()) for shape in wires.segments(wire)]
 
 
 def connections(inst):
@@ -125,6 +72,7 @@ def connections(inst):
 os.makedirs(BUILD_DIR, exist_ok=True)
 tech = openroad.Tech()
 design = openroad.Design(tech)
+session.design = design
 tcl(f"read_db {BASE_ODB}")
 block = design.getBlock()
 db = block.getDb()
@@ -224,18 +172,10 @@ def tight_near(spares):
 # An input may take its bound net or a copy of it behind buffers, whichever comes
 # closest to the cluster, among those with slack to spare.
 def bound_net(kind, name):
-    if kind == "net":
-        net = block_nets.get(name)
-        if net is None:
-            fail(f"bind: no net {name} in the start database")
-        return net
-    inst = block_insts.get(name)
-    if inst is None:
-        fail(f"bind: no register {name}")
-    net = inst.findITerm("D" if kind == "d" else "QN").getNet()
-    if net is None:
-        fail(f"bind: register {name} has no net on {kind}")
-    return net
+    try:
+        return eco_session.bound_net(block_nets, block_insts, kind, name)
+    except ValueError as error:
+        fail(str(error))
 
 
 def buffered_copies(net):

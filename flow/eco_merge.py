@@ -1,6 +1,5 @@
 import os
 import re
-import subprocess
 import sys
 import time
 
@@ -10,6 +9,7 @@ import openroad
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_route  # noqa: E402
 import eco_netlist  # noqa: E402
+import eco_session  # noqa: E402
 
 START = time.time()
 BUILD_DIR = os.environ.get("BUILD_DIR", "build/qmv-merge")
@@ -25,7 +25,6 @@ OUTPUT = os.path.join(BUILD_DIR, "7_eco.odb")
 PROOFS = os.path.join(BUILD_DIR, "eco_merge_proofs")
 PREFIX = "eco_merge_"
 SCAN_HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
-TCL_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "eco_merge.tcl")
 
 # The specification's limits on the change.
 GATE_LIMIT = 150
@@ -35,66 +34,14 @@ CELL_LIMIT = 400
 INVERTER = "INVx1_ASAP7_75t_L"
 CLOCK_PORT = "clk_core"
 
-report_lines = []
-sessions = []
-
-
-def log(message):
-    line = f"eco_merge: {message}"
-    print(line, flush=True)
-    report_lines.append(line)
-
-
-def fail(message):
-    for session in sessions:
-        if session.poll() is None:
-            session.kill()
-    log(f"FAIL, {message}")
-    write_report()
-    sys.exit(1)
-
-
-def write_report():
-    with open(os.path.join(BUILD_DIR, "eco_merge_report.txt"), "w") as handle:
-        handle.write("\n".join(report_lines) + "\n")
-
-
-def tcl(command):
-    if design.evalTclString(f"catch {{{command}}} tcl_message") != "0":
-        fail(design.evalTclString("set tcl_message"))
-
-
-def step(name):
-    begun = time.time()
-    tcl(f"set merge_step {name}; source {TCL_SCRIPT}")
-    log(f"step {name} took {time.time() - begun:.0f} s")
-
-
-def measure(label, database):
-    """Start a timing session on a written database. It extracts, times and counts
-    antennas apart from the ECO session, whose wires extraction would rewrite."""
-    script = os.path.join(BUILD_DIR, f"merge_{label}.tcl")
-    with open(script, "w") as handle:
-        handle.write(f"read_db {database}\n")
-        for name in ("read", "timing", "antennas"):
-            handle.write(f"set merge_label {label}\nset merge_step {name}\nsource {TCL_SCRIPT}\n")
-    log_path = os.path.join(BUILD_DIR, f"merge_{label}.log")
-    with open(log_path, "w") as log_file:
-        session = subprocess.Popen([os.environ.get("OPENROAD", "openroad"), "-exit", "-no_init", "-threads",
-                                    os.environ["MERGE_THREADS"], script], stdout=log_file, stderr=subprocess.STDOUT)
-    sessions.append(session)
-    return session
-
-
-def measured(label, session):
-    if session.wait() != 0:
-        fail(f"the timing session {label} failed, see {os.path.join(BUILD_DIR, f'merge_{label}.log')}")
-    with open(os.path.join(BUILD_DIR, f"merge_{label}.timing")) as handle:
-        line = handle.read().strip()
-    with open(os.path.join(BUILD_DIR, f"merge_{label}.antennas")) as handle:
-        antennas = int(handle.read())
-    log(line)
-    return line, [float(value) for value in re.findall(r"(-?\d+\.\d+) ps", line)], antennas
+session = eco_session.Session("eco_merge", BUILD_DIR, os.environ["MERGE_THREADS"], "merge")
+log = session.log
+fail = session.fail
+write_report = session.write_report
+tcl = session.tcl
+step = session.step
+measure = session.measure
+measured = session.measured
 
 
 def centre(inst):
@@ -114,6 +61,7 @@ def signal_iterms(inst):
 os.makedirs(BUILD_DIR, exist_ok=True)
 tech = openroad.Tech()
 design = openroad.Design(tech)
+session.design = design
 tcl(f"read_db {BASE_ODB}")
 block = design.getBlock()
 db = block.getDb()
@@ -269,18 +217,10 @@ for register in added_registers:
 
 
 def bound_net(kind, name):
-    if kind == "net":
-        net = block_nets.get(name)
-        if net is None:
-            fail(f"bind: no base net {name}")
-        return net
-    inst = block_insts.get(name)
-    if inst is None:
-        fail(f"bind: no register {name}")
-    net = inst.findITerm("D" if kind == "d" else "QN").getNet()
-    if net is None:
-        fail(f"bind: register {name} has no net on {kind}")
-    return net
+    try:
+        return eco_session.bound_net(block_nets, block_insts, kind, name)
+    except ValueError as error:
+        fail(str(error))
 
 
 # DELTA CELLS AND NETS

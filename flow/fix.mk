@@ -1,7 +1,7 @@
 FIX_DIR ?= build/qmv-fix
 FIX_BASE_DIR ?= build/qmv-merge
 FIX_THREADS ?= $(THREADS)
-FIX_SCRIPTS = flow/eco_fix.py flow/eco_merge.tcl flow/eco_netlist.py flow/eco_route.py flow/eco_check.tcl
+FIX_SCRIPTS = flow/eco_fix.py flow/eco_session.py flow/eco_merge.tcl flow/eco_netlist.py flow/eco_route.py flow/eco_check.tcl flow/wires.py
 FIX_SLACK_ROOM_PS ?= 10
 FIX_ROUTE_ITERATIONS ?= 20
 

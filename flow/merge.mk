@@ -2,7 +2,7 @@ MERGE_DIR ?= build/qmv-merge
 MERGE_BASE_DIR ?= build/qmv
 # The router repeats exactly only at one thread count: the base's, unless set.
 MERGE_THREADS ?= $(THREADS)
-MERGE_SCRIPTS = flow/eco_merge.py flow/eco_merge.tcl flow/eco_netlist.py flow/eco_route.py flow/eco_fill.tcl \
+MERGE_SCRIPTS = flow/eco_merge.py flow/eco_session.py flow/eco_merge.tcl flow/eco_netlist.py flow/eco_route.py flow/eco_fill.tcl \
   flow/eco_check.tcl
 # Sizing before the route keeps the base flow's margin from placement to global route,
 # and the route starts only with the margin that it keeps from global route to
