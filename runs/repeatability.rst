@@ -312,3 +312,32 @@ stage repaired as in record-5, wrote its report and stopped:
    Error: route.tcl, 185 route: a pin's slew is within 10% of its limit after global route (ratio -15.488226890563965); database kept as 6_grt_slew_miss.odb
 
 Its setup, hold and commit-loop lines equal record-5's at 4 threads as at 8.
+
+Second run of record (record-6)
+-------------------------------
+
+Release 1.0.1's commit f2d52ff was run a second time, in a later session, from a
+fresh clone with an empty build folder: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record``. The command exited 0
+after 8,026 s, and both revisions gave SIGNOFF PASS (28 and 29 checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison with record-5
+     - result
+   * - stage fingerprints, ``qmv`` (floorplan to final) and ``qmv-merge`` (ECO and final)
+     - equal at every stage (``runs/fingerprints_record-6.txt``)
+   * - sign-off figures, both revisions (116 and 130 figures)
+     - equal, sign-off's own simulation time aside
+   * - ``runs/signoff.csv`` written by the record check
+     - equal to the committed file
+   * - own checks
+     - the same results, listed misses within the same bounds
+   * - time of the whole command, detailed route, second revision's ECO
+     - 8,026 s, 2,834 s, 1,337 s (record-5: 7,069, 2,614 and 1,148 s)
+
+Other jobs ran beside record-6, which accounts for the longer times. Its
+``build/signoff/machine.txt`` names the same CPU model as record-5's (AMD EPYC,
+family 25, model 1, 15 cores), so this pair shows the flow repeating across
+sessions, clones and build folders, not across CPU types.

@@ -319,6 +319,28 @@ reports it.
      - 0
      - 0
      - 12,006
+   * - record-6
+     - 10
+     - ``make signoff`` from a fresh clone of f2d52ff in a later session, base SIGNOFF PASS (extracted), second run of record; equal to record-5 at every stage and in every sign-off figure
+     - 45,800
+     - 14.7
+     - 0
+     - 5.2
+     - 148.6
+     - 0
+     - 0
+     - 11,990
+   * - record-6 qmv-merge
+     - 10
+     - the same command's second revision: SIGNOFF PASS (extracted), second run of record, equal to record-5
+     - 45,916
+     - 9.7
+     - 0
+     - 0.5
+     - 96.3
+     - 0
+     - 0
+     - 12,006
    * - trial-4b qmv-merge
      - 10
      - the second revision's ECO with a hold buffer on the new flop's scan hop: ECO check 13.3 ps setup, 4.9 ps hold; sign-off stopped in Yosys on the buffer and its net named alike

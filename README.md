@@ -55,43 +55,43 @@ views. Release 1.0.1 keeps the RTL and changes the flow:
   the routed layout. Mutant 10 is now caught by sign-off's bench, and
   mutant 96 by `make long-mutants` outside CI.
 
-The release commit is **f2d52ff**. A release needs two clean-checkout runs of
-that commit, each `make signoff THREADS=8 SIGNOFF_FLAGS=--record
+The release commit is **f2d52ff**, tagged `v1.0.1`. It had two clean-checkout
+runs, each `make signoff THREADS=8 SIGNOFF_FLAGS=--record
 MERGE_SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder,
-the second in a later session than the first. The first, record-5, is below.
-The second is still to be made, and `v1.0.1` is not tagged until it passes.
+record-5 and, in a later session, record-6. Both signed off both revisions.
 
-### Run of record record-5
+### Runs of record record-5 and record-6
 
-One uninterrupted `make signoff THREADS=8 SIGNOFF_FLAGS=--record
-MERGE_SIGNOFF_FLAGS=--record` in a fresh clone of f2d52ff with an empty build
-folder, on an AMD EPYC (family 25, model 1) with 15 cores:
-
-| | `qmv` | `qmv-merge` |
+| | record-5 | record-6 |
 |---|---|---|
-| sign-off | **SIGNOFF PASS** (28 checks; the record check wrote its figures) | **SIGNOFF PASS** (29 checks; the same) |
-| setup SS, hold FF (extracted, both modes) | +14.7 ps, +5.2 ps | +9.7 ps, +0.5 ps |
-| commit loop at SS | 148.6 ps (listed miss, bound 145 ps) | 96.3 ps after the merge logic |
-| clk_core insertion, commit-register skew | 356.2 ps, 45.9 ps (listed, bounds 370 and 51 ps) | 364.4 ps, 45.9 ps (listed, same bounds) |
-| own checks | pass, two listed misses within their bounds | pass, one listed miss within its bounds |
-| static IR drop | 13.1 mV | 13.1 mV |
-| wire length | 364,415 um | 369,182 um |
+| machine | AMD EPYC (family 25, model 1), 15 cores | the same model, 15 cores |
+| `qmv` sign-off | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (28 checks) |
+| `qmv-merge` sign-off | **SIGNOFF PASS** (29 checks) | **SIGNOFF PASS** (29 checks) |
+| `qmv` setup SS, hold FF (extracted, both modes) | +14.7 ps, +5.2 ps | +14.7 ps, +5.2 ps |
+| `qmv-merge` setup SS, hold FF | +9.7 ps, +0.5 ps | +9.7 ps, +0.5 ps |
+| commit loop at SS, `qmv` and `qmv-merge` | 148.6 ps (listed, bound 145 ps), 96.3 ps | the same |
+| clk_core insertion, commit-register skew | 356.2 ps, 45.9 ps (listed, bounds 370 and 51 ps) | the same |
+| own checks | pass, listed misses within their bounds | the same |
+| static IR drop, wire length, power at TT | 13.1 mV, 364,415 um, 177.1 mW | the same |
+| whole command, detailed route, second revision's ECO | 7,069 s, 2,614 s, 1,148 s | 8,026 s, 2,834 s, 1,337 s |
 
-The command took 7,069 s and exited 0 (detailed route 2,614 s, second
-revision's ECO 1,148 s). `runs/signoff.csv` was recorded from it, and
-`runs/fingerprints_record-5.txt` holds the fingerprints of every stage of
-both revisions. Its base is equal to trial-4's at every stage, from another
-clone and build folder on the same machine, and sign-off read the same
-figures within 0.01 ps. In the same clone and at the same commit, `make
-handoff` built and checked the views of both revisions (`doc/integration.rst`),
-and `signoff run --release` gave `SIGNOFF PASS qmv: 29 passed` and
-`SIGNOFF PASS qmv-merge: 30 passed`, the record check included and the
-release bars met.
+The spread is nil. Every figure of both sign-off reports is equal between the
+two runs, sign-off's own simulation time aside, and record-6 recorded the same
+`runs/signoff.csv` as record-5. The stage fingerprints of both revisions are
+equal at every stage (`runs/fingerprints_record-5.txt`,
+`runs/fingerprints_record-6.txt`). Record-6 was slower because other jobs ran
+beside it. Both runs reported the same CPU model. We cannot tell whether
+record-6 ran on another host of that model, so the two runs show repeatability
+across sessions and clones, not across CPU types.
 
-The second revision passes with 0.5 ps of hold at FF on one scan hop (below).
-A hold buffer on that hop came after the release commit (efc7c2e); on
-trial-4's base it kept 4.9 ps (trial-4c). The spread between the two runs of record,
-and the second run's machine, are added with the second run.
+In record-5's clone and at the same commit, `make handoff` built and checked
+the views of both revisions (`doc/integration.rst`), and `signoff run
+--release` gave `SIGNOFF PASS qmv: 29 passed` and `SIGNOFF PASS qmv-merge: 30
+passed`, the record check included and the release bars met.
+
+The second revision passes with 0.5 ps of hold at FF on one scan hop (below),
+in both runs. A hold buffer on that hop came after the release commit
+(efc7c2e); on trial-4's base it kept 4.9 ps (trial-4c).
 
 ## Base revision `qmv`
 
@@ -226,11 +226,9 @@ workload's trace still matches the committed reference cycle for cycle.
 
 ## Open items
 
-- **Second run of record.** Release 1.0.1 needs a second clean-checkout
-  `make signoff` of f2d52ff in a later session. Until it passes, `v1.0.1` is
-  not tagged, and nothing shows yet whether the flow repeats on another
-  machine: its fingerprints are to be compared with
-  `runs/fingerprints_record-5.txt`, stage by stage.
+- **One CPU model.** Both runs of record of release 1.0.1 reported the same
+  CPU model (AMD EPYC, family 25, model 1), so the release shows no run on
+  another kind of machine.
 - The commit loop keeps 148.6 ps at SS against its 150 ps reserve
   (`own:commit_loop`, listed down to 145 ps). Global routing estimated
   175.0 ps; the commit registers' arrivals spread over 45.9 ps once the tree
@@ -243,7 +241,7 @@ workload's trace still matches the committed reference cycle for cycle.
   loop (`runs/closure.rst`). The second revision's insertion lies 5.6 ps
   inside its bound.
 - The second revision keeps 0.5 ps of hold at FF on its new flop's scan hop
-  in record-5. The hold buffer that mends it (efc7c2e) came after the release
+  in record-5 and record-6. The hold buffer that mends it (efc7c2e) came after the release
   commit, and its first try (trial-4b) named the buffer and its net alike, so
   that sign-off could not read the netlist. With that fixed (trial-4c, on
   trial-4's base), sign-off passed every check but the record check, which
