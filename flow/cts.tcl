@@ -244,18 +244,168 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "cts: round $round delayed [dict size $early] leaf nets of early port registers"
   estimate_parasitics -placement
 }
+# LATE GATED BRANCHES
+# The tree builder balances a gated branch against the free ones coarsely, and with the
+# spare clusters it put two delay buffers too many ahead of the second verdict FIFO's
+# clock gate, whose output registers then came 50 ps after the mean at sign-off (trial
+# sp). A gate whose port registers come more than late_limit after the mean on average
+# takes its clock from further up the buffer chain that feeds it, at the point that
+# brings them nearest the mean without making them early, and the buffers that no
+# longer drive anything go.
+set late_limit 25e-12
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# In seconds, as the SDC's measure gives them; the property is in the library's ps.
+proc pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {[get_property $pin arrival_max_rise] * 1e-12}]
+}
+
+lassign [::clock_arrival::measure clk_core] name pins means
+set mean [dict get $means slow]
+set gate_offsets {}
+dict for {pin corners} $pins {
+  if {![dict exists $port_clock_pins [get_full_name $pin]]} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      dict lappend gate_offsets [[$driver getInst] getName] [expr {[dict get $corners slow] - $mean}]
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set moved_gates 0
+dict for {gate offsets} $gate_offsets {
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {$offset <= $late_limit} {
+    continue
+  }
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set gate_arrival [pin_arrival $clock_pin]
+  set best ""
+  set best_offset $offset
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upstream [clock_driver $net]
+    if {$upstream eq "NULL"} {
+      break
+    }
+    set moved [expr {$offset - ($gate_arrival - [pin_arrival $upstream])}]
+    if {$moved >= -$early_limit && abs($moved) < abs($best_offset)} {
+      set best $net
+      set best_offset $moved
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  while {![llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set driver [clock_driver $old_net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set next_net [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
+  }
+  incr moved_gates
+  puts [format "cts: clock gate %s, %d port registers %.1f ps after the mean, takes its clock from %s (%.1f ps)" \
+    $gate [llength $offsets] [expr {$offset * 1e12}] [$best getName] [expr {$best_offset * 1e12}]]
+}
+if {$moved_gates} {
+  estimate_parasitics -placement
+}
+
+# A single late port register on the free tree takes its clock the same way, from the
+# buffer chain above its leaf (trial sp: the core reset register and the RTT valid 44 ps
+# after the mean).
+lassign [::clock_arrival::measure clk_core] name pins means
+set mean [dict get $means slow]
+set moved_registers 0
+dict for {pin corners} $pins {
+  set offset [expr {[dict get $corners slow] - $mean}]
+  if {![dict exists $port_clock_pins [get_full_name $pin]] || $offset <= $late_limit} {
+    continue
+  }
+  set clock_pin [sta::sta_to_db_pin $pin]
+  set register_arrival [pin_arrival $clock_pin]
+  set best ""
+  set best_offset $offset
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upstream [clock_driver $net]
+    if {$upstream eq "NULL"} {
+      break
+    }
+    set moved [expr {$offset - ($register_arrival - [pin_arrival $upstream])}]
+    if {$moved >= -$early_limit && abs($moved) < abs($best_offset)} {
+      set best $net
+      set best_offset $moved
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved_registers
+  puts [format "cts: port register %s %.1f ps after the mean takes its clock from %s (%.1f ps)" \
+    [get_full_name $pin] [expr {$offset * 1e12}] [$best getName] [expr {$best_offset * 1e12}]]
+}
+if {$moved_registers} {
+  estimate_parasitics -placement
+}
+
 foreach clock {clk_core clk_ring} {
   lassign [::clock_arrival::measure $clock] name pins means
   foreach corner {slow fast} {
     set mean [dict get $means $corner]
     set offsets {}
+    set named {}
     dict for {pin corners} $pins {
       if {[dict exists $port_clock_pins [get_full_name $pin]]} {
         lappend offsets [expr {([dict get $corners $corner] - $mean) * 1e12}]
+        lappend named [get_full_name $pin] [lindex $offsets end]
       }
     }
     puts [format "cts: %s %s port registers from %.1f to %.1f ps of the mean %.1f ps" $clock $corner \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [expr {$mean * 1e12}]]
+    if {$corner eq "slow"} {
+      set latest [lrange [lsort -stride 2 -index 1 -real -decreasing $named] 0 5]
+      puts "cts: $clock latest port registers [join [lmap {pin offset} $latest {format {%s %.1f} $pin $offset}] {, }]"
+    }
   }
 }
 

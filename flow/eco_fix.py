@@ -74,6 +74,7 @@ tech = openroad.Tech()
 design = openroad.Design(tech)
 session.design = design
 tcl(f"read_db {BASE_ODB}")
+tcl(f"set_thread_count {THREADS}")
 block = design.getBlock()
 db = block.getDb()
 dbu = block.getDbUnitsPerMicron()

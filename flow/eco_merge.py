@@ -572,8 +572,9 @@ tcl("global_connect")
 step("place")
 
 # SIZING BEFORE THE ROUTE
-# Only the new cells and the base cells that drive their inputs may change. The rest
-# is marked do-not-touch for the repair and freed after it.
+# Only the new cells, the base cells that drive their inputs and the inputs of the base
+# cells that they drive may change. The rest is marked do-not-touch for the repair and
+# freed after it.
 free = set(inst.getName() for inst in added)
 for inst in added:
     for iterm in signal_iterms(inst):
@@ -581,8 +582,17 @@ for inst in added:
             free.update(other.getInst().getName() for other in iterm.getNet().getITerms()
                         if other.isOutputSignal() and other.getInst().getMaster().getType() == "CORE"
                         and not other.getInst().getMaster().getName().startswith(("SDFH", "ICG")))
-touched = [inst for inst in block.getInsts() if inst.getName() not in free and not inst.getMaster().isFiller()
-           and not inst.isDoNotTouch()]
+# The base cells that new nets drive stay free too, since a buffer can go in front of a
+# load only if the load is not do-not-touch (RSZ-3006 on the 44-sink take net over trial
+# sp's base). Their own output nets stay marked, so only their inputs can change.
+loads = set()
+for inst in added:
+    for iterm in signal_iterms(inst):
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            loads.update(other.getInst().getName() for other in iterm.getNet().getITerms()
+                         if other.isInputSignal() and not other.getInst().getMaster().isBlock())
+touched = [inst for inst in block.getInsts() if inst.getName() not in free and inst.getName() not in loads
+           and not inst.getMaster().isFiller() and not inst.isDoNotTouch()]
 for inst in touched:
     inst.setDoNotTouch(True)
 touched_nets = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")
