@@ -179,6 +179,13 @@ def bound_net(kind, name):
         fail(str(error))
 
 
+# A copy that feeds only scan inputs and buffers is a hold-buffered scan hop, not a
+# logic net (trial sp's fix took one for valid_n[1], and check-spares failed it).
+def functional(net):
+    return any(iterm.isInputSignal() and iterm.getMTerm().getName() not in ("SI", "SE")
+               and not iterm.getInst().getMaster().getName().startswith("BUF") for iterm in net.getITerms())
+
+
 def buffered_copies(net):
     found = [net]
     for iterm in net.getITerms():
@@ -187,7 +194,7 @@ def buffered_copies(net):
                 and not inst.getName().startswith(SPARE_PREFIX):
             output = inst.findITerm("Y").getNet()
             if output is not None and output.getSigType() != "CLOCK":
-                found.extend(buffered_copies(output))
+                found.extend(copy for copy in buffered_copies(output) if functional(copy))
     return found
 
 

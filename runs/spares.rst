@@ -1,0 +1,143 @@
+Spare cells and the metal-only fix
+==================================
+
+These are the trials of release 1.1's flow on this machine (AMD EPYC, family
+25, model 1, 15 cores). None of them is a run of record: each ran in the
+development checkout's build folder, some stages by hand.
+
+Trial sp: the base with 54 clusters
+-----------------------------------
+
+``make BUILD_DIR=build/sp THREADS=6 final`` with the first form of
+``flow/spares.tcl`` (54 clusters, none in the rows above and below the macro
+columns), then sign-off of its final database with a copy of
+``signoff/qmv.toml`` that names build/sp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - record-5 (no spares)
+     - trial sp
+   * - setup at placement
+     - 37.4 ps
+     - 34.8 ps
+   * - hold buffers of the tree stage
+     - 8,813
+     - 9,398
+   * - global route: setup SS, hold FF, commit loop, worst slew
+     - 25.6, 13.1, 175.0 ps, 77%
+     - 26.5, 12.8, 175.1 ps, 79%
+   * - timing ECO: before, after
+     - -3.2 ps, +14.7 ps (one resize)
+     - +20.4 ps, +20.4 ps (one cell added, two nets routed in 1,140 s)
+   * - sign-off setup SS, hold FF
+     - +14.7 ps, +5.2 ps
+     - +20.7 ps, +7.6 ps
+   * - routed cells, cell area, utilisation
+     - 45,800, 6,372 um2, 58.2%
+     - 47,301, 6,489 um2, 58.8%
+   * - wire length, vias
+     - 364,415 um, 452,005
+     - 368,870 um, 458,198
+   * - power at TT, static IR drop
+     - 177.1 mW, 13.1 mV
+     - 177.3 mW, 13.1 mV
+   * - clk_core port skew at SS (limit 44.4 ps)
+     - 40.6 ps
+     - **50.3 ps**
+   * - sign-off
+     - PASS
+     - FAIL on ``clocks`` alone (27 passed; the record check had no row)
+
+The spares cost 1.2% of wire length, 1.8% of cell area (756 spares and 585
+more hold buffers) and 0.6 points of utilisation. Setup and hold came out
+better than in record-5, which we do not read as a gain from the spares: the
+run differs from record-5 at every stage from placement on.
+
+The port-skew miss was the second verdict FIFO's 64 output registers, behind
+one clock gate (``_52956_``). The tree builder fed that gate through two
+delay buffers more than the first FIFO's gate, and its registers arrived
+50.3 ps after the mean at SS. The tree stage then only delayed early port
+registers, so nothing could mend late ones.
+
+``make check-spares`` on the placed and routed databases passed every item
+but the reach: ``u_engine.cm_forward[14]`` and ``[15]``, in the rows under
+the second bank column, were 11.3 and 11.0 um from the nearest spare.
+
+Changes from trial sp
+---------------------
+
+- Each strip above and below a macro column that is tall enough gets one LVT
+  cluster (five more, 59 in all).
+- A clock gate whose port registers come more than 25 ps after the mean takes
+  its clock from further up its buffer chain, and single late port registers
+  on the free tree do the same. Run on trial sp's scan database (spc), the
+  gate moved from 42.8 to 14.0 ps after the mean, 33 registers moved, and the
+  latest port register went from 45.7 to 35.0 ps after the mean in the tree
+  stage's estimate.
+
+The second revision on trial sp
+-------------------------------
+
+``make merge-final MERGE_BASE_DIR=build/sp THREADS=8``. The first try stopped
+in the sizing step with RSZ-3006: repair_design wanted to buffer the 44-sink
+net that takes over ``cm_commit[0]``'s loads, and its base loads were marked
+do-not-touch. With the loads of new nets left free (their output nets still
+marked), the ECO ran through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold FF
+     - commit loop
+   * - base (extracted)
+     - 20.7 ps
+     - 7.6 ps
+     - 171.1 ps
+   * - placed, after sizing
+     - 39.1 ps through new cells
+     -
+     - 92.4 ps
+   * - routed (282 nets freed, 68 kept nets moved, 981 s)
+     - -16.7 ps
+     - 3.0 ps
+     - 68.3 ps
+   * - after 3 threshold swaps
+     - 11.3 ps
+     - 3.0 ps
+     - 68.3 ps
+
+130 cells were added (113 gates, the new flop and its scan-hop hold buffer,
+and the rest from slew repair), 12 removed and 3 swapped; no spare was taken
+(``make check-spares BUILD_DIR=build/qmv-merge`` passed every item but the
+reach, which failed as on the base).
+
+The third revision on it
+------------------------
+
+``make fix-final THREADS=8`` on that database. The first try ran the router
+on one thread, since ``eco_fix.py`` never set the thread count; it was
+stopped after 26 minutes and run again.
+
+- The patched synthesis differs from the start at two sinks, the data pins
+  of ``increment[28]`` and ``[29]``. 60 nets had under 10 ps of setup or
+  hold slack.
+- Cluster 28 in the central channel had the least wire to the bound nets and
+  the two registers (157 um), with no tight net within 3 um. Its AOI21 pair,
+  both inverters, NAND2x1, both NOR2 and XOR2x1 took the eight gates. The
+  edited database equalled the patched synthesis at all 15,967 sinks.
+- 18 nets were routed in 905 s (most of it the router's first pass over the
+  whole die), with no router mark. The router moved two kept nets, both with
+  over 50 ps of slack (``net16586`` 292.8 / 75.1 ps setup / hold before,
+  296.7 / 72.5 ps after; ``net2471`` 303.3 / 55.2 ps before, 302.9 / 55.5 ps
+  after).
+- Setup 11.2 ps, hold 3.0 ps, commit loop 68.3 ps, no cell added, removed,
+  moved or resized, 12 cells rewired (8 spares, the 2 old gates left with
+  open outputs, and the 2 registers). The ECO check passed.
+- Sign-off of ``qmv-fix``: ``frozen`` (base layers, pins, pin order, outline
+  and clock tree against ``qmv-merge``), ``equiv``, ``lvs``, ``slack`` and
+  the rest passed; ``clocks`` failed on the base's port skew, which the
+  third revision keeps with the clock tree.

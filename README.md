@@ -8,8 +8,9 @@ read-modify-write in a one-cycle commit loop, and returns a 64-bit verdict per
 descriptor. The egress scheduler asks it, per transmitted packet, whether the
 anti-amplification credit of an unvalidated path allows the send. The block is
 laid out flat in ASAP7 at 888 ps (1.125 GHz) at SS, 0.63 V, 100 C, with 14 SRAM
-macros. It comes in two revisions: the base `qmv`, and `qmv-merge`, which adds
-one rule by a functional ECO on the routed base.
+macros. It comes in three revisions: the base `qmv`, `qmv-merge`, which adds
+one rule by a functional ECO on the routed base, and `qmv-fix`, a metal-only
+fix on spare cells of `qmv-merge`.
 
 <img src="doc/images/qmv_routed.png" width="560" alt="routed layout of record-5">
 
@@ -19,6 +20,47 @@ wiring, the 14 SRAM macros and the clk_core and clk_ring trees traced from
 their ports. `doc/images/qmv_merge_routed.png` is the same picture of the
 second revision, `doc/images/qmv_merge_eco.png` shows its new cells, and
 `doc/images/qmv_units.png` record-1's placement coloured by unit.
+
+## Release 1.1, in progress
+
+Release 1.1 puts spare cells into the base, rebuilds `qmv-merge` on it, and
+makes one metal-only fix on `qmv-merge` as the third revision `qmv-fix`
+(*piccolo-QMV plan*, Spare cells and the third revision). This checkout holds
+the whole flow for it, and `make signoff` builds and signs off all three
+revisions. Release 1.1 has no run of record yet and no tag. The figures in
+the sections below this one are release 1.0.1's, without spares.
+
+- **Spares.** 59 fixed clusters of 13 gates and a tie (826 cells) are placed
+  before global placement (`flow/spares.tcl`), LVT in and beside the channels
+  that hold the commit units and RVT elsewhere, every input on the cluster's
+  tie and every output open. `make check-spares` lists them and fails on an
+  unused spare that drives a net or has an input off its tie, and on a commit
+  register more than 10 um from a spare.
+- **Second revision.** Its ECO script runs on the new base and takes no spare
+  (`check-spares` on its final database).
+- **Third revision.** `flow/eco_fix.py` puts the eight gates of
+  `eco/fix_delta.v` onto spares of one cluster of `qmv-merge`'s final
+  database, proves the result equal to the patched synthesis, and routes only
+  the nets whose pins changed. No cell is added, removed, moved or resized,
+  and sign-off's `[frozen]` table holds the base layers, pins, outline and
+  clock tree to `qmv-merge`.
+
+What the trials showed (`runs/spares.rst`; none of them is a run of record):
+
+| | trial sp (54 clusters) | record-5 (no spares) |
+|---|---|---|
+| base sign-off | FAIL on `clocks` alone: clk_core port skew 50.3 ps at SS against 44.4 ps | PASS |
+| base setup SS, hold FF | +20.7 ps, +7.6 ps | +14.7 ps, +5.2 ps |
+| routed cells, cell area, utilisation | 47,301, 6,489 um2, 58.8% | 45,800, 6,372 um2, 58.2% |
+| wire length | 368,870 um | 364,415 um |
+| `qmv-merge` on it, setup SS, hold FF | +11.3 ps, +3.0 ps | +9.7 ps, +0.5 ps |
+| `qmv-fix` on that, setup SS, hold FF | +11.2 ps, +3.0 ps; 0 cells changed, 8 spares and 4 other cells rewired | none |
+
+The port-skew miss came from the tree builder feeding one clock gate through
+two delay buffers too many. The tree stage now moves such a gate, and single
+late port registers, up their buffer chains toward the mean; trial sp2 (59
+clusters and that change) reached -19.9 to +24.0 ps of the mean in the tree
+stage's estimate. Trial sp2 is not finished in this checkout's records.
 
 ## Release 1.0.1
 
@@ -211,9 +253,9 @@ The patched bench passes all 12 runs. `+test=migration` ends with the
 old-address case (`+test=old_address`), which fails on the second revision's
 RTL (`make fix-bench-bad-input`). `make fix-revisions` compares the port
 traces of the second and third revisions, where every difference is a counter
-14 reply after other-address verdicts. The metal-only ECO on spare cells is
-not in this checkout yet, so the revision has no netlist or layout, and
-sign-off runs only its `lock`, `design` and `bench` checks.
+14 reply after other-address verdicts. The metal-only ECO (`make fix-eco`,
+`flow/eco_fix.py`) maps the change onto spare gates of `qmv-merge`'s final
+database, and `make fix-signoff` signs off the result (`signoff/qmv-fix.toml`).
 
 ## RTL freeze
 
