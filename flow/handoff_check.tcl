@@ -281,15 +281,20 @@ foreach corner $corners {
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
+# Spare cells' outputs, and those of gates that a metal fix left, have no net at all.
 set unloaded {}
+set open_outputs {}
 set missing {}
 foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
   set port [get_ports -quiet $name]
+  set pin [get_pins -quiet $name]
   if {[llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
     lappend unloaded $name
+  } elseif {[llength $pin] && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    lappend open_outputs $name
   } else {
     lappend missing $name
   }
@@ -297,7 +302,7 @@ foreach line [split $annotation \n] {
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   lappend failures "no parasitic annotation report"
 }
-lappend lines "SPEF on qmv.v: [llength $missing] drivers unannotated, [llength $unloaded] unloaded ports without a wire ([join $unloaded { }])"
+lappend lines "SPEF on qmv.v: [llength $missing] drivers unannotated, [llength $unloaded] unloaded ports without a wire ([join $unloaded { }]), [llength $open_outputs] open cell outputs"
 if {[llength $missing]} {
   lappend failures "[llength $missing] drivers without parasitics, first [lindex $missing 0]"
 }
