@@ -3,8 +3,8 @@
 # that the placer works round them. Every spare and its tie are dont_touch: repair_tie_fanout
 # would otherwise give each tied input a tie of its own, and timing repair would size them.
 # The interior channels between macro columns hold the commit units, so their clusters are
-# closer together (every point within SPARE_COMMIT_REACH of a cluster) and take the low
-# threshold. The outer bands get a grid of SPARE_PITCH.
+# closer together (every point within spare_commit_reach of a cluster) and take the low
+# threshold. The outer bands get a grid of spare_pitch.
 
 set spare_pitch 20.0
 set spare_commit_reach 10.0

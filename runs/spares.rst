@@ -141,3 +141,15 @@ stopped after 26 minutes and run again.
   and clock tree against ``qmv-merge``), ``equiv``, ``lvs``, ``slack`` and
   the rest passed; ``clocks`` failed on the base's port skew, which the
   third revision keeps with the clock tree.
+- ``make handoff-revision BUILD_DIR=build/qmv-fix`` first failed its check
+  with 696 drivers without parasitics: the outputs of the free spares and of
+  the two opened gates, which have no net. The check now counts them as open
+  cell outputs, and passed.
+- Own checks of the third revision on this trial: ``fix-revisions``,
+  ``fix-bench-bad-input``, four-state, the commit loop (68.3 ps at SS), scan
+  shift (8 chains) and ``check-macros`` passed. ``check-layout`` failed
+  beyond the listed bounds, with the base's tree: clk_core insertion 381.9 ps
+  (bound 370 ps) and commit-register skew 71.3 ps (bound 51 ps).
+  ``check-spares`` failed on the reach, as on the base, and on the scan-only
+  copy that the ECO took for ``valid_n[1]``; the ECO no longer takes such
+  copies (edit stage rerun as fixtest3).
