@@ -349,12 +349,16 @@ odb.write_db(db, OUTPUT)
 
 # TIMING AFTER
 (setup, hold, loop), antennas, slacks_after = measured("after", measure("after", OUTPUT))
-log(f"{len(moved)} kept nets changed by the router")
-for name in moved:
-    before = slacks_before.get(name)
-    after = slacks_after.get(name)
-    shown = [f"{value[0]:.1f} / {value[1]:.1f}" if value else "-" for value in (before, after)]
-    log(f"moved {name}: setup / hold slack {shown[0]} ps before, {shown[1]} ps after")
+# Kept nets whose pins changed were routed again whole, so they are listed with the
+# nets that the router moved.
+rerouted = sorted(name for name in free if name in slacks_before)
+log(f"{len(moved)} kept nets changed by the router, {len(rerouted)} kept nets routed again for new pins")
+for label, names in (("moved", moved), ("rerouted", rerouted)):
+    for name in names:
+        before = slacks_before.get(name)
+        after = slacks_after.get(name)
+        shown = [f"{value[0]:.1f} / {value[1]:.1f}" if value else "-" for value in (before, after)]
+        log(f"{label} {name}: setup / hold slack {shown[0]} ps before, {shown[1]} ps after")
 
 # CHECKS
 final_side = eco_netlist.Signatures(eco_netlist.netlist_from_block(block), cells, seed=2)

@@ -153,3 +153,34 @@ stopped after 26 minutes and run again.
   ``check-spares`` failed on the reach, as on the base, and on the scan-only
   copy that the ECO took for ``valid_n[1]``; the ECO no longer takes such
   copies (edit stage rerun as fixtest3).
+- The kept nets that gained pins were routed again whole, and the run listed
+  only the two that the router moved. Their slacks, setup / hold in ps, read
+  from that run's two timing sessions (the ECO now lists them too):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - net (bound input)
+       - before
+       - after
+     * - ``_07843_`` (other_n[1])
+       - 623.6 / 30.3
+       - 517.5 / 55.0
+     * - ``_08003_`` (untracked_n[0])
+       - 592.8 / 18.3
+       - 597.0 / 26.2
+     * - ``_08004_`` (other_n[0])
+       - 661.8 / 23.8
+       - 565.4 / 50.8
+     * - ``_08065_`` (untracked_n[1])
+       - 581.7 / 15.2
+       - 590.9 / 19.7
+     * - ``net10532`` (valid_n[1], the scan-only copy)
+       - 657.8 / 23.1
+       - 529.0 / 25.0
+     * - ``net2398`` (reset_n)
+       - 323.5 / 179.5
+       - 310.6 / 183.1
+     * - ``net2472`` (valid_n[0])
+       - 257.0 / 55.3
+       - 252.5 / 60.3
