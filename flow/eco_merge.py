@@ -582,15 +582,16 @@ for inst in added:
             free.update(other.getInst().getName() for other in iterm.getNet().getITerms()
                         if other.isOutputSignal() and other.getInst().getMaster().getType() == "CORE"
                         and not other.getInst().getMaster().getName().startswith(("SDFH", "ICG")))
-# The base cells that new nets drive stay free too, since a buffer can go in front of a
+# Every load on a net of a free cell stays free too, since a buffer can go in front of a
 # load only if the load is not do-not-touch (RSZ-3006 on the 44-sink take net over trial
-# sp's base). Their own output nets stay marked, so only their inputs can change.
+# sp's base, and on a bound input net over trial sp2's). Their own output nets stay
+# marked, so only their inputs can change.
 loads = set()
-for inst in added:
-    for iterm in signal_iterms(inst):
-        if iterm.isOutputSignal() and iterm.getNet() is not None:
+for name in free:
+    for iterm in signal_iterms(block.findInst(name)):
+        if iterm.getNet() is not None:
             loads.update(other.getInst().getName() for other in iterm.getNet().getITerms()
-                         if other.isInputSignal() and not other.getInst().getMaster().isBlock())
+                          if other.isInputSignal() and not other.getInst().getMaster().isBlock())
 touched = [inst for inst in block.getInsts() if inst.getName() not in free and inst.getName() not in loads
            and not inst.getMaster().isFiller() and not inst.isDoNotTouch()]
 for inst in touched:

@@ -374,6 +374,39 @@ reports it.
      - 0
      -
      -
+   * - sp
+     - 10
+     - the base with 54 spare clusters, THREADS=6, in the development build: sign-off failed ``clocks`` alone (clk_core port skew 50.3 ps at SS against 44.4 ps)
+     - 47,301
+     - 20.7
+     - 0
+     - 7.6
+     - 171.1
+     - 0
+     - 0
+     - 12,107
+   * - sp qmv-merge
+     - 10
+     - the second revision on trial sp: every sign-off check passed but ``clocks`` (the base's port skew) and ``record`` (no row)
+     -
+     - 11.3
+     - 0
+     - 3.0
+     - 68.3
+     - 0
+     - 0
+     -
+   * - sp qmv-fix
+     - 10
+     - the metal-only fix on that: 8 spares, 0 cells changed; every sign-off check passed, ``frozen`` with ``base_layers`` included, but ``clocks`` and ``record``, as for its start
+     -
+     - 11.2
+     - 0
+     - 3.0
+     - 68.3
+     - 0
+     - 0
+     -
 
 Records of the runs that decided something:
 
@@ -393,3 +426,5 @@ Records of the runs that decided something:
 - ``long_mutants.rst``: mutants 10 and 96, which need long counts.
 - ``fix_function.rst``: the third revision's counter change, its test on
   the second and third revisions, and their trace comparison.
+- ``spares.rst``: the spare-cell trials of release 1.1, the second revision on
+  them and the metal-only fix.
