@@ -184,3 +184,68 @@ stopped after 26 minutes and run again.
      * - ``net2472`` (valid_n[0])
        - 257.0 / 55.3
        - 252.5 / 60.3
+
+Trial sp2: 59 clusters and late port registers pulled in
+--------------------------------------------------------
+
+``make BUILD_DIR=build/sp2 THREADS=8 final`` with the five strip clusters and
+the tree stage's handling of late port registers, then sign-off with a copy
+of ``signoff/qmv.toml`` that names build/sp2.
+
+- The tree stage moved the clock inputs of two clock gates (10 port registers
+  each, 27.9 and 28.0 ps after the mean) and pulled single late registers up
+  their chains. Its estimate put the clk_core port registers from -19.9 to
+  +24.0 ps of the mean at SS, against -20.0 to +45.7 ps in trial sp.
+- Global route: setup 25.8 ps, hold 11.9 ps at FF, commit loop 175.3 ps,
+  worst slew 77% of the limit, no overflow. Detailed route 2,678 s, no router
+  violation. The timing ECO found nothing to mend (setup 8.8 ps, hold
+  3.4 ps) and kept the routed database.
+- Sign-off: 28 checks passed, ``clocks`` among them with a port skew of
+  31.8 ps; only ``record`` failed, since ``runs/signoff.csv`` has no row for
+  the copy's name.
+- ``make check-spares``: PASS, 0 faults; the farthest commit register is
+  8.8 um from a spare. ``check-layout``: clk_core insertion 358.0 ps (the plan's
+  300 ps missed, within the listed 370 ps), commit-register skew 29.3 ps,
+  which meets the 30 ps of the loop budget. ``make commit-loop``: 152.5 ps at
+  SS, which meets the 150 ps reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - record-5 (no spares)
+     - trial sp
+     - trial sp2
+   * - setup SS, hold FF (extracted)
+     - +14.7, +5.2 ps
+     - +20.7, +7.6 ps
+     - +8.8, +3.4 ps
+   * - clk_core port skew at SS (limit 44.4 ps)
+     - 40.6 ps
+     - 50.3 ps
+     - 31.8 ps
+   * - commit loop at SS (reserve 150 ps)
+     - 148.6 ps
+     - 171.1 ps
+     - 152.5 ps
+   * - routed cells, cell area, utilisation
+     - 45,800, 6,372 um2, 58.2%
+     - 47,301, 6,489 um2, 58.8%
+     - 47,049, 6,474 um2, 58.7%
+   * - hold buffers of the tree stage
+     - 8,813
+     - 9,398
+     - 8,266
+   * - wire length
+     - 364,415 um
+     - 368,870 um
+     - 372,825 um
+   * - power at TT, static IR drop
+     - 177.1 mW, 13.1 mV
+     - 177.3 mW, 13.1 mV
+     - 177.6 mW, 13.1 mV
+
+Against release 1.0.1, the spares of trial sp2 cost 2.3% of wire length,
+1.6% of cell area, 0.5 points of utilisation and 0.5 mW, and its setup and
+hold margins at sign-off are 5.9 and 1.8 ps smaller. Each trial differs from
+record-5 from placement on, so these are one run's figures, not a spread.
