@@ -275,10 +275,12 @@ workload's trace still matches the committed reference cycle for cycle.
 - **One CPU model.** Both runs of record of release 1.0.1 reported the same
   CPU model (AMD EPYC, family 25, model 1), so the release shows no run on
   another kind of machine.
-- The commit loop keeps 148.6 ps at SS against its 150 ps reserve
-  (`own:commit_loop`, listed down to 145 ps). Global routing estimated
-  175.0 ps; the commit registers' arrivals spread over 45.9 ps once the tree
-  is routed.
+- In release 1.0.1 the commit loop keeps 148.6 ps at SS against its 150 ps
+  reserve, a miss that release 1.0.1's `signoff/pending` lists down to 145 ps.
+  Global routing estimated 175.0 ps; the commit registers' arrivals spread
+  over 45.9 ps once the tree is routed. Trial sp2 of release 1.1 keeps
+  152.5 ps, with a spread of 29.3 ps, so this checkout no longer lists it. A
+  run of record of release 1.1 that falls below 150 ps fails its own check.
 - clk_core insertion delay is 356.2 ps against the plan's 300 ps, and the
   commit registers spread over 45.9 ps against the 30 ps of the loop budget
   (`own:layout`; 364.4 and 45.9 ps in the second revision, `own:merge_layout`,
