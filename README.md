@@ -58,6 +58,16 @@ What the trials showed (`runs/spares.rst`; none of them is a run of record):
 | `qmv-merge` on it, setup SS, hold FF | +9.7 ps, +0.5 ps | +11.3 ps, +3.0 ps | see `runs/spares.rst` |
 | `qmv-fix` on that | none | +11.2 ps, +3.0 ps; 0 cells changed | see `runs/spares.rst` |
 
+<img src="doc/images/qmv_fix_eco.png" width="560" alt="metal-only fix of trial sp">
+
+The picture is the third revision's change on trial sp (`make eco-picture
+ECO_PICTURE_ODB=build/qmv-fix/8_final.odb
+ECO_PICTURE_BASE_ODB=build/qmv-merge/8_final.odb`): the eight spares taken
+into use in cluster 28 (red), the two gates left with open outputs, the two
+registers whose data pin moved, the new nets and the kept nets routed again,
+over the placement with every spare cluster marked. It is a trial's picture,
+not a run of record's.
+
 Trial sp's port-skew miss came from the tree builder feeding one clock gate
 through two delay buffers too many. The tree stage now moves such a gate, and
 single late port registers, up their buffer chains toward the mean. On trial
