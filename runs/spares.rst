@@ -249,3 +249,18 @@ Against release 1.0.1, the spares of trial sp2 cost 2.3% of wire length,
 1.6% of cell area, 0.5 points of utilisation and 0.5 mW, and its setup and
 hold margins at sign-off are 5.9 and 1.8 ps smaller. Each trial differs from
 record-5 from placement on, so these are one run's figures, not a spread.
+
+The third revision on trial sp, again
+-------------------------------------
+
+With the ECO taking no scan-only copy and listing the nets that it routes
+again, ``make fix-final THREADS=8`` ran once more on trial sp's second
+revision. It took ``net2471`` for ``valid_n[1]`` and otherwise the same
+cluster, gates and inputs. 18 nets were routed in 838 s with no router mark;
+setup 11.2 ps, hold 2.9 ps, commit loop 67.9 ps; no cell changed; the ECO
+check passed. The router moved one kept net (``net16586``, 292.8 / 75.1 ps
+setup / hold before, 296.7 / 72.4 ps after), and the run listed the ten kept
+nets routed again for new pins, the worst change being ``_07843_`` (623.6 to
+517.0 ps of setup). ``make check-spares`` with its list of used spares then
+passed every item but the reach, which fails on trial sp's 54 clusters as on
+its base. Its sign-off was not run again.
