@@ -264,3 +264,44 @@ nets routed again for new pins, the worst change being ``_07843_`` (623.6 to
 517.0 ps of setup). ``make check-spares`` with its list of used spares then
 passed every item but the reach, which fails on trial sp's 54 clusters as on
 its base. Its sign-off was not run again.
+
+The second revision on trial sp2
+--------------------------------
+
+``make merge-final MERGE_BASE_DIR=build/sp2 THREADS=8``. The first try
+stopped on RSZ-3006 again, now on a bound input net (``u_engine.rd_len3[10]``)
+whose base register load was do-not-touch; with every load on a net of a free
+cell left free, the ECO ran through in 1,137 s. Sign-off with a copy of
+``signoff/qmv-merge.toml`` whose ``[frozen]`` start is trial sp2's base: 29
+checks passed, ``frozen``, ``clocks`` (port skew 33.5 ps) and the goals
+among them; only ``record`` failed, for want of a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold FF
+     - commit loop
+   * - base (extracted)
+     - 8.8 ps
+     - 3.4 ps
+     - 152.5 ps
+   * - placed, after sizing
+     - 30.8 ps through new cells
+     -
+     - 96.9 ps
+   * - routed (278 nets freed, 36 kept nets moved, 862 s), no swap needed
+     - 7.6 ps
+     - 0.3 ps
+     - 77.5 ps
+   * - sign-off
+     - 7.8 ps
+     - 0.28 ps
+     -
+
+The patch has 122 gates and 1 flop, 123 cells added, 2 moved, 4 resized and
+13 removed. Its worst hold path at FF is a scan hop of the first verdict FIFO
+(``storage[3][0]`` to ``read_index[2]``/SI) with 0.28 ps; the base kept
+3.4 ps. We have not traced why that hop lost hold in the ECO, and nothing in
+the flow keeps a hold margin on hops that the ECO does not touch.

@@ -55,7 +55,7 @@ What the trials showed (`runs/spares.rst`; none of them is a run of record):
 | clk_core insertion, commit-register skew | 356.2 ps, 45.9 ps | 381.9 ps, 71.3 ps | 358.0 ps, 29.3 ps |
 | routed cells, cell area, utilisation | 45,800, 6,372 um2, 58.2% | 47,301, 6,489 um2, 58.8% | 47,049, 6,474 um2, 58.7% |
 | wire length | 364,415 um | 368,870 um | 372,825 um |
-| `qmv-merge` on it, setup SS, hold FF | +9.7 ps, +0.5 ps | +11.3 ps, +3.0 ps | see `runs/spares.rst` |
+| `qmv-merge` on it, setup SS, hold FF | +9.7 ps, +0.5 ps | +11.3 ps, +3.0 ps | +7.8 ps, +0.28 ps; every sign-off check passed but `record` |
 | `qmv-fix` on that | none | +11.2 ps, +3.0 ps; 0 cells changed | see `runs/spares.rst` |
 
 <img src="doc/images/qmv_fix_eco.png" width="560" alt="metal-only fix of trial sp">
