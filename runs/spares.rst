@@ -305,3 +305,27 @@ The patch has 122 gates and 1 flop, 123 cells added, 2 moved, 4 resized and
 (``storage[3][0]`` to ``read_index[2]``/SI) with 0.28 ps; the base kept
 3.4 ps. We have not traced why that hop lost hold in the ECO, and nothing in
 the flow keeps a hold margin on hops that the ECO does not touch.
+
+The third revision on trial sp2's second revision
+-------------------------------------------------
+
+``make fix-final THREADS=8`` on the database above. The ECO chose cluster 28
+again (166.9 um of wire, no tight net within 3 um), took the functional
+copies ``net2500`` and ``net2501`` for the two valid inputs, proved all 15,967
+sinks equal, and routed 18 nets in 1,046 s with no router mark and no kept net
+moved. The ten kept nets routed again for new pins kept their slack (the
+worst change: ``_08004_`` from 647.1 to 507.8 ps of setup). The ECO's own
+timing gave setup 7.6 ps and hold -0.1 ps at FF, and the ECO check stopped
+the flow, as it should:
+
+.. code-block:: text
+
+   fast setup   141.0 ps, hold    -0.1 ps
+   eco check: FAIL, hold at fast
+
+The failing path is the scan hop that the second revision left with 0.28 ps,
+``u_engine.verdicts[0].fifo.storage[3][0]`` to ``read_index[2]``/SI. The fix
+touches no cell or net of that hop, so the 0.4 ps came from coupling to the
+new wires. A metal-only revision cannot mend hold, so the margin has to come
+from the revisions before it: the base kept 3.4 ps of hold at FF on trial
+sp2 and the second revision 0.28 ps. This third revision was not signed off.

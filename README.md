@@ -56,7 +56,7 @@ What the trials showed (`runs/spares.rst`; none of them is a run of record):
 | routed cells, cell area, utilisation | 45,800, 6,372 um2, 58.2% | 47,301, 6,489 um2, 58.8% | 47,049, 6,474 um2, 58.7% |
 | wire length | 364,415 um | 368,870 um | 372,825 um |
 | `qmv-merge` on it, setup SS, hold FF | +9.7 ps, +0.5 ps | +11.3 ps, +3.0 ps | +7.8 ps, +0.28 ps; every sign-off check passed but `record` |
-| `qmv-fix` on that | none | +11.2 ps, +3.0 ps; 0 cells changed | see `runs/spares.rst` |
+| `qmv-fix` on that | none | +11.2 ps, +3.0 ps; 0 cells changed | **stopped by its ECO check**: hold -0.1 ps at FF on the scan hop that `qmv-merge` left at +0.28 ps |
 
 <img src="doc/images/qmv_fix_eco.png" width="560" alt="metal-only fix of trial sp">
 
@@ -75,6 +75,13 @@ sp the second and third revisions passed every sign-off check but the
 inherited `clocks` miss and `record`, `frozen` with `base_layers` included.
 Trial sp2 meets the commit-loop reserve, so its listed miss is gone from
 `signoff/pending`; the insertion delay stays listed.
+
+**Open in release 1.1.** On trial sp2 the third revision does not close:
+its route cost 0.4 ps of hold, by coupling, on a scan hop to which the second
+revision had left 0.28 ps, and its ECO check stopped the flow. A metal-only
+fix cannot add a hold buffer, so the base and the second revision need more
+hold margin on paths that later revisions do not touch. Until that is done and
+two runs of record pass, no revision of release 1.1 is signed off.
 
 ## Release 1.0.1
 
