@@ -26,8 +26,8 @@ second revision, `doc/images/qmv_merge_eco.png` shows its new cells, and
 Release 1.1 puts spare cells into the base, rebuilds `qmv-merge` on it, and
 makes one metal-only fix on `qmv-merge` as the third revision `qmv-fix`
 (*piccolo-QMV plan*, Spare cells and the third revision). This checkout holds
-the whole flow for it, and `make signoff` builds and signs off all three
-revisions. Release 1.1 has no run of record yet and no tag. The figures in
+the whole flow for it, and `make signoff` builds all three revisions and runs
+sign-off and the own checks on each. Release 1.1 has no run of record yet and no tag. The figures in
 the sections below this one are release 1.0.1's, without spares.
 
 - **Spares.** 59 fixed clusters of 13 gates and a tie (826 cells) are placed
