@@ -9,14 +9,17 @@ wire against all of them, corner-to-corner spacing included. With wires in the
 database, the router works in its incremental mode: its first three iterations route
 only the nets without wires, and later ones rip up only around the marks that remain.
 
-The clock tree's nets carry non-default rules (double spacing). Read back from the
-database, their wires break that spacing at the cells' pins, where the router placed
-its pin-access vias with the default rules: the unedited base read back gave 558 marks
-(M1 and M2 metal spacing, every one on a net with such a rule) in the router's first
-iteration, and the router could not clear them in its second. A net that keeps its
-wires therefore loses its rule for the route and takes it back afterwards; a net that
-is routed again keeps its rule. New wires next to a kept clock net are thus held to the
-kit's spacing, not to the tree's doubled spacing.
+The clock tree's trunk nets carry non-default rules (double spacing). Read back from
+the database, their wires break that spacing at the cells' pins, where the router
+placed its pin-access vias with the default rules: the unedited base read back gave 558
+marks in the router's first iteration, every one a metal spacing mark on M1 or M2 on a
+net with such a rule, and the router could not clear them in its second. For the route,
+each rule therefore takes the kit's spacing on M1 and M2, and takes its own back
+afterwards; on M3 and above it keeps the doubled spacing, so that new wires keep their
+distance from kept clock wires there. An earlier version took the rule off every kept
+net instead: on trial sp2, the second revision's new wires then ran beside the clock
+trunk (up to 1.9 fF of coupling on one trunk net) and took 3.2 ps of fast-corner hold
+from a scan hop whose capture clock they delayed.
 """
 import os
 import re
@@ -25,23 +28,27 @@ import time
 import odb
 
 
-def drop_rules(block, free):
-    """Take the non-default rule off every net outside free and return the rules by net
-    name."""
-    rules = {}
-    for net in block.getNets():
-        rule = net.getNonDefaultRule()
-        if rule is not None and net.getName() not in free:
-            rules[net.getName()] = rule
-            net.setNonDefaultRule(None)
-    return rules
+# The layers where the rules' doubled spacing meets the pin-access vias.
+RELAXED_LAYERS = ("M1", "M2")
 
 
-def restore_rules(block, rules):
-    for name, rule in rules.items():
-        net = block.findNet(name)
-        if net is not None:
-            net.setNonDefaultRule(rule)
+def relax_rules(block):
+    """Give every non-default rule the kit's spacing on RELAXED_LAYERS and return what
+    to restore: (layer rule, its own spacing) pairs."""
+    saved = []
+    for rule in block.getNonDefaultRules():
+        for name in RELAXED_LAYERS:
+            layer = block.getDataBase().getTech().findLayer(name)
+            layer_rule = rule.getLayerRule(layer)
+            if layer_rule is not None and layer_rule.getSpacing() != layer.getSpacing():
+                saved.append((layer_rule, layer_rule.getSpacing()))
+                layer_rule.setSpacing(layer.getSpacing())
+    return saved
+
+
+def restore_rules(saved):
+    for layer_rule, spacing in saved:
+        layer_rule.setSpacing(spacing)
 
 
 def count_marks(report):
@@ -88,10 +95,12 @@ def route(design, block, free, report, iterations, log, attempts=3):
     limit = "" if iterations is None else f"-droute_end_iter {iterations} "
     before = fingerprints(block)
     for attempt in range(1, attempts + 1):
-        rules = drop_rules(block, free)
+        saved = relax_rules(block)
         kept = sum(1 for net in block.getNets() if net.getWire() is not None and not net.isSpecial())
+        ruled = sum(1 for net in block.getNets() if net.getNonDefaultRule() is not None)
         log(f"route {attempt}: {len(free)} nets to route, {kept} routed nets kept as signal nets, "
-            f"{len(rules)} kept nets without their non-default rule for the route")
+            f"{ruled} nets keep their non-default rule, {len(saved)} layer rules at the kit's "
+            f"spacing on {' and '.join(RELAXED_LAYERS)} for the route")
 
         # The access points that the base's route stored are dropped, and the router finds
         # them again. With new cells, its writer followed stale ones into a crash (signal
@@ -104,7 +113,7 @@ def route(design, block, free, report, iterations, log, attempts=3):
             "utl::teeStringBegin; set route_failed [catch {detailed_route "
             f"-output_drc {report} {limit}-verbose 1}} route_message]; "
             "set route_log [utl::teeStringEnd]; set route_failed")
-        restore_rules(block, rules)
+        restore_rules(saved)
         if failed == "0":
             after = fingerprints(block)
             moved = sorted(name for name, value in before.items() if name not in free and after.get(name) != value)
