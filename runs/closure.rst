@@ -544,6 +544,12 @@ again keeps its rule. New wires beside a kept clock net are therefore held to
 the kit's spacing, not to the tree's doubled spacing. This is listed as a
 weakness in the README.
 
+This rule handling was changed later: the rules now take the kit's spacing on
+M1 and M2 only, for the route, and keep the doubled spacing on M3 and above,
+after the second revision's new wires were found beside the clock trunk on
+trial sp2 (``runs/spares.rst``, Why the second revision took hold from the
+scan hop).
+
 Attempt 1: the incremental route as OpenROAD intends it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -329,3 +329,104 @@ touches no cell or net of that hop, so the 0.4 ps came from coupling to the
 new wires. A metal-only revision cannot mend hold, so the margin has to come
 from the revisions before it: the base kept 3.4 ps of hold at FF on trial
 sp2 and the second revision 0.28 ps. This third revision was not signed off.
+
+Why the second revision took hold from the scan hop
+---------------------------------------------------
+
+A probe (``openroad``, the ECO's own extraction and ``constraints/func.sdc``,
+read-only) timed trial sp2's base and its second revision at FF and listed
+every endpoint with under 12 ps of hold. The second revision took about 3 ps
+from a whole group of scan hops in the engine that its ECO does not touch
+(``read_index[2]``/SI 3.45 to 0.28 ps, ``tx_priority.age[3]``/SI 5.78 to
+1.94 ps, ``cm_forward[48]``/SI 4.98 to 2.18 ps); data-pin paths such as
+``tx_rq_length[5]``/D kept theirs (3.56 and 3.50 ps). Endpoints under 8 ps:
+13 in the base, 26 in the second revision.
+
+On the worst hop, launch and capture share no buffer below the port. The
+launch clock arrived 2.8 ps later than in the base and the capture clock
+6.0 ps later, all of it in the clock trunk: the port net and the four delay
+buffers and root buffer of the ungated registers' tree each carried more
+capacitance. The coupling capacitance in the two extractions, net by net,
+names the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk net
+     - total, base
+     - total, second revision
+     - largest new neighbour (coupling)
+   * - ``clk_core``
+     - 11.6 fF
+     - 12.8 fF
+     - ``u_control.core_reset_q`` (1.37 fF)
+   * - ``clknet_0_clk_core_regs``
+     - 10.0 fF
+     - 12.1 fF
+     - ``u_engine.rd_len3[12]`` (1.10 fF)
+   * - ``delaynet_31_clk_core``
+     - 2.45 fF
+     - 3.18 fF
+     - ``u_control.core_reset_q`` (1.39 fF)
+   * - ``delaynet_32_clk_core``
+     - 2.53 fF
+     - 3.60 fF
+     - ``_04756_`` (1.86 fF)
+
+Every one of these neighbours is a net that the ECO routed again. The trunk
+nets themselves kept their wires. The ECO route (``flow/eco_route.py``) had
+taken the tree's non-default rule (double spacing) off every kept net for the
+route, so new wires could run on the next track beside the trunk. The rule
+came off because the base's own pin-access vias break the doubled spacing on
+M1 and M2 (558 router marks on the unedited base, all on those two layers;
+``runs/closure.rst``). The trunk runs on M4 to M7.
+
+The change: every rule takes the kit's spacing on M1 and M2 for the route and
+its own spacing back afterwards; on M3 and above it keeps the doubled spacing,
+and no net loses its rule.
+
+``make merge-final MERGE_BASE_DIR=build/sp2 THREADS=8`` with the change, on
+the same base and delta:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the change
+     - with the change
+   * - router marks, iteration 0 / 1 / 2 / last
+     - not kept
+     - 1,597 / 65 / 48 / 0
+   * - detailed route
+     - 862 s
+     - 1,768 s
+   * - kept nets changed by the router
+     - 36
+     - 30
+   * - setup SS, hold FF (ECO check, extracted)
+     - 7.6 ps, 0.3 ps
+     - 8.0 ps, 3.2 ps
+   * - commit loop
+     - 77.5 ps
+     - 80.2 ps
+
+The same 123 cells were added, 13 removed and 4 moved or resized. The route
+took twice as long, and the second revision kept 3.2 of the base's 3.4 ps of
+hold.
+
+``make fix-final THREADS=8`` on that second revision, with the same change:
+the ECO chose cluster 28 again (166.9 um of wire, no tight net within 3 um),
+proved all 15,967 sinks equal, and routed its 18 nets with 0 router marks in
+1,900 s (87 marks after iteration 0, 0 after iteration 1, each iteration over
+the whole die). The router changed no kept net; the ten kept nets routed
+again for new pins lost at most 145.5 ps of setup (``_08004_``, 648.7 to
+503.2 ps) and none came near 10 ps. No cell was added, removed, moved or
+resized, and twelve were rewired: eight spares, the two registers whose data
+pin moved and the two old drivers, whose outputs are left open. The ECO check
+passed:
+
+.. code-block:: text
+
+   slow setup     8.0 ps, hold    16.3 ps
+   fast setup   141.3 ps, hold     3.2 ps
+   eco check: PASS

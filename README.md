@@ -327,12 +327,15 @@ workload's trace still matches the committed reference cycle for cycle.
   opens. Bit 22 of the epoch counter is now caught by the ring run, which
   grows to 4.2 million cycles for it: about 25 s on the RTL and up to 330 s
   in each gate-level repeat (*piccolo-QMV plan*, Mutants).
-- The ECO route takes the clock tree's non-default rules (double spacing) off
-  every net that keeps its wires, for the route only: read back from the
-  database, the base's own clock wiring breaks them at the pins' access vias
-  (558 router marks on the unedited base). New wires beside a kept clock net
-  are therefore held to the kit's spacing, not to the doubled one. Sign-off's
-  routing check holds such nets to the kit's spacing as well.
+- For the ECO route, the clock tree's non-default rules (double spacing) take
+  the kit's spacing on M1 and M2, where the base's own pin-access vias break
+  the doubled spacing (558 router marks on the unedited base), and keep the
+  doubled spacing on M3 and above, where the trunk runs. New wires beside a
+  kept clock net's pins are therefore held to the kit's spacing on M1 and M2
+  only. Sign-off's routing check holds all nets to the kit's spacing. Until
+  4e9792e the rules came off every kept net entirely, and on trial sp2 the
+  second revision's new wires ran beside the clock trunk and took 3.2 ps of
+  hold from a scan hop (`runs/spares.rst`).
 - Each ECO route that frees a net passes over the whole die in its first
   iteration (about 6 to 13 minutes at 8 threads), however small the change.
 - The base's timing ECO changed no net in record-5 (one same-pin resize).
