@@ -407,6 +407,28 @@ reports it.
      - 0
      - 0
      -
+   * - sp2t qmv-merge
+     - 10
+     - the second revision on trial sp2 with the ECO route keeping the clock trunk's doubled spacing on M3 and above, in the development build: every sign-off check passed but ``record`` (no row)
+     -
+     - 8.3
+     - 0
+     - 3.2
+     - 80.2
+     - 0
+     - 0
+     -
+   * - sp2t qmv-fix
+     - 10
+     - the metal-only fix on that: 8 spares of cluster 28, 0 cells changed; every sign-off check passed, ``frozen`` with ``base_layers`` included, but ``record`` (no row)
+     -
+     - 9.0
+     - 0
+     - 3.2
+     - 80.4
+     - 0
+     - 0
+     -
 
 Records of the runs that decided something:
 

@@ -430,3 +430,35 @@ passed:
    slow setup     8.0 ps, hold    16.3 ps
    fast setup   141.3 ps, hold     3.2 ps
    eco check: PASS
+
+Sign-off of both, each in its own folder (``signoff run`` with a copy of
+``signoff/qmv-merge.toml`` whose ``[frozen]`` start is trial sp2's base, and
+``signoff run signoff/qmv-fix.toml``), passed 29 checks each and failed only
+``record``, for want of a row: ``frozen`` (with ``base_layers`` for the
+third revision), ``equiv``, ``lvs``, ``drc``, ``routing``, ``slack``, the
+bench, mutants and goals among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, extracted)
+     - ``qmv-merge`` (sp2t)
+     - ``qmv-fix`` (sp2t)
+   * - setup SS, hold FF
+     - +8.3 ps, +3.2 ps
+     - +9.0 ps, +3.2 ps
+   * - cells added, removed, resized, moved
+     - 123, 13, 4, 2
+     - 0, 0, 0, 0
+   * - patch goals
+     - 122 gates, 1 flop, 125 cells
+     - ``fix_cells_changed`` 0
+   * - wire length
+     - 377,644 um
+     - 377,800 um
+   * - port skew
+     - 32.4 ps
+     - 32.8 ps
+   * - static IR drop
+     - 13.1 mV
+     - 13.1 mV
