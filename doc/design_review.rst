@@ -378,8 +378,12 @@ of the current epoch was to be forwarded unchanged instead of opening PENDING
      - high
      - The cluster is chosen, and its nets routed, away from nets with under
        10 ps of slack, and the run lists each kept net that the router moved
-       with its slack before and after.
-     - Sign-off of ``qmv-fix`` (timing) and that list in the ECO's report
+       with its slack before and after. Hold cannot be mended either, so the
+       ECO route of every revision keeps the clock trunk's doubled spacing on
+       M3 and above (on trial sp2, new wires beside the trunk had taken the
+       second revision's hold to 0.28 ps and the fix's to -0.1 ps).
+     - Sign-off of ``qmv-fix`` (timing) and that list in the ECO's report;
+       trial sp2t in ``runs/spares.rst`` for the hold
    * - 31
      - The placement stage runs ``repair_tie_fanout`` after global placement.
        It skips dont_touch cells but not fixed ones, so each cluster's tie

@@ -1195,3 +1195,9 @@ spare gates in the base, so the base flow places them.
   within 3 um of it counted as 20 um more, and the run lists every kept net
   that the router moved with its slack before and after. Setup can be mended
   only by the choice of cluster and the route's layers.
+- **Hold.** A metal-only revision cannot add a hold buffer, so it lives on
+  the hold margin that the revisions before it leave. The ECO route therefore
+  keeps the clock trunk's doubled spacing on M3 and above for every revision:
+  new wires beside the trunk add coupling to it and delay whole branches of
+  the tree, which takes hold from scan hops that the ECO never touches (trial
+  sp2, ``runs/spares.rst``).
