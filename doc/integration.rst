@@ -171,14 +171,15 @@ hand-off gives each chain's length, order and inversion.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both revisions, each from its final
-database (``build/qmv/8_final.odb`` and ``build/qmv-merge/8_final.odb``) into
+``make handoff`` builds the views of all three revisions, each from its final
+database (``build/qmv/8_final.odb``, ``build/qmv-merge/8_final.odb`` and
+``build/qmv-fix/8_final.odb``) into
 the ``handoff/`` folder beside it. ``make handoff-revision BUILD_DIR=...``
 builds one. Each set is then read back in a session of its own, and
 ``summary.txt`` beside it gives the outline, pin and arc counts and the clock
-insertion of each model. The second revision's views describe the same block,
-``qmv``, with the same outline and pins, so they replace the base's one for
-one.
+insertion of each model. The second and third revisions' views describe the
+same block, ``qmv``, with the same outline and pins, so they replace the
+base's one for one.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +243,15 @@ passed, and its bad-input test failed on the damaged copies as it should.
   ``rx1_desc[0]``, have no wire.
 - Not checked: the models' timing against sign-off's own slack, since a model
   leaves out the paths inside the block.
+
+The views of release 1.1's first run of record, record-7 (4e9792e), were
+built by ``make handoff-revision`` for each of the three revisions in that
+run's clone, each read back in a session of its own; every check and
+bad-input test passed. All three LEF views have the 121.608 x 182.412 um
+outline and 1,164 signal pins, and every SDC reads on its ``qmv.v`` without a
+warning. clk_core insertion at SS in the slow models: 243.0 to 352.4 ps
+(base), 243.5 to 353.3 ps (second revision) and 243.5 to 353.6 ps (third);
+the worst clock-to-output at SS is 661.7, 659.9 and 660.2 ps.
 
 With them come the feed-point list, the scan chain description, and the
 cycle-by-cycle comparison of the two revisions' port traces on the workload.

@@ -429,6 +429,39 @@ reports it.
      - 0
      - 0
      -
+   * - record-7
+     - 10
+     - ``make signoff`` from a fresh clone of 4e9792e, release 1.1's first run of record: base SIGNOFF PASS (extracted, 27 checks, ``lock`` not applicable for want of the locked limits beside the clone); equal to trial sp2 in every sign-off figure
+     - 47,049
+     - 8.8
+     - 0
+     - 3.4
+     - 152.5
+     - 0
+     - 0
+     - 12,092
+   * - record-7 qmv-merge
+     - 10
+     - the same command's second revision: SIGNOFF PASS (extracted, 29 checks); 122 gates, 1 flop, no spare taken
+     - 47,159
+     - 8.3
+     - 0
+     - 3.2
+     - 80.2
+     - 0
+     - 0
+     - 12,108
+   * - record-7 qmv-fix
+     - 10
+     - the same command's third revision: SIGNOFF PASS (extracted, 29 checks), ``frozen`` with ``base_layers`` against the second revision; 8 spares of cluster 28, 0 cells changed, 18 nets routed
+     - 47,159
+     - 9.0
+     - 0
+     - 3.2
+     - 80.4
+     - 0
+     - 0
+     - 12,108
 
 Records of the runs that decided something:
 

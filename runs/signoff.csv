@@ -8,20 +8,46 @@ qmv,bench_response_wait_shared_older_pipe0,2
 qmv,bench_response_wait_shared_older_pipe1,2
 qmv,bench_response_wait_shared_younger_pipe0,2
 qmv,bench_response_wait_shared_younger_pipe1,2
-qmv,cell_area_um2,6371.97
+qmv,cell_area_um2,6474.07
 qmv,core_area_um2,20869.1
 qmv,die_area_um2,22182.8
 qmv,excepted_endpoints,1928
 qmv,exceptions,16
-qmv,hold_slack_ns,0.005185
+qmv,hold_slack_ns,0.003449
 qmv,max_delays_ns,10.888
 qmv,period_ns,0.888
-qmv,power_mw,177.138
-qmv,setup_slack_ns,0.014726
+qmv,power_mw,177.641
+qmv,setup_slack_ns,0.008837
 qmv,synth_cells,32171
 qmv,throughput_gdps,2.25225
 qmv,timed_endpoints,30828
-qmv,wire_length_um,364415
+qmv,wire_length_um,372825
+qmv-fix,bench_descriptors_per_cycle,2
+qmv-fix,bench_latency_cycles,9
+qmv-fix,bench_merge_groups,546
+qmv-fix,bench_merges,546
+qmv-fix,bench_response_wait_pipe0_stream,1
+qmv-fix,bench_response_wait_pipe1,1
+qmv-fix,bench_response_wait_reserved,6
+qmv-fix,bench_response_wait_shared_older_pipe0,2
+qmv-fix,bench_response_wait_shared_older_pipe1,2
+qmv-fix,bench_response_wait_shared_younger_pipe0,2
+qmv-fix,bench_response_wait_shared_younger_pipe1,2
+qmv-fix,cell_area_um2,6489.78
+qmv-fix,core_area_um2,20869.1
+qmv-fix,die_area_um2,22182.8
+qmv-fix,excepted_endpoints,1932
+qmv-fix,exceptions,16
+qmv-fix,fix_cells_changed,0
+qmv-fix,hold_slack_ns,0.003202
+qmv-fix,max_delays_ns,10.888
+qmv-fix,period_ns,0.888
+qmv-fix,power_mw,177.858
+qmv-fix,setup_slack_ns,0.00895
+qmv-fix,synth_cells,47159
+qmv-fix,throughput_gdps,2.25225
+qmv-fix,timed_endpoints,30834
+qmv-fix,wire_length_um,377800
 qmv-merge,bench_descriptors_per_cycle,2
 qmv-merge,bench_latency_cycles,9
 qmv-merge,bench_merge_groups,546
@@ -33,20 +59,20 @@ qmv-merge,bench_response_wait_shared_older_pipe0,2
 qmv-merge,bench_response_wait_shared_older_pipe1,2
 qmv-merge,bench_response_wait_shared_younger_pipe0,2
 qmv-merge,bench_response_wait_shared_younger_pipe1,2
-qmv-merge,cell_area_um2,6388.3
+qmv-merge,cell_area_um2,6489.78
 qmv-merge,core_area_um2,20869.1
 qmv-merge,die_area_um2,22182.8
-qmv-merge,eco_cells,130
+qmv-merge,eco_cells,125
 qmv-merge,eco_flops,1
-qmv-merge,eco_gates,129
+qmv-merge,eco_gates,122
 qmv-merge,excepted_endpoints,1928
 qmv-merge,exceptions,16
-qmv-merge,hold_slack_ns,0.000482
+qmv-merge,hold_slack_ns,0.003222
 qmv-merge,max_delays_ns,10.888
 qmv-merge,period_ns,0.888
-qmv-merge,power_mw,177.286
-qmv-merge,setup_slack_ns,0.009735
-qmv-merge,synth_cells,45900
+qmv-merge,power_mw,177.777
+qmv-merge,setup_slack_ns,0.00829
+qmv-merge,synth_cells,47151
 qmv-merge,throughput_gdps,2.25225
 qmv-merge,timed_endpoints,30832
-qmv-merge,wire_length_um,369182
+qmv-merge,wire_length_um,377644

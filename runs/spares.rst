@@ -462,3 +462,65 @@ bench, mutants and goals among them.
    * - static IR drop
      - 13.1 mV
      - 13.1 mV
+
+record-7, the first run of record of release 1.1
+------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record
+FIX_SIGNOFF_FLAGS=--record`` ran in a fresh clone of 4e9792e with an empty
+build folder, on an AMD EPYC (family 25, model 1, 15 cores), in 11,580 s with
+exit 0, beside other jobs:
+
+.. code-block:: text
+
+   SIGNOFF PASS qmv: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   own check commit_loop: PASS
+   own check layout: MISS within its listed bounds (clk_core_insertion_ps=370 commit_skew_ps=51)
+   own check spares: PASS
+   SIGNOFF PASS qmv-merge: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own check merge_layout: MISS within its listed bounds (clk_core_insertion_ps=370 commit_skew_ps=51)
+   own check merge_spares: PASS
+   SIGNOFF PASS qmv-fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own check fix_layout: MISS within its listed bounds (clk_core_insertion_ps=370 commit_skew_ps=51)
+   own check fix_spares: PASS
+
+Every other own check passed. The base's sign-off found no locked limits
+beside the clone and marked ``lock`` not applicable; they were put beside the
+clone while the second revision's ECO ran, and the later sign-offs compared
+them. Every stage fingerprint equals the trials' in the development build
+(trial sp2's base, trial sp2t's second and third revisions;
+``runs/fingerprints_record-7.txt``), and every sign-off figure equals theirs.
+The third revision's route took 1,411 s here against 1,900 s in sp2t, with the
+same result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, extracted)
+     - ``qmv``
+     - ``qmv-merge``
+     - ``qmv-fix``
+   * - setup SS, hold FF
+     - +8.8 ps, +3.4 ps
+     - +8.3 ps, +3.2 ps
+     - +9.0 ps, +3.2 ps
+   * - commit loop at SS
+     - 152.5 ps (reserve 150 ps)
+     - 80.2 ps
+     - 80.4 ps
+   * - clk_core insertion, commit-register skew
+     - 358.0 ps, 29.3 ps
+     - 359.3 ps, 29.3 ps
+     - 359.6 ps, 29.3 ps
+   * - cells (routed, without taps and fill)
+     - 47,049
+     - 47,159
+     - 47,159
+   * - wire length
+     - 372,825 um
+     - 377,644 um
+     - 377,800 um
+   * - power at TT, static IR drop
+     - 177.6 mW, 13.1 mV
+     - 177.8 mW, 13.1 mV
+     - 177.9 mW, 13.1 mV

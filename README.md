@@ -12,23 +12,20 @@ macros. It comes in three revisions: the base `qmv`, `qmv-merge`, which adds
 one rule by a functional ECO on the routed base, and `qmv-fix`, a metal-only
 fix on spare cells of `qmv-merge`.
 
-<img src="doc/images/qmv_routed.png" width="560" alt="routed layout of record-5">
+<img src="doc/images/qmv_routed.png" width="560" alt="routed layout of record-7">
 
-The picture is the routed base of the run of record, record-5
+The picture is the routed base of the run of record record-7
 (`make routed-picture`): the M8 and M9 supply straps, M4 and M5 signal
-wiring, the 14 SRAM macros and the clk_core and clk_ring trees traced from
-their ports. `doc/images/qmv_merge_routed.png` is the same picture of the
-second revision, `doc/images/qmv_merge_eco.png` shows its new cells, and
-`doc/images/qmv_units.png` record-1's placement coloured by unit.
+wiring, the 14 SRAM macros, the 59 spare clusters and the clk_core and
+clk_ring trees traced from their ports. `doc/images/qmv_merge_routed.png` is
+the same picture of the second revision, and `doc/images/qmv_units.png`
+record-1's placement coloured by unit.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 puts spare cells into the base, rebuilds `qmv-merge` on it, and
 makes one metal-only fix on `qmv-merge` as the third revision `qmv-fix`
-(*piccolo-QMV plan*, Spare cells and the third revision). This checkout holds
-the whole flow for it, and `make signoff` builds all three revisions and runs
-sign-off and the own checks on each. Release 1.1 has no run of record yet and no tag. The figures in
-the sections below this one are release 1.0.1's, without spares.
+(*piccolo-QMV plan*, Spare cells and the third revision).
 
 - **Spares.** 59 fixed clusters of 13 gates and a tie (826 cells) are placed
   before global placement (`flow/spares.tcl`), LVT in and beside the channels
@@ -44,44 +41,81 @@ the sections below this one are release 1.0.1's, without spares.
   the nets whose pins changed. No cell is added, removed, moved or resized,
   and sign-off's `[frozen]` table holds the base layers, pins, outline and
   clock tree to `qmv-merge`.
+- **ECO route.** Every ECO route keeps the clock trunk's doubled spacing on M3
+  and above (4e9792e). Before that, on trial sp2, the second revision's new
+  wires ran beside the trunk and took its hold at FF to 0.28 ps, and the
+  third revision's route took it to -0.1 ps (`runs/spares.rst`).
 
-What the trials showed (`runs/spares.rst`; none of them is a run of record):
+### Run of record record-7
 
-| | record-5 (no spares) | trial sp (54 clusters) | trial sp2 (59 clusters, tree change) |
+**record-7** is `make signoff THREADS=8 SIGNOFF_FLAGS=--record
+MERGE_SIGNOFF_FLAGS=--record FIX_SIGNOFF_FLAGS=--record` from a fresh clone of
+**4e9792e** with an empty build folder, on an AMD EPYC (family 25, model 1,
+15 cores). It exited 0 after 11,580 s and signed off all three
+revisions; every own check passed, the listed misses within their bounds.
+Every stage fingerprint of the three revisions equals the development trials'
+(trial sp2 for the base, sp2t for the second and third revisions;
+`runs/fingerprints_record-7.txt`), and so does every sign-off figure.
+
+| revision | sign-off (record-7) | closed | open |
 |---|---|---|---|
-| base sign-off | PASS | FAIL on `clocks` alone: port skew 50.3 ps against 44.4 ps | every check passed but `record`, which has no row for a trial |
-| base setup SS, hold FF | +14.7 ps, +5.2 ps | +20.7 ps, +7.6 ps | +8.8 ps, +3.4 ps |
-| commit loop at SS (reserve 150 ps) | 148.6 ps | 171.1 ps | 152.5 ps |
-| clk_core insertion, commit-register skew | 356.2 ps, 45.9 ps | 381.9 ps, 71.3 ps | 358.0 ps, 29.3 ps |
-| routed cells, cell area, utilisation | 45,800, 6,372 um2, 58.2% | 47,301, 6,489 um2, 58.8% | 47,049, 6,474 um2, 58.7% |
-| wire length | 364,415 um | 368,870 um | 372,825 um |
-| `qmv-merge` on it, setup SS, hold FF | +9.7 ps, +0.5 ps | +11.3 ps, +3.0 ps | +7.8 ps, +0.28 ps; every sign-off check passed but `record` |
-| `qmv-fix` on that | none | +11.2 ps, +3.0 ps; 0 cells changed | **stopped by its ECO check**: hold -0.1 ps at FF on the scan hop that `qmv-merge` left at +0.28 ps |
+| `qmv` | **SIGNOFF PASS**, 27 checks; `lock` not applicable (below) | setup +8.8 ps at SS, hold +3.4 ps at FF (extracted, both modes); commit loop 152.5 ps against its 150 ps reserve; commit-register skew 29.3 ps against 30 ps; 59 spare clusters, every commit register within 8.77 um of one; die area goal, frozen outline; DRC, LVS, IR drop 13.1 mV | clk_core insertion delay 358.0 ps against the plan's 300 ps, listed up to 370 ps |
+| `qmv-merge` | **SIGNOFF PASS**, 29 checks | setup +8.3 ps, hold +3.2 ps; patch of 122 gates and 1 flop, 123 cells added and 4 resized (goals: under 150 gates, 1 to 2 flops, at most 400 cells); no spare taken; outline, pins and macros equal to the base; commit loop 80.2 ps; commit-register skew 29.3 ps | the base's insertion delay, listed |
+| `qmv-fix` | **SIGNOFF PASS**, 29 checks | setup +9.0 ps, hold +3.2 ps; no cell added, removed, moved or resized (`fix_cells_changed` 0); `[frozen]` with base layers, pins, pin order, outline and clock tree against `qmv-merge`; 8 spares of one cluster, named in the spare check | the base's insertion delay, listed |
 
-<img src="doc/images/qmv_fix_eco.png" width="560" alt="metal-only fix of trial sp">
+In record-7's clone and at the same commit, `make handoff-revision` built
+and checked the views of all three revisions (`doc/integration.rst`), and
+`signoff run --release` gave `SIGNOFF PASS qmv: 29 passed`,
+`SIGNOFF PASS qmv-merge: 30 passed` and `SIGNOFF PASS qmv-fix: 30 passed`,
+with `lock` and `record` included and the release bars met. The worst paths
+of each revision are in `runs/worst_paths_qmv.txt`,
+`runs/worst_paths_qmv-merge.txt` and `runs/worst_paths_qmv-fix.txt`
+(record-7), and `runs/spares.rst` gives the run in full.
 
-The picture is the third revision's change on trial sp (`make eco-picture
+Release 1.1 needs a second clean-checkout run of record in a later session
+at the same commit, and then the `v1.1` tag. Neither is done, so release 1.1
+is not made and 1.0.1 (`v1.0.1`) is the latest release.
+
+What the spares cost the base, release 1.0.1 against release 1.1 (sign-off
+and own checks, extracted; record-5's figures equal record-6's, and
+record-7's base equals trial sp2's):
+
+| figure | record-5 (1.0.1, no spares) | record-7 (1.1) |
+|---|---|---|
+| routed cells, cell area, utilisation | 45,800, 6,372 um2, 58.2% | 47,049, 6,474 um2, 58.7% |
+| wire length | 364,415 um | 372,825 um |
+| setup SS, hold FF | +14.7 ps, +5.2 ps | +8.8 ps, +3.4 ps |
+| commit loop at SS (reserve 150 ps) | 148.6 ps | 152.5 ps |
+| clk_core insertion, commit-register skew | 356.2 ps, 45.9 ps | 358.0 ps, 29.3 ps |
+| power at TT, static IR drop | 177.1 mW, 13.1 mV | 177.6 mW, 13.1 mV |
+| `qmv-merge` setup SS, hold FF | +9.7 ps, +0.5 ps | +8.3 ps, +3.2 ps |
+
+The spares take 826 cells; the cell area grows by 1.6% and the wire by 2.3%. The
+tree stage that came with them pulls late port registers and clock gates
+toward the mean, which brought the commit-register skew within its budget;
+setup and hold are lower than in release 1.0.1 and still met.
+
+The trials behind the release are in `runs/spares.rst`:
+
+| | trial sp (54 clusters) | trial sp2 (59 clusters, tree change) | trial sp2t (sp2's base, trunk spacing kept) |
+|---|---|---|---|
+| base sign-off | FAIL on `clocks` alone: port skew 50.3 ps against 44.4 ps | every check passed but `record`, which has no row for a trial | the same base |
+| `qmv-merge`, setup SS, hold FF | +11.3 ps, +3.0 ps | +7.8 ps, +0.28 ps | +8.3 ps, +3.2 ps |
+| `qmv-fix` | +11.2 ps, +3.0 ps; 0 cells changed | **stopped by its ECO check**: hold -0.1 ps at FF | +9.0 ps, +3.2 ps; every check passed but `record` |
+
+<img src="doc/images/qmv_merge_eco.png" width="560" alt="second revision's ECO of record-7">
+
+The second revision's new, resized and moved cells over the base placement
+(`make eco-picture`, record-7).
+
+<img src="doc/images/qmv_fix_eco.png" width="560" alt="metal-only fix of record-7">
+
+The third revision's change (`make eco-picture
 ECO_PICTURE_ODB=build/qmv-fix/8_final.odb
-ECO_PICTURE_BASE_ODB=build/qmv-merge/8_final.odb`): the eight spares taken
-into use in cluster 28 (red), the two gates left with open outputs, the two
-registers whose data pin moved, the new nets and the kept nets routed again,
-over the placement with every spare cluster marked. It is a trial's picture,
-not a run of record's.
-
-Trial sp's port-skew miss came from the tree builder feeding one clock gate
-through two delay buffers too many. The tree stage now moves such a gate, and
-single late port registers, up their buffer chains toward the mean. On trial
-sp the second and third revisions passed every sign-off check but the
-inherited `clocks` miss and `record`, `frozen` with `base_layers` included.
-Trial sp2 meets the commit-loop reserve, so its listed miss is gone from
-`signoff/pending`; the insertion delay stays listed.
-
-**Open in release 1.1.** On trial sp2 the third revision does not close:
-its route cost 0.4 ps of hold, by coupling, on a scan hop to which the second
-revision had left 0.28 ps, and its ECO check stopped the flow. A metal-only
-fix cannot add a hold buffer, so the base and the second revision need more
-hold margin on paths that later revisions do not touch. Until that is done and
-two runs of record pass, no revision of release 1.1 is signed off.
+ECO_PICTURE_BASE_ODB=build/qmv-merge/8_final.odb`, record-7): the eight
+spares taken into use in cluster 28 (red), the two gates left with open
+outputs, the two registers whose data pin moved, the new nets and the kept
+nets routed again, over the placement with every spare cluster marked.
 
 ## Release 1.0.1
 
@@ -158,41 +192,43 @@ in both runs. A hold buffer on that hop came after the release commit
 
 ## Base revision `qmv`
 
-Figures of record-5 (f2d52ff), equal to trial-4's.
+Figures of record-7 (4e9792e), the first run of record of release 1.1, with
+the spare cells. They equal trial sp2's in every sign-off figure. Release
+1.0.1's figures (record-5, without spares) are in `runs/runs.rst` and
+compared in the release 1.1 section above.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, SS | 888 ps | setup +14.7 ps (SS), hold +5.2 ps (FF), extracted, both modes | record-5 |
-| commit loop reserve at sign-off | at least 150 ps | 148.6 ps at SS, extracted (**missed by 1.4 ps**, listed down to 145 ps) | record-5, `make commit-loop` |
+| clk_core period, SS | 888 ps | setup +8.8 ps (SS), hold +3.4 ps (FF), extracted, both modes | record-7 |
+| commit loop reserve at sign-off | at least 150 ps | 152.5 ps at SS, extracted | record-7, `make commit-loop` |
 | throughput | 2.25 G descriptors/s (2.0 per cycle) | 2.000 per cycle, 2.252 G/s at 888 ps | bench `+test=workload` |
 | descriptor-to-verdict latency | at most 10 cycles | 9 cycles | bench `+test=workload` |
 | token read wait | at most 15 cycles (derived for the built arbitration) | 6, 1, 1, 2 and 2 cycles in the bench patterns; 15 reached, 16 not, in the pipeline model | bench `+test=conflicts`, `make model` |
-| utilisation | 52% at the floorplan | 52.1% at the floorplan, 52.7% placed, 58.2% routed | record-5 |
-| outline | 1.5:1, west and east long; frozen at RTL freeze | die 121.608 x 182.412 um (22,183 um2, goal met), core 117.288 x 177.930 um | record-5 |
-| size | about 48,000 standard-cell instances | 45,800 routed without taps and fill; 33,256 placed; 32,171 synthesised | record-5 |
-| SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | record-5 |
-| SLVT share | at most 25% of cells | 3.1% | record-5, `make check-layout` |
-| static IR drop | within 3% per rail (21 mV) | 13.1 mV (1.87%), from the bump feed points | record-5 |
-| power on the sustained workload | none | 177.1 mW at TT, 154.7 mW of it in the SRAMs (macro figures are estimates) | record-5 |
-| DRC, LVS, routing | clean | clean (the SRAMs are abstracts without layout) | record-5 |
-| scan shift | every chain | 8 chains (7 on clk_core, 1 on clk_ring) shift their own pattern | record-5, `make scan-shift` |
-| clk_core insertion delay | plan's estimate 300 ps | 356.2 ps (**missed**, listed up to 370 ps) | record-5, `make check-layout` |
-| commit-register skew | 30 ps in the loop budget | 45.9 ps over 539 registers (**missed**, listed up to 51 ps) | record-5, `make check-layout` |
+| utilisation | 52% at the floorplan | 52.3% at the floorplan, 53.0% placed, 58.7% routed | record-7 |
+| outline | 1.5:1, west and east long; frozen at RTL freeze | die 121.608 x 182.412 um (22,183 um2, goal met), core 117.288 x 177.930 um | record-7 |
+| size | about 48,000 standard-cell instances | 47,049 routed without taps and fill, 826 spares among them; 34,072 placed; 32,171 synthesised | record-7 |
+| SRAM macros | 10 to 14 (BANKS 6 to 10) | 14 (BANKS = 10) | record-7 |
+| spare cells | about 55 clusters, none more than 10 um from a commit register | 59 clusters, 826 cells; worst commit register 8.77 um from a spare | record-7, `make check-spares` |
+| SLVT share | at most 25% of cells | 2.9% | record-7, `make check-layout` |
+| static IR drop | within 3% per rail (21 mV) | 13.1 mV (1.87%), from the bump feed points | record-7 |
+| power on the sustained workload | none | 177.6 mW at TT, 154.7 mW of it in the SRAMs (macro figures are estimates) | record-7 |
+| DRC, LVS, routing | clean | clean (the SRAMs are abstracts without layout) | record-7 |
+| scan shift | every chain | 8 chains (7 on clk_core, 1 on clk_ring) shift their own pattern | record-7, `make scan-shift` |
+| clk_core insertion delay | plan's estimate 300 ps | 358.0 ps (**missed**, listed up to 370 ps) | record-7, `make check-layout` |
+| commit-register skew | 30 ps in the loop budget | 29.3 ps over 539 registers | record-7, `make check-layout` |
 
 The worst setup and hold path of each mode and corner are in
-`runs/worst_paths_qmv.txt` (record-5). What limits them:
+`runs/worst_paths_qmv.txt` (record-7). What limits them:
 
-- Setup at SS (+14.7 ps): `cm_commit[2]` to a state bank's `wdata_in[18]`,
-  the write data of the commit across the bank column. The data takes
-  799 ps, with the OA222 write select as its largest stage (120.8 ps), and
-  the SRAM's typical-only setup (50 ps, derated) closes it. The timing ECO
-  took this path from -3.2 ps after the route to +14.7 ps with one resize.
-- Setup at TT and FF: the east output `tx_req_ready` against its 578 ps
-  output budget; in `shift`, the ring output registers against their 888 ps
-  bound.
-- Hold in every mode and corner (+5.2 ps at FF): a scan hop from
-  `u_tx.u_skid.head_data[78]` to a token bank's `read_row_q[4]`, where the
-  capture clock, behind a clock gate, arrives 40.4 ps after the launch.
+- Setup at SS (+8.8 ps): the east input `tx_req_chal[48]` against its 578 ps
+  input budget, into the transmit skid buffer. Its 200.3 ps of data pass
+  five hold buffers, which hold repair put on the input for the fast corner,
+  and the capture clock arrives 55.6 ps before the launch reference.
+- Setup at TT and FF: the east input `tx_req_path[3]` against the same
+  budget; in `shift`, the ring output registers against their 888 ps bound.
+- Hold in every mode and corner (+3.4 ps at FF): a scan hop of the first
+  verdict FIFO, `storage[3][0]` to `read_index[2]`/SI, whose capture clock
+  arrives 26.7 ps after the launch.
 
 `runs/runs.rst` holds every run with its figures, `runs/closure.rst` the
 record of the runs behind record-1 to record-3, and `runs/repeatability.rst`
@@ -222,44 +258,42 @@ synthesis at all 15,967 register inputs, clock-gate enables, macro pins and
 ports, and writes it as the revision's netlist (`build/qmv-merge/1_eco.v`),
 which sign-off proves against the patched RTL (rtl) and the layout against
 (equiv). The new cells are placed at the centre of their pins, their nets are
-repaired to 80% of the slew limit (16 buffers in record-5, so sign-off counts
-129 gates), and they are sized on placement estimates. Then one incremental
+repaired to 80% of the slew limit, the new flop's scan hop takes a hold
+buffer, and the cells are sized on placement estimates (sign-off counts 122
+gates in record-7). Then one incremental
 route (`flow/eco_route.py`, shared with the base's timing ECO) routes the
 changed nets and the nets of every new or resized cell, with every other net
-kept as a routed signal net that the router checks and may move. Setup that
+kept as a routed signal net that the router checks and may move, and with
+the clock trunk's doubled spacing kept on M3 and above. Setup that
 the extracted layout still misses is mended by footprint-preserving SLVT
 swaps, sparing hold-critical and clock cells, and the result must pass the
 ECO check before sign-off. The picture `doc/images/qmv_merge_eco.png` shows
-record-5's new cells over the base placement.
+record-7's new cells over the base placement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| patch size | under 150 gates, at most 2 flops | 129 gates and 1 flop (113 in the delta and take-over, 16 slew buffers) | record-5, sign-off goals |
-| cells added or moved | at most 400 | 130 added, 11 resized in place (28 SLVT swaps in all), 14 base cells removed | record-5 |
-| clk_core period, SS | 888 ps | setup +9.7 ps (SS), hold +0.5 ps (FF), extracted, both modes | record-5 |
-| commit loop | closes | 96.3 ps of slack at SS, extracted | record-5, `make commit-loop` |
-| DRC, LVS, routing | clean | clean; 282 nets routed, 80 kept nets moved by the router, 0 router marks | record-5 |
-| static IR drop | within 3% per rail (21 mV) | 13.1 mV | record-5 |
-| outline, pins, macros | unchanged | equal to the base (`[frozen]`, `make check-macros`) | record-5 |
-| scan shift | every chain | 8 chains with the new flop shift their own pattern | record-5, `make scan-shift` |
-| clk_core insertion delay | plan's estimate 300 ps | 364.4 ps (**missed**, the base's tree, listed up to 370 ps) | record-5, `make check-layout` |
-| commit-register skew | 30 ps in the loop budget | 45.9 ps (**missed**, the base's tree, listed up to 51 ps) | record-5, `make check-layout` |
+| patch size | under 150 gates, at most 2 flops | 122 gates and 1 flop (113 in the delta and take-over) | record-7, sign-off goals |
+| cells added or moved | at most 400 | 123 added, 4 resized (2 of them moved), 13 base cells removed; no spare taken | record-7, `make check-spares` |
+| clk_core period, SS | 888 ps | setup +8.3 ps (SS), hold +3.2 ps (FF), extracted, both modes | record-7 |
+| commit loop | closes | 80.2 ps of slack at SS, extracted | record-7, `make commit-loop` |
+| DRC, LVS, routing | clean | clean; 278 nets freed and routed, 30 kept nets moved by the router, 0 router marks | record-7 |
+| static IR drop | within 3% per rail (21 mV) | 13.1 mV | record-7 |
+| outline, pins, macros | unchanged | equal to the base (`[frozen]`, `make check-macros`) | record-7 |
+| scan shift | every chain | 8 chains with the new flop shift their own pattern | record-7, `make scan-shift` |
+| clk_core insertion delay | plan's estimate 300 ps | 359.3 ps (**missed**, the base's tree, listed up to 370 ps) | record-7, `make check-layout` |
+| commit-register skew | 30 ps in the loop budget | 29.3 ps | record-7, `make check-layout` |
 
-The route lost 17.7 ps of setup on paths through new cells, which
-28 SLVT swaps mended. `runs/worst_paths_qmv-merge.txt` holds its worst
-paths (record-5). Setup at SS is limited by the new L3 sum, from
-`rd_len3[16]` through the carry-select adder to `rq_len3[28]` (756 ps of
-data), whose capture clock arrives 72.5 ps before the launch. Setup at TT
-and FF is the base's `tx_req_ready` output budget. Hold in every mode and
-corner is limited by the new flop's scan hop: the ECO stitches `rq_same_tags`
-into chain 5 behind the base's hold buffers, and its own hop to the follower,
-whose clock arrives 33 ps later, has none. After the release commit, the ECO
-puts a hold buffer on that hop, which kept 4.9 ps at FF in sign-off on
-trial-4's base (trial-4c).
+The route took 0.8 ps of setup and 0.2 ps of hold from the base, and no
+threshold swap was needed. `runs/worst_paths_qmv-merge.txt` holds its worst
+paths (record-7). They are the base's: setup at SS is the east input
+`tx_req_chal[48]` against its input budget (+8.3 ps), and hold in every mode
+and corner the scan hop of the first verdict FIFO, `storage[3][0]` to
+`read_index[2]`/SI (+3.2 ps at FF). The paths through the new cells kept
+30.8 ps at SS on placement estimates.
 
-`make signoff` runs the base's sign-off and own checks and then
-`make merge-signoff` (the ECO, its final database, sign-off and own checks);
-`make handoff` builds the views of both.
+`make signoff` runs the base's sign-off and own checks, then
+`make merge-signoff` (the ECO, its final database, sign-off and own checks)
+and `make fix-signoff`; `make handoff` builds the views of all three.
 
 ## Third revision `qmv-fix`
 
@@ -278,6 +312,20 @@ traces of the second and third revisions, where every difference is a counter
 `flow/eco_fix.py`) maps the change onto spare gates of `qmv-merge`'s final
 database, and `make fix-signoff` signs off the result (`signoff/qmv-fix.toml`).
 
+| target | specification | measured | run |
+|---|---|---|---|
+| cells | no cell added, removed, moved or resized | 0 (`fix_cells_changed`, sign-off goals); `[frozen]` passes with base layers, pins, pin order, outline and clock tree against `qmv-merge` | record-7 |
+| spares used | spare cells and their ties only | 8 gates of cluster 28: two AOI21, two INV, NAND2, two NOR2, XOR2; the two old drivers keep open outputs | record-7, `make check-spares` with the used list |
+| netlist | proved equal to the patched synthesis before the route | all 15,967 sinks equal; sign-off's `rtl` and `equiv` pass | record-7 |
+| route | changed nets only, away from nets under 10 ps of slack | 18 nets routed in 1,411 s with 0 router marks, cluster 28 chosen with no net under 10 ps within 3 um; the router moved no kept net, and the ten kept nets routed again for new pins lost at most 145.5 ps of setup, none to within 10 ps | record-7 |
+| clk_core period, SS | 888 ps | setup +9.0 ps (SS), hold +3.2 ps (FF), extracted, both modes | record-7 |
+| DRC, LVS, routing | clean | clean | record-7 |
+| clk_core insertion delay | plan's estimate 300 ps | 359.6 ps (**missed**, the base's tree, listed up to 370 ps) | record-7, `make check-layout` |
+
+`runs/worst_paths_qmv-fix.txt` holds its worst paths (record-7); they are
+the second revision's, the east input `tx_req_chal[48]` for setup at SS
+(+9.0 ps) and the first verdict FIFO's scan hop for hold (+3.2 ps at FF).
+
 ## RTL freeze
 
 The RTL was frozen at commit 6f92b60, and the outline with it: the floorplan
@@ -289,29 +337,33 @@ workload's trace still matches the committed reference cycle for cycle.
 
 ## Open items
 
-- **One CPU model.** Both runs of record of release 1.0.1 reported the same
-  CPU model (AMD EPYC, family 25, model 1), so the release shows no run on
+- **Release 1.1 has one run of record.** record-7 ran at 4e9792e. The second
+  clean-checkout run, in a later session, and the `v1.1` tag are still to do.
+- **One CPU model.** record-5, record-6 and record-7 all reported the same
+  CPU model (AMD EPYC, family 25, model 1), so no release shows a run on
   another kind of machine.
-- In release 1.0.1 the commit loop keeps 148.6 ps at SS against its 150 ps
-  reserve, a miss that release 1.0.1's `signoff/pending` lists down to 145 ps.
-  Global routing estimated 175.0 ps; the commit registers' arrivals spread
-  over 45.9 ps once the tree is routed. Trial sp2 of release 1.1 keeps
-  152.5 ps, with a spread of 29.3 ps, so this checkout no longer lists it. A
-  run of record of release 1.1 that falls below 150 ps fails its own check.
-- clk_core insertion delay is 356.2 ps against the plan's 300 ps, and the
-  commit registers spread over 45.9 ps against the 30 ps of the loop budget
-  (`own:layout`; 364.4 and 45.9 ps in the second revision, `own:merge_layout`,
-  listed up to 370 and 51 ps). The ungated registers sit on a tree of their
-  own from the port, and moving them onto the gates' tree did not help the
-  loop (`runs/closure.rst`). The second revision's insertion lies 5.6 ps
-  inside its bound.
-- The second revision keeps 0.5 ps of hold at FF on its new flop's scan hop
-  in record-5 and record-6. The hold buffer that mends it (efc7c2e) came after the release
-  commit, and its first try (trial-4b) named the buffer and its net alike, so
-  that sign-off could not read the netlist. With that fixed (trial-4c, on
-  trial-4's base), sign-off passed every check but the record check, which
-  compared the patch with record-3's: setup +13.3 ps, hold +4.9 ps, 130
-  gates and 1 flop.
+- **Less setup margin than release 1.0.1.** The base keeps +8.8 ps of setup
+  at SS against record-5's +14.7 ps. Its worst path is now the east input
+  `tx_req_chal[48]` against its 578 ps input budget, through five hold
+  buffers that hold repair put on the input for the fast corner; the commit
+  loop, the commit-register skew and the second revision's hold are better
+  than in release 1.0.1.
+- **Thin hold margins for metal-only fixes.** At FF the base keeps 3.4 ps of
+  hold, the second revision 3.2 ps and the third 3.2 ps (record-7), each on
+  the same scan hop of the first verdict FIFO. A metal-only fix cannot add a
+  hold buffer, and the base's timing ECO repairs hold to 3 ps only, so a later
+  fix that couples more onto that hop's clock or data could miss it. Nothing
+  in the flow reserves more hold for later revisions.
+- clk_core insertion delay is 358.0 ps in the base against the plan's 300 ps
+  (record-7; `own:layout`, `own:merge_layout` and `own:fix_layout`, listed up
+  to 370 ps). The ungated registers sit on a tree of their own from the port,
+  and moving them onto the gates' tree did not help the loop
+  (`runs/closure.rst`). The commit registers now spread over 29.3 ps, inside
+  the 30 ps of the loop budget by 0.7 ps, and the loop keeps 152.5 ps against
+  its 150 ps reserve. The rows keep a skew bound of 51 ps until a second run
+  of record shows the skew met.
+- The listed bounds of the own checks come from release 1.0.1's five runs and
+  trial sp2; release 1.1 has one run of record against them.
 - The global-route margin (25 ps) covers the register paths' fall to
   extraction (up to 12.9 ps), not the SRAM write-data paths' (28.8 ps in
   trial-4 and record-5). The timing ECO mends those on the extracted layout,
@@ -336,15 +388,23 @@ workload's trace still matches the committed reference cycle for cycle.
   4e9792e the rules came off every kept net entirely, and on trial sp2 the
   second revision's new wires ran beside the clock trunk and took 3.2 ps of
   hold from a scan hop (`runs/spares.rst`).
-- Each ECO route that frees a net passes over the whole die in its first
-  iteration (about 6 to 13 minutes at 8 threads), however small the change.
-- The base's timing ECO changed no net in record-5 (one same-pin resize).
-  Its route with changed nets ran on record-1 with a forced hold margin
-  (8 nets, 0 router marks), and a forced run on record-3's route (4 new
-  cells, 7 resizes) was stopped for memory before its route ended. No
-  sign-off run has checked such a result.
+- Each ECO route that frees a net passes over the whole die in every
+  iteration that has marks left. With the trunk spacing kept, the third
+  revision's 18 nets took 1,900 s and the second revision's 278 nets 1,768 s
+  (trial sp2t, 8 threads).
+- The third revision routes its bound nets again in whole. On trial sp2t
+  their setup fell by up to 145.5 ps, none of them to within 10 ps.
+- The base's timing ECO changed no net in record-5 or record-7. Its route
+  with changed nets ran on record-1 with a forced hold margin (8 nets, 0
+  router marks), and a forced run on record-3's route (4 new cells, 7
+  resizes) was stopped for memory before its route ended. No sign-off run
+  has checked such a result.
 - Sign-off's DRC deck runs on 50 of the die's 247 windows; its routing rules
   cover the whole die.
+- record-7's base sign-off found no locked limits beside its clone and marked
+  `lock` not applicable; they were put beside the clone before the second
+  revision's sign-off. The release run of the base in the same clone compared
+  them and passed.
 
 ## Layout of the repository
 
@@ -374,8 +434,8 @@ also needs Debian's `rumur`.
     make place                 # floorplan, grid, scan swap, placement, timing
     make scan cts global-route route eco   # the later stages, one database each
     make final                 # build/qmv/8_final.odb, DEF, GDS and pictures
-    make signoff               # both revisions to GDS, their sign-off runs and own checks
-    make handoff               # LEF, Liberty per corner, netlists, SPEF and SDC of both revisions
+    make signoff               # all three revisions to GDS, their sign-off runs and own checks
+    make handoff               # LEF, Liberty per corner, netlists, SPEF and SDC of all three revisions
     make own-checks            # four-state simulation, floorplan, layout, commit loop, spare cells, scan shift
     make merge-src merge-bench # the second revision's patched copy and its bench
     make merge-signoff         # the ECO on the routed base, its sign-off and own checks
@@ -392,7 +452,7 @@ also needs Debian's `rumur`.
     make congestion-map        # the global route's congestion as a picture
     make model                 # the Murphi models (outside CI)
     make long-mutants          # mutants 10 and 96 on patched RTL copies, 67 million cycles (outside CI)
-    make worst-paths RUN=NAME  # worst setup and hold paths of every mode and corner, both revisions, into runs/
+    make worst-paths RUN=NAME  # worst setup and hold paths of every mode and corner, all three revisions, into runs/
     make fingerprints          # counts and hashes of every stage's cells, connections and wires
     make eco-check-bad-input   # the post-ECO check must stop a copy slowed to RVT
     make check-spares          # every spare cell of the final database, listed and checked
