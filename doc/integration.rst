@@ -220,6 +220,16 @@ Notes on the models:
   with its SPEF and ``qmv_shift.sdc``.
 - ASAP7 has one set of RC rules, so the three SPEF files hold the same
   parasitics.
+- Hold inside the block is thin: at FF the base keeps 3.4 ps and the second
+  and third revisions 3.2 ps (record-7 and record-8), each on a scan hop of the first
+  verdict FIFO, timed in ``shift``. The sign-off tool's notes (*closing: tool
+  traps between a stock flow and sign-off*, asap7, at 20,000 cells and more)
+  report hold inside an ASAP7 block read 4 to 6 ps worse in a flat timing run
+  of the chip than in the block alone. If the chip's flat timing sees the same
+  here, these hops miss hold at the chip. This was reasoned from that report,
+  not measured: no chip-level timing run of this block has been made. A
+  metal-only revision cannot add hold buffers, so such a miss needs the chip's
+  clock or a revision with new cells.
 - The SRAM macros have only a typical view, so their arcs in every model are
   typical figures (*estimate*).
 
@@ -252,6 +262,14 @@ outline and 1,164 signal pins, and every SDC reads on its ``qmv.v`` without a
 warning. clk_core insertion at SS in the slow models: 243.0 to 352.4 ps
 (base), 243.5 to 353.3 ps (second revision) and 243.5 to 353.6 ps (third);
 the worst clock-to-output at SS is 661.7, 659.9 and 660.2 ps.
+
+Release 1.1 is c3687ab, tagged ``v1.1``. In the clone of its second run of
+record, record-8, ``make handoff-revision`` built the views of the three
+revisions again and every check and bad-input test passed. They equal
+record-7's: the Liberty models, abstracts, netlists and check summaries byte
+for byte, the SPEF files but for their date line, each SDC file but for the
+order of two ``set_timing_derate`` lines, and each GDS file but for the dates
+in its record headers.
 
 With them come the feed-point list, the scan chain description, and the
 cycle-by-cycle comparison of the two revisions' port traces on the workload.

@@ -462,6 +462,39 @@ reports it.
      - 0
      - 0
      - 12,108
+   * - record-8
+     - 10
+     - ``make signoff`` from a fresh clone of c3687ab (recipes equal 4e9792e's) in a later session, release 1.1's second run of record: base SIGNOFF PASS (extracted, 28 checks, ``lock`` included); equal to record-7 at every stage and in every sign-off figure
+     - 47,049
+     - 8.8
+     - 0
+     - 3.4
+     - 152.5
+     - 0
+     - 0
+     - 12,092
+   * - record-8 qmv-merge
+     - 10
+     - the same command's second revision: SIGNOFF PASS (extracted, 29 checks), equal to record-7
+     - 47,159
+     - 8.3
+     - 0
+     - 3.2
+     - 80.2
+     - 0
+     - 0
+     - 12,108
+   * - record-8 qmv-fix
+     - 10
+     - the same command's third revision: SIGNOFF PASS (extracted, 29 checks), equal to record-7; 0 cells changed
+     - 47,159
+     - 9.0
+     - 0
+     - 3.2
+     - 80.4
+     - 0
+     - 0
+     - 12,108
 
 Records of the runs that decided something:
 

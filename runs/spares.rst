@@ -524,3 +524,61 @@ same result.
      - 177.6 mW, 13.1 mV
      - 177.8 mW, 13.1 mV
      - 177.9 mW, 13.1 mV
+
+record-8, the second run of record of release 1.1
+-------------------------------------------------
+
+The same command ran in a later session in a fresh clone of c3687ab, whose
+recipes equal 4e9792e's (the commits between change only documents, pictures,
+run records and ``runs/signoff.csv``, which record-7 wrote), with an empty
+build folder and the locked limits beside the clone, on an AMD EPYC (family
+25, model 1, 15 cores). It exited 0 after 9,919 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS qmv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own check layout: MISS within its listed bounds (clk_core_insertion_ps=370 commit_skew_ps=51)
+   SIGNOFF PASS qmv-merge: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own check merge_layout: MISS within its listed bounds (clk_core_insertion_ps=370 commit_skew_ps=51)
+   SIGNOFF PASS qmv-fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own check fix_layout: MISS within its listed bounds (clk_core_insertion_ps=370 commit_skew_ps=51)
+
+Every other own check passed, the spare checks of all three revisions
+among them. What was compared with record-7, and how:
+
+- Stage fingerprints: equal at every stage of the three revisions
+  (``runs/fingerprints_record-8.txt`` against
+  ``runs/fingerprints_record-7.txt``).
+- Sign-off figures: the ``--record`` runs wrote ``runs/signoff.csv`` again,
+  byte for byte as record-7 had, for all three revisions. In sign-off's full
+  reports (``report.json`` of each revision) every item and figure is equal;
+  what differs is each check's time, the bench's simulation time, ``lock``
+  (below), and the hash of each final GDS, whose record headers carry the
+  date of writing. The hashes of every other input are equal.
+- The command's log, its lines sorted and times taken out: the only
+  differences are ``lock``, compared and passed in record-8's base sign-off
+  where record-7 had no locked limits beside its clone, and the second
+  revision's routed picture, which record-7's clone had drawn by hand during
+  the run, so that its make rule found it up to date.
+- Worst paths (``make worst-paths-REVISION RUN=record-8``): equal to
+  record-7's line for line below the header. The files in ``runs/`` are now
+  record-8's.
+- Run times: the second revision's detailed route took 1,671 s (1,744 s in
+  record-7), the third revision's 1,365 s (1,411 s).
+
+In the same clone and at c3687ab, ``make handoff-revision`` built and checked
+the views of each revision, and ``signoff run signoff/REVISION.toml
+--release`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS qmv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qmv-merge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS qmv-fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The views equal record-7's: the Liberty models, the abstracts, both netlists
+and the check summaries byte for byte; the SPEF files but for their date
+line; the SDC files but for the order of two ``set_timing_derate`` lines of
+the register-file macro, the same lines in both; and the GDS files but for
+the dates in their library and structure headers, compared record by record.
+c3687ab is tagged ``v1.1``.

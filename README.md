@@ -46,35 +46,51 @@ makes one metal-only fix on `qmv-merge` as the third revision `qmv-fix`
   wires ran beside the trunk and took its hold at FF to 0.28 ps, and the
   third revision's route took it to -0.1 ps (`runs/spares.rst`).
 
-### Run of record record-7
+### Runs of record record-7 and record-8
 
-**record-7** is `make signoff THREADS=8 SIGNOFF_FLAGS=--record
-MERGE_SIGNOFF_FLAGS=--record FIX_SIGNOFF_FLAGS=--record` from a fresh clone of
-**4e9792e** with an empty build folder, on an AMD EPYC (family 25, model 1,
-15 cores). It exited 0 after 11,580 s and signed off all three
-revisions; every own check passed, the listed misses within their bounds.
-Every stage fingerprint of the three revisions equals the development trials'
-(trial sp2 for the base, sp2t for the second and third revisions;
-`runs/fingerprints_record-7.txt`), and so does every sign-off figure.
+Release 1.1 is commit **c3687ab**, tagged `v1.1`. It had two runs of record,
+each `make signoff THREADS=8 SIGNOFF_FLAGS=--record
+MERGE_SIGNOFF_FLAGS=--record FIX_SIGNOFF_FLAGS=--record` from a fresh clone
+with an empty build folder, in two sessions: **record-7** at 4e9792e and
+**record-8** at c3687ab. The commits between them change only documents,
+pictures, run records and `runs/signoff.csv`, which record-7 wrote, so both
+ran the same recipes. Both signed off all three revisions; every own check
+passed, the listed misses within their bounds.
 
-| revision | sign-off (record-7) | closed | open |
+| | record-7 (4e9792e) | record-8 (c3687ab, `v1.1`) |
+|---|---|---|
+| machine | AMD EPYC (family 25, model 1), 15 cores | the same model, 15 cores |
+| whole command | 11,580 s, exit 0 | 9,919 s, exit 0 |
+| `qmv` sign-off | **SIGNOFF PASS**, 27 checks; `lock` not applicable (below) | **SIGNOFF PASS**, 28 checks, `lock` included |
+| `qmv-merge` sign-off | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
+| `qmv-fix` sign-off | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
+| setup SS, hold FF (extracted, both modes): `qmv`, `qmv-merge`, `qmv-fix` | +8.8/+3.4, +8.3/+3.2, +9.0/+3.2 ps | the same |
+| stage fingerprints, sign-off figures | equal to the trials' (sp2, sp2t) | equal to record-7's at every stage; `runs/signoff.csv` written again byte for byte |
+| second and third revisions' detailed route | 1,744 s, 1,411 s | 1,671 s, 1,365 s |
+
+The spread is nil: apart from `lock`, which record-7's base sign-off marked
+not applicable for want of the locked limits beside its clone, the two runs'
+logs differ only in times and in the order of lines (`runs/spares.rst`,
+`runs/fingerprints_record-7.txt`, `runs/fingerprints_record-8.txt`). Both
+ran on the same CPU model, so they show repeatability across sessions and
+clones, not across CPU types.
+
+| revision | sign-off (record-7 and record-8) | closed | open |
 |---|---|---|---|
-| `qmv` | **SIGNOFF PASS**, 27 checks; `lock` not applicable (below) | setup +8.8 ps at SS, hold +3.4 ps at FF (extracted, both modes); commit loop 152.5 ps against its 150 ps reserve; commit-register skew 29.3 ps against 30 ps; 59 spare clusters, every commit register within 8.77 um of one; die area goal, frozen outline; DRC, LVS, IR drop 13.1 mV | clk_core insertion delay 358.0 ps against the plan's 300 ps, listed up to 370 ps |
-| `qmv-merge` | **SIGNOFF PASS**, 29 checks | setup +8.3 ps, hold +3.2 ps; patch of 122 gates and 1 flop, 123 cells added and 4 resized (goals: under 150 gates, 1 to 2 flops, at most 400 cells); no spare taken; outline, pins and macros equal to the base; commit loop 80.2 ps; commit-register skew 29.3 ps | the base's insertion delay, listed |
-| `qmv-fix` | **SIGNOFF PASS**, 29 checks | setup +9.0 ps, hold +3.2 ps; no cell added, removed, moved or resized (`fix_cells_changed` 0); `[frozen]` with base layers, pins, pin order, outline and clock tree against `qmv-merge`; 8 spares of one cluster, named in the spare check | the base's insertion delay, listed |
+| `qmv` | **SIGNOFF PASS** | setup +8.8 ps at SS, hold +3.4 ps at FF (extracted, both modes); commit loop 152.5 ps against its 150 ps reserve; commit-register skew 29.3 ps against 30 ps; 59 spare clusters, every commit register within 8.77 um of one; die area goal, frozen outline; DRC, LVS, IR drop 13.1 mV | clk_core insertion delay 358.0 ps against the plan's 300 ps, listed up to 370 ps; hold margin (Open items) |
+| `qmv-merge` | **SIGNOFF PASS** | setup +8.3 ps, hold +3.2 ps; patch of 122 gates and 1 flop, 123 cells added and 4 resized (goals: under 150 gates, 1 to 2 flops, at most 400 cells); no spare taken; outline, pins and macros equal to the base; commit loop 80.2 ps; commit-register skew 29.3 ps | the base's insertion delay, listed; hold margin |
+| `qmv-fix` | **SIGNOFF PASS** | setup +9.0 ps, hold +3.2 ps; no cell added, removed, moved or resized (`fix_cells_changed` 0); `[frozen]` with base layers, pins, pin order, outline and clock tree against `qmv-merge`; 8 spares of one cluster, named in the spare check | the base's insertion delay, listed; hold margin |
 
-In record-7's clone and at the same commit, `make handoff-revision` built
-and checked the views of all three revisions (`doc/integration.rst`), and
+In both clones and at their run's commit, `make handoff-revision` built and
+checked the views of all three revisions (`doc/integration.rst`), and
 `signoff run --release` gave `SIGNOFF PASS qmv: 29 passed`,
 `SIGNOFF PASS qmv-merge: 30 passed` and `SIGNOFF PASS qmv-fix: 30 passed`,
-with `lock` and `record` included and the release bars met. The worst paths
-of each revision are in `runs/worst_paths_qmv.txt`,
-`runs/worst_paths_qmv-merge.txt` and `runs/worst_paths_qmv-fix.txt`
-(record-7), and `runs/spares.rst` gives the run in full.
-
-Release 1.1 needs a second clean-checkout run of record in a later session
-at the same commit, and then the `v1.1` tag. Neither is done, so release 1.1
-is not made and 1.0.1 (`v1.0.1`) is the latest release.
+with `lock` and `record` included and the release bars met. record-8's views
+equal record-7's but for dates in the SPEF and GDS headers and the order of
+two lines in each SDC. The worst paths of each revision are in
+`runs/worst_paths_qmv.txt`, `runs/worst_paths_qmv-merge.txt` and
+`runs/worst_paths_qmv-fix.txt` (record-8 at c3687ab; record-7's were equal
+line for line), and `runs/spares.rst` gives both runs in full.
 
 What the spares cost the base, release 1.0.1 against release 1.1 (sign-off
 and own checks, extracted; record-5's figures equal record-6's, and
@@ -192,8 +208,9 @@ in both runs. A hold buffer on that hop came after the release commit
 
 ## Base revision `qmv`
 
-Figures of record-7 (4e9792e), the first run of record of release 1.1, with
-the spare cells. They equal trial sp2's in every sign-off figure. Release
+Figures of release 1.1 with the spare cells. The run column names record-7
+(4e9792e), the first run of record; record-8 (c3687ab, `v1.1`) repeated every
+figure, and both equal trial sp2's. Release
 1.0.1's figures (record-5, without spares) are in `runs/runs.rst` and
 compared in the release 1.1 section above.
 
@@ -218,7 +235,7 @@ compared in the release 1.1 section above.
 | commit-register skew | 30 ps in the loop budget | 29.3 ps over 539 registers | record-7, `make check-layout` |
 
 The worst setup and hold path of each mode and corner are in
-`runs/worst_paths_qmv.txt` (record-7). What limits them:
+`runs/worst_paths_qmv.txt` (record-8; record-7's are equal). What limits them:
 
 - Setup at SS (+8.8 ps): the east input `tx_req_chal[48]` against its 578 ps
   input budget, into the transmit skid buffer. Its 200.3 ps of data pass
@@ -268,7 +285,8 @@ the clock trunk's doubled spacing kept on M3 and above. Setup that
 the extracted layout still misses is mended by footprint-preserving SLVT
 swaps, sparing hold-critical and clock cells, and the result must pass the
 ECO check before sign-off. The picture `doc/images/qmv_merge_eco.png` shows
-record-7's new cells over the base placement.
+record-7's new cells over the base placement. In the table the run column
+names record-7; record-8 repeated every figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -285,7 +303,7 @@ record-7's new cells over the base placement.
 
 The route took 0.8 ps of setup and 0.2 ps of hold from the base, and no
 threshold swap was needed. `runs/worst_paths_qmv-merge.txt` holds its worst
-paths (record-7). They are the base's: setup at SS is the east input
+paths (record-8, equal to record-7's). They are the base's: setup at SS is the east input
 `tx_req_chal[48]` against its input budget (+8.3 ps), and hold in every mode
 and corner the scan hop of the first verdict FIFO, `storage[3][0]` to
 `read_index[2]`/SI (+3.2 ps at FF). The paths through the new cells kept
@@ -311,6 +329,8 @@ traces of the second and third revisions, where every difference is a counter
 14 reply after other-address verdicts. The metal-only ECO (`make fix-eco`,
 `flow/eco_fix.py`) maps the change onto spare gates of `qmv-merge`'s final
 database, and `make fix-signoff` signs off the result (`signoff/qmv-fix.toml`).
+In the table the run column names record-7; record-8 repeated every figure but
+the route's time (1,365 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -322,7 +342,8 @@ database, and `make fix-signoff` signs off the result (`signoff/qmv-fix.toml`).
 | DRC, LVS, routing | clean | clean | record-7 |
 | clk_core insertion delay | plan's estimate 300 ps | 359.6 ps (**missed**, the base's tree, listed up to 370 ps) | record-7, `make check-layout` |
 
-`runs/worst_paths_qmv-fix.txt` holds its worst paths (record-7); they are
+`runs/worst_paths_qmv-fix.txt` holds its worst paths (record-8, equal to
+record-7's); they are
 the second revision's, the east input `tx_req_chal[48]` for setup at SS
 (+9.0 ps) and the first verdict FIFO's scan hop for hold (+3.2 ps at FF).
 
@@ -337,9 +358,7 @@ workload's trace still matches the committed reference cycle for cycle.
 
 ## Open items
 
-- **Release 1.1 has one run of record.** record-7 ran at 4e9792e. The second
-  clean-checkout run, in a later session, and the `v1.1` tag are still to do.
-- **One CPU model.** record-5, record-6 and record-7 all reported the same
+- **One CPU model.** record-5 to record-8 all reported the same
   CPU model (AMD EPYC, family 25, model 1), so no release shows a run on
   another kind of machine.
 - **Less setup margin than release 1.0.1.** The base keeps +8.8 ps of setup
@@ -349,21 +368,25 @@ workload's trace still matches the committed reference cycle for cycle.
   loop, the commit-register skew and the second revision's hold are better
   than in release 1.0.1.
 - **Thin hold margins for metal-only fixes.** At FF the base keeps 3.4 ps of
-  hold, the second revision 3.2 ps and the third 3.2 ps (record-7), each on
+  hold, the second revision 3.2 ps and the third 3.2 ps (record-7 and record-8), each on
   the same scan hop of the first verdict FIFO. A metal-only fix cannot add a
   hold buffer, and the base's timing ECO repairs hold to 3 ps only, so a later
   fix that couples more onto that hop's clock or data could miss it. Nothing
-  in the flow reserves more hold for later revisions.
+  in the flow reserves more hold for later revisions. The sign-off tool's
+  notes on closing (asap7, at 20,000 cells and more) report hold inside an
+  ASAP7 block reading 4 to 6 ps worse in the chip's flat timing than alone;
+  if that holds here, these hops miss hold at the chip. No chip-level run has
+  measured it (`doc/integration.rst`, Hand-off views).
 - clk_core insertion delay is 358.0 ps in the base against the plan's 300 ps
-  (record-7; `own:layout`, `own:merge_layout` and `own:fix_layout`, listed up
+  (record-7 and record-8; `own:layout`, `own:merge_layout` and `own:fix_layout`, listed up
   to 370 ps). The ungated registers sit on a tree of their own from the port,
   and moving them onto the gates' tree did not help the loop
   (`runs/closure.rst`). The commit registers now spread over 29.3 ps, inside
   the 30 ps of the loop budget by 0.7 ps, and the loop keeps 152.5 ps against
   its 150 ps reserve. The rows keep a skew bound of 51 ps until a second run
-  of record shows the skew met.
+  of record shows the skew met; both runs of record met it.
 - The listed bounds of the own checks come from release 1.0.1's five runs and
-  trial sp2; release 1.1 has one run of record against them.
+  trial sp2; record-7 and record-8 are within them.
 - The global-route margin (25 ps) covers the register paths' fall to
   extraction (up to 12.9 ps), not the SRAM write-data paths' (28.8 ps in
   trial-4 and record-5). The timing ECO mends those on the extracted layout,
@@ -404,7 +427,7 @@ workload's trace still matches the committed reference cycle for cycle.
 - record-7's base sign-off found no locked limits beside its clone and marked
   `lock` not applicable; they were put beside the clone before the second
   revision's sign-off. The release run of the base in the same clone compared
-  them and passed.
+  them and passed, and record-8 compared them in every sign-off.
 
 ## Layout of the repository
 
