@@ -383,10 +383,12 @@ workload's trace still matches the committed reference cycle for cycle.
   and moving them onto the gates' tree did not help the loop
   (`runs/closure.rst`). The commit registers now spread over 29.3 ps, inside
   the 30 ps of the loop budget by 0.7 ps, and the loop keeps 152.5 ps against
-  its 150 ps reserve. The rows keep a skew bound of 51 ps until a second run
-  of record shows the skew met; both runs of record met it.
-- The listed bounds of the own checks come from release 1.0.1's five runs and
-  trial sp2; record-7 and record-8 are within them.
+  its 150 ps reserve. Both runs of record met the skew, so after the `v1.1`
+  tag the rows dropped the 51 ps skew bound that they had carried since
+  release 1.0.1, and the skew is held to the 30 ps budget; `make check-layout`
+  with the new rows passes on record-8's three final databases. The
+  insertion bound of 370 ps comes from release 1.0.1's five runs and trial
+  sp2.
 - The global-route margin (25 ps) covers the register paths' fall to
   extraction (up to 12.9 ps), not the SRAM write-data paths' (28.8 ps in
   trial-4 and record-5). The timing ECO mends those on the extracted layout,
