@@ -70,7 +70,9 @@ passed, the listed misses within their bounds.
 
 The spread is nil: apart from `lock`, which record-7's base sign-off marked
 not applicable for want of the locked limits beside its clone, the two runs'
-logs differ only in times and in the order of lines (`runs/spares.rst`,
+logs differ only in times, in the order of lines, and in the second
+revision's routed picture, which record-7's clone had drawn by hand during
+the run (`runs/spares.rst`,
 `runs/fingerprints_record-7.txt`, `runs/fingerprints_record-8.txt`). Both
 ran on the same CPU model, so they show repeatability across sessions and
 clones, not across CPU types.
@@ -91,6 +93,11 @@ two lines in each SDC. The worst paths of each revision are in
 `runs/worst_paths_qmv.txt`, `runs/worst_paths_qmv-merge.txt` and
 `runs/worst_paths_qmv-fix.txt` (record-8 at c3687ab; record-7's were equal
 line for line), and `runs/spares.rst` gives both runs in full.
+
+Commits after the tag change documents and the listed misses' rows in
+`signoff/pending` (no recipe). In record-8's clone pulled to 629409e, with
+record-8's databases, `signoff run --release` passed again for all three
+revisions (29, 30 and 30 checks).
 
 What the spares cost the base, release 1.0.1 against release 1.1 (sign-off
 and own checks, extracted; record-5's figures equal record-6's, and
