@@ -78,6 +78,10 @@ figure = "bench_latency_cycles"          # descriptor to verdict without content
 max = 10
 
 [[goal]]
+figure = "hold_slack_ns"                 # worst hold, every mode and corner; the chip's flat timing reads hold inside a block up to 6 ps worse than the block alone
+min = 0.006
+
+[[goal]]
 figure = "die_area_um2"                  # outline at RTL freeze: 121.608 x 182.412 um, 1.5:1, from 52% starting utilization
 min = 22182
 max = 22183
