@@ -393,6 +393,77 @@ of the current epoch was to be forwarded unchanged instead of opening PENDING
      - ``make check-spares`` on each revision (each unused spare's inputs on
        its own cluster's tie, its output open)
 
+Hold margin and the 1.2 GHz grade
+---------------------------------
+
+The plan for release 1.2, which keeps 6 ps of hold at sign-off in every
+revision for the chip's flat timing, and for release 1.3, the 1.2 GHz grade
+``qmv-1200`` (*piccolo-QMV plan*, Release 1.2: hold margin for the chip's
+timing, and Release 1.3: the 1.2 GHz grade), was reviewed with its limits
+against the specification as built, the runs of record and the sign-off
+documentation, across ordinary operation, limits and mode changes, and
+budgets. Rows 32 to 36 are the five faults shown, and the plan and the limits
+were changed for each. Rows 32, 35 and 36 belong to the grade and stay open
+until release 1.3 builds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - The grade's first port budgets scaled the outside delays with the
+       period (east 543 ps). The chip's floorplan does not change, so the
+       scheduler's path across the die keeps its 578 ps: ``tx_gnt`` signed
+       off at 290 ps after the edge would reach the scheduler at 868 ps, past
+       833 ps; west and north miss the same way by 22 and 27 ps.
+     - high
+     - The outside delays stay 356, 578 and 445 ps, and the block takes the
+       whole 55 ps (east in 153 ps inside, east out 108 ps).
+     - Open until release 1.3: the grade's sign-off (``sdc``, ``slack``)
+       against its own limits
+   * - 33
+     - One hold floor for every revision with nothing for ECO losses. A base
+       at 6.0 to 6.2 ps passes, the second revision's route takes 0.2 to 0.3
+       ps and it fails, and its ECO had no hold repair, so the flow stops and
+       the third revision cannot be built.
+     - medium
+     - The base's timing ECO repairs hold to 8 ps on its extracted layout
+       (scan inputs to 10 ps), the second revision's ECO repairs hold to 8 ps
+       on its own extraction with the gates left under its limit, and every
+       ECO check stops the flow below 6 ps.
+     - The hold figures of all three revisions in both runs of record of
+       release 1.2 (``runs/hold_margin.rst``)
+   * - 34
+     - Release 1.2 changes the base layers under the metal-only fix: 6 ps
+       cannot be reached on release 1.1's ``qmv-merge`` by metal alone.
+     - medium
+     - Release 1.2 re-issues all three revisions on a new base, the third
+       metal-only against the new ``qmv-merge``; the README says that the
+       release 1.1 revisions do not keep 6 ps.
+     - Sign-off of ``qmv-fix`` (``frozen``) against the new ``qmv-merge``
+   * - 35
+     - The grade kept no room for the merge rule: about 97 ps of commit-loop
+       slack at 833 ps before the tree, against the 72.3 ps that the merge
+       cost in record-7.
+     - medium
+     - The grade keeps 80 ps of loop slack at sign-off.
+     - Open until release 1.3: ``make commit-loop`` on the grade's run of
+       record
+   * - 36
+     - SLVT swaps by setup break the hold floor: one round of swaps moved hold
+       at FF from 5.4 to -1.2 ps in merge-delta-9.
+     - medium
+     - Swaps go ahead of the tree stage's hold repair, and a swap on a routed
+       database takes only cells whose pins keep at least 13 ps of hold at
+       FF.
+     - Open until release 1.3: the grade's hold at FF and its record of
+       swaps
+
 The runs named here are the testbench runs, the two Murphi models of
 ``make model`` and the sign-off checks. Their results are kept in the run
 records.

@@ -631,8 +631,10 @@ figures are at SS for setup and FF for hold.
   corner after global route. One net at 90% of its limit there read 105% of
   it once extracted (337 ps of 320 ps at FF in the failing run).
 - The ECO stages repair on their own extraction, which reads the same slack
-  as sign-off (within 0.1 ps on record-3's base), so they keep 5 ps of setup,
-  3 ps of hold and 5% of slew for the new cells' own wires.
+  as sign-off (within 0.1 ps on record-3's base), so they keep 5 ps of setup
+  and 5% of slew for the new cells' own wires. Hold is repaired there to 8 ps
+  (10 ps on scan inputs), above the 6 ps that sign-off keeps from release 1.2
+  (Hold margin for the chip's timing, below).
 
 What the margins cost, from the same synthesis netlist, is in the run
 records (``runs/repeatability.rst``).
@@ -1201,3 +1203,41 @@ spare gates in the base, so the base flow places them.
   new wires beside the trunk add coupling to it and delay whole branches of
   the tree, which takes hold from scan hops that the ECO never touches (trial
   sp2, ``runs/spares.rst``).
+
+Hold margin for the chip's timing
+=================================
+
+In the chip's flat timing, hold inside an ASAP7 block of this size has read 4
+to 6 ps worse than in the block alone. From release 1.2, every revision keeps
+at least 6 ps of hold at sign-off, in every mode and at every corner
+(``hold_slack_ns`` of the specification's limits). Setup, slew and every other
+target stay as they were. Release 1.1 signed off with 3.2 to 3.4 ps at FF on
+one scan hop of the first verdict FIFO, whose capture clock comes 26.7 ps
+after its launch.
+
+- **Where hold is lost.** The flow repairs hold to 15 ps on global routes, and
+  extraction then takes a few picoseconds from most endpoints and up to 16.5
+  ps from a few (record-8's base: median 0.6 ps on scan hops and 0.5 ps on
+  other endpoints, 1% of them over 6.9 and 7.6 ps, the largest 15.5 and 16.5
+  ps; ``runs/hold_loss_record-8.txt``). The endpoints that end thin are those
+  whose capture clock comes 14 to 64 ps after the launch clock. A global-route
+  margin that covered the worst loss would put buffers on more than 5,000 scan
+  inputs alone, and the east inputs keep only 8.8 ps of setup at SS through
+  five hold buffers, so the global margin is not raised.
+- **Repair on the extracted layout.** The base's timing ECO repairs hold on its
+  own extraction, which reads the same slack as sign-off, to 8 ps, and scan
+  inputs first to 10 ps, since they keep hundreds of picoseconds of setup.
+  Every other endpoint keeps 5 ps of setup. In record-8 this means 34
+  endpoints under 10 ps (23 scan hops, 8 register paths, 3 SRAM write pins).
+- **Second revision.** Its route has cost 0.2 to 0.3 ps of hold. Below 8 ps on
+  its own extraction, its ECO puts hold buffers on the worst endpoints with
+  the gates that the specification still leaves it (under 150 in all; the
+  merge itself takes 122), routes them and extracts again.
+- **Third revision.** It stays metal-only on the new second revision. Its
+  cluster and route keep away from nets under 10 ps of setup or hold slack,
+  as before.
+- **Checks.** Every ECO check (base, second and third revision) stops the flow
+  below 6 ps of hold at either corner, and below 0 ps of setup.
+- **Release.** The base gains hold buffers, so release 1.2 re-issues all three
+  revisions on the new base: the second and third are rebuilt by their ECO
+  scripts, unchanged otherwise. The release 1.1 revisions do not keep 6 ps.

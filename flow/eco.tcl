@@ -81,9 +81,35 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
+
+# HOLD
+# Sign-off keeps 6 ps of hold at every corner for the chip's flat timing, which reads
+# hold inside the block up to 6 ps worse, and the later revisions' routes cost a part of
+# a picosecond more. So the repair aims at 8 ps here. On record-8's base, extraction
+# took up to 15.5 ps of hold from the global-route estimate on scan hops and up to
+# 16.5 ps on other paths, 0.6 ps at the median (runs/hold_margin.rst), so no global-route
+# margin of a reasonable size would reach 8 ps everywhere, while the 13 endpoints under
+# 8 ps of that run are mended here on extracted wires at little cost.
+# Scan hops come first, with a larger margin of their own: their scan inputs keep
+# hundreds of ps of setup. Every other endpoint gets HOLD_MARGIN and keeps 5 ps of setup.
 # ECO_HOLD_MARGIN is set only to try the path with changed nets on a database that
 # already meets hold.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+set scan_hold_margin [expr {$hold_margin + 2}]
+set scan_ends {}
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max $scan_hold_margin] {
+  set end [get_full_name [get_property $path endpoint]]
+  if {[regexp {/SI$} $end]} {
+    lappend scan_ends $end
+  }
+}
+set before_scan [llength [$block getInsts]]
+foreach end $scan_ends {
+  # Margins in seconds; setup keeps 5 ps, and no more than 1% of the cells are added.
+  rsz::repair_hold_pin [get_pins $end] 5e-12 [expr {$scan_hold_margin * 1e-12}] 0 1.0 1
+}
+puts "eco: [llength $scan_ends] scan inputs under $scan_hold_margin ps of hold, [expr {[llength [$block getInsts]] - $before_scan}] cells added for them"
 repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 2
 
 # Every cell that kept its master and place is locked, so only new and resized cells

@@ -34,6 +34,9 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 # SLACK AND ELECTRICAL LIMITS
+# Hold stops the flow below 6 ps, the hold that sign-off keeps at every corner for the
+# chip's flat timing; setup stops it below 0.
+set hold_floor [expr {[info exists ::env(ECO_CHECK_HOLD_PS)] ? $::env(ECO_CHECK_HOLD_PS) : 6}]
 set lines {}
 set misses {}
 foreach corner {slow fast} {
@@ -43,8 +46,8 @@ foreach corner {slow fast} {
   if {$setup < 0} {
     lappend misses "setup at $corner"
   }
-  if {$hold < 0} {
-    lappend misses "hold at $corner"
+  if {$hold < $hold_floor} {
+    lappend misses [format "hold at %s (%.1f ps, under %s ps)" $corner $hold $hold_floor]
   }
 }
 foreach {check option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {

@@ -630,12 +630,15 @@ def pin_shapes(master):
                   for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry())
 
 
-def route():
+def route(reference=None):
+    """Routes the nets whose connections changed since the last open step, and every net
+    of a cell that is new, moved or resized against reference (the base by default)."""
+    reference = base_cells if reference is None else reference
     shapes = {}
     extra = set()
     for inst in block.getInsts():
         master = inst.getMaster()
-        base = base_cells.get(inst.getName())
+        base = reference.get(inst.getName())
         if master.isFiller() or base == (master.getName(), inst.getLocation(), inst.getOrient()):
             continue
         if base is not None and base[1:] == (inst.getLocation(), inst.getOrient()):
@@ -688,6 +691,40 @@ if setup < 0 or loop < 0:
     odb.write_db(db, OUTPUT)
     after_line, (setup, hold, loop), antennas = measured("residual", measure("residual", OUTPUT))
 
+# HOLD ON THE REVISION'S OWN EXTRACTION
+# The route costs the base's hold a part of a picosecond (record-7 and record-8: 0.2 ps),
+# and sign-off keeps 6 ps. Below MERGE_HOLD_TARGET_PS the revision's worst hold endpoints
+# take hold buffers with the gates that the specification still leaves it, those nets
+# are routed, and the result is extracted again.
+HOLD_TARGET = float(os.environ.get("MERGE_HOLD_TARGET_PS", "8"))
+
+
+def added_gates():
+    return [inst.getName() for inst in block.getInsts()
+            if not inst.getMaster().isFiller() and inst.getName() not in base_cells
+            and not inst.getMaster().getName().startswith(("SDFH", "DFF"))]
+
+
+hold_label = "residual" if residual_rounds else "after"
+hold_cells = 0
+if hold < HOLD_TARGET:
+    budget = GATE_LIMIT - 1 - len(added_gates())
+    log(f"hold: {hold:.1f} ps at FF, under the {HOLD_TARGET:.0f} ps aim; {budget} gates left for hold buffers")
+    if budget > 0:
+        reference = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
+                     for inst in block.getInsts() if not inst.getMaster().isFiller()}
+        step("open")
+        tcl(f"set merge_label {hold_label}")
+        step("parasitics")
+        tcl(f"set ::merge_hold_budget {budget}")
+        step("hold")
+        hold_cells = int(design.evalTclString("set ::merge_hold_added"))
+        log(f"hold: {design.evalTclString('set ::merge_hold_ends')} endpoints repaired with {hold_cells} buffers")
+        step("place")
+        route(reference)
+        odb.write_db(db, OUTPUT)
+        after_line, (setup, hold, loop), antennas = measured("hold", measure("hold", OUTPUT))
+
 # CHECK AGAINST THE PATCHED NETLIST
 # The routed result is read back as a netlist and every sink is compared with the
 # patched netlist again, with other patterns.
@@ -717,6 +754,10 @@ log(f"antenna violations {antennas}")
 log(before_line)
 log(after_line)
 log(f"{OUTPUT} written after {time.time() - START:.0f} s")
+gates = added_gates()
+log(f"gates added {len(gates)} (hold buffers {hold_cells}), against the specification's under {GATE_LIMIT}")
+if len(gates) >= GATE_LIMIT:
+    fail(f"{len(gates)} gates added, over the specification's under {GATE_LIMIT}")
 if len(added_cells) + len(moved_cells) > CELL_LIMIT:
     fail(f"{len(added_cells) + len(moved_cells)} cells added or moved, over the specification's {CELL_LIMIT}")
 if mismatches:

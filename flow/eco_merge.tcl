@@ -172,6 +172,37 @@ if {$merge_step eq "residual"} {
   return
 }
 
+# HOLD REPAIR ON THE REVISION'S OWN EXTRACTION
+# Endpoints under MERGE_HOLD_TARGET_PS of hold at the fast corner, worst first, take hold
+# buffers (the resizer's repair at one pin, keeping 5 ps of setup), until the gates that
+# the specification leaves to the revision (merge_hold_budget) are spent. The caller has
+# read the extracted parasitics (the parasitics step) and routes the new nets.
+if {$merge_step eq "hold"} {
+  set target $::env(MERGE_HOLD_TARGET_PS)
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $target] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set start_count [llength [$block getInsts]]
+  set ::merge_hold_ends 0
+  foreach item [lsort -real -index 1 $ends] {
+    lassign $item end slack
+    set pin [get_pins -quiet $end]
+    set added [expr {[llength [$block getInsts]] - $start_count}]
+    if {$pin eq "" || $added >= $::merge_hold_budget} {
+      continue
+    }
+    # Margins in seconds; the buffer share is what is left of the budget.
+    set share [expr {100.0 * ($::merge_hold_budget - $added) / $start_count}]
+    rsz::repair_hold_pin $pin 5e-12 [expr {$target * 1e-12}] 0 $share 1
+    incr ::merge_hold_ends
+  }
+  set ::merge_hold_added [expr {[llength [$block getInsts]] - $start_count}]
+  puts "eco_merge: hold, [llength $ends] endpoints under $target ps, $::merge_hold_ends repaired with $::merge_hold_added cells"
+  return
+}
+
 # PARASITICS FOR REPAIR
 # The ECO session reads the SPEF that a timing session wrote and extracts nothing itself.
 if {$merge_step eq "parasitics"} {

@@ -12,6 +12,10 @@ MERGE_ROUTE_MARGIN ?= 10
 MERGE_ROUTE_ITERATIONS ?= 20
 # Residual threshold swaps leave cells alone whose hold slack is under this.
 MERGE_HOLD_ROOM_PS ?= 10
+# Hold that the revision's ECO aims at on its own extraction: below it, hold buffers go
+# in with the gates left under the specification's limit (flow/eco_merge.py). The ECO
+# check then stops the flow below 6 ps.
+MERGE_HOLD_TARGET_PS ?= 8
 # The delta maps without the base's weak and slow cells; its full adders and AND-OR
 # selects are written into it as cells.
 MERGE_DELTA_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* TIE* *DFF* DHL* DLL* FAx1* HAxp5* CKINV* DECAP* FILLER* TAPCELL*
@@ -40,13 +44,13 @@ merge-delta: $(MERGE_DIR)/merge_delta.v
 $(MERGE_DIR)/7_eco.inputs: $(MERGE_BASE_DIR)/8_final.odb $(MERGE_DIR)/1_synth.v $(MERGE_DIR)/merge_delta.v FORCE
 	$(call stamp,$@,$(MERGE_BASE_DIR)/8_final.odb $(MERGE_BASE_DIR)/scan_chains.txt $(MERGE_DIR)/1_synth.v \
 	  $(MERGE_DIR)/merge_delta.v eco/merge_delta.sv $(MERGE_SCRIPTS) constraints/func.sdc,THREADS=$(MERGE_THREADS) \
-	  COMMIT=$(COMMIT_REGISTERS) MARGINS=$(MERGE_SETUP_MARGIN)/$(MERGE_ROUTE_MARGIN) ITERATIONS=$(MERGE_ROUTE_ITERATIONS) HOLD_ROOM=$(MERGE_HOLD_ROOM_PS) $(shell $(OPENROAD) -version))
+	  COMMIT=$(COMMIT_REGISTERS) MARGINS=$(MERGE_SETUP_MARGIN)/$(MERGE_ROUTE_MARGIN) ITERATIONS=$(MERGE_ROUTE_ITERATIONS) HOLD_ROOM=$(MERGE_HOLD_ROOM_PS) HOLD_TARGET=$(MERGE_HOLD_TARGET_PS) $(shell $(OPENROAD) -version))
 
 $(MERGE_DIR)/7_eco.odb: $(MERGE_DIR)/7_eco.inputs
 	rm -f $@ $(MERGE_DIR)/scan_chains.txt $(MERGE_DIR)/1_eco.v $(MERGE_DIR)/eco_check.txt $(MERGE_DIR)/7_eco_failed.odb
 	BUILD_DIR=$(MERGE_DIR) MERGE_BASE_DIR=$(MERGE_BASE_DIR) MERGE_THREADS=$(MERGE_THREADS) \
 	  MERGE_SDC_FILE=constraints/func.sdc MERGE_SETUP_MARGIN=$(MERGE_SETUP_MARGIN) MERGE_ROUTE_MARGIN=$(MERGE_ROUTE_MARGIN) \
-	  MERGE_ROUTE_ITERATIONS=$(MERGE_ROUTE_ITERATIONS) MERGE_HOLD_ROOM_PS=$(MERGE_HOLD_ROOM_PS) \
+	  MERGE_ROUTE_ITERATIONS=$(MERGE_ROUTE_ITERATIONS) MERGE_HOLD_ROOM_PS=$(MERGE_HOLD_ROOM_PS) MERGE_HOLD_TARGET_PS=$(MERGE_HOLD_TARGET_PS) \
 	  $(OPENROAD) -python -exit -threads $(MERGE_THREADS) flow/eco_merge.py > $(MERGE_DIR)/7_eco.log 2>&1 \
 	  || { grep "^eco_merge" $(MERGE_DIR)/7_eco.log | tail -20; rm -f $@; exit 1; }
 	@test -f $@

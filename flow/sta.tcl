@@ -57,6 +57,27 @@ if {[file extension $design] eq ".odb"} {
   link_design qmv
 }
 
+# PARASITICS FROM FILES
+# PARASITICS=spef reads SPEF_SLOW for the slow corner and SPEF_FAST for the fast one,
+# ahead of the SDC, so that the port budgets count from the register nearest the mean
+# arrival with extracted wires, as in sign-off.
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "spef"} {
+  foreach {corner variable} {slow SPEF_SLOW fast SPEF_FAST} {
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+      error "sta: PARASITICS=spef needs $variable, an existing SPEF file"
+    }
+    read_spef -corner $corner $::env($variable)
+  }
+  # Extracted wires come from a routed database, whose tree is built: the SDC then
+  # propagates the clocks.
+  set ::clock_tree_built 1
+}
+
+# A database after the tree stage is timed with propagated clocks.
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
+  set ::clock_tree_built 1
+}
+
 # CONSTRAINTS
 # Every warning while the SDC is read is taken as a name that matched nothing.
 set sdc constraints/$mode.sdc
@@ -68,9 +89,9 @@ read_sdc $sdc
 set sdc_log [utl::teeStringEnd]
 set unmatched [regexp -all -line {^\[?WARNING.*$} $sdc_log]
 
-if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) in {placement global_routing}} {
   source $platform/setRC.tcl
-  estimate_parasitics -placement
+  estimate_parasitics -$::env(PARASITICS)
 }
 
 # SETUP CHECK
@@ -173,6 +194,63 @@ if {$into_line ne ""} {
 puts $handle "unconstrained endpoints, ports without delay, unclocked registers, loops: $unconstrained"
 puts $handle "SDC warnings (names that match nothing): $unmatched"
 close $handle
+
+# HOLD TABLE
+# HOLD_TABLE names a file for every endpoint with less than HOLD_TABLE_PS of hold slack
+# at the fast corner, one line each: kind, hold slack, the capture clock's arrival less
+# the launch clock's on that path (its skew, without the uncertainty), the endpoint's
+# worst setup slack, start and end. flow/hold_table.py groups the lines.
+if {[info exists ::env(HOLD_TABLE)]} {
+  set limit [expr {[info exists ::env(HOLD_TABLE_PS)] ? $::env(HOLD_TABLE_PS) : 10}]
+  set handle [open $::env(HOLD_TABLE).tmp w]
+  puts $handle "# mode\tkind\thold_ff_ps\tskew_ps\tsetup_ps\tstartpoint\tendpoint"
+  # The paths are read first, since a later search (the setup slack) frees them.
+  set found {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $limit] {
+    lappend found [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack] [expr {[$path target_clk_delay] * 1e12}]]
+  }
+  foreach item $found {
+    lassign $item from_name to_name slack capture
+    set from_port [expr {[get_ports -quiet $from_name] ne ""}]
+    # The launch clock's arrival at the start register's clock pin at the fast corner, the
+    # earliest of its edges; a port launches at the clock's edge itself.
+    set launch 0
+    if {!$from_port} {
+      set clock_pin [lindex [get_pins -quiet -of_objects [[get_pins $from_name] instance] -filter "is_clock==1"] 0]
+      if {$clock_pin ne ""} {
+        set launch [get_property $clock_pin arrival_min_rise]
+      }
+    }
+    set skew [expr {$capture - $launch}]
+    set to_port [expr {[get_ports -quiet $to_name] ne ""}]
+    set on_macro 0
+    foreach name [list $from_name $to_name] port [list $from_port $to_port] {
+      if {!$port && [[[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster] isBlock]} {
+        set on_macro 1
+      }
+    }
+    set to_master [expr {$to_port ? "" : [[[[sta::sta_to_db_pin [get_pins $to_name]] getInst] getMaster] getName]}]
+    if {$from_port} {
+      set kind "port input"
+    } elseif {$to_port} {
+      set kind "port output"
+    } elseif {$on_macro} {
+      set kind "SRAM pin"
+    } elseif {[regexp {/SI$} $to_name]} {
+      set kind "scan hop"
+    } elseif {[string match ICG* $to_master]} {
+      set kind "clock gate enable"
+    } else {
+      set kind "register path"
+    }
+    set setup [get_property [expr {$to_port ? [get_ports $to_name] : [get_pins $to_name]}] slack_max]
+    puts $handle [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%s\t%s" $mode $kind $slack $skew $setup $from_name $to_name]
+  }
+  close $handle
+  file rename -force $::env(HOLD_TABLE).tmp $::env(HOLD_TABLE)
+}
 
 if {$unconstrained || $unmatched || ![llength $commit_registers]} {
   puts "ERROR: $stage $mode has $unconstrained unconstrained items, $unmatched SDC warnings and [llength $commit_registers] commit registers"

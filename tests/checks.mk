@@ -96,8 +96,9 @@ check-layout-bad-input:
 
 # ECO CHECK ON A BAD INPUT
 # A copy of the ECO's result whose worst setup paths are slowed to RVT must stop the
-# flow, as any timing miss after an ECO does. The copy's paths are chosen on the
-# result's own extraction.
+# flow, as any timing miss after an ECO does, and so must a copy whose worst hold path
+# is made faster with SLVT cells until its hold is under the 6 ps floor. The copies'
+# paths are chosen on the result's own extraction.
 ECO_CHECK_BAD_DIR = $(BUILD_DIR)/eco_check_bad
 ECO_CHECK_RUN = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(ECO_CHECK_BAD_DIR) THREADS=$(LAYOUT_CHECK_THREADS) \
   $(OPENROAD) -exit -no_init -threads $(LAYOUT_CHECK_THREADS) flow/eco_check.tcl
@@ -120,6 +121,19 @@ eco-check-bad-input:
 	cat $(ECO_CHECK_BAD_DIR)/slow.txt; \
 	if [ $$status -eq 0 ] || ! grep -q "^eco check: FAIL, setup at slow" $(ECO_CHECK_BAD_DIR)/slow.txt; then \
 	  echo "eco_check_bad_input: FAIL, the slowed copy is not caught"; exit 1; \
+	fi
+	@rm -f $(ECO_CHECK_BAD_DIR)/fast.odb $(ECO_CHECK_BAD_DIR)/fast.txt
+	@DAMAGE_INPUT=$(BUILD_DIR)/7_eco.odb DAMAGE_SPEF=$(ECO_CHECK_BAD_DIR)/result.spef DAMAGE_OUTPUT=$(ECO_CHECK_BAD_DIR)/fast.odb \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads 1 tests/eco_check/fast_path.tcl > $(ECO_CHECK_BAD_DIR)/damage_fast.log 2>&1 \
+	  || { tail -5 $(ECO_CHECK_BAD_DIR)/damage_fast.log; echo "eco_check_bad_input: FAIL, no hold-damaged copy"; exit 1; }
+	@grep "^fast path" $(ECO_CHECK_BAD_DIR)/damage_fast.log
+	@ECO_CHECK_INPUT=$(ECO_CHECK_BAD_DIR)/fast.odb ECO_CHECK_REPORT=$(ECO_CHECK_BAD_DIR)/fast.txt $(ECO_CHECK_RUN) \
+	  > $(ECO_CHECK_BAD_DIR)/fast.log 2>&1; \
+	status=$$?; \
+	test -f $(ECO_CHECK_BAD_DIR)/fast.txt || { tail -5 $(ECO_CHECK_BAD_DIR)/fast.log; echo "eco_check_bad_input: FAIL, no report for the fast copy"; exit 1; }; \
+	cat $(ECO_CHECK_BAD_DIR)/fast.txt; \
+	if [ $$status -eq 0 ] || ! grep -q "^eco check: FAIL, hold at fast" $(ECO_CHECK_BAD_DIR)/fast.txt; then \
+	  echo "eco_check_bad_input: FAIL, the hold-damaged copy is not caught"; exit 1; \
 	fi
 	@echo "eco_check_bad_input: PASS"
 
