@@ -220,16 +220,16 @@ Notes on the models:
   with its SPEF and ``qmv_shift.sdc``.
 - ASAP7 has one set of RC rules, so the three SPEF files hold the same
   parasitics.
-- Hold inside the block is thin: at FF the base keeps 3.4 ps and the second
-  and third revisions 3.2 ps (record-7 and record-8), each on a scan hop of the first
-  verdict FIFO, timed in ``shift``. The sign-off tool's notes (*closing: tool
-  traps between a stock flow and sign-off*, asap7, at 20,000 cells and more)
-  report hold inside an ASAP7 block read 4 to 6 ps worse in a flat timing run
-  of the chip than in the block alone. If the chip's flat timing sees the same
-  here, these hops miss hold at the chip. This was reasoned from that report,
-  not measured: no chip-level timing run of this block has been made. A
-  metal-only revision cannot add hold buffers, so such a miss needs the chip's
-  clock or a revision with new cells.
+- Hold inside the block: from release 1.2 every revision keeps at least 6 ps
+  at sign-off in both modes and at every corner, and the flow aims at 8 ps at
+  FF. In record-9 the base keeps 8.55 ps at FF and the second revision 8.49
+  ps (third revision: see the README). The sign-off tool's notes (*closing:
+  tool traps between a stock flow and sign-off*, asap7, at 20,000 cells and
+  more) report hold inside an ASAP7 block read 4 to 6 ps worse in a flat
+  timing run of the chip than in the block alone, which this margin covers
+  if the chip sees the same here. That was reasoned from the report, not
+  measured: no chip-level timing run of this block has been made. The release
+  1.1 revisions (``v1.1``) keep only 3.2 to 3.4 ps and are not covered.
 - The SRAM macros have only a typical view, so their arcs in every model are
   typical figures (*estimate*).
 

@@ -94,6 +94,22 @@ def route(design, block, free, report, iterations, log, attempts=3):
     begun = time.time()
     limit = "" if iterations is None else f"-droute_end_iter {iterations} "
     before = fingerprints(block)
+
+    # ECO_ROUTE_FREE_NETS names kept nets that are routed with the free ones from the
+    # start: the nets whose pins an earlier run of the same ECO found without an access
+    # point (route_stuck_nets.txt, below).
+    named = os.environ.get("ECO_ROUTE_FREE_NETS", "").split()
+    if named:
+        design.evalTclString("global_route -start_incremental")
+        for name in named:
+            net = block.findNet(name)
+            if net is None:
+                raise RuntimeError(f"ECO_ROUTE_FREE_NETS names {name}, which is not a net")
+            free.add(name)
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        design.evalTclString("global_route -end_incremental")
+        log(f"{len(named)} kept nets routed with the free ones, as ECO_ROUTE_FREE_NETS names: {named[:5]}")
     for attempt in range(1, attempts + 1):
         saved = relax_rules(block)
         kept = sum(1 for net in block.getNets() if net.getWire() is not None and not net.isSpecial())
@@ -129,6 +145,18 @@ def route(design, block, free, report, iterations, log, attempts=3):
             if net.getName() in free:
                 raise RuntimeError(f"pin {pin} of a net being routed has no access point")
             nets.add(net)
+        # When the router stopped in a later iteration, the kept nets have lost their
+        # wires too, and a second route would route the whole die (record-9's third
+        # revision: 0 kept nets and 23,183 marks after the first iteration). The nets are
+        # written down and the ECO stops, to run again with them freed from the start.
+        still_kept = sum(1 for net in block.getNets() if net.getWire() is not None and not net.isSpecial())
+        if still_kept < kept // 2:
+            listing = os.path.join(os.path.dirname(os.path.abspath(report)), "route_stuck_nets.txt")
+            with open(listing, "w") as handle:
+                handle.write("\n".join(sorted(net.getName() for net in nets)) + "\n")
+            raise RuntimeError(f"DRT-1231 on {', '.join(stuck[:5])} after {time.time() - begun:.0f} s, with "
+                               f"{still_kept} of {kept} kept nets left wired; their nets are listed in {listing} "
+                               f"for a run with ECO_ROUTE_FREE_NETS")
         log(f"DRT-1231 on {len(stuck)} pins after {time.time() - begun:.0f} s: "
             f"{sorted(net.getName() for net in nets)[:5]} lose their wires and are routed too")
         design.evalTclString("global_route -start_incremental")

@@ -50,38 +50,38 @@ shift period). No port input or output is under 10 ps.
      - scan hop
      - 24
      - 3.22 ps
-     -
-     -
+     - 15.0 to 47.7 ps
+     - 683 to 732 ps
    * -
      - register path
      - 9
      - 3.61 ps
-     -
-     -
+     - 29.7 to 51.4 ps
+     - 674 to 720 ps
    * -
      - SRAM write pin
      - 4
      - 8.55 ps
-     -
-     -
+     - 26.7 to 34.6 ps
+     - 198 to 538 ps
    * - ``qmv-fix``
      - scan hop
      - 25
      - 3.20 ps
-     -
-     -
+     - 11.9 to 47.9 ps
+     - 684 to 732 ps
    * -
      - register path
      - 9
      - 3.61 ps
-     -
-     -
+     - 29.7 to 51.4 ps
+     - 674 to 720 ps
    * -
      - SRAM write pin
      - 4
      - 8.53 ps
-     -
-     -
+     - 26.7 to 34.6 ps
+     - 198 to 538 ps
 
 The worst endpoint of every revision is the scan hop of the first verdict
 FIFO, ``storage[3][0]`` to ``read_index[2]``/SI, whose capture clock arrives
@@ -130,3 +130,158 @@ stage, against 34 endpoints under 10 ps after extraction. So the global margin
 stays at 15 ps, and the endpoints that end thin are mended where their real
 wires are known: in the base's timing ECO, on its own extraction, to 8 ps
 (scan inputs to 10 ps).
+
+Trials
+======
+
+hold-base-1: the base's timing ECO at 8 ps
+------------------------------------------
+
+The base's timing ECO of 87a6b08 run on record-8's routed base (its stages
+before the ECO unchanged; 8 threads). On its own extraction it found 23 scan
+inputs under 10 ps and gave each a hold buffer (23 cells), then the general
+repair to 8 ps added 2 buffers on the transmit length registers
+(``tx_rq_length[5]`` and ``[9]``). The 50 changed nets were routed in 1,350 s
+with 0 router marks and no kept net moved. The ECO check read setup +8.8 ps at
+SS and hold +8.6 ps at FF. Sign-off of this base: SIGNOFF PASS, 29 checks
+(``lock`` included), setup +9.9 ps at SS, hold +8.55 ps at FF (+15.4 ps at
+TT, +20.9 ps at SS), the worst hold now an SRAM write pin (``cm_entry[123]``
+to a state bank's ``wdata_in[59]``). The ECO check's new bad input, the same
+result with the worst hold path's two cells swapped to SLVT (5.5 ps), was
+stopped: ``eco check: FAIL, hold at fast (5.5 ps, under 6 ps)``.
+
+hold-merge-1: the second revision's hold repair
+-----------------------------------------------
+
+The second revision's ECO of 87a6b08 run on record-8's base (3.4 ps of hold),
+with 4 threads, to try its hold repair, which the new base (8.6 ps) may not
+call on. Its route left +8.0 ps of setup and +3.2 ps of hold (record-8: +8.3
+and +3.2 ps at 8 threads), under the 8 ps aim, with 27 of its gates left. The
+repair put 15 hold buffers on the 15 endpoints under 8 ps and routed 52 nets
+(30 with new pins, 22 that lost their wires in the global route) in 2,649 s
+with 0 router marks and no kept net moved. Extracted again: setup +8.0 ps,
+hold +8.0 ps, commit loop 79.9 ps; 137 gates in all, under the
+specification's 150; the ECO check passed. The whole ECO took 6,130 s at 4
+threads, two routes of which 3,101 s and 2,649 s.
+
+record-9: first run of record of 87a6b08
+========================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record
+FIX_SIGNOFF_FLAGS=--record`` from a fresh clone of 87a6b08 with an empty build
+folder and the locked limits beside it, on an AMD EPYC (family 25, model 1),
+15 cores, 8 threads. It ran 11,227 s and exited 2: the base and the second
+revision signed off, and the third revision's ECO route was stopped by hand
+(below).
+
+- **Base.** Stages to the detailed route equal record-8's (fingerprints,
+  ``runs/fingerprints_record-9.txt``). The timing ECO put 23 hold buffers on
+  scan inputs and 2 on register paths, as in hold-base-1, and routed 50 nets
+  in 1,327 s with 0 marks; its check read +8.8 ps of setup and +8.6 ps of hold.
+  Sign-off: **SIGNOFF PASS**, 28 checks (``lock`` included, ``record`` not
+  applicable as the run writes it), setup +9.9 ps at SS, hold +8.55 ps at FF,
+  +15.4 ps at TT, +20.9 ps at SS, the same in ``shift``. Every own check
+  passed, the listed insertion delay (358.0 ps) within its bound.
+- **Second revision.** 278 nets routed in 1,596 s with 0 marks, 34 kept nets
+  moved by the router; extracted setup +7.9 ps, hold +8.5 ps, commit loop
+  81.3 ps, so no hold repair was called; 122 gates. Sign-off: **SIGNOFF
+  PASS**, 29 checks, setup +8.4 ps, hold +8.49 ps at FF. Every own check
+  passed, the listed insertion delay within its bound.
+- **Third revision: not built.** Its ECO chose cluster 28 as before and
+  routed its 18 nets. The router's first iteration left 2 marks, and in its
+  second it stopped on ``[ERROR DRT-1231] Pin u_engine.rq_bank[0]$_DFFE_PP_/SE
+  does not have access point``, the scan-enable pin of a kept net
+  (``net4530``) that the router had to rip up for a mark. The ECO route then
+  freed that net and routed again, as it was written to, but the stopped
+  route had taken the wires of every kept net with it: the second route
+  started with 0 kept nets and 23,183 marks after its first iteration, a
+  route of the whole die. It was stopped by hand after 40 minutes. record-7
+  and record-8 had left no mark after the first iteration, so the router never
+  ripped up a kept net there. The log is kept outside the repository; the
+  lines above are quoted from it.
+- **Cause and change (after the run).** ``flow/eco_route.py`` now stops the
+  ECO when a route that stopped on a pin without access point has taken the
+  kept nets' wires, and lists the stuck nets in ``route_stuck_nets.txt``; the
+  third revision's make rule then runs its ECO once more from the start with
+  those nets routed with the free ones (``ECO_ROUTE_FREE_NETS``). The second
+  revision's and the base's ECO stop with the same message and do not yet run
+  again by themselves.
+
+Hold after, endpoints under 10 ps at FF (``make hold-table RUN=record-9``;
+``runs/hold_paths_record-9_qmv.txt`` and ``..._qmv-merge.txt``; ``shift`` has
+the same endpoints):
+
+.. list-table:: Endpoints under 10 ps of hold at FF, func mode, record-9
+   :header-rows: 1
+
+   * - revision
+     - kind
+     - endpoints
+     - worst hold
+     - capture after launch
+     - setup at SS
+   * - ``qmv``
+     - SRAM write pin
+     - 3
+     - 8.55 ps
+     - 26.6 to 33.8 ps
+     - 200 to 538 ps
+   * -
+     - register path
+     - 5
+     - 8.87 ps
+     - 29.8 to 49.3 ps
+     - 674 to 720 ps
+   * - ``qmv-merge``
+     - SRAM write pin
+     - 4
+     - 8.49 ps
+     - 26.8 to 34.6 ps
+     - 199 to 539 ps
+   * -
+     - register path
+     - 6
+     - 9.03 ps
+     - 29.6 to 49.3 ps
+     - 674 to 720 ps
+   * -
+     - scan hop
+     - 1
+     - 9.72 ps
+     - 32.2 ps
+     - 693 ps
+
+No scan hop of the base is left under 10 ps, and every endpoint of both keeps
+more than 8.4 ps.
+
+What the margin cost, record-7 (release 1.1) against record-9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - record-7
+     - record-9
+   * - base cells (routed, without taps and fill)
+     - 47,049
+     - 47,074 (25 ECO hold buffers)
+   * - base cell area, wire length
+     - 6,474.1 um2, 372,825 um
+     - 6,475.9 um2, 372,842 um
+   * - base setup at SS, commit loop
+     - +8.8 ps, 152.5 ps
+     - +9.9 ps, 152.5 ps
+   * - base power at TT
+     - 177.6 mW
+     - 177.6 mW
+   * - base timing ECO route
+     - no edit
+     - 50 nets, 1,327 s
+   * - second revision: gates, setup at SS, commit loop, wire length
+     - 122, +8.3 ps, 80.2 ps, 377,644 um
+     - 122, +8.4 ps, 81.3 ps, 377,663 um
+
+The setup at SS stays limited by the east input ``tx_req_chal[48]`` into the
+transmit skid buffer, which the hold repair leaves alone. It reads 1.1 ps
+better than in record-7; where on that path the 1.1 ps came from was not
+traced.

@@ -495,6 +495,61 @@ reports it.
      - 0
      - 0
      - 12,108
+   * - hold-base-1
+     - 10
+     - the base's timing ECO of 87a6b08 (hold to 8 ps, scan inputs to 10 ps) on record-8's routed base: 25 hold buffers, 50 nets routed; base SIGNOFF PASS (extracted, 29 checks)
+     - 47,074
+     - 9.9
+     - 0
+     - 8.55
+     - 152.5
+     - 0
+     - 0
+     - 12,094
+   * - hold-merge-1
+     - 10
+     - the second revision's ECO of 87a6b08 on record-8's base, 4 threads, to try its hold repair: 15 hold buffers after the route, 137 gates; ECO check PASS (extracted, not signed off)
+     - 47,174
+     - 8.0
+     - 0
+     - 8.0
+     - 79.9
+     - 0
+     - 0
+     -
+   * - record-9
+     - 10
+     - ``make signoff`` from a fresh clone of 87a6b08, release 1.2's first run of record: base SIGNOFF PASS (extracted, 28 checks, ``lock`` included); stages to the detailed route equal record-8's
+     - 47,074
+     - 9.9
+     - 0
+     - 8.55
+     - 152.5
+     - 0
+     - 0
+     - 12,094
+   * - record-9 qmv-merge
+     - 10
+     - the same command's second revision: SIGNOFF PASS (extracted, 29 checks); 122 gates, no hold repair needed
+     - 47,184
+     - 8.4
+     - 0
+     - 8.49
+     - 81.3
+     - 0
+     - 0
+     - 12,110
+   * - record-9 qmv-fix
+     - 10
+     - the same command's third revision: not built; its ECO route stopped on DRT-1231 at a kept scan-enable pin in the router's second iteration, and the retry, with every kept wire lost, was stopped by hand (``hold_margin.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -516,3 +571,5 @@ Records of the runs that decided something:
   the second and third revisions, and their trace comparison.
 - ``spares.rst``: the spare-cell trials of release 1.1, the second revision on
   them and the metal-only fix.
+- ``hold_margin.rst``: release 1.2's hold margin, the hold paths before and
+  after, the trials and record-9.

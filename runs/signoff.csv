@@ -8,20 +8,20 @@ qmv,bench_response_wait_shared_older_pipe0,2
 qmv,bench_response_wait_shared_older_pipe1,2
 qmv,bench_response_wait_shared_younger_pipe0,2
 qmv,bench_response_wait_shared_younger_pipe1,2
-qmv,cell_area_um2,6474.07
+qmv,cell_area_um2,6475.9
 qmv,core_area_um2,20869.1
 qmv,die_area_um2,22182.8
 qmv,excepted_endpoints,1928
 qmv,exceptions,16
-qmv,hold_slack_ns,0.003449
+qmv,hold_slack_ns,0.008551
 qmv,max_delays_ns,10.888
 qmv,period_ns,0.888
-qmv,power_mw,177.641
-qmv,setup_slack_ns,0.008837
+qmv,power_mw,177.644
+qmv,setup_slack_ns,0.009882
 qmv,synth_cells,32171
 qmv,throughput_gdps,2.25225
 qmv,timed_endpoints,30828
-qmv,wire_length_um,372825
+qmv,wire_length_um,372842
 qmv-fix,bench_descriptors_per_cycle,2
 qmv-fix,bench_latency_cycles,9
 qmv-fix,bench_merge_groups,546
@@ -59,7 +59,7 @@ qmv-merge,bench_response_wait_shared_older_pipe0,2
 qmv-merge,bench_response_wait_shared_older_pipe1,2
 qmv-merge,bench_response_wait_shared_younger_pipe0,2
 qmv-merge,bench_response_wait_shared_younger_pipe1,2
-qmv-merge,cell_area_um2,6489.78
+qmv-merge,cell_area_um2,6491.6
 qmv-merge,core_area_um2,20869.1
 qmv-merge,die_area_um2,22182.8
 qmv-merge,eco_cells,125
@@ -67,12 +67,12 @@ qmv-merge,eco_flops,1
 qmv-merge,eco_gates,122
 qmv-merge,excepted_endpoints,1928
 qmv-merge,exceptions,16
-qmv-merge,hold_slack_ns,0.003222
+qmv-merge,hold_slack_ns,0.00849
 qmv-merge,max_delays_ns,10.888
 qmv-merge,period_ns,0.888
-qmv-merge,power_mw,177.777
-qmv-merge,setup_slack_ns,0.00829
-qmv-merge,synth_cells,47151
+qmv-merge,power_mw,177.779
+qmv-merge,setup_slack_ns,0.008382
+qmv-merge,synth_cells,47176
 qmv-merge,throughput_gdps,2.25225
 qmv-merge,timed_endpoints,30832
-qmv-merge,wire_length_um,377644
+qmv-merge,wire_length_um,377663

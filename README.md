@@ -21,6 +21,99 @@ clk_ring trees traced from their ports. `doc/images/qmv_merge_routed.png` is
 the same picture of the second revision, and `doc/images/qmv_units.png`
 record-1's placement coloured by unit.
 
+## Release 1.2 (in progress)
+
+Release 1.2 keeps at least 6 ps of hold at sign-off in every revision, in
+both modes and at every corner, because hold inside an ASAP7 block of this
+size has read 4 to 6 ps worse in the chip's flat timing than in the block
+alone (*piccolo-QMV plan*, Hold margin for the chip's timing). The locked
+limits hold every revision to `hold_slack_ns` of at least 0.006 ns. The RTL
+does not change. **The release 1.1 revisions (`v1.1`) do not keep 6 ps:**
+they sign off with 3.4, 3.2 and 3.2 ps at FF.
+
+- **Where hold was lost.** In record-8, 34 endpoints of the base were under
+  10 ps at FF: 23 scan hops, 8 register paths, 3 SRAM write pins, all with
+  hundreds of ps of setup at SS, and none a port (`runs/hold_paths_record-8_qmv.txt`,
+  `make hold-table`). Extraction takes a median 0.6 ps of hold from the
+  global-route estimate but up to 16.5 ps from a few endpoints, those whose
+  capture clock comes late (`runs/hold_loss_record-8.txt`, `make hold-loss`).
+  A global-route margin wide enough for that would buffer over 4,200 scan
+  inputs, so the global margin stays at 15 ps.
+- **Base.** Its timing ECO repairs hold on its own extraction to 8 ps, scan
+  inputs first and to 10 ps; every other endpoint keeps 5 ps of setup.
+- **Second revision.** Below 8 ps on its own extraction, its ECO puts hold
+  buffers on the worst endpoints with the gates left under its limit of 150,
+  routes them and extracts again (`flow/eco_merge.py`). On the new base it
+  did not need to (8.5 ps after its route); on record-8's base it took 15
+  buffers to reach 8.0 ps with 137 gates in all (trial hold-merge-1).
+- **Third revision.** Unchanged: metal-only on the new `qmv-merge`, its
+  cluster and route kept away from nets under 10 ps of slack.
+- **ECO checks.** Every ECO check (base, second and third revision) now stops
+  the flow below 6 ps of hold, not below 0; `make eco-check-bad-input` shows a
+  copy at 5.5 ps stopped.
+
+Release 1.2 is **not released yet**. Its first run of record, **record-9** at
+87a6b08, signed off the base and the second revision with the new margin, but
+the third revision's ECO route stopped (below), and the change made for that
+moves the release commit. `v1.2` is tagged only after two runs of record of
+one commit sign off all three revisions.
+
+### Run of record record-9
+
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record
+FIX_SIGNOFF_FLAGS=--record` from a fresh clone of 87a6b08 with an empty
+build folder, with the locked limits beside the clone, on an AMD EPYC
+(family 25, model 1), 15 cores: 11,227 s, exit 2, because the third
+revision's ECO was stopped by hand.
+
+| revision | sign-off (record-9) | setup SS | hold FF (TT, SS) | other figures |
+|---|---|---|---|---|
+| `qmv` | **SIGNOFF PASS**, 28 checks, `lock` included | +9.9 ps | +8.55 ps (+15.4, +20.9) | commit loop 152.5 ps; 25 ECO hold buffers |
+| `qmv-merge` | **SIGNOFF PASS**, 29 checks | +8.4 ps | +8.49 ps (+15.4, +20.9) | 122 gates and 1 flop, no hold repair needed; commit loop 81.3 ps |
+| `qmv-fix` | **not built**: its ECO route stopped | - | - | see below |
+
+Every own check of the base and the second revision passed, the listed
+insertion-delay misses within their bounds. The base's stages before the
+timing ECO equal record-8's (fingerprints of 2_floorplan to 7_route,
+`runs/fingerprints_record-9.txt`).
+
+The third revision chose cluster 28 and routed its 18 nets as before, but the
+router's first iteration left 2 marks, and in its second iteration it stopped
+on `DRT-1231`: the scan-enable pin `u_engine.rq_bank[0]$_DFFE_PP_/SE` of a
+kept net had no access point when the router ripped that net up for a mark.
+The ECO route then routed again with that net freed, as written, but the
+stopped route had taken every kept net's wires with it, so the second route
+was a route of the whole die (23,183 marks after its first iteration); it was
+stopped by hand. In record-7 and record-8 the first iteration left no mark,
+so no kept net was ever ripped up. `flow/eco_route.py` now stops at that
+point and lists the stuck nets, and the third revision's make rule runs its
+ECO once more from the start with them routed too (`runs/hold_margin.rst`).
+
+
+Hold before and after (endpoints under 10 ps at FF, `func` mode; `shift`
+has the same endpoints and hold):
+
+| revision | record-8 (`v1.1`) | record-9 |
+|---|---|---|
+| `qmv` | 34: 23 scan hops (worst 3.45 ps), 8 register paths (3.56 ps), 3 SRAM write pins (8.55 ps) | 8: 5 register paths (8.87 ps), 3 SRAM write pins (8.55 ps) |
+| `qmv-merge` | 37: 24 scan hops (3.22 ps), 9 register paths (3.61 ps), 4 SRAM write pins (8.55 ps) | 11: 1 scan hop (9.72 ps), 6 register paths (9.03 ps), 4 SRAM write pins (8.49 ps) |
+| `qmv-fix` | 38: 25 scan hops (3.20 ps), 9 register paths (3.61 ps), 4 SRAM write pins (8.53 ps) | not built in record-9 |
+
+What the margin cost, record-7 (release 1.1) against record-9:
+
+| figure | record-7 | record-9 |
+|---|---|---|
+| base: cells, cell area, wire length | 47,049, 6,474.1 um2, 372,825 um | 47,074 (+25 hold buffers), 6,475.9 um2, 372,842 um |
+| base: setup SS, commit loop | +8.8 ps, 152.5 ps | +9.9 ps, 152.5 ps |
+| base: power at TT | 177.6 mW | 177.6 mW |
+| `qmv-merge`: gates, setup SS, commit loop, wire length | 122, +8.3 ps, 80.2 ps, 377,644 um | 122, +8.4 ps, 81.3 ps, 377,663 um |
+
+The 25 hold buffers cost nothing measurable in setup, loop or power. Setup at
+SS is still limited by the east input `tx_req_chal[48]`, which the hold
+repair leaves alone; it reads 1.1 ps better than in record-7, and where on
+that path that came from was not traced. `runs/hold_margin.rst` has the tables, the trials and the loss
+to extraction.
+
 ## Release 1.1
 
 Release 1.1 puts spare cells into the base, rebuilds `qmv-merge` on it, and
@@ -215,7 +308,8 @@ in both runs. A hold buffer on that hop came after the release commit
 
 ## Base revision `qmv`
 
-Figures of release 1.1 with the spare cells. The run column names record-7
+Figures of release 1.1 (`v1.1`) with the spare cells; release 1.2, not yet
+released, is in its own section above. The run column names record-7
 (4e9792e), the first run of record; record-8 (c3687ab, `v1.1`) repeated every
 figure, and both equal trial sp2's. Release
 1.0.1's figures (record-5, without spares) are in `runs/runs.rst` and
@@ -374,16 +468,20 @@ workload's trace still matches the committed reference cycle for cycle.
   buffers that hold repair put on the input for the fast corner; the commit
   loop, the commit-register skew and the second revision's hold are better
   than in release 1.0.1.
-- **Thin hold margins for metal-only fixes.** At FF the base keeps 3.4 ps of
-  hold, the second revision 3.2 ps and the third 3.2 ps (record-7 and record-8), each on
-  the same scan hop of the first verdict FIFO. A metal-only fix cannot add a
-  hold buffer, and the base's timing ECO repairs hold to 3 ps only, so a later
-  fix that couples more onto that hop's clock or data could miss it. Nothing
-  in the flow reserves more hold for later revisions. The sign-off tool's
-  notes on closing (asap7, at 20,000 cells and more) report hold inside an
-  ASAP7 block reading 4 to 6 ps worse in the chip's flat timing than alone;
-  if that holds here, these hops miss hold at the chip. No chip-level run has
-  measured it (`doc/integration.rst`, Hand-off views).
+- **Hold margin (release 1.2).** The release 1.1 revisions keep 3.4, 3.2 and
+  3.2 ps of hold at FF, under the 6 ps that the chip's flat timing needs, and
+  stay as released. In record-9 the new base keeps 8.55 ps and the second
+  revision 8.49 ps; the third revision of release 1.2 has not yet been built
+  in a run of record (Release 1.2 above). The 4 to 6 ps that the sign-off
+  tool's notes on closing report for the chip's flat timing was reasoned
+  from, not measured: no chip-level run has been made (`doc/integration.rst`).
+- **ECO routes that stop on a kept pin.** When the router rips up a kept net
+  whose pin it finds without an access point (`DRT-1231`), the stopped route
+  takes every kept net's wires. The ECO route now stops there and lists the
+  nets; only the third revision's make rule runs its ECO again with them
+  freed. The second revision's and the base's ECO stop and need a run by hand
+  with `ECO_ROUTE_FREE_NETS`. The automatic rerun itself has not yet run: the
+  run after record-9 set the net by hand.
 - clk_core insertion delay is 358.0 ps in the base against the plan's 300 ps
   (record-7 and record-8; `own:layout`, `own:merge_layout` and `own:fix_layout`, listed up
   to 370 ps). The ungated registers sit on a tree of their own from the port,
@@ -426,11 +524,10 @@ workload's trace still matches the committed reference cycle for cycle.
   (trial sp2t, 8 threads).
 - The third revision routes its bound nets again in whole. On trial sp2t
   their setup fell by up to 145.5 ps, none of them to within 10 ps.
-- The base's timing ECO changed no net in record-5 or record-7. Its route
-  with changed nets ran on record-1 with a forced hold margin (8 nets, 0
-  router marks), and a forced run on record-3's route (4 new cells, 7
-  resizes) was stopped for memory before its route ended. No sign-off run
-  has checked such a result.
+- The base's timing ECO changed no net in record-5 or record-7. From release
+  1.2 it repairs hold to 8 ps and changes nets in every run: in record-9 it
+  added 25 hold buffers and routed 50 nets, and sign-off passed on the
+  result.
 - Sign-off's DRC deck runs on 50 of the die's 247 windows; its routing rules
   cover the whole die.
 - record-7's base sign-off found no locked limits beside its clone and marked
@@ -486,7 +583,9 @@ also needs Debian's `rumur`.
     make long-mutants          # mutants 10 and 96 on patched RTL copies, 67 million cycles (outside CI)
     make worst-paths RUN=NAME  # worst setup and hold paths of every mode and corner, all three revisions, into runs/
     make fingerprints          # counts and hashes of every stage's cells, connections and wires
-    make eco-check-bad-input   # the post-ECO check must stop a copy slowed to RVT
+    make eco-check-bad-input   # the post-ECO check must stop a copy slowed to RVT and one under 6 ps of hold
+    make hold-table RUN=NAME   # every endpoint under 10 ps of hold at FF, both modes, all three revisions, into runs/
+    make hold-loss RUN=NAME    # the base's hold lost from the global-route estimate to extraction, into runs/
     make check-spares          # every spare cell of the final database, listed and checked
 
 A revision that changes no cell gets another ECO picture. `make eco-picture
