@@ -285,3 +285,21 @@ The setup at SS stays limited by the east input ``tx_req_chal[48]`` into the
 transmit skid buffer, which the hold repair leaves alone. It reads 1.1 ps
 better than in record-7; where on that path the 1.1 ps came from was not
 traced.
+
+hold-fix-1: the third revision after record-9
+---------------------------------------------
+
+The third revision's ECO of 6e56f67 (``flow/eco_route.py`` and
+``flow/fix.mk`` as changed above) run in record-9's clone on record-9's second
+revision, with ``ECO_ROUTE_FREE_NETS=net4530`` set by hand, so the make rule's
+own rerun was not used. It chose cluster 28 again and routed its 18 nets and
+``net4530`` in 1,360 s with 0 router marks; the router moved no kept net, and
+11 kept nets were routed again for new pins, none of them to under 28 ps of
+hold. Extracted: setup +7.9 ps, hold +8.5 ps, commit loop 81.2 ps; the ECO
+check passed. Sign-off: **SIGNOFF PASS**, 30 checks (``frozen`` against
+record-9's ``qmv-merge``), setup +8.3 ps at SS, hold +8.47 ps at FF (+15.2 ps
+at TT, +20.6 ps at SS), 0 cells changed. Every own check passed
+(``make fix-own-checks``), the listed insertion delay within its bound. Hold
+under 10 ps (``runs/hold_paths_hold-fix-1_qmv-fix.txt``): 3 scan hops (worst
+9.70 ps), 6 register paths (9.02 ps) and 4 SRAM write pins (8.47 ps). A trial
+on a run of record's database, not a run of record.

@@ -550,6 +550,17 @@ reports it.
      -
      -
      -
+   * - hold-fix-1
+     - 10
+     - the third revision's ECO of 6e56f67 on record-9's second revision, the stuck scan-enable net routed with the free ones by hand: SIGNOFF PASS (extracted, 30 checks), 0 cells changed
+     - 47,184
+     - 8.3
+     - 0
+     - 8.47
+     - 81.2
+     - 0
+     - 0
+     - 12,110
 
 Records of the runs that decided something:
 

@@ -89,6 +89,16 @@ so no kept net was ever ripped up. `flow/eco_route.py` now stops at that
 point and lists the stuck nets, and the third revision's make rule runs its
 ECO once more from the start with them routed too (`runs/hold_margin.rst`).
 
+After the run, in record-9's clone and on its second revision, the third
+revision's ECO of 6e56f67 ran with that net named by hand
+(`ECO_ROUTE_FREE_NETS=net4530`, trial **hold-fix-1**): 19 nets routed in
+1,360 s with 0 router marks and no kept net moved, 0 cells changed. Its
+sign-off gave **SIGNOFF PASS**, 30 checks (`frozen` against record-9's
+`qmv-merge` included), setup +8.3 ps at SS and hold +8.47 ps at FF (+15.2 at
+TT, +20.6 at SS), and every own check passed, the listed insertion delay
+within its bound. This is a trial, not a run of record: the release still
+needs two runs of record of one commit.
+
 
 Hold before and after (endpoints under 10 ps at FF, `func` mode; `shift`
 has the same endpoints and hold):
@@ -97,7 +107,7 @@ has the same endpoints and hold):
 |---|---|---|
 | `qmv` | 34: 23 scan hops (worst 3.45 ps), 8 register paths (3.56 ps), 3 SRAM write pins (8.55 ps) | 8: 5 register paths (8.87 ps), 3 SRAM write pins (8.55 ps) |
 | `qmv-merge` | 37: 24 scan hops (3.22 ps), 9 register paths (3.61 ps), 4 SRAM write pins (8.55 ps) | 11: 1 scan hop (9.72 ps), 6 register paths (9.03 ps), 4 SRAM write pins (8.49 ps) |
-| `qmv-fix` | 38: 25 scan hops (3.20 ps), 9 register paths (3.61 ps), 4 SRAM write pins (8.53 ps) | not built in record-9 |
+| `qmv-fix` | 38: 25 scan hops (3.20 ps), 9 register paths (3.61 ps), 4 SRAM write pins (8.53 ps) | not built in record-9; in trial hold-fix-1, 13: 3 scan hops (9.70 ps), 6 register paths (9.02 ps), 4 SRAM write pins (8.47 ps) |
 
 What the margin cost, record-7 (release 1.1) against record-9:
 
@@ -472,7 +482,7 @@ workload's trace still matches the committed reference cycle for cycle.
   3.2 ps of hold at FF, under the 6 ps that the chip's flat timing needs, and
   stay as released. In record-9 the new base keeps 8.55 ps and the second
   revision 8.49 ps; the third revision of release 1.2 has not yet been built
-  in a run of record (Release 1.2 above). The 4 to 6 ps that the sign-off
+  in a run of record, only in trial hold-fix-1 (8.47 ps; Release 1.2 above). The 4 to 6 ps that the sign-off
   tool's notes on closing report for the chip's flat timing was reasoned
   from, not measured: no chip-level run has been made (`doc/integration.rst`).
 - **ECO routes that stop on a kept pin.** When the router rips up a kept net
