@@ -202,10 +202,13 @@ revision signed off, and the third revision's ECO route was stopped by hand
 - **Cause and change (after the run).** ``flow/eco_route.py`` now stops the
   ECO when a route that stopped on a pin without access point has taken the
   kept nets' wires, and lists the stuck nets in ``route_stuck_nets.txt``; the
-  third revision's make rule then runs its ECO once more from the start with
-  those nets routed with the free ones (``ECO_ROUTE_FREE_NETS``). The second
-  revision's and the base's ECO stop with the same message and do not yet run
-  again by themselves.
+  second and third revisions' make rules then run their ECO once more from
+  the start with those nets routed with the free ones
+  (``ECO_ROUTE_FREE_NETS``). The base's timing ECO stops with the same
+  message and does not run again by itself. The make rules' reruns were tried
+  with a stand-in for the tool (one call that lists a net and fails, then a
+  pass with the net named; and a failure with no list, which stops), not yet
+  in a real route.
 
 Hold after, endpoints under 10 ps at FF (``make hold-table RUN=record-9``;
 ``runs/hold_paths_record-9_qmv.txt`` and ``..._qmv-merge.txt``; ``shift`` has

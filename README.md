@@ -86,8 +86,9 @@ stopped route had taken every kept net's wires with it, so the second route
 was a route of the whole die (23,183 marks after its first iteration); it was
 stopped by hand. In record-7 and record-8 the first iteration left no mark,
 so no kept net was ever ripped up. `flow/eco_route.py` now stops at that
-point and lists the stuck nets, and the third revision's make rule runs its
-ECO once more from the start with them routed too (`runs/hold_margin.rst`).
+point and lists the stuck nets, and the second and third revisions' make
+rules run their ECO once more from the start with them routed too
+(`runs/hold_margin.rst`).
 
 After the run, in record-9's clone and on its second revision, the third
 revision's ECO of 6e56f67 ran with that net named by hand
@@ -488,10 +489,11 @@ workload's trace still matches the committed reference cycle for cycle.
 - **ECO routes that stop on a kept pin.** When the router rips up a kept net
   whose pin it finds without an access point (`DRT-1231`), the stopped route
   takes every kept net's wires. The ECO route now stops there and lists the
-  nets; only the third revision's make rule runs its ECO again with them
-  freed. The second revision's and the base's ECO stop and need a run by hand
-  with `ECO_ROUTE_FREE_NETS`. The automatic rerun itself has not yet run: the
-  run after record-9 set the net by hand.
+  nets, and the second and third revisions' make rules run their ECO once more
+  with them freed; the base's timing ECO stops and needs a run by hand with
+  `ECO_ROUTE_FREE_NETS`. The reruns were tried with a stand-in for the tool
+  (a listed net and then a pass, and a failure without a list), not yet in a
+  real route: trial hold-fix-1 set the net by hand.
 - clk_core insertion delay is 358.0 ps in the base against the plan's 300 ps
   (record-7 and record-8; `own:layout`, `own:merge_layout` and `own:fix_layout`, listed up
   to 370 ps). The ungated registers sit on a tree of their own from the port,
