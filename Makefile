@@ -104,6 +104,25 @@ define timing
 	cat $(foreach mode,$(MODES),$(BUILD_DIR)/$(1)_$(mode)_timing.txt) > $@
 endef
 
+# ECO RUNS AGAIN AFTER A STUCK ROUTE
+# $(1) is the ECO's folder, $(2) its command and $(3) its log's name. A route that stops
+# on kept pins without access points (flow/eco_route.py) lists their nets in
+# route_stuck_nets.txt and fails; the ECO then runs again from the start with those nets
+# routed from the start too, up to ECO_RERUNS times, the listed nets adding up. Each
+# stopped run's log is kept as $(3)_stuckN.log.
+ECO_RERUNS ?= 2
+define eco_reruns
+	rm -f $(1)/route_stuck_nets.txt $(1)/$(3)_stuck*.log; \
+	free=""; run=0; \
+	while ! ECO_ROUTE_FREE_NETS="$$free" $(2) > $(1)/$(3).log 2>&1; do \
+	  test -s $(1)/route_stuck_nets.txt || exit 1; \
+	  test $$run -lt $(ECO_RERUNS) || { echo "eco: the route still stops on pins without access points after $$run reruns"; exit 1; }; \
+	  run=$$((run + 1)); mv $(1)/$(3).log $(1)/$(3)_stuck$$run.log; \
+	  free="$$(sort -u $(1)/route_stuck_nets.txt | tr '\n' ' ')"; rm -f $(1)/route_stuck_nets.txt; \
+	  echo "eco: the route stopped on pins without access points; run $$((run + 1)) routes $$free from the start"; \
+	done
+endef
+
 # SYNTHESIS
 # The second revision's synthesis is this rule, run by merge-synth in the revision's
 # folder with the patched files on the command line. It is the one stage kept there.
@@ -225,7 +244,7 @@ $(BUILD_DIR)/7_eco.inputs: $(BUILD_DIR)/7_route.odb FORCE
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.inputs
 	rm -f $@ $(BUILD_DIR)/eco_edits.txt $(BUILD_DIR)/eco_check.txt $(BUILD_DIR)/7_eco_failed.odb
 	$(OPENROAD) -exit -no_init flow/eco.tcl > $(BUILD_DIR)/7_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/7_eco.log; exit 1; }
-	@test -f $@ || $(OPENROAD) -python -exit -no_init -threads $(THREADS) flow/eco_apply.py > $(BUILD_DIR)/7_eco_apply.log 2>&1 \
+	@test -f $@ || ( $(call eco_reruns,$(BUILD_DIR),$(OPENROAD) -python -exit -no_init -threads $(THREADS) flow/eco_apply.py,7_eco_apply) ) \
 	  || { tail -20 $(BUILD_DIR)/7_eco_apply.log; rm -f $@; exit 1; }
 	@test -f $@
 	@cat $(BUILD_DIR)/eco_report.txt

@@ -145,18 +145,27 @@ def route(design, block, free, report, iterations, log, attempts=3):
             if net.getName() in free:
                 raise RuntimeError(f"pin {pin} of a net being routed has no access point")
             nets.add(net)
-        # When the router stopped in a later iteration, the kept nets have lost their
-        # wires too, and a second route would route the whole die (record-9's third
-        # revision: 0 kept nets and 23,183 marks after the first iteration). The nets are
-        # written down and the ECO stops, to run again with them freed from the start.
-        still_kept = sum(1 for net in block.getNets() if net.getWire() is not None and not net.isSpecial())
-        if still_kept < kept // 2:
+        # When the router stopped in a later iteration, the kept nets lose their wires too,
+        # and a second route would route the whole die (record-9's third revision: 0 kept
+        # nets and 23,183 marks after the first iteration). In the repeat of that ECO the
+        # wires were still in the database when the route stopped, and gone after the
+        # incremental global route that frees the stuck nets, so the kept nets are counted
+        # at both points. When they are gone, the nets are written down, with those that
+        # ECO_ROUTE_FREE_NETS named, and the ECO stops, to run again with all of them freed
+        # from the start.
+        def stop_if_lost(when):
+            still_kept = sum(1 for net in block.getNets() if net.getWire() is not None and not net.isSpecial())
+            if still_kept >= kept // 2:
+                return
             listing = os.path.join(os.path.dirname(os.path.abspath(report)), "route_stuck_nets.txt")
+            names = sorted(set(named) | {net.getName() for net in nets})
             with open(listing, "w") as handle:
-                handle.write("\n".join(sorted(net.getName() for net in nets)) + "\n")
+                handle.write("\n".join(names) + "\n")
             raise RuntimeError(f"DRT-1231 on {', '.join(stuck[:5])} after {time.time() - begun:.0f} s, with "
-                               f"{still_kept} of {kept} kept nets left wired; their nets are listed in {listing} "
-                               f"for a run with ECO_ROUTE_FREE_NETS")
+                               f"{still_kept} of {kept} kept nets left wired {when}; {len(names)} nets are listed "
+                               f"in {listing} for a run with ECO_ROUTE_FREE_NETS")
+
+        stop_if_lost("when the route stopped")
         log(f"DRT-1231 on {len(stuck)} pins after {time.time() - begun:.0f} s: "
             f"{sorted(net.getName() for net in nets)[:5]} lose their wires and are routed too")
         design.evalTclString("global_route -start_incremental")
@@ -165,4 +174,5 @@ def route(design, block, free, report, iterations, log, attempts=3):
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
         design.evalTclString("global_route -end_incremental")
+        stop_if_lost("after the global route that freed the stuck nets")
     raise RuntimeError(f"the router still finds pins without access points after {attempts} routes")

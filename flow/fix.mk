@@ -17,20 +17,15 @@ $(FIX_DIR)/7_eco.inputs: $(FIX_BASE_DIR)/8_final.odb $(FIX_DIR)/1_synth.v FORCE
 	  $(FIX_SCRIPTS) constraints/func.sdc,THREADS=$(FIX_THREADS) ROOM=$(FIX_SLACK_ROOM_PS) \
 	  ITERATIONS=$(FIX_ROUTE_ITERATIONS) COMMIT=$(COMMIT_REGISTERS) $(shell $(OPENROAD) -version))
 
-# A route that stops on kept pins without access points (flow/eco_route.py) lists their
-# nets, and the ECO runs once more from the start with them routed too.
+# A route that stops on kept pins without access points runs again (eco_reruns).
 FIX_RUN = BUILD_DIR=$(FIX_DIR) FIX_BASE_DIR=$(FIX_BASE_DIR) FIX_THREADS=$(FIX_THREADS) MERGE_THREADS=$(FIX_THREADS) \
   MERGE_SDC_FILE=constraints/func.sdc FIX_SLACK_ROOM_PS=$(FIX_SLACK_ROOM_PS) FIX_ROUTE_ITERATIONS=$(FIX_ROUTE_ITERATIONS) \
   $(OPENROAD) -python -exit -threads $(FIX_THREADS) flow/eco_fix.py
 
 $(FIX_DIR)/7_eco.odb: $(FIX_DIR)/7_eco.inputs
-	rm -f $@ $(FIX_DIR)/1_eco.v $(FIX_DIR)/spares_used.txt $(FIX_DIR)/eco_check.txt $(FIX_DIR)/7_eco_failed.odb \
-	  $(FIX_DIR)/route_stuck_nets.txt $(FIX_DIR)/7_eco_first.log
+	rm -f $@ $(FIX_DIR)/1_eco.v $(FIX_DIR)/spares_used.txt $(FIX_DIR)/eco_check.txt $(FIX_DIR)/7_eco_failed.odb
 	cp $(FIX_BASE_DIR)/scan_chains.txt $(FIX_DIR)/scan_chains.txt
-	$(FIX_RUN) > $(FIX_DIR)/7_eco.log 2>&1 \
-	  || { test -s $(FIX_DIR)/route_stuck_nets.txt && mv $(FIX_DIR)/7_eco.log $(FIX_DIR)/7_eco_first.log \
-	       && echo "fix-eco: the route stopped on pins without access points; again with $$(cat $(FIX_DIR)/route_stuck_nets.txt) freed" \
-	       && ECO_ROUTE_FREE_NETS="$$(cat $(FIX_DIR)/route_stuck_nets.txt)" $(FIX_RUN) > $(FIX_DIR)/7_eco.log 2>&1; } \
+	( $(call eco_reruns,$(FIX_DIR),$(FIX_RUN),7_eco) ) \
 	  || { grep "^eco_fix" $(FIX_DIR)/7_eco.log | tail -20; rm -f $@; exit 1; }
 	@test -f $@
 	@cat $(FIX_DIR)/eco_fix_report.txt

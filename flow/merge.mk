@@ -46,20 +46,15 @@ $(MERGE_DIR)/7_eco.inputs: $(MERGE_BASE_DIR)/8_final.odb $(MERGE_DIR)/1_synth.v 
 	  $(MERGE_DIR)/merge_delta.v eco/merge_delta.sv $(MERGE_SCRIPTS) constraints/func.sdc,THREADS=$(MERGE_THREADS) \
 	  COMMIT=$(COMMIT_REGISTERS) MARGINS=$(MERGE_SETUP_MARGIN)/$(MERGE_ROUTE_MARGIN) ITERATIONS=$(MERGE_ROUTE_ITERATIONS) HOLD_ROOM=$(MERGE_HOLD_ROOM_PS) HOLD_TARGET=$(MERGE_HOLD_TARGET_PS) $(shell $(OPENROAD) -version))
 
-# A route that stops on kept pins without access points (flow/eco_route.py) lists their
-# nets, and the ECO runs once more from the start with them routed too.
+# A route that stops on kept pins without access points runs again (eco_reruns).
 MERGE_RUN = BUILD_DIR=$(MERGE_DIR) MERGE_BASE_DIR=$(MERGE_BASE_DIR) MERGE_THREADS=$(MERGE_THREADS) \
   MERGE_SDC_FILE=constraints/func.sdc MERGE_SETUP_MARGIN=$(MERGE_SETUP_MARGIN) MERGE_ROUTE_MARGIN=$(MERGE_ROUTE_MARGIN) \
   MERGE_ROUTE_ITERATIONS=$(MERGE_ROUTE_ITERATIONS) MERGE_HOLD_ROOM_PS=$(MERGE_HOLD_ROOM_PS) MERGE_HOLD_TARGET_PS=$(MERGE_HOLD_TARGET_PS) \
   $(OPENROAD) -python -exit -threads $(MERGE_THREADS) flow/eco_merge.py
 
 $(MERGE_DIR)/7_eco.odb: $(MERGE_DIR)/7_eco.inputs
-	rm -f $@ $(MERGE_DIR)/scan_chains.txt $(MERGE_DIR)/1_eco.v $(MERGE_DIR)/eco_check.txt $(MERGE_DIR)/7_eco_failed.odb \
-	  $(MERGE_DIR)/route_stuck_nets.txt $(MERGE_DIR)/7_eco_first.log
-	$(MERGE_RUN) > $(MERGE_DIR)/7_eco.log 2>&1 \
-	  || { test -s $(MERGE_DIR)/route_stuck_nets.txt && mv $(MERGE_DIR)/7_eco.log $(MERGE_DIR)/7_eco_first.log \
-	       && echo "merge-eco: the route stopped on pins without access points; again with $$(cat $(MERGE_DIR)/route_stuck_nets.txt) freed" \
-	       && ECO_ROUTE_FREE_NETS="$$(cat $(MERGE_DIR)/route_stuck_nets.txt)" $(MERGE_RUN) > $(MERGE_DIR)/7_eco.log 2>&1; } \
+	rm -f $@ $(MERGE_DIR)/scan_chains.txt $(MERGE_DIR)/1_eco.v $(MERGE_DIR)/eco_check.txt $(MERGE_DIR)/7_eco_failed.odb
+	( $(call eco_reruns,$(MERGE_DIR),$(MERGE_RUN),7_eco) ) \
 	  || { grep "^eco_merge" $(MERGE_DIR)/7_eco.log | tail -20; rm -f $@; exit 1; }
 	@test -f $@
 	@grep -v "^eco_merge: changed" $(MERGE_DIR)/eco_merge_report.txt
