@@ -470,6 +470,7 @@ ci:
 	signoff run signoff/qmv.toml --early $(BUILD_DIR)/3_place.odb --out $(CI_OUT)/early
 	$(MAKE) own-checks-rtl own-checks-placed
 	$(MAKE) path-map-test
+	$(MAKE) eco-reruns-test
 	/usr/bin/python3 -m pytest -q model/tests
 
 FORCE:

@@ -209,6 +209,25 @@ revision signed off, and the third revision's ECO route was stopped by hand
   with a stand-in for the tool (one call that lists a net and fails, then a
   pass with the net named; and a failure with no list, which stops), not yet
   in a real route.
+- **Trial fix-rerun-1 and a second change (0d3d29a).** The third revision's
+  ECO rule of 051c86f, run again in record-9's clone on record-9's second
+  revision at 8 threads, stopped the same way after 1,417 s, but the check
+  did not catch it: the kept nets still had their wires when the route
+  stopped, and lost them in the incremental global route that freed the stuck
+  net (its second route began with 0 kept nets). It was stopped by hand.
+  ``flow/eco_route.py`` now counts the kept nets at both points, and its
+  listing adds the nets that ``ECO_ROUTE_FREE_NETS`` named. The base's,
+  second and third revisions' ECO rules share one make function
+  (``eco_reruns`` in the Makefile) that runs the ECO again up to twice
+  (``ECO_RERUNS``) with the listed nets routed from the start, keeping each
+  stopped run's log. ``make eco-reruns-test`` runs that function with a
+  stand-in for the ECO session: two stuck routes whose nets add up and then a
+  pass, a stop after ``ECO_RERUNS=1``, and a failure without a listing that
+  must not run again; it failed with ``ECO_RERUNS=0`` and with a copy that
+  kept only the last listed net. The rule of 0d3d29a, run the same way,
+  stopped after 1,315 s with "0 of 48246 kept nets left wired after the
+  global route that freed the stuck nets", listed ``net4530``, and started
+  its second run with that net routed from the start.
 
 Hold after, endpoints under 10 ps at FF (``make hold-table RUN=record-9``;
 ``runs/hold_paths_record-9_qmv.txt`` and ``..._qmv-merge.txt``; ``shift`` has

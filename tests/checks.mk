@@ -191,3 +191,35 @@ check-spares-bad-input:
 	if grep "^check_spares: FAIL " $(SPARES_BAD_DIR)/damaged.txt | grep -vxF -f $(SPARES_BAD_DIR)/known_faults.txt; then \
 	  echo "check_spares_bad_input: FAIL, faults above were not made in the copy"; exit 1; fi
 	@echo "check_spares_bad_input: PASS"
+
+# ECO RERUNS
+# The ECO rules' reruns after a stuck route (eco_reruns in the Makefile), run with a
+# stand-in for the ECO session (tests/eco_reruns/stand_in.sh). Cases: two stuck routes
+# whose listed nets add up and a third run that succeeds with both; a stop after
+# ECO_RERUNS; and a failure without a listing, which must not run again.
+ECO_RERUNS_TEST_DIR = build/eco_reruns_test
+ECO_RERUNS_STAND_IN = tests/eco_reruns/stand_in.sh $(ECO_RERUNS_TEST_DIR)
+
+.PHONY: eco-reruns-case eco-reruns-test
+
+eco-reruns-case:
+	@rm -rf $(ECO_RERUNS_TEST_DIR) && mkdir -p $(ECO_RERUNS_TEST_DIR)
+	( $(call eco_reruns,$(ECO_RERUNS_TEST_DIR),$(ECO_RERUNS_STAND_IN),7_eco) )
+	@test -f $(ECO_RERUNS_TEST_DIR)/out
+
+eco-reruns-test:
+	@$(MAKE) --no-print-directory eco-reruns-case STAND_IN_PLAN="netA;netB netA;ok" > build/eco_reruns_test.log 2>&1 \
+	  || { cat build/eco_reruns_test.log; echo "eco_reruns_test: FAIL, two stuck routes and a clean one do not build"; exit 1; }
+	@test "$$(cat $(ECO_RERUNS_TEST_DIR)/runs)" = 3 || { echo "eco_reruns_test: FAIL, not three runs"; exit 1; }
+	@printf '\nnetA \nnetA netB \n' | cmp -s - $(ECO_RERUNS_TEST_DIR)/free_nets_by_run \
+	  || { cat $(ECO_RERUNS_TEST_DIR)/free_nets_by_run; echo "eco_reruns_test: FAIL, the freed nets do not add up"; exit 1; }
+	@test -f $(ECO_RERUNS_TEST_DIR)/7_eco_stuck1.log && test -f $(ECO_RERUNS_TEST_DIR)/7_eco_stuck2.log \
+	  || { echo "eco_reruns_test: FAIL, the stopped runs' logs are not kept"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-reruns-case STAND_IN_PLAN="netA;netB;ok" ECO_RERUNS=1 > build/eco_reruns_test.log 2>&1; then \
+	  echo "eco_reruns_test: FAIL, a third run went past ECO_RERUNS=1"; exit 1; fi
+	@grep -q "still stops on pins without access points after 1 reruns" build/eco_reruns_test.log \
+	  && test "$$(cat $(ECO_RERUNS_TEST_DIR)/runs)" = 2 || { echo "eco_reruns_test: FAIL, no stop after one rerun"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-reruns-case STAND_IN_PLAN="crash;ok" > build/eco_reruns_test.log 2>&1; then \
+	  echo "eco_reruns_test: FAIL, a failure without a listing ran again"; exit 1; fi
+	@test "$$(cat $(ECO_RERUNS_TEST_DIR)/runs)" = 1 || { echo "eco_reruns_test: FAIL, a failure without a listing ran again"; exit 1; }
+	@echo "eco_reruns_test: PASS"

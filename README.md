@@ -86,9 +86,8 @@ stopped route had taken every kept net's wires with it, so the second route
 was a route of the whole die (23,183 marks after its first iteration); it was
 stopped by hand. In record-7 and record-8 the first iteration left no mark,
 so no kept net was ever ripped up. `flow/eco_route.py` now stops at that
-point and lists the stuck nets, and the second and third revisions' make
-rules run their ECO once more from the start with them routed too
-(`runs/hold_margin.rst`).
+point and lists the stuck nets, and the ECO rules of all three revisions run
+their ECO again from the start with them routed too (`runs/hold_margin.rst`).
 
 After the run, in record-9's clone and on its second revision, the third
 revision's ECO of 6e56f67 ran with that net named by hand
@@ -488,12 +487,13 @@ workload's trace still matches the committed reference cycle for cycle.
   from, not measured: no chip-level run has been made (`doc/integration.rst`).
 - **ECO routes that stop on a kept pin.** When the router rips up a kept net
   whose pin it finds without an access point (`DRT-1231`), the stopped route
-  takes every kept net's wires. The ECO route now stops there and lists the
-  nets, and the second and third revisions' make rules run their ECO once more
-  with them freed; the base's timing ECO stops and needs a run by hand with
-  `ECO_ROUTE_FREE_NETS`. The reruns were tried with a stand-in for the tool
-  (a listed net and then a pass, and a failure without a list), not yet in a
-  real route: trial hold-fix-1 set the net by hand.
+  takes every kept net's wires. The ECO route then stops and lists the nets,
+  and the ECO rules of all three revisions run their ECO again from the start
+  with those nets routed too, up to twice (`ECO_RERUNS`, the listed nets
+  adding up). `make eco-reruns-test` runs that rule with a stand-in for the
+  ECO session. In a real route, a repeat of record-9's third revision at
+  0d3d29a stopped after 1,315 s with the net listed, and the rule started its
+  second run with it (trial fix-rerun-1, `runs/hold_margin.rst`).
 - clk_core insertion delay is 358.0 ps in the base against the plan's 300 ps
   (record-7 and record-8; `own:layout`, `own:merge_layout` and `own:fix_layout`, listed up
   to 370 ps). The ungated registers sit on a tree of their own from the port,
@@ -598,6 +598,7 @@ also needs Debian's `rumur`.
     make eco-check-bad-input   # the post-ECO check must stop a copy slowed to RVT and one under 6 ps of hold
     make hold-table RUN=NAME   # every endpoint under 10 ps of hold at FF, both modes, all three revisions, into runs/
     make hold-loss RUN=NAME    # the base's hold lost from the global-route estimate to extraction, into runs/
+    make eco-reruns-test       # the ECO rules' reruns after a stuck route, with a stand-in for the ECO session
     make check-spares          # every spare cell of the final database, listed and checked
 
 A revision that changes no cell gets another ECO picture. `make eco-picture
