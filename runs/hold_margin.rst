@@ -227,7 +227,12 @@ revision signed off, and the third revision's ECO route was stopped by hand
   kept only the last listed net. The rule of 0d3d29a, run the same way,
   stopped after 1,315 s with "0 of 48246 kept nets left wired after the
   global route that freed the stuck nets", listed ``net4530``, and started
-  its second run with that net routed from the start.
+  its second run with that net routed from the start. That run (trial
+  **fix-rerun-1**, ``runs/runs.rst``) chose cluster 28 again and routed 19
+  nets in 1,356 s with 0 router marks, 0 cells changed, in 1,560 s for the
+  ECO; its ECO check passed with setup +7.9 ps at SS and hold +8.5 ps at FF,
+  extracted, as in hold-fix-1. The whole rule took 3,075 s. It was not
+  signed off: it shows the rerun path in a real route, not a revision.
 
 Hold after, endpoints under 10 ps at FF (``make hold-table RUN=record-9``;
 ``runs/hold_paths_record-9_qmv.txt`` and ``..._qmv-merge.txt``; ``shift`` has

@@ -561,6 +561,17 @@ reports it.
      - 0
      - 0
      - 12,110
+   * - fix-rerun-1
+     - 10
+     - the third revision's ECO rule of 0d3d29a on record-9's second revision: its first run stopped on the stuck scan-enable net after 1,315 s and listed it, its second run routed it from the start (19 nets, 1,356 s, 0 marks); ECO check PASS (extracted), 0 cells changed, not signed off
+     - 47,184
+     - 7.9
+     - 0
+     - 8.5
+     - 81.2
+     - 0
+     - 0
+     - 12,110
 
 Records of the runs that decided something:
 

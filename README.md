@@ -492,8 +492,10 @@ workload's trace still matches the committed reference cycle for cycle.
   with those nets routed too, up to twice (`ECO_RERUNS`, the listed nets
   adding up). `make eco-reruns-test` runs that rule with a stand-in for the
   ECO session. In a real route, a repeat of record-9's third revision at
-  0d3d29a stopped after 1,315 s with the net listed, and the rule started its
-  second run with it (trial fix-rerun-1, `runs/hold_margin.rst`).
+  0d3d29a stopped after 1,315 s with the net listed, and the rule's second
+  run routed it from the start with 0 marks and 0 cells changed, its ECO
+  check passing (trial fix-rerun-1, `runs/hold_margin.rst`). The base's and
+  the second revision's reruns have not met a stuck route in a real run.
 - clk_core insertion delay is 358.0 ps in the base against the plan's 300 ps
   (record-7 and record-8; `own:layout`, `own:merge_layout` and `own:fix_layout`, listed up
   to 370 ps). The ungated registers sit on a tree of their own from the port,
