@@ -222,8 +222,8 @@ Notes on the models:
   parasitics.
 - Hold inside the block: from release 1.2 every revision keeps at least 6 ps
   at sign-off in both modes and at every corner, and the flow aims at 8 ps at
-  FF. In record-9 the base keeps 8.55 ps at FF and the second revision 8.49
-  ps (third revision: see the README). The sign-off tool's notes (*closing:
+  FF. In record-10 the base keeps 8.55 ps at FF, the second revision 8.49
+  ps and the third 8.47 ps. The sign-off tool's notes (*closing:
   tool traps between a stock flow and sign-off*, asap7, at 20,000 cells and
   more) report hold inside an ASAP7 block read 4 to 6 ps worse in a flat
   timing run of the chip than in the block alone, which this margin covers

@@ -330,3 +330,26 @@ at TT, +20.6 ps at SS), 0 cells changed. Every own check passed
 under 10 ps (``runs/hold_paths_hold-fix-1_qmv-fix.txt``): 3 scan hops (worst
 9.70 ps), 6 register paths (9.02 ps) and 4 SRAM write pins (8.47 ps). A trial
 on a run of record's database, not a run of record.
+
+record-10: first run of record of the release commit 266a75c
+--------------------------------------------------------------
+
+``make signoff THREADS=8`` with ``--record`` for every revision, from a fresh
+clone of 266a75c with an empty build folder, on an AMD EPYC (family 25,
+model 1, stepping 1), 15 cores.
+
+- **Base.** **SIGNOFF PASS**, 28 checks (``lock`` included), setup +9.9 ps
+  at SS, hold +8.55 ps at FF (+15.4 ps at TT, +20.9 ps at SS); the timing ECO
+  put in the same 25 hold buffers and routed their 50 nets in 1,335 s. Every
+  stage's fingerprint equals record-9's (``runs/fingerprints_record-10.txt``).
+- **Second revision.** **SIGNOFF PASS**, 29 checks, setup +8.4 ps, hold
+  +8.49 ps, commit loop 81.3 ps, 122 gates, no hold repair; both stages equal
+  record-9's.
+- **Third revision.** The ECO's first run stopped as in record-9 and trial
+  fix-rerun-1: ``DRT-1231`` on ``u_engine.rq_bank[0]$_DFFE_PP_/SE`` after
+  1,638 s, "0 of 48246 kept nets left wired after the global route that
+  freed the stuck nets", ``net4530`` listed. The rule's second run routed it
+  from the start with the fix's 18 nets: 19 nets in 1,445 s, 0 router marks,
+  0 cells changed, the ECO written after 1,661 s. **SIGNOFF PASS**, 29
+  checks (``frozen`` against record-10's ``qmv-merge`` included), setup
+  +8.3 ps, hold +8.47 ps at FF.

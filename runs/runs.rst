@@ -572,6 +572,39 @@ reports it.
      - 0
      - 0
      - 12,110
+   * - record-10
+     - 10
+     - ``make signoff`` from a fresh clone of 266a75c, release 1.2's first run of record at its release commit: base SIGNOFF PASS (extracted, 28 checks, ``lock`` included); every stage equal to record-9's
+     - 47,074
+     - 9.9
+     - 0
+     - 8.55
+     - 152.5
+     - 0
+     - 0
+     - 12,094
+   * - record-10 qmv-merge
+     - 10
+     - the same command's second revision: SIGNOFF PASS (extracted, 29 checks); equal to record-9's
+     - 47,184
+     - 8.4
+     - 0
+     - 8.49
+     - 81.3
+     - 0
+     - 0
+     - 12,110
+   * - record-10 qmv-fix
+     - 10
+     - the same command's third revision: its ECO's first run stopped on the stuck scan-enable net and listed it, the second routed it from the start; SIGNOFF PASS (extracted, 29 checks, ``frozen`` included), 0 cells changed
+     - 47,184
+     - 8.3
+     - 0
+     - 8.47
+     - 81.2
+     - 0
+     - 0
+     - 12,110
 
 Records of the runs that decided something:
 

@@ -33,21 +33,21 @@ qmv-fix,bench_response_wait_shared_older_pipe0,2
 qmv-fix,bench_response_wait_shared_older_pipe1,2
 qmv-fix,bench_response_wait_shared_younger_pipe0,2
 qmv-fix,bench_response_wait_shared_younger_pipe1,2
-qmv-fix,cell_area_um2,6489.78
+qmv-fix,cell_area_um2,6491.6
 qmv-fix,core_area_um2,20869.1
 qmv-fix,die_area_um2,22182.8
 qmv-fix,excepted_endpoints,1932
 qmv-fix,exceptions,16
 qmv-fix,fix_cells_changed,0
-qmv-fix,hold_slack_ns,0.003202
+qmv-fix,hold_slack_ns,0.008469
 qmv-fix,max_delays_ns,10.888
 qmv-fix,period_ns,0.888
-qmv-fix,power_mw,177.858
-qmv-fix,setup_slack_ns,0.00895
-qmv-fix,synth_cells,47159
+qmv-fix,power_mw,177.86
+qmv-fix,setup_slack_ns,0.008252
+qmv-fix,synth_cells,47184
 qmv-fix,throughput_gdps,2.25225
 qmv-fix,timed_endpoints,30834
-qmv-fix,wire_length_um,377800
+qmv-fix,wire_length_um,377816
 qmv-merge,bench_descriptors_per_cycle,2
 qmv-merge,bench_latency_cycles,9
 qmv-merge,bench_merge_groups,546

@@ -52,13 +52,38 @@ they sign off with 3.4, 3.2 and 3.2 ps at FF.
   the flow below 6 ps of hold, not below 0; `make eco-check-bad-input` shows a
   copy at 5.5 ps stopped.
 
-Release 1.2 is **not released yet**. Its first run of record, **record-9** at
-87a6b08, signed off the base and the second revision with the new margin, but
-the third revision's ECO route stopped (below), and the change made for that
-moves the release commit. `v1.2` is tagged only after two runs of record of
-one commit sign off all three revisions.
+Release 1.2 is **not released yet**. Its release commit is **266a75c**. Its
+first run of record there, **record-10**, signed off all three revisions
+(below); the second run of record of 266a75c is still to be made, in a later
+session, and `v1.2` is tagged only after it. An earlier run, **record-9** at
+87a6b08, signed off the base and the second revision, but the third
+revision's ECO route stopped, and the changes made for that (0d3d29a,
+266a75c) moved the release commit.
 
-### Run of record record-9
+### Run of record record-10
+
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record
+FIX_SIGNOFF_FLAGS=--record` from a fresh clone of 266a75c with an empty
+build folder, with the locked limits beside the clone, on an AMD EPYC
+(family 25, model 1, stepping 1), 15 cores: 13,989 s, exit 0.
+
+| revision | sign-off (record-10) | setup SS | hold FF (TT, SS) | other figures |
+|---|---|---|---|---|
+| `qmv` | **SIGNOFF PASS**, 28 checks, `lock` included | +9.9 ps | +8.55 ps (+15.4, +20.9) | commit loop 152.5 ps; 25 ECO hold buffers, 50 nets routed in 1,335 s |
+| `qmv-merge` | **SIGNOFF PASS**, 29 checks | +8.4 ps | +8.49 ps (+15.4, +20.9) | 122 gates and 1 flop, no hold repair needed; commit loop 81.3 ps |
+| `qmv-fix` | **SIGNOFF PASS**, 29 checks, `frozen` against record-10's `qmv-merge` included | +8.3 ps | +8.47 ps (+15.2, +20.6) | 0 cells changed, 8 spares of cluster 28, 19 nets routed in 1,445 s |
+
+Every own check of all three revisions passed, the listed insertion-delay
+misses within their bounds. Every stage of the base and the second revision
+equals record-9's (`runs/fingerprints_record-10.txt`). The third revision's
+ECO route stopped in its first run, as in record-9, on the scan-enable net
+`net4530` after 1,638 s, and listed it; the ECO rule's second run routed it
+from the start with the 18 nets of the fix (0 router marks), as trial
+fix-rerun-1 had. After the sign-off runs, `make handoff-revision` and
+`signoff run --release` ran on each revision in the same clone: every hand-off check passed, and the release runs gave **SIGNOFF PASS** with 29, 30 and 30 checks (`record` included).
+
+
+### Run of record record-9 (87a6b08)
 
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record
 FIX_SIGNOFF_FLAGS=--record` from a fresh clone of 87a6b08 with an empty
@@ -103,20 +128,26 @@ needs two runs of record of one commit.
 Hold before and after (endpoints under 10 ps at FF, `func` mode; `shift`
 has the same endpoints and hold):
 
-| revision | record-8 (`v1.1`) | record-9 |
+| revision | record-8 (`v1.1`) | record-10 (266a75c) |
 |---|---|---|
-| `qmv` | 34: 23 scan hops (worst 3.45 ps), 8 register paths (3.56 ps), 3 SRAM write pins (8.55 ps) | 8: 5 register paths (8.87 ps), 3 SRAM write pins (8.55 ps) |
-| `qmv-merge` | 37: 24 scan hops (3.22 ps), 9 register paths (3.61 ps), 4 SRAM write pins (8.55 ps) | 11: 1 scan hop (9.72 ps), 6 register paths (9.03 ps), 4 SRAM write pins (8.49 ps) |
-| `qmv-fix` | 38: 25 scan hops (3.20 ps), 9 register paths (3.61 ps), 4 SRAM write pins (8.53 ps) | not built in record-9; in trial hold-fix-1, 13: 3 scan hops (9.70 ps), 6 register paths (9.02 ps), 4 SRAM write pins (8.47 ps) |
+| `qmv` | 34: 23 scan hops (worst 3.45 ps), 8 register paths (3.56 ps), 3 SRAM write pins (8.55 ps) | 8: 5 register paths (8.87 ps), 3 SRAM write pins (8.55 ps); equal to record-9 |
+| `qmv-merge` | 37: 24 scan hops (3.22 ps), 9 register paths (3.61 ps), 4 SRAM write pins (8.55 ps) | 11: 1 scan hop (9.72 ps), 6 register paths (9.03 ps), 4 SRAM write pins (8.49 ps); equal to record-9 |
+| `qmv-fix` | 38: 25 scan hops (3.20 ps), 9 register paths (3.61 ps), 4 SRAM write pins (8.53 ps) | 13: 3 scan hops (9.70 ps), 6 register paths (9.02 ps), 4 SRAM write pins (8.47 ps) |
 
-What the margin cost, record-7 (release 1.1) against record-9:
+The tables are `runs/hold_paths_record-8_*.txt` and
+`runs/hold_paths_record-10_*.txt` (`make hold-table RUN=record-10`, run in
+record-10's clone after its sign-off).
 
-| figure | record-7 | record-9 |
+What the margin cost, record-7 (release 1.1) against record-10 (record-9's
+base and second revision are equal to record-10's):
+
+| figure | record-7 | record-10 |
 |---|---|---|
 | base: cells, cell area, wire length | 47,049, 6,474.1 um2, 372,825 um | 47,074 (+25 hold buffers), 6,475.9 um2, 372,842 um |
 | base: setup SS, commit loop | +8.8 ps, 152.5 ps | +9.9 ps, 152.5 ps |
 | base: power at TT | 177.6 mW | 177.6 mW |
 | `qmv-merge`: gates, setup SS, commit loop, wire length | 122, +8.3 ps, 80.2 ps, 377,644 um | 122, +8.4 ps, 81.3 ps, 377,663 um |
+| `qmv-fix`: cells changed, cell area, setup SS, commit loop, wire length, power | 0, 6,489.8 um2, +9.0 ps, 80.4 ps, 377,800 um, 177.9 mW | 0, 6,491.6 um2, +8.3 ps, 81.2 ps, 377,820 um, 177.9 mW |
 
 The 25 hold buffers cost nothing measurable in setup, loop or power. Setup at
 SS is still limited by the east input `tx_req_chal[48]`, which the hold
@@ -192,10 +223,11 @@ checked the views of all three revisions (`doc/integration.rst`), and
 `SIGNOFF PASS qmv-merge: 30 passed` and `SIGNOFF PASS qmv-fix: 30 passed`,
 with `lock` and `record` included and the release bars met. record-8's views
 equal record-7's but for dates in the SPEF and GDS headers and the order of
-two lines in each SDC. The worst paths of each revision are in
+two lines in each SDC. The worst paths of each revision were in
 `runs/worst_paths_qmv.txt`, `runs/worst_paths_qmv-merge.txt` and
-`runs/worst_paths_qmv-fix.txt` (record-8 at c3687ab; record-7's were equal
-line for line), and `runs/spares.rst` gives both runs in full.
+`runs/worst_paths_qmv-fix.txt` at c3687ab (record-8; record-7's were equal
+line for line); those files now hold record-10's. `runs/spares.rst` gives
+both runs in full.
 
 Commits after the tag change documents and the listed misses' rows in
 `signoff/pending` (no recipe). In record-8's clone pulled to 629409e, with
@@ -346,7 +378,8 @@ compared in the release 1.1 section above.
 | commit-register skew | 30 ps in the loop budget | 29.3 ps over 539 registers | record-7, `make check-layout` |
 
 The worst setup and hold path of each mode and corner are in
-`runs/worst_paths_qmv.txt` (record-8; record-7's are equal). What limits them:
+`runs/worst_paths_qmv.txt` of `v1.1` (record-8; record-7's are equal; the file now
+holds record-10's, whose hold is +8.55 ps). What limits them:
 
 - Setup at SS (+8.8 ps): the east input `tx_req_chal[48]` against its 578 ps
   input budget, into the transmit skid buffer. Its 200.3 ps of data pass
@@ -413,8 +446,8 @@ names record-7; record-8 repeated every figure.
 | commit-register skew | 30 ps in the loop budget | 29.3 ps | record-7, `make check-layout` |
 
 The route took 0.8 ps of setup and 0.2 ps of hold from the base, and no
-threshold swap was needed. `runs/worst_paths_qmv-merge.txt` holds its worst
-paths (record-8, equal to record-7's). They are the base's: setup at SS is the east input
+threshold swap was needed. `runs/worst_paths_qmv-merge.txt` of `v1.1` holds its worst
+paths (record-8, equal to record-7's; the file now holds record-10's). They are the base's: setup at SS is the east input
 `tx_req_chal[48]` against its input budget (+8.3 ps), and hold in every mode
 and corner the scan hop of the first verdict FIFO, `storage[3][0]` to
 `read_index[2]`/SI (+3.2 ps at FF). The paths through the new cells kept
@@ -453,8 +486,8 @@ the route's time (1,365 s).
 | DRC, LVS, routing | clean | clean | record-7 |
 | clk_core insertion delay | plan's estimate 300 ps | 359.6 ps (**missed**, the base's tree, listed up to 370 ps) | record-7, `make check-layout` |
 
-`runs/worst_paths_qmv-fix.txt` holds its worst paths (record-8, equal to
-record-7's); they are
+`runs/worst_paths_qmv-fix.txt` of `v1.1` holds its worst paths (record-8, equal to
+record-7's; the file now holds record-10's); they are
 the second revision's, the east input `tx_req_chal[48]` for setup at SS
 (+9.0 ps) and the first verdict FIFO's scan hop for hold (+3.2 ps at FF).
 
@@ -469,7 +502,7 @@ workload's trace still matches the committed reference cycle for cycle.
 
 ## Open items
 
-- **One CPU model.** record-5 to record-8 all reported the same
+- **One CPU model.** record-5 to record-10 all reported the same
   CPU model (AMD EPYC, family 25, model 1), so no release shows a run on
   another kind of machine.
 - **Less setup margin than release 1.0.1.** The base keeps +8.8 ps of setup
@@ -480,9 +513,9 @@ workload's trace still matches the committed reference cycle for cycle.
   than in release 1.0.1.
 - **Hold margin (release 1.2).** The release 1.1 revisions keep 3.4, 3.2 and
   3.2 ps of hold at FF, under the 6 ps that the chip's flat timing needs, and
-  stay as released. In record-9 the new base keeps 8.55 ps and the second
-  revision 8.49 ps; the third revision of release 1.2 has not yet been built
-  in a run of record, only in trial hold-fix-1 (8.47 ps; Release 1.2 above). The 4 to 6 ps that the sign-off
+  stay as released. In record-10 the new base keeps 8.55 ps, the second
+  revision 8.49 ps and the third 8.47 ps at FF; the second run of record of
+  266a75c is still to come (Release 1.2 above). The 4 to 6 ps that the sign-off
   tool's notes on closing report for the chip's flat timing was reasoned
   from, not measured: no chip-level run has been made (`doc/integration.rst`).
 - **ECO routes that stop on a kept pin.** When the router rips up a kept net
