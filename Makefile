@@ -22,7 +22,9 @@ REVISION_STOP = $(BUILD_DIR) is the folder of revision $(notdir $(REVISION_DIR))
   use make $(patsubst qmv-%,%,$(notdir $(REVISION_DIR)))-final
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SDC_FILES = constraints/func.sdc constraints/shift.sdc
+# The constraints by mode: constraints for the base and grades/NAME for a grade (flow/grade.mk).
+SDC_DIR ?= constraints
+SDC_FILES = $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc
 MODES = func shift
 
 # SYNTHESIS SETTINGS
@@ -39,7 +41,7 @@ COMMIT_REGISTERS = u_engine.cm_* u_engine.tx_cm_base_credit* u_engine.tx_cm_gran
 COMMIT_RESERVE_PS = 150
 
 export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
-export CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RESERVE_PS
+export SDC_DIR CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RESERVE_PS
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place scan cts global-route route eco final signoff merge-signoff merge-own-checks check-macros check-macros-bad-input congestion-map own-checks own-checks-rtl own-checks-placed commit-loop drop-map check-place early ci-flow ci clean-flow FORCE
@@ -80,6 +82,7 @@ endif
 -include flow/merge.mk
 -include flow/fix.mk
 -include flow/paths.mk
+-include flow/grade.mk
 
 # CONTENT STAMPS
 # A stage reruns when the hashes of its inputs and settings change, never on
@@ -466,6 +469,8 @@ ci:
 	signoff run signoff/qmv-merge.toml --only lock,design,bench --out $(CI_OUT)/merge-function
 	$(MAKE) fix-src
 	signoff run signoff/qmv-fix.toml --only lock,design,bench --out $(CI_OUT)/fix-function
+	$(MAKE) grade-files-check grade-files-bad-input
+	signoff run signoff/qmv-1200.toml --only lock,design,bench --out $(CI_OUT)/grade-function
 	$(MAKE) ci-flow
 	signoff run signoff/qmv.toml --early $(BUILD_DIR)/3_place.odb --out $(CI_OUT)/early
 	$(MAKE) own-checks-rtl own-checks-placed

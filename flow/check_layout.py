@@ -7,7 +7,7 @@ from openroad import Design, Tech, Timing
 
 BUILD_DIR = os.environ.get("BUILD_DIR", "build/qmv")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-SDC = "constraints/func.sdc"
+SDC = os.path.join(os.environ.get("SDC_DIR", "constraints"), "func.sdc")
 CLOCKS = ("clk_core", "clk_ring")
 MACROS = ("fakeregfile_128x64", "fakeram_256x64")
 LIBRARY_GROUPS = ("AO_{}_SS_nldm_211120.lib.gz", "INVBUF_{}_SS_nldm_220122.lib.gz", "OA_{}_SS_nldm_211120.lib.gz",

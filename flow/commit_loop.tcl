@@ -19,7 +19,7 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
 read_db $odb
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 
 # COMMIT LOOP
 set registers {}

@@ -1,6 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/qmv"}]
-set sdc [expr {[info exists ::env(ECO_SDC_FILE)] ? $::env(ECO_SDC_FILE) : "constraints/func.sdc"}]
+# SDC_DIR holds the constraints by mode: constraints for the base, a grade's own folder for a grade.
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set sdc [expr {[info exists ::env(ECO_SDC_FILE)] ? $::env(ECO_SDC_FILE) : "$sdc_dir/func.sdc"}]
 set input $::env(ECO_CHECK_INPUT)
 set report $::env(ECO_CHECK_REPORT)
 set_thread_count $::env(THREADS)

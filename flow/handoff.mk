@@ -1,4 +1,5 @@
 BUILD_DIR ?= build/qmv
+SDC_DIR ?= constraints
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
@@ -18,7 +19,7 @@ HANDOFF_SDC = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/qmv_%.sdc)
 HANDOFF_FILES = $(HANDOFF_DIR)/qmv.gds $(HANDOFF_DIR)/qmv.lef $(HANDOFF_DIR)/qmv.v $(HANDOFF_DIR)/qmv_pg.v \
   $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
-HANDOFF_RUN = BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+HANDOFF_RUN = BUILD_DIR=$(BUILD_DIR) SDC_DIR=$(SDC_DIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
   $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_CHECK = FLOW_HOME=$(FLOW_HOME) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
   $(OPENROAD) -exit -no_init -threads 1 flow/handoff_check.tcl
@@ -71,7 +72,7 @@ $(HANDOFF_DIR)/qmv.gds: $(HANDOFF_WORK)/layout.inputs
 # PARASITICS AND TIMING MODELS
 # One session for each corner.
 $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/corner_%.inputs): $(HANDOFF_WORK)/corner_%.inputs: handoff-final FORCE
-	$(call handoff_stamp,$@,$(BUILD_DIR)/8_final.odb flow/handoff.tcl constraints/func.sdc $(HANDOFF_SDC_HELPER) \
+	$(call handoff_stamp,$@,$(BUILD_DIR)/8_final.odb flow/handoff.tcl $(SDC_DIR)/func.sdc $(HANDOFF_SDC_HELPER) \
 	  $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,CORNER=$* $(shell $(OPENROAD) -version))
 
 $(HANDOFF_LIBERTY): $(HANDOFF_DIR)/qmv_%.lib: $(HANDOFF_WORK)/corner_%.inputs
@@ -83,7 +84,7 @@ $(HANDOFF_LIBERTY): $(HANDOFF_DIR)/qmv_%.lib: $(HANDOFF_WORK)/corner_%.inputs
 
 # CONSTRAINTS
 $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_%.inputs): $(HANDOFF_WORK)/sdc_%.inputs: $(HANDOFF_LIBERTY) FORCE
-	$(call handoff_stamp,$@,$(BUILD_DIR)/8_final.odb $(HANDOFF_SPEF) flow/handoff.tcl constraints/$*.sdc \
+	$(call handoff_stamp,$@,$(BUILD_DIR)/8_final.odb $(HANDOFF_SPEF) flow/handoff.tcl $(SDC_DIR)/$*.sdc \
 	  $(HANDOFF_SDC_HELPER),MODE=$* CORNERS=$(HANDOFF_CORNERS) $(shell $(OPENROAD) -version))
 
 $(HANDOFF_SDC): $(HANDOFF_DIR)/qmv_%.sdc: $(HANDOFF_WORK)/sdc_%.inputs

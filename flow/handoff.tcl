@@ -4,6 +4,8 @@ set handoff $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 set step $::env(HANDOFF_STEP)
 set design $build/8_final.odb
+# SDC_DIR holds the constraints by mode: constraints for the base, a grade's own folder for a grade.
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 file mkdir $handoff $work
 
 suppress_message STA 1212
@@ -158,9 +160,9 @@ if {$step eq "corner"} {
   # write_timing_model counts a port's driving cell into every arc, and the chip counts
   # its own drivers again, so the model is written from a copy of the functional
   # constraints without the driving cell.
-  set sdc [read_text constraints/func.sdc]
+  set sdc [read_text $::sdc_dir/func.sdc]
   if {[regsub -line {^set_driving_cell [^\n]*\[all_inputs\]\s*$} $sdc {} sdc] != 1} {
-    error "handoff: no set_driving_cell on all inputs in constraints/func.sdc"
+    error "handoff: no set_driving_cell on all inputs in $::sdc_dir/func.sdc"
   }
   write_text $work/func_model.sdc $sdc
   set ::clock_tree_built 1
@@ -217,7 +219,7 @@ if {$step eq "sdc"} {
     read_spef -corner $corner $handoff/qmv_$corner.spef
   }
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc $::sdc_dir/$mode.sdc
   write_sdc -no_timestamp $handoff/qmv_$mode.sdc
   puts "handoff: $mode constraints written"
   exit

@@ -80,7 +80,7 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
 
 # CONSTRAINTS
 # Every warning while the SDC is read is taken as a name that matched nothing.
-set sdc constraints/$mode.sdc
+set sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/$mode.sdc
 if {[info exists ::env(SDC_FILE)]} {
   set sdc $::env(SDC_FILE)
 }
@@ -250,6 +250,58 @@ if {[info exists ::env(HOLD_TABLE)]} {
   }
   close $handle
   file rename -force $::env(HOLD_TABLE).tmp $::env(HOLD_TABLE)
+}
+
+# PATH GROUPS
+# PATH_GROUPS names a file for the worst setup path at the slow corner and the worst
+# hold path at the fast one of each interface of the plan's budgets: the commit loop,
+# the ports by side, the SRAM read paths (from a macro) and write, address and enable
+# paths (into one), and every path. Each setup line gives the capture clock's arrival,
+# and each group's worst setup path is written out in full beside the file (.rpt).
+if {[info exists ::env(PATH_GROUPS)]} {
+  set srams [get_cells -quiet -filter "ref_name =~ fake*"]
+  if {![llength $srams]} {
+    error "path groups: no SRAM macro found"
+  }
+  set groups [list \
+    "commit loop" [list -from $commit_registers -to $commit_registers] \
+    "west inputs" [list -from [get_ports {rx0_valid rx0_desc rx1_valid rx1_desc vd0_ready vd1_ready}]] \
+    "west outputs" [list -to [get_ports {rx0_ready rx1_ready vd0_valid vd0_data vd1_valid vd1_data}]] \
+    "east inputs" [list -from [get_ports {tx_req_valid tx_req_path tx_req_len tx_req_chal_valid tx_req_chal}]] \
+    "east outputs" [list -to [get_ports {tx_req_ready tx_gnt_valid tx_gnt tx_gnt_retry tx_gnt_credit}]] \
+    "RTT outputs" [list -to [get_ports {rtt_valid rtt_path}]] \
+    "SRAM read" [list -from $srams] \
+    "SRAM write" [list -to $srams] \
+    "every path" {}]
+  set handle [open $::env(PATH_GROUPS).tmp w]
+  puts $handle "# $stage, mode $mode: worst setup at the slow corner and worst hold at the fast one, by group"
+  puts $handle "# group\tsetup_ps\tcapture_clock_ps\tsetup_from\tsetup_to\thold_ps\thold_from\thold_to"
+  set report [open $::env(PATH_GROUPS).rpt.tmp w]
+  close $report
+  foreach {name flags} $groups {
+    set line [list $name]
+    set paths [find_timing_paths {*}$flags -path_delay max -scenes slow -sort_by_slack]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      lappend line [format %.1f [get_property $path slack]] [format %.1f [expr {[$path target_clk_delay] * 1e12}]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+      report_checks {*}$flags -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $::env(PATH_GROUPS).rpt.tmp
+    } else {
+      lappend line "no path" "" "" ""
+    }
+    set paths [find_timing_paths {*}$flags -path_delay min -scenes fast -sort_by_slack]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      lappend line [format %.1f [get_property $path slack]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+    } else {
+      lappend line "no path" "" ""
+    }
+    puts $handle [join $line "\t"]
+  }
+  close $handle
+  file rename -force $::env(PATH_GROUPS).rpt.tmp $::env(PATH_GROUPS).rpt
+  file rename -force $::env(PATH_GROUPS).tmp $::env(PATH_GROUPS)
 }
 
 if {$unconstrained || $unmatched || ![llength $commit_registers]} {

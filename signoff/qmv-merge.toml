@@ -1,4 +1,4 @@
-include = ["signoff/qmv.limits.toml", "signoff/qmv_bumps.toml", "signoff/qmv_common.toml"]
+include = ["signoff/qmv.limits.toml", "signoff/qmv_bumps.toml", "signoff/qmv_common.toml", "signoff/qmv_modes.toml"]
 design = "build/qmv-merge/design.json"
 patience = 4
 

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
