@@ -11,7 +11,9 @@ GRADE_DIR = build/$(GRADE_NAME)
 GRADE_SDC_DIR = grades/$(GRADE_NAME)
 GRADE_PERIOD_PS = 833
 GRADE_RESERVE_PS = 80
-GRADE_THREADS ?= $(THREADS)
+# The grade runs beside the revisions in make signoff, so it has a thread count of its own,
+# fixed as the placer needs.
+GRADE_THREADS ?= 6
 GRADE_SIGNOFF_OUT = build/signoff/$(GRADE_NAME)
 GRADE_SETTINGS = BUILD_DIR=$(GRADE_DIR) SDC_DIR=$(GRADE_SDC_DIR) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
   COMMIT_RESERVE_PS=$(GRADE_RESERVE_PS) THREADS=$(GRADE_THREADS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT)
