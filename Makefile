@@ -40,8 +40,18 @@ COMMIT_REGISTERS = u_engine.cm_* u_engine.tx_cm_base_credit* u_engine.tx_cm_gran
 # Slack that the commit loop keeps for the second revision's merge logic.
 COMMIT_RESERVE_PS = 150
 
+# The tree and route stages choose the port budgets' reference register before (0) or
+# after (1) the wires are estimated, and repairs take the threshold flavours REPAIR_VTS
+# (flow/cts.tcl, flow/route.tcl, flow/repair_cells.tcl). The base keeps release 1.2's
+# settings, so that it rebuilds exactly; the grade sets 1 and LVT SLVT (flow/grade.mk).
+REFERENCE_WITH_PARASITICS ?= 0
+REPAIR_VTS ?= RVT LVT SLVT
+# Inputs whose directly loaded registers get hold delay of their own (flow/hold_branches.tcl);
+# none in the base, the east inputs in the grade.
+HOLD_BRANCH_PORTS ?=
+
 export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
-export SDC_DIR CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RESERVE_PS
+export HOLD_BRANCH_PORTS REFERENCE_WITH_PARASITICS REPAIR_VTS SDC_DIR CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RESERVE_PS
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place scan cts global-route route eco final signoff merge-signoff merge-own-checks check-macros check-macros-bad-input congestion-map own-checks own-checks-rtl own-checks-placed commit-loop drop-map check-place early ci-flow ci clean-flow FORCE
@@ -190,7 +200,8 @@ $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.inputs
 # CLOCK TREE
 # The tree, timing repair at both corners after it, and the clock report.
 $(BUILD_DIR)/5_cts.inputs: $(BUILD_DIR)/4_scan.odb FORCE
-	$(call stamp,$@,$< flow/cts.tcl $(SDC_FILES),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) RESERVE=$(COMMIT_RESERVE_PS) $(shell $(OPENROAD) -version))
+	$(call stamp,$@,$< flow/cts.tcl flow/repair_cells.tcl flow/hold_branches.tcl $(SDC_FILES),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) RESERVE=$(COMMIT_RESERVE_PS) \
+	  PERIOD=$(CLOCK_PERIOD_PS) REFERENCE=$(REFERENCE_WITH_PARASITICS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.inputs
 	rm -f $@
@@ -201,7 +212,8 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.inputs
 # ROUTING
 # Detailed routing starts only from a global route without overflow.
 $(BUILD_DIR)/6_grt.inputs: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$@,$< flow/route.tcl $(SDC_FILES),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) RESERVE=$(COMMIT_RESERVE_PS) $(shell $(OPENROAD) -version))
+	$(call stamp,$@,$< flow/route.tcl flow/repair_cells.tcl flow/hold_branches.tcl $(SDC_FILES),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) RESERVE=$(COMMIT_RESERVE_PS) \
+	  PERIOD=$(CLOCK_PERIOD_PS) REFERENCE=$(REFERENCE_WITH_PARASITICS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.inputs
 	rm -f $@
@@ -238,11 +250,11 @@ congestion-map: $(BUILD_DIR)/6_grt_congestion.png
 # edits in a fresh copy of the routed database and routes the changed nets alone. The
 # result is extracted again, and any miss stops the flow before sign-off (the failed
 # database is kept as 7_eco_failed.odb).
-ECO_SCRIPTS = flow/eco.tcl flow/eco_apply.py flow/eco_route.py flow/eco_fill.tcl flow/eco_check.tcl
+ECO_SCRIPTS = flow/repair_cells.tcl flow/hold_branches.tcl flow/eco.tcl flow/eco_apply.py flow/eco_route.py flow/eco_fill.tcl flow/eco_check.tcl
 ECO_CHECK = $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_check.tcl
 
 $(BUILD_DIR)/7_eco.inputs: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$@,$< $(ECO_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,$@,$< $(ECO_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.inputs
 	rm -f $@ $(BUILD_DIR)/eco_edits.txt $(BUILD_DIR)/eco_check.txt $(BUILD_DIR)/7_eco_failed.odb
@@ -273,19 +285,43 @@ endif
 SIGNOFF_OUT = build/signoff/qmv
 
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the base's run, MERGE_SIGNOFF_FLAGS
-# goes to the second revision's and FIX_SIGNOFF_FLAGS to the third's.
-# The run records the machine that it ran on.
-signoff: final
+# goes to the second revision's, FIX_SIGNOFF_FLAGS to the third's and GRADE_SIGNOFF_FLAGS
+# to the grade's. The run records the machine that it ran on.
+# The 1.2 GHz grade (flow/grade.mk) is built beside the base and the revisions, at its own
+# thread count (GRADE_THREADS, 6, beside THREADS, 8), with its log in
+# build/signoff/grade_final.log; its sign-off follows the third revision's, so that the
+# sign-off runs never write runs/signoff.csv at once. SIGNOFF_GRADE=0 leaves the grade out.
+SIGNOFF_GRADE ?= 1
+
+signoff:
 	@mkdir -p build/signoff
 	@{ grep -m1 "model name" /proc/cpuinfo; grep -m1 "cpu family" /proc/cpuinfo; grep -m1 "^model\s" /proc/cpuinfo; \
-	  grep -m1 stepping /proc/cpuinfo; echo "cores: $$(nproc)"; echo "threads: $(THREADS)"; } | tee build/signoff/machine.txt
-	signoff run signoff/qmv.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) own-checks OWN_STAGE=8_final || status=1; \
-	$(MAKE) unit-picture || status=1; \
-	$(MAKE) routed-picture || status=1; \
-	$(MAKE) fingerprints || status=1; \
-	$(MAKE) merge-signoff || status=1; \
-	$(MAKE) fix-signoff || status=1; \
+	  grep -m1 stepping /proc/cpuinfo; echo "cores: $$(nproc)"; echo "threads: $(THREADS)"; \
+	  test "$(SIGNOFF_GRADE)" = 0 || echo "grade threads: $(GRADE_THREADS)"; } | tee build/signoff/machine.txt
+	@rm -f build/signoff/grade_final.status
+	@if [ "$(SIGNOFF_GRADE)" != 0 ]; then \
+	  { $(MAKE) --no-print-directory grade-final > build/signoff/grade_final.log 2>&1; \
+	    echo $$? > build/signoff/grade_final.status; } & \
+	fi; \
+	$(MAKE) --no-print-directory final; status=$$?; \
+	if [ $$status = 0 ]; then \
+	  signoff run signoff/qmv.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) own-checks OWN_STAGE=8_final || status=1; \
+	  $(MAKE) unit-picture || status=1; \
+	  $(MAKE) routed-picture || status=1; \
+	  $(MAKE) fingerprints || status=1; \
+	  $(MAKE) merge-signoff || status=1; \
+	  $(MAKE) fix-signoff || status=1; \
+	fi; \
+	wait; \
+	if [ "$(SIGNOFF_GRADE)" != 0 ]; then \
+	  tail -20 build/signoff/grade_final.log; \
+	  if [ "$$(cat build/signoff/grade_final.status 2>/dev/null)" = 0 ] && [ -f build/qmv/8_final.odb ]; then \
+	    $(MAKE) grade-signoff || status=1; \
+	  else \
+	    echo "signoff: the grade's flow failed or the base has no final database; qmv-1200 is not signed off"; status=1; \
+	  fi; \
+	fi; \
 	exit $$status
 
 # The second revision, by the functional ECO on the routed base (flow/merge.mk).

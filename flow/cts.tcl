@@ -27,7 +27,8 @@ source $platform/setRC.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source flow/repair_cells.tcl
+set_repair_dont_use
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -413,9 +414,19 @@ foreach clock {clk_core clk_ring} {
 
 # CONSTRAINTS AFTER THE TREE
 # With the tree built, the SDC propagates the clocks and counts the port budgets from
-# the register nearest the mean arrival.
-read_sdc $sdc
-estimate_parasitics -placement
+# the register nearest the mean arrival. With REFERENCE_WITH_PARASITICS=1 the wires are
+# estimated first, so that the register is chosen with them, as sign-off chooses it on
+# the extracted layout; read before them, it was a register 33 ps after the mean at SS
+# on the global routes of grade-trial-1, which made every input look 33 ps slower and its
+# hold at FF 17 ps better than sign-off would read them. The base keeps the order of
+# release 1.2 (0), so that it rebuilds exactly.
+if {[info exists ::env(REFERENCE_WITH_PARASITICS)] && $::env(REFERENCE_WITH_PARASITICS)} {
+  estimate_parasitics -placement
+  read_sdc $sdc
+} else {
+  read_sdc $sdc
+  estimate_parasitics -placement
+}
 
 proc report_clocks {file} {
   # report_clock_skew -clocks fails in this OpenSTA, so every clock is reported at once.
@@ -452,6 +463,14 @@ set commit_reserve $::env(COMMIT_RESERVE_PS)
 set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - $commit_reserve}] -from $commit_registers -to $commit_registers
 
 # TIMING REPAIR
+# With HOLD_BRANCH_PORTS, registers loaded straight from those inputs get a buffer of
+# their own first, and the inputs' nets are kept from hold repair (flow/hold_branches.tcl).
+source flow/hold_branches.tcl
+set branch_ports [hold_branch_ports]
+if {$branch_ports ne ""} {
+  puts "cts: [split_hold_branches $branch_ports] hold branches split from $branch_ports"
+  estimate_parasitics -placement
+}
 set before [count_cells]
 repair_design -slew_margin 20 -cap_margin 10
 set design_cells [expr {[count_cells] - $before}]
@@ -468,7 +487,13 @@ puts "cts: setup repair added $setup_cells cells after [expr {[clock seconds] - 
 # buffer goes in only where setup keeps it afterwards (without it, record-3's global-route
 # hold repair took setup from 11.2 to 4.0 ps).
 set before [count_cells]
+if {$branch_ports ne ""} {
+  keep_hold_branch_nets $branch_ports 1
+}
 repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 40
+if {$branch_ports ne ""} {
+  keep_hold_branch_nets $branch_ports 0
+}
 set hold_cells [expr {[count_cells] - $before}]
 puts "cts: hold repair added $hold_cells cells after [expr {[clock seconds] - $start}] s"
 

@@ -36,7 +36,8 @@ read_spef -corner slow $build/eco.spef
 read_spef -corner fast $build/eco.spef
 set ::clock_tree_built 1
 read_sdc $sdc
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source flow/repair_cells.tcl
+set_repair_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -112,7 +113,15 @@ foreach end $scan_ends {
   rsz::repair_hold_pin [get_pins $end] 5e-12 [expr {$scan_hold_margin * 1e-12}] 0 1.0 1
 }
 puts "eco: [llength $scan_ends] scan inputs under $scan_hold_margin ps of hold, [expr {[llength [$block getInsts]] - $before_scan}] cells added for them"
+source flow/hold_branches.tcl
+set branch_ports [hold_branch_ports]
+if {$branch_ports ne ""} {
+  keep_hold_branch_nets $branch_ports 1
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 2
+if {$branch_ports ne ""} {
+  keep_hold_branch_nets $branch_ports 0
+}
 
 # Every cell that kept its master and place is locked, so only new and resized cells
 # move.

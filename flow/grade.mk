@@ -16,10 +16,12 @@ GRADE_RESERVE_PS = 80
 GRADE_THREADS ?= 6
 GRADE_SIGNOFF_OUT = build/signoff/$(GRADE_NAME)
 GRADE_SETTINGS = BUILD_DIR=$(GRADE_DIR) SDC_DIR=$(GRADE_SDC_DIR) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
-  COMMIT_RESERVE_PS=$(GRADE_RESERVE_PS) THREADS=$(GRADE_THREADS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT)
+  COMMIT_RESERVE_PS=$(GRADE_RESERVE_PS) THREADS=$(GRADE_THREADS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
+  REFERENCE_WITH_PARASITICS=1 REPAIR_VTS="LVT SLVT" HOLD_BRANCH_PORTS="tx_req_*"
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
-.PHONY: grade-files grade-files-check grade-files-bad-input grade-synth grade-place grade-cts grade-global-route \
+PHONY_GRADE = grade-lef-check grade-lef-check-bad-input
+.PHONY: $(PHONY_GRADE) grade-files grade-files-check grade-files-bad-input grade-synth grade-place grade-cts grade-global-route \
   grade-route grade-final grade-signoff grade-own-checks grade-handoff grade-congestion-map grade-path-groups
 
 # THE GRADE'S CONSTRAINTS AND design.json
@@ -101,6 +103,29 @@ grade-own-checks:
 	$(call own_check,grade_spares,check-spares $(GRADE_SETTINGS) SPARES_ODB=$(GRADE_DIR)/8_final.odb)
 
 # HAND-OFF VIEWS
-# The grade's views in build/qmv-1200/handoff, timed with its own constraints.
+# The grade's views in build/qmv-1200/handoff, timed with its own constraints, and its
+# abstract compared with the base's: outline and every pin's shapes must be the same
+# (flow/lef_compare.py), so that the grade drops into the base's place. The comparison is
+# seen to fail on a copy of the base's abstract with clk_core moved by one track.
+GRADE_LEF = $(GRADE_DIR)/handoff/qmv.lef
+BASE_LEF = build/qmv/handoff/qmv.lef
+
 grade-handoff:
 	$(MAKE) --no-print-directory handoff-revision BUILD_DIR=$(GRADE_DIR) SDC_DIR=$(GRADE_SDC_DIR)
+	$(MAKE) --no-print-directory grade-lef-check grade-lef-check-bad-input
+
+grade-lef-check:
+	@test -f $(BASE_LEF) || { echo "lef_compare: FAIL, $(BASE_LEF) is missing, run make handoff"; exit 1; }
+	$(PYTHON) flow/lef_compare.py $(BASE_LEF) $(GRADE_LEF)
+
+grade-lef-check-bad-input:
+	@test -f $(BASE_LEF) || { echo "lef_compare_bad_input: FAIL, $(BASE_LEF) is missing"; exit 1; }
+	@mkdir -p $(GRADE_DIR)/lef_bad
+	@awk 'done == 0 && /^  PIN clk_core$$/ { pin = 1 } pin && /^ *RECT / && done == 0 { $$2 = sprintf("%.3f", $$2 + 0.144); \
+	  $$4 = sprintf("%.3f", $$4 + 0.144); $$0 = "        " $$0; done = 1 } { print }' $(BASE_LEF) > $(GRADE_DIR)/lef_bad/moved.lef
+	@$(PYTHON) flow/lef_compare.py $(BASE_LEF) $(GRADE_DIR)/lef_bad/moved.lef > $(GRADE_DIR)/lef_bad/moved.log; \
+	status=$$?; cat $(GRADE_DIR)/lef_bad/moved.log; \
+	test $$status = 1 && grep -q "^lef_compare: pin clk_core differs" $(GRADE_DIR)/lef_bad/moved.log \
+	  && test "$$(grep -c 'differs\|missing\|is new' $(GRADE_DIR)/lef_bad/moved.log)" = 1 \
+	  || { echo "lef_compare_bad_input: FAIL, the moved clk_core was not the one difference found"; exit 1; }
+	@echo "lef_compare_bad_input: PASS"

@@ -2,8 +2,8 @@
 
 A grade of the base revision differs from it in the clk_core period alone. The period
 stands in the base's SDC as the clock's -period and as the one-period bounds of the
-reset pins and the clock crossings, and in design.json as the clock's period and target
-and as the bench's period (+period_ns). Each of those is replaced, and each must be found
+reset pins and the clock crossings, and in design.json as the clock's period and target,
+which sign-off also gives the bench (+period_ns). Each of those is replaced, and each must be found
 exactly as often as the base states it: an SDC or design.json that has changed its form
 stops the generator rather than giving a grade that differs in more, or less, than the
 period.
@@ -65,11 +65,10 @@ def grade_design(text, period_ps, out_dir):
     if design["flow"]["sdc"] != [f"{SDC_DIR}/func.sdc"]:
         raise GradeError(f"design.json's flow SDC is {design['flow']['sdc']}, not [{SDC_DIR}/func.sdc]")
     design["flow"]["sdc"] = [f"{out_dir}/func.sdc"]
-    # The bench runs clk_core at 0.888 ns unless +period_ns gives another.
-    plusargs = design["bench"]["plusargs"]
-    if any("period_ns" in args for args in plusargs):
-        raise GradeError("design.json's bench already sets +period_ns")
-    design["bench"]["plusargs"] = [f"{args} +period_ns={period_ns:g}" for args in plusargs]
+    # Sign-off runs the bench with +period_ns of clk_core's period, so the bench's own
+    # arguments must not set one.
+    if any("period_ns" in args for args in design["bench"]["plusargs"]):
+        raise GradeError("design.json's bench sets +period_ns of its own")
     return json.dumps(design, indent=2) + "\n"
 
 

@@ -35,11 +35,13 @@ handoff-final:
 	done
 
 # Every revision has views of its own, each in its build folder. A later revision's
-# stand in for the base's as the same block, qmv.
+# stand in for the base's as the same block, qmv. The 1.2 GHz grade's views are timed
+# with its own constraints (grades/qmv-1200).
 handoff:
 	$(MAKE) --no-print-directory handoff-revision BUILD_DIR=build/qmv
 	$(MAKE) --no-print-directory handoff-revision BUILD_DIR=build/qmv-merge
 	$(MAKE) --no-print-directory handoff-revision BUILD_DIR=build/qmv-fix
+	$(MAKE) --no-print-directory grade-handoff
 
 handoff-revision: $(HANDOFF_DIR)/summary.txt $(HANDOFF_WORK)/check_bad_input.txt
 	@cat $(HANDOFF_DIR)/summary.txt

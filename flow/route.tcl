@@ -68,7 +68,10 @@ foreach {corner pvt} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
 }
-set ::clock_tree_built 1
+# With REFERENCE_WITH_PARASITICS=1 the SDC is read here without the port budgets'
+# reference register, and read again once the global routes give the wires (below).
+set reference_with_parasitics [expr {[info exists ::env(REFERENCE_WITH_PARASITICS)] && $::env(REFERENCE_WITH_PARASITICS)}]
+set ::clock_tree_built [expr {!$reference_with_parasitics}]
 read_sdc $sdc
 source $platform/setRC.tcl
 
@@ -116,12 +119,29 @@ foreach register [all_registers -cells] {
 # 12.9 ps below this stage's estimate, so setup is repaired to 25 ps here, and hold
 # repair keeps that setup margin. Slew is repaired to 80% of each pin's limit.
 set setup_margin 25
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source flow/repair_cells.tcl
+set_repair_dont_use
 set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - $::env(COMMIT_RESERVE_PS)}] -from $commit_registers -to $commit_registers
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean arrival, chosen here with
+# the global routes' wires when REFERENCE_WITH_PARASITICS=1 (flow/cts.tcl, CONSTRAINTS
+# AFTER THE TREE); a port delay without a reference register may be set again.
+if {$reference_with_parasitics} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  estimate_parasitics -global_routing
+}
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+source flow/hold_branches.tcl
+set branch_ports [hold_branch_ports]
+if {$branch_ports ne ""} {
+  keep_hold_branch_nets $branch_ports 1
+}
 repair_timing -hold -hold_margin 15 -setup_margin $setup_margin -max_buffer_percent 10
+if {$branch_ports ne ""} {
+  keep_hold_branch_nets $branch_ports 0
+}
 unset_path_exceptions -from $commit_registers -to $commit_registers
 global_route -start_incremental
 detailed_placement

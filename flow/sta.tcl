@@ -78,6 +78,15 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
   set ::clock_tree_built 1
 }
 
+# ESTIMATED WIRES
+# Estimated ahead of the SDC, as extracted ones are, so that the port budgets count from
+# the register nearest the mean arrival with the wires (the register chosen without them
+# was 33 ps after the mean at SS on the global routes of grade-trial-1).
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) in {placement global_routing}} {
+  source $platform/setRC.tcl
+  estimate_parasitics -$::env(PARASITICS)
+}
+
 # CONSTRAINTS
 # Every warning while the SDC is read is taken as a name that matched nothing.
 set sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/$mode.sdc
@@ -89,10 +98,6 @@ read_sdc $sdc
 set sdc_log [utl::teeStringEnd]
 set unmatched [regexp -all -line {^\[?WARNING.*$} $sdc_log]
 
-if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) in {placement global_routing}} {
-  source $platform/setRC.tcl
-  estimate_parasitics -$::env(PARASITICS)
-}
 
 # SETUP CHECK
 # check_setup also lists the first stage of each reset synchroniser, which
@@ -256,9 +261,30 @@ if {[info exists ::env(HOLD_TABLE)]} {
 # PATH_GROUPS names a file for the worst setup path at the slow corner and the worst
 # hold path at the fast one of each interface of the plan's budgets: the commit loop,
 # the ports by side, the SRAM read paths (from a macro) and write, address and enable
-# paths (into one), and every path. Each setup line gives the capture clock's arrival,
-# and each group's worst setup path is written out in full beside the file (.rpt).
+# paths (into one), and every path. Each setup line gives the capture clock's arrival
+# on the path, and the capture register's clock arrival less the mean of clk_core's
+# registers at SS and at FF, each midway between early and late as the sign-off helper
+# measures them; each group's worst setup path is written out in full beside the file (.rpt).
 if {[info exists ::env(PATH_GROUPS)]} {
+  lassign [::clock_arrival::measure clk_core] clock_name clock_pins clock_means
+  set offsets {}
+  dict for {pin corners} $clock_pins {
+    dict set offsets [get_full_name $pin] [format "%.1f/%.1f" \
+      [expr {([dict get $corners slow] - [dict get $clock_means slow]) * 1e12}] \
+      [expr {([dict get $corners fast] - [dict get $clock_means fast]) * 1e12}]]
+  }
+  proc capture_offset {offsets endpoint} {
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      return "port"
+    }
+    foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock==1"] {
+      if {[dict exists $offsets [get_full_name $clock_pin]]} {
+        return [dict get $offsets [get_full_name $clock_pin]]
+      }
+    }
+    return "-"
+  }
   set srams [get_cells -quiet -filter "ref_name =~ fake*"]
   if {![llength $srams]} {
     error "path groups: no SRAM macro found"
@@ -275,7 +301,9 @@ if {[info exists ::env(PATH_GROUPS)]} {
     "every path" {}]
   set handle [open $::env(PATH_GROUPS).tmp w]
   puts $handle "# $stage, mode $mode: worst setup at the slow corner and worst hold at the fast one, by group"
-  puts $handle "# group\tsetup_ps\tcapture_clock_ps\tsetup_from\tsetup_to\thold_ps\thold_from\thold_to"
+  puts $handle [format "# clk_core mean arrival %.1f ps at SS, %.1f ps at FF" [expr {[dict get $clock_means slow] * 1e12}] \
+    [expr {[dict get $clock_means fast] * 1e12}]]
+  puts $handle "# group\tsetup_ps\tcapture_clock_ps\tcapture_offset_ss/ff_ps\tsetup_from\tsetup_to\thold_ps\tcapture_offset_ss/ff_ps\thold_from\thold_to"
   set report [open $::env(PATH_GROUPS).rpt.tmp w]
   close $report
   foreach {name flags} $groups {
@@ -283,19 +311,21 @@ if {[info exists ::env(PATH_GROUPS)]} {
     set paths [find_timing_paths {*}$flags -path_delay max -scenes slow -sort_by_slack]
     if {[llength $paths]} {
       set path [lindex $paths 0]
+      set endpoint [get_full_name [get_property $path endpoint]]
       lappend line [format %.1f [get_property $path slack]] [format %.1f [expr {[$path target_clk_delay] * 1e12}]] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+        [capture_offset $offsets $endpoint] [get_full_name [get_property $path startpoint]] $endpoint
       report_checks {*}$flags -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $::env(PATH_GROUPS).rpt.tmp
     } else {
-      lappend line "no path" "" "" ""
+      lappend line "no path" "" "" "" ""
     }
     set paths [find_timing_paths {*}$flags -path_delay min -scenes fast -sort_by_slack]
     if {[llength $paths]} {
       set path [lindex $paths 0]
-      lappend line [format %.1f [get_property $path slack]] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      lappend line [format %.1f [get_property $path slack]] [capture_offset $offsets $endpoint] \
+        [get_full_name [get_property $path startpoint]] $endpoint
     } else {
-      lappend line "no path" "" ""
+      lappend line "no path" "" "" ""
     }
     puts $handle [join $line "\t"]
   }

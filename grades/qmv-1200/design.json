@@ -72,17 +72,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=0.833",
-      "+test=migration +period_ns=0.833",
-      "+test=same_path +period_ns=0.833",
-      "+test=conflicts +period_ns=0.833",
-      "+test=sweep +period_ns=0.833",
-      "+test=reset_core +period_ns=0.833",
-      "+test=reset_ring +period_ns=0.833",
-      "+test=reset_both +period_ns=0.833",
-      "+test=ring +period_ns=0.833",
-      "+test=random +seed=7 +period_ns=0.833",
-      "+test=status_reset +period_ns=0.833"
+      "+test=workload",
+      "+test=migration",
+      "+test=same_path",
+      "+test=conflicts",
+      "+test=sweep",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=ring",
+      "+test=random +seed=7",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/interface.rst",
