@@ -1241,3 +1241,116 @@ after its launch.
 - **Release.** The base gains hold buffers, so release 1.2 re-issues all three
   revisions on the new base: the second and third are rebuilt by their ECO
   scripts, unchanged otherwise. The release 1.1 revisions do not keep 6 ps.
+
+The 1.2 GHz grade
+=================
+
+The chip's second speed grade runs clk_core at 1.2 GHz. Its part is a grade of
+the base revision, ``qmv-1200``, that drops into the base's place: the same
+RTL, outline, pins and pin order, SRAM places, spare clusters and power grid.
+It is built by the base's stages in ``build/qmv-1200`` with constraints that
+differ from the base's in the clk_core period alone, 833 ps (the whole
+picosecond below 833.3 ps), and it is signed off as a level of its own
+against ``signoff/qmv-1200.limits.toml``. The chip's wires outside the block
+do not change, so the outside delays stay as they are and the block absorbs
+the whole 55 ps. Jitter and margin are absolute, so the uncertainty stays at
+27 and 8 ps.
+
+Synthesis at 833 ps gives the base's netlist, and the grade's floorplan has
+the base's fingerprint, so the two part only at placement (run
+grade-trial-1, ``runs/grade.rst``).
+
+Commit loop and ports at 833 ps
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Commit loop
+     - 888 ps
+     - 833 ps
+   * - Total without wires
+     - 547
+     - 547
+   * - Reserve kept for the second revision
+     - 150
+     - 80
+   * - Left for wires, buffers and repair
+     - 191
+     - 206
+
+The merge rule cost the loop 72.3 ps in record-7, so an 80 ps reserve keeps a
+merged grade possible by ECO. At placement the grade's loop has 106.9 ps of
+slack and at global route 104.8 to 107.9 ps (grade-trial-1 to 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 38
+
+   * - Interface
+     - Outside
+     - Inside at 888 ps
+     - Inside at 833 ps
+     - Worst setup at global route, grade-trial-3
+   * - West in
+     - 356 ps
+     - 430 ps
+     - 375 ps
+     - +39.5 ps (``vd0_ready`` to a clock gate's enable)
+   * - West out
+     - 356 ps
+     - 385 ps
+     - 330 ps
+     - +56.8 ps (``rx1_ready``)
+   * - East in
+     - 578 ps
+     - 208 ps
+     - 153 ps
+     - +26.3 ps (``tx_req_len[3]``)
+   * - East out
+     - 578 ps
+     - 163 ps
+     - 108 ps
+     - +16.0 ps (``tx_req_ready`` from the skid's ``ready_q``)
+   * - North out (RTT)
+     - 445 ps
+     - 296 ps
+     - 241 ps
+     - +143.1 ps
+
+The inside time is the period less the outside delay, the uncertainty, the
+30 ps allowance for port registers off the mean arrival, and the register's
+setup (45 ps) or clock to output (90 ps), before the 5% derate. The SRAM read
+paths keep +86.0 ps and the write, address and enable paths +25.4 ps at the
+same stage.
+
+East inputs
+-----------
+
+The east inputs have the least room. Their hold at FF counts from the mean
+arrival with a minimum outside delay of 0, and both their hold and their
+setup lose the 5% derate on a whole clock path that is not shared with the
+reference register (about 19 ps at FF with a mean arrival of 190 ps). So each
+input path needs the derate, the 8 ps uncertainty and the register's hold time
+in delay at FF, and that delay costs about 1.8 times as much at SS. Two things in the base's flow made
+that window smaller than it need be, and the grade corrects both:
+
+- The tree and route stages read the SDC before any wire was estimated, so
+  the port budgets counted from a register that sign-off would not choose. On
+  grade-trial-1's global routes the inputs read 27.5 ps slower than sign-off
+  reads them, and a 7.4 ps hold miss at FF was not seen. The grade chooses the
+  register with the stage's wires (``REFERENCE_WITH_PARASITICS``).
+- Hold repair buffered the port's own net, which the skid's head register
+  (through its mux) and spare register (directly) share, so the head
+  register's setup path carried the spare register's hold delay (four
+  buffers, 99 ps at SS, on grade-trial-2's worst input). In the grade each
+  spare register takes its input through a buffer of its own and the inputs'
+  nets are kept from hold repair (``HOLD_BRANCH_PORTS``). The window grew from
+  23.6 to 36.0 ps.
+
+Repairs in the grade use LVT and SLVT only, since RVT hold delay costs more
+setup at SS. The skid registers stand within 12.1 ps of the mean at SS and
+10.5 ps at FF, and moving their clock gains nothing: the tree's arrivals at
+SS are 1.72 times those at FF, less than the 1.85 of an LVT hold buffer. The
+base keeps release 1.2's settings so that it rebuilds exactly.

@@ -416,10 +416,10 @@ foreach clock {clk_core clk_ring} {
 # With the tree built, the SDC propagates the clocks and counts the port budgets from
 # the register nearest the mean arrival. With REFERENCE_WITH_PARASITICS=1 the wires are
 # estimated first, so that the register is chosen with them, as sign-off chooses it on
-# the extracted layout; read before them, it was a register 33 ps after the mean at SS
-# on the global routes of grade-trial-1, which made every input look 33 ps slower and its
-# hold at FF 17 ps better than sign-off would read them. The base keeps the order of
-# release 1.2 (0), so that it rebuilds exactly.
+# the extracted layout. Chosen before them, the register's late arrival at SS on the
+# global routes of grade-trial-1 was 27.5 ps after that of the register chosen with
+# them, so inputs read slower and their hold better than sign-off reads them. The base
+# keeps the order of release 1.2 (0), so that it rebuilds exactly.
 if {[info exists ::env(REFERENCE_WITH_PARASITICS)] && $::env(REFERENCE_WITH_PARASITICS)} {
   estimate_parasitics -placement
   read_sdc $sdc

@@ -125,7 +125,7 @@ set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - $::env(COMMIT_RESERVE_PS)}] -from
 estimate_parasitics -global_routing
 # The port budgets count from the register nearest the mean arrival, chosen here with
 # the global routes' wires when REFERENCE_WITH_PARASITICS=1 (flow/cts.tcl, CONSTRAINTS
-# AFTER THE TREE); a port delay without a reference register may be set again.
+# AFTER THE TREE). A port delay without a reference register may be set again.
 if {$reference_with_parasitics} {
   set ::clock_tree_built 1
   read_sdc $sdc

@@ -81,7 +81,7 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
 # ESTIMATED WIRES
 # Estimated ahead of the SDC, as extracted ones are, so that the port budgets count from
 # the register nearest the mean arrival with the wires (the register chosen without them
-# was 33 ps after the mean at SS on the global routes of grade-trial-1).
+# arrived 27.5 ps later at SS on the global routes of grade-trial-1).
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) in {placement global_routing}} {
   source $platform/setRC.tcl
   estimate_parasitics -$::env(PARASITICS)

@@ -1,0 +1,187 @@
+================================
+The 1.2 GHz grade, ``qmv-1200``
+================================
+
+The grade is the base revision built again at a clk_core period of 833 ps with
+the base's floorplan, pin, macro, spare and grid scripts (``make grade-final``,
+``flow/grade.mk``). Its constraints differ from the base's in the period alone
+(``grades/qmv-1200``, written by ``flow/grade.py``). None of the runs below is
+a run of record. Each ran in a scratch clone of this repository at 6 threads,
+beside record-11, and none was tuned on a later stage than it reached.
+
+Synthesis and floorplan
+=======================
+
+Synthesis at 833 ps gives the same netlist as at 888 ps (the same SHA-256 of
+``1_synth.v`` as record-10's), and the grade's floorplan database has the
+base's fingerprint in cells, places and connections
+(``2_floorplan qmv cells 37700 d6e8cd8b644ae780 nets 33994 91edec46935ab718``,
+as in ``runs/fingerprints_record-10.txt``). So the grade starts from the
+base's pins, pin order, outline, macro places, taps and grid, and only
+placement onwards differs.
+
+Placement
+=========
+
+Worst paths by interface group after placement (``make grade-path-groups
+GRADE_STAGE=3_place``, ideal clocks, placement parasitics, SS for setup and FF
+for hold), grade-trial-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup SS (ps)
+     - hold FF (ps)
+   * - commit loop
+     - 106.9
+     - 15.7
+   * - west inputs
+     - 133.7
+     - 1.0
+   * - west outputs
+     - 81.6
+     - 39.4
+   * - east inputs
+     - 36.4
+     - 1.6
+   * - east outputs
+     - 15.7
+     - 38.9
+   * - RTT outputs
+     - 165.3
+     - 66.5
+   * - SRAM read
+     - 169.9
+     - 207.9
+   * - SRAM write, address and enable
+     - 46.3
+     - -15.2
+
+Placement meets setup by 15.7 ps, on the east output ``tx_req_ready`` from the
+core reset register. The commit loop has 106.9 ps, against the 97 ps that the
+plan expected before the tree.
+
+Trials to global route
+======================
+
+Figures are at global route, SS for setup and FF for hold, with the port
+budgets' reference register chosen with the global routes' wires, as sign-off
+chooses it on the extracted layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - trial-1 setup / hold
+     - trial-2 setup / hold
+     - trial-3 setup / hold
+   * - commit loop
+     - 104.8 / 15.0
+     - 105.1 / 15.1
+     - 107.9 / 15.1
+   * - west inputs
+     - 63.6 / 10.3
+     - 39.2 / 14.0
+     - 39.5 / 12.7
+   * - west outputs
+     - 58.1 / 36.8
+     - 56.5 / 32.1
+     - 56.8 / 36.1
+   * - east inputs
+     - 42.2 / **-7.4**
+     - 21.8 / 1.8
+     - 26.3 / 9.7
+   * - east outputs
+     - 19.8 / 36.6
+     - 21.3 / 33.9
+     - 16.0 / 37.9
+   * - RTT outputs
+     - 119.7 / 70.3
+     - 117.0 / 69.2
+     - 143.1 / 73.2
+   * - SRAM read
+     - 84.6 / 207.2
+     - 74.9 / 205.5
+     - 86.0 / 206.8
+   * - SRAM write
+     - 34.7 / 9.6
+     - 27.1 / 10.6
+     - 25.4 / 8.9
+   * - every path
+     - 13.1 / **-7.4**
+     - 21.3 / 1.8
+     - 16.0 / 6.1
+   * - cells added by hold repair (tree, global route)
+     - 8,578, 1,443
+     - 9,741, 8
+     - 9,862, n/a
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+**grade-trial-1** is the base's flow at 833 ps with the grade's 80 ps loop
+reserve. Its own report read setup +13.1 ps and hold +9.6 ps, and the east
+inputs +14.7 ps of setup and +15.0 ps of hold. Those port figures were wrong.
+The tree and route stages read the SDC before any wire is estimated, so the
+port budgets counted from a register chosen as nearest the mean arrival
+without wires. On the global routes that register's late arrival at SS was
+379.1 ps, against 351.6 ps for the register chosen with the wires and a mean
+of 328.0 ps, so every input read 27.5 ps slower, and its hold better, than
+sign-off reads them. Chosen with the wires, the east inputs have 42.2 ps of
+setup and miss hold by 7.4 ps. The flow had repaired setup that was not short, and left a hold miss that
+only the timing ECO would have met, with buffers placed against a setup
+figure it could not see.
+
+**grade-trial-2** chooses the reference register after the wires are
+estimated, at the tree and at global route (``REFERENCE_WITH_PARASITICS=1``),
+and keeps repairs to LVT and SLVT (``REPAIR_VTS``). A BUFx2 costs 2.0 times its
+fast-corner delay at SS in RVT and 1.85 times in LVT, so LVT hold delay costs
+less setup. The east inputs now meet both at global route, but their window
+is narrow: +21.8 ps of setup and +1.8 ps of hold. Their worst path,
+``tx_req_len[1]`` to ``u_tx.u_skid.head_data[66]``, carries four hold buffers,
+99 ps at SS, on the port's own nets. Hold repair walks a failing endpoint's
+path from its start and buffers the first driver whose loads fail, so the
+spare register's need (it has no mux in its path) went onto the net that the
+head register shares. The head register's capture clock is 12.1 ps after the
+mean at SS, so the clock arrival is not the cause here.
+
+**grade-trial-3** adds ``HOLD_BRANCH_PORTS`` on the east inputs
+(``flow/hold_branches.tcl``). Registers that an input loads directly get a
+buffer of their own (89 inputs), and the inputs' nets are kept from hold
+repair at the tree, at global route and in the timing ECO, so each branch gets
+only its own hold delay. The east inputs' window grew from 23.6 to 36.0 ps
+(+26.3 ps of setup and +9.7 ps of hold), and the worst setup path is now the
+east output ``tx_req_ready`` from the skid's ``ready_q`` at +16.0 ps. The
+worst hold, +6.1 ps, is a counter register whose capture clock is 27.1 ps
+after the mean. A first attempt at this trial inserted no buffer at all,
+because a list of instance names with escaped brackets matched no pin; the
+split now fails the stage if a buffer is not made.
+
+The port registers' clock arrival was judged against the mean at both
+corners in each trial (the offsets are in the path-group files): the east
+input capture registers stand within 12.1 ps of the mean at SS and 10.5 ps at
+FF. The tree's arrivals at SS are 1.72 times those at FF (a mean of 327.7
+against 190.5 ps), so moving a skid register's clock later by one picosecond
+at FF buys about 1.7 ps of setup at SS and needs that picosecond of hold back,
+which an LVT hold buffer gives for 1.85 ps at SS. Moving the clock gains
+nothing on these paths. The gain came from placing the hold delay, not from the clock.
+
+Detailed routing and the timing ECO
+===================================
+
+grade-trial-1 routed with 0 violations after 3,396 s. Its timing ECO was
+stopped by the machine's memory limit beside record-11 and trial-3's route
+(it had reached 18.7 GB), so it gives no extracted figure; its east inputs
+would have met an extracted hold miss that its stages never saw.
+
+What was not run
+================
+
+- The grade has not yet been routed, extracted and signed off with the flow
+  of trial-3.
+- The locked testbench's ``reset_both`` test fails at 0.833 ns on ordinary
+  back-pressure, which the specification allows, and is listed in
+  ``signoff/pending``. The same check fails at 0.888 ns with other stimulus
+  seeds of the bench.
