@@ -47,11 +47,14 @@ COMMIT_RESERVE_PS = 150
 REFERENCE_WITH_PARASITICS ?= 0
 REPAIR_VTS ?= RVT LVT SLVT
 # Inputs whose directly loaded registers get hold delay of their own (flow/hold_branches.tcl);
-# none in the base, the east inputs in the grade.
+# none in the base, the east inputs in the grade. SWAP_HOLD_FLOOR_PS undoes the timing
+# ECO's threshold swaps on cells with less hold (flow/eco.tcl); none in the base, 13 in
+# the grade.
 HOLD_BRANCH_PORTS ?=
+SWAP_HOLD_FLOOR_PS ?=
 
 export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
-export HOLD_BRANCH_PORTS REFERENCE_WITH_PARASITICS REPAIR_VTS SDC_DIR CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RESERVE_PS
+export SWAP_HOLD_FLOOR_PS HOLD_BRANCH_PORTS REFERENCE_WITH_PARASITICS REPAIR_VTS SDC_DIR CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RESERVE_PS
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place scan cts global-route route eco final signoff merge-signoff merge-own-checks check-macros check-macros-bad-input congestion-map own-checks own-checks-rtl own-checks-placed commit-loop drop-map check-place early ci-flow ci clean-flow FORCE
@@ -254,7 +257,7 @@ ECO_SCRIPTS = flow/repair_cells.tcl flow/hold_branches.tcl flow/eco.tcl flow/eco
 ECO_CHECK = $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_check.tcl
 
 $(BUILD_DIR)/7_eco.inputs: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$@,$< $(ECO_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) $(shell $(OPENROAD) -version))
+	$(call stamp,$@,$< $(ECO_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) SWAP_FLOOR=$(SWAP_HOLD_FLOOR_PS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.inputs
 	rm -f $@ $(BUILD_DIR)/eco_edits.txt $(BUILD_DIR)/eco_check.txt $(BUILD_DIR)/7_eco_failed.odb

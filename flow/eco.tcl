@@ -85,6 +85,50 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 
+# SWAPS THAT COST HOLD
+# A threshold swap on a routed database has moved hold at FF by 6.6 ps in one round
+# (5.4 to -1.2 ps in merge-delta-9). With SWAP_HOLD_FLOOR_PS (the grade: 13), a cell
+# that setup repair moved to another flavour keeps it only if each of its pins keeps
+# that much hold; the others go back and are kept out of a second round of setup repair,
+# which then mends their paths by other means.
+if {[info exists ::env(SWAP_HOLD_FLOOR_PS)] && $::env(SWAP_HOLD_FLOOR_PS) ne ""} {
+  set swap_floor $::env(SWAP_HOLD_FLOOR_PS)
+  set swapped 0
+  set reverted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      continue
+    }
+    set old_master [lindex [dict get $cells_before $name] 0]
+    set new_master [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(R|L|SL)$} $old_master {} old_base
+    regsub {_ASAP7_75t_(R|L|SL)$} $new_master {} new_base
+    if {$old_master eq $new_master || $old_base ne $new_base} {
+      continue
+    }
+    incr swapped
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && $worst < $swap_floor} {
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      lappend reverted $inst
+    }
+  }
+  puts "eco: $swapped threshold swaps, [llength $reverted] undone for pins under $swap_floor ps of hold"
+  if {[llength $reverted]} {
+    set kept [lmap inst $reverted { get_cells [$inst getName] }]
+    set_dont_touch $kept
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal
+    unset_dont_touch $kept
+  }
+}
+
 # HOLD
 # Sign-off keeps 6 ps of hold at every corner for the chip's flat timing, which reads
 # hold inside the block up to 6 ps worse, and the later revisions' routes cost a part of
