@@ -45,7 +45,9 @@ proc hold_branch_nets {patterns} {
 }
 
 # Registers loaded straight from one of these nets, while the net has other loads too,
-# get a buffer of their own (one for each net). Returns the number of buffers.
+# get a buffer of their own (one for each net). Returns the number of buffers. The
+# buffer and its net take different names: insert_buffer numbers both alike, and a cell
+# and a net of one name stop the Verilog reader (grade-trial-3's sign-off).
 proc split_hold_branches {patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -80,7 +82,7 @@ proc split_hold_branches {patterns} {
     set n [llength $direct]
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
       -location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]] \
-      -buffer_name hold_branch -net_name hold_branch]
+      -buffer_name hold_branch -net_name hold_branch_net]
     if {$buffer eq "NULL" || $buffer eq ""} {
       error "hold branches: no buffer inserted ahead of [join [lmap iterm $direct { [$iterm getInst] getName }]] on [$net getName]"
     }

@@ -168,19 +168,68 @@ at FF buys about 1.7 ps of setup at SS and needs that picosecond of hold back,
 which an LVT hold buffer gives for 1.85 ps at SS. Moving the clock gains
 nothing on these paths. The gain came from placing the hold delay, not from the clock.
 
-Detailed routing and the timing ECO
-===================================
+Detailed routing, timing ECO and sign-off
+=========================================
 
 grade-trial-1 routed with 0 violations after 3,396 s. Its timing ECO was
-stopped by the machine's memory limit beside record-11 and trial-3's route
-(it had reached 18.7 GB), so it gives no extracted figure; its east inputs
-would have met an extracted hold miss that its stages never saw.
+stopped twice by the machine's memory limit beside record-11 and trial-3's
+route (at 18.7 GB), so it gives no extracted figure.
+
+grade-trial-3 routed with 0 violations after 3,507 s. Extracted, before its
+timing ECO, it read setup -15.9 ps at SS (on ``u_engine.rq_entry[105]``, 18
+endpoints under 0) and hold +3.8 ps at FF. The ECO added 22 cells, swapped or
+resized 7 and routed 49 nets with 0 violations in 1,844 s (its first attempt
+was stopped by the memory limit), and its check passed:
+
+::
+
+    eco check of build/qmv-1200/7_eco.odb, mode func, extracted
+    slow setup    15.7 ps, hold    24.8 ps
+    fast setup   107.4 ps, hold     8.1 ps
+    eco check: PASS
+
+Its sign-off (``make grade-signoff``, not recorded) passed ``slack``,
+``corners``, ``drc``, ``lvs``, ``routing``, ``grid``, ``macros``,
+``placement``, ``electrical``, ``constrained``, ``sdc``, ``exceptions`` and
+``goals`` (hold and throughput included), and failed on these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - cause
+   * - ``rtl``, ``structure``, ``crossings``, ``equiv``, ``frozen``,
+       ``power``, ``ir``, ``parasitics``
+     - ``insert_buffer`` named each hold-branch buffer and its net alike
+       (``hold_branch4873``), and the written netlist then has a cell and a
+       wire of one name, which stops the Verilog reader; the nets' parasitics
+       were not matched either. The nets now take their own prefix.
+   * - ``bench``, ``coverage``, ``mutants``, ``gatesim``
+     - The locked testbench's ``reset_both`` fails at 0.833 ns on ordinary
+       back-pressure, listed in ``signoff/pending``. Coverage and mutants
+       need every bench run to pass, so they are not judged for the grade.
+   * - ``clocks``
+     - Port skew at SS: ``u_control.u_core_config.epoch_period[1]`` clocked
+       41.8 ps after the mean, against 41.65 ps (5% of 833 ps). At the tree
+       stage, with placement parasitics, no port register was more than
+       24.8 ps after the mean.
+   * - ``record``
+     - No row in ``runs/signoff.csv`` yet.
+
+The own checks stopped at ``grade_layout``: clk_core insertion delay 348.5 ps
+against the plan's 300 ps (the base's is 358.0 ps and listed to 370 ps), and
+the 539 commit registers spread over 35.7 ps against the 30 ps of the loop
+budget. ``grade_four_state`` and ``grade_floorplan`` passed; the commit loop,
+scan shift, SRAM places and spare checks did not run.
 
 What was not run
 ================
 
-- The grade has not yet been routed, extracted and signed off with the flow
-  of trial-3.
+- The grade has not been routed again with the naming fix, and the port skew
+  and the commit registers' spread are still to be closed. The likely means
+  for both is the tree stage's balancing of port and commit registers, done
+  again on the global routes' wires as the reference register now is.
 - The locked testbench's ``reset_both`` test fails at 0.833 ns on ordinary
   back-pressure, which the specification allows, and is listed in
   ``signoff/pending``. The same check fails at 0.888 ns with other stimulus
