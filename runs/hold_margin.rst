@@ -353,3 +353,24 @@ model 1, stepping 1), 15 cores.
   0 cells changed, the ECO written after 1,661 s. **SIGNOFF PASS**, 29
   checks (``frozen`` against record-10's ``qmv-merge`` included), setup
   +8.3 ps, hold +8.47 ps at FF.
+
+record-11: second run of record of 266a75c
+------------------------------------------
+
+The same command from a fresh clone of 266a75c in a later session, on the same
+CPU model (AMD EPYC, family 25, model 1, stepping 1), 15 cores: 15,344 s,
+exit 0. Development runs of the 1.2 GHz grade shared the machine, which made
+the run longer than record-10's 13,989 s.
+
+- **All three revisions.** **SIGNOFF PASS** with 28, 29 and 29 checks, and
+  the figures of record-10: setup +9.9, +8.4 and +8.3 ps at SS, hold +8.55,
+  +8.49 and +8.47 ps at FF. Every stage fingerprint of all three equals
+  record-10's (``runs/fingerprints_record-11.txt``).
+- **Third revision.** Its ECO's first run stopped on ``net4530`` after
+  1,893 s, as in record-10, and the second run routed the 19 nets in
+  1,392 s with 0 router marks.
+- **Own checks.** All passed, the listed insertion delays within their
+  bound.
+- **Hand-off and release.** ``make handoff-revision`` and ``signoff run
+  --release`` on each revision in the same clone: every hand-off check
+  passed, and the release runs gave **SIGNOFF PASS**.

@@ -605,6 +605,39 @@ reports it.
      - 0
      - 0
      - 12,110
+   * - record-11
+     - 10
+     - ``make signoff`` from a fresh clone of 266a75c in a later session, release 1.2's second run of record: base SIGNOFF PASS (extracted, 28 checks, ``lock`` included); every stage equal to record-10's
+     - 47,074
+     - 9.9
+     - 0
+     - 8.55
+     - 152.5
+     - 0
+     - 0
+     - 12,094
+   * - record-11 qmv-merge
+     - 10
+     - the same command's second revision: SIGNOFF PASS (extracted, 29 checks); equal to record-10's
+     - 47,184
+     - 8.4
+     - 0
+     - 8.49
+     - 81.3
+     - 0
+     - 0
+     - 12,110
+   * - record-11 qmv-fix
+     - 10
+     - the same command's third revision: as in record-10, its ECO's first run stopped on the stuck scan-enable net after 1,893 s and the second routed it from the start in 1,602 s; SIGNOFF PASS (extracted, 29 checks, ``frozen`` included), 0 cells changed; equal to record-10's
+     - 47,184
+     - 8.3
+     - 0
+     - 8.47
+     - 81.2
+     - 0
+     - 0
+     - 12,110
 
 Records of the runs that decided something:
 

@@ -21,7 +21,43 @@ clk_ring trees traced from their ports. `doc/images/qmv_merge_routed.png` is
 the same picture of the second revision, and `doc/images/qmv_units.png`
 record-1's placement coloured by unit.
 
-## Release 1.2 (in progress)
+## Release 1.3 (in progress): the 1.2 GHz grade `qmv-1200`
+
+Release 1.3 adds a second speed grade of the base revision whose clk_core runs
+at 833 ps (1.2 GHz), built from the same RTL into the base's outline, pins,
+pin order, SRAM places, spare clusters and power grid, and signed off as its
+own level against `signoff/qmv-1200.limits.toml` (*piccolo-QMV plan*, The
+1.2 GHz grade). **It is not signed off yet**, and nothing of it is released.
+
+- **Inputs.** `flow/grade.py` writes the grade's constraints by mode and its
+  `design.json` into `grades/qmv-1200` from the base's, with the clk_core
+  period and its one-period bounds as the only change (`make grade-files`,
+  checked by `make grade-files-check` in CI). `signoff/qmv-1200.toml`
+  includes the grade's limits, not the base's, and a `frozen` check of pins,
+  pin order and outline against the base's final database.
+- **Build.** `make grade-final` runs the base's stages in `build/qmv-1200` at
+  6 threads, with the loop reserve of 80 ps and three settings that the base
+  does not take, so that the released revisions rebuild exactly: the port
+  budgets' reference register chosen with the stage's wires, repairs in LVT
+  and SLVT only, and the east inputs' hold delay on each register's own
+  branch. `make signoff` builds the grade beside the base and signs it off
+  after the third revision; `make handoff` adds its views and compares its
+  abstract with the base's (`flow/lef_compare.py`).
+- **Where it stands.** Synthesis at 833 ps gives the base's netlist, and the
+  grade's floorplan has the base's fingerprint. Development run
+  grade-trial-3 routed and passed its timing ECO check at +15.7 ps of setup
+  at SS and +8.1 ps of hold at FF, and its sign-off passed slack, DRC, LVS,
+  routing, the grid and the goals, but failed on a naming fault of the
+  hold-branch buffers (now mended), on port skew (41.8 ps against 41.65 ps)
+  and on the locked testbench (`runs/grade.rst`). The commit registers spread
+  over 35.7 ps there, against the 30 ps of the loop budget.
+- **Testbench.** The locked testbench's `reset_both` test fails at 0.833 ns
+  on ordinary back-pressure, which the specification allows, so the grade's
+  bench, coverage, mutants and gate-level runs cannot pass, and it is listed
+  in `signoff/pending`. Until the testbench is changed by its owner, the
+  grade can reach **SIGNOFF OPEN** at best, not **SIGNOFF PASS**.
+
+## Release 1.2
 
 Release 1.2 keeps at least 6 ps of hold at sign-off in every revision, in
 both modes and at every corner, because hold inside an ASAP7 block of this
@@ -52,35 +88,42 @@ they sign off with 3.4, 3.2 and 3.2 ps at FF.
   the flow below 6 ps of hold, not below 0; `make eco-check-bad-input` shows a
   copy at 5.5 ps stopped.
 
-Release 1.2 is **not released yet**. Its release commit is **266a75c**. Its
-first run of record there, **record-10**, signed off all three revisions
-(below); the second run of record of 266a75c is still to be made, in a later
-session, and `v1.2` is tagged only after it. An earlier run, **record-9** at
-87a6b08, signed off the base and the second revision, but the third
-revision's ECO route stopped, and the changes made for that (0d3d29a,
-266a75c) moved the release commit.
+Release 1.2 is tagged **`v1.2`** on its release commit **266a75c**. Both of
+its runs of record there, **record-10** and **record-11** (the second in a
+later session), signed off all three revisions with the same figures
+(below). An earlier run, **record-9** at 87a6b08, signed off the base and
+the second revision, but the third revision's ECO route stopped, and the
+changes made for that (0d3d29a, 266a75c) moved the release commit.
 
-### Run of record record-10
+### Runs of record record-10 and record-11
 
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record
-FIX_SIGNOFF_FLAGS=--record` from a fresh clone of 266a75c with an empty
-build folder, with the locked limits beside the clone, on an AMD EPYC
-(family 25, model 1, stepping 1), 15 cores: 13,989 s, exit 0.
+Each was `make signoff THREADS=8 SIGNOFF_FLAGS=--record
+MERGE_SIGNOFF_FLAGS=--record FIX_SIGNOFF_FLAGS=--record` from a fresh clone
+of 266a75c with an empty build folder, with the locked limits beside the
+clone, on an AMD EPYC (family 25, model 1, stepping 1), 15 cores. No session
+came on another CPU model. record-10 took 13,989 s and record-11 15,344 s,
+both exit 0; record-11 shared the machine with development runs of the
+1.2 GHz grade.
 
-| revision | sign-off (record-10) | setup SS | hold FF (TT, SS) | other figures |
+| revision | sign-off (record-10 and record-11) | setup SS | hold FF (TT, SS) | other figures |
 |---|---|---|---|---|
-| `qmv` | **SIGNOFF PASS**, 28 checks, `lock` included | +9.9 ps | +8.55 ps (+15.4, +20.9) | commit loop 152.5 ps; 25 ECO hold buffers, 50 nets routed in 1,335 s |
-| `qmv-merge` | **SIGNOFF PASS**, 29 checks | +8.4 ps | +8.49 ps (+15.4, +20.9) | 122 gates and 1 flop, no hold repair needed; commit loop 81.3 ps |
-| `qmv-fix` | **SIGNOFF PASS**, 29 checks, `frozen` against record-10's `qmv-merge` included | +8.3 ps | +8.47 ps (+15.2, +20.6) | 0 cells changed, 8 spares of cluster 28, 19 nets routed in 1,445 s |
+| `qmv` | **SIGNOFF PASS** in both, 28 checks, `lock` included | +9.9 ps | +8.55 ps (+15.4, +20.9) | commit loop 152.5 ps; 25 ECO hold buffers, 50 nets routed in 1,335 and 1,491 s |
+| `qmv-merge` | **SIGNOFF PASS** in both, 29 checks | +8.4 ps | +8.49 ps (+15.4, +20.9) | 122 gates and 1 flop, no hold repair needed; commit loop 81.3 ps |
+| `qmv-fix` | **SIGNOFF PASS** in both, 29 checks, `frozen` against the same run's `qmv-merge` included | +8.3 ps | +8.47 ps (+15.2, +20.6) | 0 cells changed, 8 spares of cluster 28, 19 nets routed in 1,445 and 1,392 s |
 
-Every own check of all three revisions passed, the listed insertion-delay
-misses within their bounds. Every stage of the base and the second revision
-equals record-9's (`runs/fingerprints_record-10.txt`). The third revision's
-ECO route stopped in its first run, as in record-9, on the scan-enable net
-`net4530` after 1,638 s, and listed it; the ECO rule's second run routed it
-from the start with the 18 nets of the fix (0 router marks), as trial
-fix-rerun-1 had. After the sign-off runs, `make handoff-revision` and
-`signoff run --release` ran on each revision in the same clone: every hand-off check passed, and the release runs gave **SIGNOFF PASS** with 29, 30 and 30 checks (`record` included).
+Every own check of all three revisions passed in both runs, the listed
+insertion-delay misses within their bounds. Every stage of all three
+revisions in record-11 equals record-10's, and the base's and the second
+revision's equal record-9's (`runs/fingerprints_record-10.txt`,
+`runs/fingerprints_record-11.txt`). In both runs the third revision's ECO
+route stopped in its first run, as in record-9, on the scan-enable net
+`net4530` (after 1,638 and 1,893 s), and listed it; the ECO rule's second run
+routed it from the start with the 18 nets of the fix (0 router marks), as
+trial fix-rerun-1 had. After the sign-off runs of record-10, `make
+handoff-revision` and `signoff run --release` ran on each revision in the
+same clone: every hand-off check passed, and the release runs gave
+**SIGNOFF PASS** with 29, 30 and 30 checks (`record` included). The same was
+repeated in record-11's clone with the same results.
 
 
 ### Run of record record-9 (87a6b08)
@@ -136,7 +179,10 @@ has the same endpoints and hold):
 
 The tables are `runs/hold_paths_record-8_*.txt` and
 `runs/hold_paths_record-10_*.txt` (`make hold-table RUN=record-10`, run in
-record-10's clone after its sign-off).
+record-10's clone after its sign-off), and `runs/hold_paths_record-11_*.txt`,
+made the same way in record-11's clone, which list the same endpoints with the
+same figures. The worst-path files (`runs/worst_paths_*.txt`, record-10's)
+are also equal to record-11's line for line.
 
 What the margin cost, record-7 (release 1.1) against record-10 (record-9's
 base and second revision are equal to record-10's):
@@ -502,7 +548,25 @@ workload's trace still matches the committed reference cycle for cycle.
 
 ## Open items
 
-- **One CPU model.** record-5 to record-10 all reported the same
+- **The 1.2 GHz grade is not signed off** (Release 1.3 above,
+  `runs/grade.rst`): port skew, the commit registers' spread and a full
+  sign-off after the naming fix are open, and the testbench's `reset_both`
+  test is listed.
+- **The testbench's `reset_both` check passes by its stimulus.** After
+  `scan_mode` rises under random traffic it checks that receive ready stays
+  high for 30 cycles, which the specification does not promise (ready falls
+  when the skid fills). With the bench's own `+seed` of 2, 4, 5, 8, 9, 14, 15,
+  17 or 20 it fails at 0.888 ns too, on a bank or token conflict with both
+  domain resets low. The testbench is locked, so the check stays as it is.
+- **The base reads its port budgets against a register chosen without
+  wires.** Its tree and route stages read the SDC before any wire is
+  estimated, so their repairs count the port budgets from a register that
+  sign-off does not choose (on grade-trial-1's global routes, one whose late
+  arrival at SS was 27.5 ps after that of the register chosen with wires).
+  The base's timing ECO, which reads its SPEF first, mends what is left, and
+  the base keeps this order so that release 1.2 rebuilds exactly; the grade
+  takes the corrected order.
+- **One CPU model.** record-5 to record-11 all reported the same
   CPU model (AMD EPYC, family 25, model 1), so no release shows a run on
   another kind of machine.
 - **Less setup margin than release 1.0.1.** The base keeps +8.8 ps of setup
@@ -514,8 +578,8 @@ workload's trace still matches the committed reference cycle for cycle.
 - **Hold margin (release 1.2).** The release 1.1 revisions keep 3.4, 3.2 and
   3.2 ps of hold at FF, under the 6 ps that the chip's flat timing needs, and
   stay as released. In record-10 the new base keeps 8.55 ps, the second
-  revision 8.49 ps and the third 8.47 ps at FF; the second run of record of
-  266a75c is still to come (Release 1.2 above). The 4 to 6 ps that the sign-off
+  revision 8.49 ps and the third 8.47 ps at FF, and record-11 gave the same
+  (Release 1.2 above). The 4 to 6 ps that the sign-off
   tool's notes on closing report for the chip's flat timing was reasoned
   from, not measured: no chip-level run has been made (`doc/integration.rst`).
 - **ECO routes that stop on a kept pin.** When the router rips up a kept net
@@ -591,6 +655,7 @@ workload's trace still matches the committed reference cycle for cycle.
 | `tb/` | the self-checking top-level testbench, unit benches, port-trace scripts |
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | one SDC per mode (`func`, `shift`), in ps and fF |
+| `grades/` | the 1.2 GHz grade's SDC by mode and `design.json`, written by `flow/grade.py` |
 | `flow/` | synthesis, floorplan, pins, grid, scan swap, placement and timing scripts |
 | `signoff/` | the sign-off configuration and its limits |
 | `doc/` | specification (`interface.rst`), plan, integration notes, design review |
@@ -610,8 +675,13 @@ also needs Debian's `rumur`.
     make place                 # floorplan, grid, scan swap, placement, timing
     make scan cts global-route route eco   # the later stages, one database each
     make final                 # build/qmv/8_final.odb, DEF, GDS and pictures
-    make signoff               # all three revisions to GDS, their sign-off runs and own checks
-    make handoff               # LEF, Liberty per corner, netlists, SPEF and SDC of all three revisions
+    make signoff               # all three revisions and the 1.2 GHz grade to GDS, their sign-off runs and own checks
+    make handoff               # LEF, Liberty per corner, netlists, SPEF and SDC of all three revisions and the grade
+    make grade-final           # the 1.2 GHz grade qmv-1200 to GDS in build/qmv-1200 (also grade-place, grade-global-route)
+    make grade-signoff         # the grade's sign-off run, own checks, pictures and fingerprints
+    make grade-path-groups     # worst setup and hold path of each interface group on a grade stage (GRADE_STAGE)
+    make grade-files           # write grades/qmv-1200 from the base's constraints and design.json
+    make grade-files-check     # the committed grade files against the generator, and grade-files-bad-input
     make own-checks            # four-state simulation, floorplan, layout, commit loop, spare cells, scan shift
     make merge-src merge-bench # the second revision's patched copy and its bench
     make merge-signoff         # the ECO on the routed base, its sign-off and own checks
@@ -678,4 +748,6 @@ This is what `.ci/run` calls: `signoff run signoff/qmv.toml --only
 lock,design,bench,coverage,mutants`, synthesis through global placement,
 `signoff run --early` on the placed database, the own checks that need only the
 RTL or the placed database (with their bad-input tests), the path mapping test
-and the reference model's tests.
+and the reference model's tests. It also checks the grade's generated files,
+and runs `signoff run signoff/qmv-1200.toml --only lock,design,bench`, whose
+listed `reset_both` failure leaves it OPEN.
