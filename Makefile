@@ -52,9 +52,12 @@ REPAIR_VTS ?= RVT LVT SLVT
 # the grade.
 HOLD_BRANCH_PORTS ?=
 SWAP_HOLD_FLOOR_PS ?=
+# The tree stage holds the registers on scan port paths to the mean arrival as well
+# (flow/cts.tcl); not in the base, which rebuilds as in release 1.2, and 1 in the grade.
+PORT_REGISTERS_WITH_SCAN ?= 0
 
 export FLOW_HOME BUILD_DIR PLATFORM_DIR BANKS THREADS RTL_FILES
-export SWAP_HOLD_FLOOR_PS HOLD_BRANCH_PORTS REFERENCE_WITH_PARASITICS REPAIR_VTS SDC_DIR CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RESERVE_PS
+export PORT_REGISTERS_WITH_SCAN SWAP_HOLD_FLOOR_PS HOLD_BRANCH_PORTS REFERENCE_WITH_PARASITICS REPAIR_VTS SDC_DIR CLOCK_PERIOD_PS SYNTH_VT CLOCK_GATE_MIN_FLOPS COMMIT_REGISTERS COMMIT_RESERVE_PS
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place scan cts global-route route eco final signoff merge-signoff merge-own-checks check-macros check-macros-bad-input congestion-map own-checks own-checks-rtl own-checks-placed commit-loop drop-map check-place early ci-flow ci clean-flow FORCE
@@ -204,7 +207,7 @@ $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.inputs
 # The tree, timing repair at both corners after it, and the clock report.
 $(BUILD_DIR)/5_cts.inputs: $(BUILD_DIR)/4_scan.odb FORCE
 	$(call stamp,$@,$< flow/cts.tcl flow/repair_cells.tcl flow/hold_branches.tcl $(SDC_FILES),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) RESERVE=$(COMMIT_RESERVE_PS) \
-	  PERIOD=$(CLOCK_PERIOD_PS) REFERENCE=$(REFERENCE_WITH_PARASITICS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) $(shell $(OPENROAD) -version))
+	  PERIOD=$(CLOCK_PERIOD_PS) REFERENCE=$(REFERENCE_WITH_PARASITICS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) $(if $(filter 1,$(PORT_REGISTERS_WITH_SCAN)),SCAN_PORT_REGISTERS=1) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.inputs
 	rm -f $@

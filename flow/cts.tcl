@@ -188,13 +188,21 @@ dict for {macro iterms} $pins_of {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
+# With PORT_REGISTERS_WITH_SCAN=1 the scan ports count too. Functional mode times
+# scan_in to each chain's first register and its last register to scan_out against
+# clk_core, so sign-off holds those registers to the same 5% of the mean: on
+# grade-trial-3 the first register of a chain, left out here, was 47.2 ps after the mean
+# at this stage and 41.8 ps at sign-off, over the 41.65 ps of 833 ps. The base keeps
+# release 1.2's set (0), so that it rebuilds exactly.
+set scan_port_registers [expr {[info exists ::env(PORT_REGISTERS_WITH_SCAN)] && $::env(PORT_REGISTERS_WITH_SCAN)}]
 set data_inputs {}
 foreach port [all_inputs] {
-  if {![regexp {^(clk_|rst_|scan_)} [get_full_name $port]]} {
+  if {![regexp [expr {$scan_port_registers ? {^(clk_|rst_)} : {^(clk_|rst_|scan_)}}] [get_full_name $port]]} {
     lappend data_inputs $port
   }
 }
-set data_outputs [get_ports -filter "direction == output" {rx* vd* tx_* rtt_* ring_*}]
+set data_outputs [get_ports -filter "direction == output" \
+  [expr {$scan_port_registers ? {rx* vd* tx_* rtt_* ring_* scan_*} : {rx* vd* tx_* rtt_* ring_*}}]]
 # Each search frees the paths of the one before, so each is read at once.
 set port_clock_pins {}
 foreach direction {-from -to} ports [list $data_inputs $data_outputs] {

@@ -223,6 +223,64 @@ the 539 commit registers spread over 35.7 ps against the 30 ps of the loop
 budget. ``grade_four_state`` and ``grade_floorplan`` passed; the commit loop,
 scan shift, SRAM places and spare checks did not run.
 
+Port skew and the commit registers' spread
+==========================================
+
+The port registers' clock arrivals were read again on grade-trial-3's
+databases with the SDC's own measure of the mean (``::clock_arrival::measure``)
+and sign-off's set of port registers, every register on a path to or from a
+port other than the clocks and resets (1,926 registers), at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - stage, wires
+     - mean
+     - ``epoch_period[1]``
+     - latest other port register
+   * - 5_cts, placement estimate
+     - 311.6 ps
+     - +47.2 ps
+     - +21.9 ps
+   * - 6_grt, global routes
+     - 325.0 ps
+     - +48.5 ps
+     - +21.7 ps
+   * - 8_final, sign-off's SS SPEF
+     - 296.7 ps
+     - +41.8 ps
+     - +24.2 ps
+
+The figure at 8_final is sign-off's to the tenth of a picosecond. So the
+estimate did not drift: ``epoch_period[1]`` was late from the tree stage on,
+and the tree stage did not see it. It is the first register of scan chain 5.
+Functional mode holds ``scan_en`` low but still times ``scan_in`` to each
+chain's first register and each chain's last register to ``scan_out`` against
+clk_core, so sign-off counts those registers as port registers, while the tree
+stage left the scan ports out of its set. With ``PORT_REGISTERS_WITH_SCAN=1``
+(the grade) the tree stage counts them too. On grade-trial-3's scanned
+placement the stage then moved the clock gate of that register
+(``_52949_``, 46.0 ps after the mean) up the buffer chain to 13.1 ps, and its
+port registers came out from -16.9 to +24.8 ps of the mean, against -15.9 to
++24.8 ps before; ``epoch_period[1]`` stands at +22.3 ps. Setup and hold after
+the stage were +9.4 and +3.8 ps (+19.8 ps at SS), and the commit loop kept
+110.7 ps. This is grade-trial-4's tree stage (below).
+
+The commit registers' spread is 37.2 ps at the tree stage and 37.5 ps on the
+sign-off SPEF by the same measure (35.7 ps in ``check_layout``, which reads
+the active edge with derates removed). The earliest are the 111 registers
+behind one clock gate (8 leaf nets, about 12 ps before the registers' mean)
+and the latest a few registers on four leaves of the free tree (up to 20 ps
+after it). A trial of the tree stage (grade-trial-4b, not kept) put a BUFx4
+ahead of each leaf net whose commit registers came more than 10 ps early, and
+moved each one more than 10 ps late up its buffer chain. The buffers added
+about 40 ps, not 12, so the spread grew to 46.1 ps, and no late register could
+move, since one stage of the chain is worth more than the 10 ps allowed. A
+step of a few picoseconds would need the leaf drivers resized instead, which
+was not tried. The spread is listed in ``signoff/pending`` with its bound, and
+the commit loop's own check judges the loop with the skew that the layout has.
+
 What was not run
 ================
 
