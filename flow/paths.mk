@@ -6,7 +6,7 @@
 WORST_PATHS_DIR ?= runs
 WORST_PATHS_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: worst-paths worst-paths-qmv worst-paths-qmv-merge worst-paths-qmv-fix
+.PHONY: worst-paths worst-paths-qmv worst-paths-qmv-merge worst-paths-qmv-fix worst-paths-qmv-1200
 
 worst-paths: worst-paths-qmv worst-paths-qmv-merge worst-paths-qmv-fix
 
@@ -26,6 +26,10 @@ worst-paths-qmv-merge:
 
 worst-paths-qmv-fix:
 	$(call worst_paths,qmv-fix,$(FIX_SIGNOFF_OUT))
+
+# The 1.2 GHz grade's sign-off folder (flow/grade.mk).
+worst-paths-qmv-1200:
+	$(call worst_paths,qmv-1200,build/signoff/qmv-1200)
 
 # STAGE FINGERPRINTS
 # Counts and hashes of each stage's cells, connections and wires, so that two runs can

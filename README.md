@@ -558,6 +558,15 @@ workload's trace still matches the committed reference cycle for cycle.
   when the skid fills). With the bench's own `+seed` of 2, 4, 5, 8, 9, 14, 15,
   17 or 20 it fails at 0.888 ns too, on a bank or token conflict with both
   domain resets low. The testbench is locked, so the check stays as it is.
+- **The base's tree stage leaves the scan ports' registers out of its port
+  registers.** Functional mode times `scan_in` and `scan_out` against
+  clk_core, so sign-off holds each chain's first and last register to 5% of
+  the mean arrival, while the base's tree stage balances only the registers
+  of the data ports. The base meets the bound (31.8 ps against 44.4 ps in
+  record-11), and keeps the stage as it is
+  so that release 1.2 rebuilds exactly; the grade counts them
+  (`PORT_REGISTERS_WITH_SCAN`), since on grade-trial-3 the first register of
+  scan chain 5 came 41.8 ps after the mean against 41.65 ps.
 - **The base reads its port budgets against a register chosen without
   wires.** Its tree and route stages read the SDC before any wire is
   estimated, so their repairs count the port budgets from a register that
