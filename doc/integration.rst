@@ -273,3 +273,50 @@ in its record headers.
 
 With them come the feed-point list, the scan chain description, and the
 cycle-by-cycle comparison of the two revisions' port traces on the workload.
+
+
+The 1.2 GHz grade, ``qmv-1200``
+===============================
+
+The chip's second speed grade takes ``qmv-1200``, the base revision built
+again at a clk_core period of 833 ps into the base's outline, pins, pin order,
+SRAM places, spare clusters and power grid (*piccolo-QMV plan*, The 1.2 GHz
+grade). It is not signed off yet: the README gives its state, and
+``runs/grade.rst`` the figures below, from the development run
+grade-trial-4 (0c3d173), whose views ``make grade-handoff`` built and
+checked in that run's clone.
+
+What differs from the base at the chip:
+
+- **Clock.** clk_core runs at 833 ps. clk_ring (4 ns), the shift mode
+  (10 ns), the uncertainty (27 and 8 ps) and every outside delay (west 356,
+  east 578, north 445 ps, the ring 2 ns) are the base's, since the chip's
+  wires and logic outside the block do not change. The block takes the whole
+  55 ps: east inputs have 153 ps inside it and east outputs 108 ps.
+- **Timing views.** The grade has its own Liberty models, SPEF and SDC
+  (``build/qmv-1200/handoff``), written as the base's are, each model in a
+  session of its own corner. clk_core insertion at SS in the slow model is
+  248.6 to 352.9 ps, and the worst clock-to-output 625.1 ps at the smallest
+  load; every clock arc of the fast model is faster than in the slow one
+  (243 arcs). Its SDC files read on its ``qmv.v`` without a warning and every
+  loaded driver is annotated from its SPEF (50,180 nets). The base's models
+  cannot stand in for the grade's: the tree, the repairs and the cells
+  differ from placement on.
+- **Power.** 189.4 mW at TT on the sustained workload against the base's
+  177.6 mW (record-11): 164.8 mW of it in the SRAMs, whose power the grade's
+  limits assume at 6.4 and 5.34 mW a macro (the base's 6 and 5 mW scaled
+  with the clock), and 1.7 mW more in the logic and clock. Leakage is 1.881
+  mW against 1.866 mW, with SLVT on 2.9% of the cells. Static drop is 1.99%
+  from the same feed points, inside the block's 2%.
+- **Abstract.** The same LEF: ``flow/lef_compare.py`` finds the grade's
+  ``qmv.lef`` equal to the base's in outline (121.608 x 182.412 um) and in
+  each of its 1,166 pins and 1,193 shapes, supplies included; sign-off's
+  ``frozen`` check passed on the grade's pins, pin order and outline against
+  the base's final database.
+
+The feed points and spare clusters are the base's. The grade's scan chains
+have the base's eight chains with the same lengths, clocks and inversion
+(980, 980, 979 x 5 and 139 registers), but the order of the registers in
+each chain follows the grade's own placement, so the chip's test patterns
+need the grade's scan chain list (``build/qmv-1200/scan_chains.txt``), not
+the base's.

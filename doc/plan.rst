@@ -1282,7 +1282,10 @@ Commit loop and ports at 833 ps
 
 The merge rule cost the loop 72.3 ps in record-7, so an 80 ps reserve keeps a
 merged grade possible by ECO. At placement the grade's loop has 106.9 ps of
-slack and at global route 104.8 to 107.9 ps (grade-trial-1 to 3).
+slack and at global route 104.8 to 107.9 ps (grade-trial-1 to 4). At
+sign-off, grade-trial-4's loop keeps 101.1 ps with the commit registers
+spread over 36.0 ps, 6 ps more than the 30 ps of skew that the total
+allows.
 
 .. list-table::
    :header-rows: 1
@@ -1354,3 +1357,17 @@ setup at SS. The skid registers stand within 12.1 ps of the mean at SS and
 10.5 ps at FF, and moving their clock gains nothing: the tree's arrivals at
 SS are 1.72 times those at FF, less than the 1.85 of an LVT hold buffer. The
 base keeps release 1.2's settings so that it rebuilds exactly.
+
+Port registers on the scan ports
+--------------------------------
+
+Functional mode holds ``scan_en`` low but still times ``scan_in`` to each
+chain's first register and each chain's last register to ``scan_out``
+against clk_core, so sign-off holds those registers, like every other port
+register, within 5% of the period of the mean arrival: 41.65 ps at 833 ps.
+The base's tree stage balances only the registers of the data ports, and on
+grade-trial-3 the first register of scan chain 5 came 41.8 ps after the mean.
+The grade's tree stage counts the scan ports' registers too
+(``PORT_REGISTERS_WITH_SCAN``); in grade-trial-4 the port skew at sign-off
+is 27.5 ps. The base meets its 44.4 ps with 31.8 ps (record-11) and keeps the
+stage as it is.

@@ -281,14 +281,176 @@ step of a few picoseconds would need the leaf drivers resized instead, which
 was not tried. The spread is listed in ``signoff/pending`` with its bound, and
 the commit loop's own check judges the loop with the skew that the layout has.
 
+grade-trial-4: the development run
+==================================
+
+grade-trial-4 is the development run of the grade at commit 0c3d173 (its
+documents at 0bc712c), in a scratch clone at 6 threads with nothing else
+heavy beside it. It took grade-trial-3's synthesis, floorplan, placement and
+scan databases as they were, since their stages' inputs are unchanged (the
+flow's stamps for them were equal and were not rebuilt), and ran the tree
+stage onwards with the scan ports' registers counted. Its stage fingerprints
+(``make fingerprints`` in that clone) are the ones that the run of record
+must repeat:
+
+::
+
+    2_floorplan qmv cells 37700 d6e8cd8b644ae780 nets 33994 91edec46935ab718 wired 0 e3b0c44298fc1c14
+    3_place qmv cells 39687 61c273eb83a09841 nets 35214 27c8383411af5d5c wired 0 e3b0c44298fc1c14
+    4_scan qmv cells 39679 7f3d7fbd08c0713d nets 35206 8d9e2a1995c17ec5 wired 0 e3b0c44298fc1c14
+    5_cts qmv cells 51507 3f4d363cc4d0028b nets 47034 6ed834372736edfb wired 0 e3b0c44298fc1c14
+    6_grt qmv cells 54645 c7ab74aa6fdcaeaf nets 50172 af17390d768d3e4e wired 0 e3b0c44298fc1c14
+    7_route qmv cells 126091 aef209ac82ffd0d8 nets 50172 e9b7193eb47a31ce wired 50168 efab4b1b81606c00
+    7_eco qmv cells 126173 f0e7fa8f4a573219 nets 50184 a3a74cba43106b8c wired 50180 0db4a9aedb97bb9e
+    8_final qmv cells 126173 f0e7fa8f4a573219 nets 50184 a3a74cba43106b8c wired 50180 0db4a9aedb97bb9e
+
+- **Tree.** 284 s. Port registers from -16.9 to +24.8 ps of the mean at
+  SS, ``epoch_period[1]`` at +22.3 ps; setup +9.4 ps, hold +19.8 ps at SS
+  and +3.8 ps at FF, the commit loop 110.7 ps.
+- **Global route.** 524 s, no overflow. Setup +23.0 ps at SS, hold +4.8 ps
+  at FF (the east input ``tx_req_chal[10]`` into the skid's head register,
+  captured 12.4 ps after the mean), the commit loop 105.9 ps, the slew 79%
+  of its limit at worst. By group: west in +35.9, west out +60.4, east in
+  +25.6, east out +23.9, RTT +133.6, SRAM read +77.9 and write +30.9 ps.
+- **Detailed route.** 0 violations after 3,705 s.
+- **Timing ECO.** Extracted before it: setup -1.6 ps at SS, hold +3.2 ps at
+  FF. It made one threshold swap (none undone under the 13 ps floor), put 9
+  buffers on scan inputs, and changed 24 nets with 12 cells added and 1
+  resized. Its first route stopped after 580 s on a pin without an access
+  point (DRT-1231, on ``net4553``, a net that the ECO had not touched); the
+  rule ran the route again with that net freed, as it is written to, and
+  routed 28 nets with 0 violations in 1,763 s. This is the first time that the
+  base's ECO rule, which the grade runs, met a stuck route in a run. Its
+  check passed:
+
+::
+
+    eco check of build/qmv-1200/7_eco.odb, mode func, extracted
+    slow setup     9.6 ps, hold    24.2 ps
+    fast setup   108.8 ps, hold     8.6 ps
+    eco check: PASS
+
+The whole of ``make grade-final`` from the tree stage took 6,753 s.
+
+Sign-off of grade-trial-4
+-------------------------
+
+``make grade-signoff`` (not recorded, 607 s for the sign-off run) passed 25
+checks, among them ``slack``, ``clocks``, ``frozen``, ``equiv``, ``rtl``,
+``drc``, ``lvs``, ``routing``, ``parasitics``, ``power``, ``ir``, ``sdc``,
+``crossings`` and ``goals`` (6 of 6). Four were open on their rows in
+``signoff/pending``, all on the locked testbench's ``reset_both`` test:
+``bench``, ``coverage``, ``mutants`` and ``gatesim`` (20 of 22 runs, the
+synthesised and final netlists' ``reset_both``). ``record`` failed, since the
+run was not made with ``--record`` and ``runs/signoff.csv`` has no row for the
+grade. With ``--record`` the same figures would give **SIGNOFF OPEN**, not
+PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (sign-off)
+     - ``qmv-1200``, grade-trial-4
+     - ``qmv``, record-11
+     - limit or goal
+   * - setup slack, worst (func, SS)
+     - +9.6 ps
+     - +9.9 ps
+     - 0
+   * - hold slack, worst (func, FF)
+     - +8.36 ps
+     - +8.55 ps
+     - at least 6 ps
+   * - port skew (func, SS, clk_core)
+     - 27.5 ps
+     - 31.8 ps
+     - 41.65 ps (grade), 44.4 ps (base)
+   * - throughput
+     - 2.401 G/s
+     - 2.25 G/s
+     - 2.4 G/s (grade)
+   * - power at TT
+     - 189.4 mW
+     - 177.6 mW
+     - -
+   * - of it SRAMs (the limits' assumed figures)
+     - 164.8 mW
+     - 154.7 mW
+     - -
+   * - leakage at TT
+     - 1.881 mW
+     - 1.866 mW
+     - -
+   * - IR drop
+     - 1.99%
+     - 1.87%
+     - 3%
+   * - cell area
+     - 6,629 um2
+     - 6,476 um2
+     - -
+   * - wire length
+     - 378,404 um
+     - 372,842 um
+     - -
+
+Power rises by 11.8 mW at TT, 10.1 mW of it in the SRAMs (the grade's
+limits assume 6.4 and 5.34 mW a macro, against the base's 6 and 5 mW), and
+1.7 mW in the logic and clock, which switch 6.6% more often.
+Leakage rises by 0.8% only: the grade's repairs are LVT and SLVT, and SLVT
+is 2.9% of the cells (1,425 of 49,128) against the 25% cap.
+
+The worst setup path at SS is the SRAM write data of the sweep
+(``u_engine.sweep.active`` to ``state_banks[0]``'s ``wdata_in[14]``), +9.6
+ps; the worst hold at FF is the east input ``tx_req_chal[10]`` into the
+skid's head register, +8.4 ps (``runs/worst_paths_qmv-1200.txt``, cut by
+``make worst-paths-qmv-1200 RUN=grade-trial-4``). By group on sign-off's
+SPEF (``make grade-path-groups GRADE_STAGE=8_final``): commit loop +101.1,
+west in +56.5, west out +71.7, east in +22.9, east out +32.6, RTT +145.9, SRAM
+read +75.6 and write +9.6 ps of setup; east in +8.6 ps of hold.
+
+The own checks of ``make grade-own-checks`` all passed, ``grade_layout``
+within the bounds of its row in ``signoff/pending``:
+
+- ``grade_four_state``, ``grade_floorplan`` (53.1% utilisation at placement,
+  0 misses), ``grade_macros`` (every SRAM where the base has it),
+  ``grade_spares`` (767 spares in 59 clusters, 0 faults);
+- ``grade_commit_loop``: 101.1 ps of slack at SS between the 539 commit
+  registers (``cm_forward[184]`` to ``cm_entry[13]``), against the 80 ps
+  reserve;
+- ``grade_scan_shift``: 8 chains shifted through in 41 s of simulation of
+  the final netlist;
+- ``grade_layout``: SLVT 2.9%, clk_core insertion 361.0 ps (plan 300 ps,
+  listed to 370 ps) and the commit registers' spread 36.0 ps (budget 30 ps,
+  listed to 40 ps).
+
+The first attempt at the own checks in this clone stopped at scan shift,
+because the scan chain list that the scan stage writes had not been copied
+with grade-trial-3's databases; with it copied, every own check ran.
+
+The routed picture is ``doc/images/qmv_1200_routed.png`` (``make
+routed-picture`` in grade-trial-4's clone).
+
+``make grade-handoff`` in the same clone, with the base's abstract taken
+from record-11's clone, built the grade's views and their check passed
+(``summary.txt``): the LEF outline 121.608 x 182.412 um with 1,164 signal
+pins, clk_core insertion at SS 248.6 to 352.9 ps in the slow model, the
+worst clock-to-output 625.1 ps, every fast clock arc faster than the slow
+one, both SDC files read on ``qmv.v`` without a warning and every loaded
+driver annotated. ``flow/lef_compare.py`` found the grade's abstract equal to
+the base's in outline and in all 1,166 pins and 1,193 shapes, and its
+bad-input test saw the one moved ``clk_core`` pin.
+
 What was not run
 ================
 
-- The grade has not been routed again with the naming fix, and the port skew
-  and the commit registers' spread are still to be closed. The likely means
-  for both is the tree stage's balancing of port and commit registers, done
-  again on the global routes' wires as the reference register now is.
+- No run of record of the grade has been made; grade-trial-4 is a
+  development run, and its ``record`` check fails without ``--record``.
+- The commit registers' spread (36.0 ps against 30 ps) was not closed: a
+  finer step than a buffer, by resizing the leaf drivers, was not tried.
 - The locked testbench's ``reset_both`` test fails at 0.833 ns on ordinary
   back-pressure, which the specification allows, and is listed in
-  ``signoff/pending``. The same check fails at 0.888 ns with other stimulus
-  seeds of the bench.
+  ``signoff/pending``, with the grade's coverage, mutants and gate-level runs
+  that need it. The same check fails at 0.888 ns with other stimulus seeds of
+  the bench.

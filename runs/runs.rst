@@ -638,6 +638,17 @@ reports it.
      - 0
      - 0
      - 12,110
+   * - grade-trial-4
+     - 10
+     - development run of the 1.2 GHz grade ``qmv-1200`` at 833 ps (0c3d173), from grade-trial-3's scan database: its sign-off (extracted, not recorded) passed 25 checks, with ``bench``, ``coverage``, ``mutants`` and ``gatesim`` open on the listed ``reset_both`` row and ``record`` failing without ``--record``; every own check passing, ``grade_layout`` within its listed bounds (``runs/grade.rst``)
+     - 49,128
+     - 9.6
+     - 0
+     - 8.36
+     - 101.1
+     - 0
+     - 0
+     - 12,247
 
 Records of the runs that decided something:
 
@@ -661,3 +672,6 @@ Records of the runs that decided something:
   them and the metal-only fix.
 - ``hold_margin.rst``: release 1.2's hold margin, the hold paths before and
   after, the trials and record-9.
+- ``grade.rst``: the 1.2 GHz grade's trials, grade-trial-1 to 4, by interface
+  group, its port skew and commit-register spread, and its development
+  sign-off.

@@ -44,13 +44,20 @@ own level against `signoff/qmv-1200.limits.toml` (*piccolo-QMV plan*, The
   after the third revision; `make handoff` adds its views and compares its
   abstract with the base's (`flow/lef_compare.py`).
 - **Where it stands.** Synthesis at 833 ps gives the base's netlist, and the
-  grade's floorplan has the base's fingerprint. Development run
-  grade-trial-3 routed and passed its timing ECO check at +15.7 ps of setup
-  at SS and +8.1 ps of hold at FF, and its sign-off passed slack, DRC, LVS,
-  routing, the grid and the goals, but failed on a naming fault of the
-  hold-branch buffers (now mended), on port skew (41.8 ps against 41.65 ps)
-  and on the locked testbench (`runs/grade.rst`). The commit registers spread
-  over 35.7 ps there, against the 30 ps of the loop budget.
+  grade's floorplan has the base's fingerprint. The development run
+  grade-trial-4 (0c3d173) routed the grade in the base's outline and pins,
+  and its sign-off passed 25 checks, `slack`, `clocks`, `frozen`, `equiv`,
+  `drc`, `lvs` and `goals` among them: setup +9.6 ps at SS, hold +8.36 ps at
+  FF, port skew 27.5 ps (limit 41.65 ps), throughput 2.401 G/s, 189.4 mW at
+  TT against the base's 177.6 mW (record-11), leakage 1.881 against 1.866
+  mW, SLVT 2.9% of the cells. `bench`, `coverage`, `mutants` and `gatesim`
+  are open on the testbench row below, and `record` waits for a run with
+  `--record`. Every own check passed; the clk_core insertion (361.0 ps) and
+  the commit registers' spread (36.0 ps against the loop budget's 30 ps) are
+  listed with bounds, and the commit loop keeps 101.1 ps against its 80 ps
+  reserve (`runs/grade.rst`, `doc/images/qmv_1200_routed.png`,
+  `runs/worst_paths_qmv-1200.txt`). The run of record of release 1.3 is
+  still to be made.
 - **Testbench.** The locked testbench's `reset_both` test fails at 0.833 ns
   on ordinary back-pressure, which the specification allows, so the grade's
   bench, coverage, mutants and gate-level runs cannot pass, and it is listed
@@ -549,9 +556,11 @@ workload's trace still matches the committed reference cycle for cycle.
 ## Open items
 
 - **The 1.2 GHz grade is not signed off** (Release 1.3 above,
-  `runs/grade.rst`): port skew, the commit registers' spread and a full
-  sign-off after the naming fix are open, and the testbench's `reset_both`
-  test is listed.
+  `runs/grade.rst`): no run of record has been made, and with the locked
+  testbench's `reset_both` test listed it can reach SIGNOFF OPEN at best.
+  Its commit registers spread over 36.0 ps against the loop budget's 30 ps,
+  listed to 40 ps; a finer step than a clock buffer, by resizing the leaf
+  drivers, was not tried.
 - **The testbench's `reset_both` check passes by its stimulus.** After
   `scan_mode` rises under random traffic it checks that receive ready stays
   high for 30 cycles, which the specification does not promise (ready falls
@@ -600,8 +609,12 @@ workload's trace still matches the committed reference cycle for cycle.
   ECO session. In a real route, a repeat of record-9's third revision at
   0d3d29a stopped after 1,315 s with the net listed, and the rule's second
   run routed it from the start with 0 marks and 0 cells changed, its ECO
-  check passing (trial fix-rerun-1, `runs/hold_margin.rst`). The base's and
-  the second revision's reruns have not met a stuck route in a real run.
+  check passing (trial fix-rerun-1, `runs/hold_margin.rst`). The base's ECO
+  rule, which the grade runs, met one in grade-trial-4: its first route
+  stopped after 580 s on `net4553`, and the second routed it with 0
+  violations in 1,763 s, the ECO check passing (`runs/grade.rst`). The base's
+  and the second revision's own reruns have not met a stuck route in a real
+  run.
 - clk_core insertion delay is 358.0 ps in the base against the plan's 300 ps
   (record-7 and record-8; `own:layout`, `own:merge_layout` and `own:fix_layout`, listed up
   to 370 ps). The ungated registers sit on a tree of their own from the port,
