@@ -442,6 +442,39 @@ driver annotated. ``flow/lef_compare.py`` found the grade's abstract equal to
 the base's in outline and in all 1,166 pins and 1,193 shapes, and its
 bad-input test saw the one moved ``clk_core`` pin.
 
+make signoff with the grade beside the revisions (rehearsal-1)
+==============================================================
+
+rehearsal-1 was ``make signoff THREADS=8`` without ``--record`` from a fresh
+clone of 710e1d7 with an empty build folder, the command of the run of
+record, to see the grade and the base built side by side at 6 and 8 threads
+on this machine (15 cores, 47 GB). It was stopped after about 2 h 5 min, during
+the second revision's ECO, so that this session could close; it signed off
+nothing of the grade.
+
+- **Base.** ``qmv`` gave SIGNOFF PASS (29 checks; ``record`` not judged
+  without ``--record``), setup +9.9 ps and hold +8.55 ps, and every own check
+  passed. Every stage fingerprint from 2_floorplan to 8_final equals
+  record-10's, so the flow changes of release 1.3 leave the base as
+  released. Its global route ended at 1,054 s, its detailed route at 3,484 s
+  (2,419 s of routing), 8_final at 4,953 s and its sign-off, own checks and
+  fingerprints at 6,070 s.
+- **Grade.** Every stage fingerprint from 2_floorplan to 8_final equals
+  grade-trial-4's, though grade-trial-4 took grade-trial-3's first four
+  stages and ran alone; its timing ECO's first route stopped on the same net
+  and the rerun routed it, with the same ECO check (+9.6 ps and +8.6 ps).
+  Its flow ended at 7,328 s (detailed route 3,431 s).
+- **Memory.** The machine's use peaked at 40.2 GB, when the second
+  revision's ECO (21.0 GB) ran beside the grade's ECO route (18.4 GB); the
+  two detailed routes side by side took 37.6 GB. Three such jobs at once would
+  not fit, and the command never runs more than two.
+
+From record-10's 13,989 s for the three revisions alone, the grade's
+sign-off and own checks after the third revision (about 900 s in
+grade-trial-4) and some slowing of the revisions beside the grade, the whole
+command should take 4 to 4.5 hours. That is an estimate, not a measured run;
+the hand-off views and the release runs come after it.
+
 What was not run
 ================
 

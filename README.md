@@ -56,8 +56,12 @@ own level against `signoff/qmv-1200.limits.toml` (*piccolo-QMV plan*, The
   the commit registers' spread (36.0 ps against the loop budget's 30 ps) are
   listed with bounds, and the commit loop keeps 101.1 ps against its 80 ps
   reserve (`runs/grade.rst`, `doc/images/qmv_1200_routed.png`,
-  `runs/worst_paths_qmv-1200.txt`). The run of record of release 1.3 is
-  still to be made.
+  `runs/worst_paths_qmv-1200.txt`). A rehearsal of `make signoff`
+  (rehearsal-1, 710e1d7, stopped after about 2 h 5 min) built the base and
+  the grade side by side: the base signed off with every stage equal to
+  record-10's, the grade's stages equal grade-trial-4's, and memory peaked
+  at 40.2 GB of 47 GB. The run of record of release 1.3 is still to be made;
+  the whole command is estimated at 4 to 4.5 hours.
 - **Testbench.** The locked testbench's `reset_both` test fails at 0.833 ns
   on ordinary back-pressure, which the specification allows, so the grade's
   bench, coverage, mutants and gate-level runs cannot pass, and it is listed
