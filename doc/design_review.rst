@@ -403,8 +403,8 @@ timing, and Release 1.3: the 1.2 GHz grade), was reviewed with its limits
 against the specification as built, the runs of record and the sign-off
 documentation, across ordinary operation, limits and mode changes, and
 budgets. Rows 32 to 36 are the five faults shown, and the plan and the limits
-were changed for each. Rows 32, 35 and 36 belong to the grade and stay open
-until release 1.3 builds it.
+were changed for each. Rows 32, 35 and 36 belong to the grade, and release
+1.3's run of record, record-12, covers them.
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +424,10 @@ until release 1.3 builds it.
      - high
      - The outside delays stay 356, 578 and 445 ps, and the block takes the
        whole 55 ps (east in 153 ps inside, east out 108 ps).
-     - Open until release 1.3: the grade's sign-off (``sdc``, ``slack``)
-       against its own limits
+     - The grade's sign-off in record-12 against its own limits: ``sdc``
+       and ``slack`` pass with the outside delays at 356, 578 and 445 ps
+       (setup 9.6 ps at SS), though the grade's sign-off as a whole is
+       OPEN on the locked testbench's ``reset_both`` test
    * - 33
      - One hold floor for every revision with nothing for ECO losses. A base
        at 6.0 to 6.2 ps passes, the second revision's route takes 0.2 to 0.3
@@ -452,8 +454,8 @@ until release 1.3 builds it.
        cost in record-7.
      - medium
      - The grade keeps 80 ps of loop slack at sign-off.
-     - Open until release 1.3: ``make commit-loop`` on the grade's run of
-       record
+     - ``grade_commit_loop`` in record-12: 101.1 ps of loop slack at SS
+       against the 80 ps reserve
    * - 36
      - SLVT swaps by setup break the hold floor: one round of swaps moved hold
        at FF from 5.4 to -1.2 ps in merge-delta-9.
@@ -461,8 +463,8 @@ until release 1.3 builds it.
      - Swaps go ahead of the tree stage's hold repair, and a swap on a routed
        database takes only cells whose pins keep at least 13 ps of hold at
        FF.
-     - Open until release 1.3: the grade's hold at FF and its record of
-       swaps
+     - The grade's hold at FF in record-12's sign-off (8.36 ps) and
+       its timing ECO's record of swaps (1 threshold swap, 0 undone for pins under 13 ps of hold at FF; ``runs/grade.rst``)
 
 The runs named here are the testbench runs, the two Murphi models of
 ``make model`` and the sign-off checks. Their results are kept in the run

@@ -281,10 +281,13 @@ The 1.2 GHz grade, ``qmv-1200``
 The chip's second speed grade takes ``qmv-1200``, the base revision built
 again at a clk_core period of 833 ps into the base's outline, pins, pin order,
 SRAM places, spare clusters and power grid (*piccolo-QMV plan*, The 1.2 GHz
-grade). It is not signed off yet: the README gives its state, and
-``runs/grade.rst`` the figures below, from the development run
-grade-trial-4 (0c3d173), whose views ``make grade-handoff`` built and
-checked in that run's clone.
+grade). It is released in release 1.3 (``v1.3``) with its sign-off
+**OPEN**, not passed: its layout passed every check that sign-off makes of
+it, and the locked testbench's ``reset_both`` test, with the coverage,
+mutants and gate-level runs behind it, is listed (README, Targets and
+results). The figures below are those of release 1.3's run of record,
+record-12 (0df1a66), whose views ``make handoff`` built and checked in that
+run's clone; ``runs/grade.rst`` has the rest.
 
 What differs from the base at the chip:
 
@@ -303,7 +306,7 @@ What differs from the base at the chip:
   cannot stand in for the grade's: the tree, the repairs and the cells
   differ from placement on.
 - **Power.** 189.4 mW at TT on the sustained workload against the base's
-  177.6 mW (record-11): 164.8 mW of it in the SRAMs, whose power the grade's
+  177.6 mW (both record-12): 164.8 mW of it in the SRAMs, whose power the grade's
   limits assume at 6.4 and 5.34 mW a macro (the base's 6 and 5 mW scaled
   with the clock), and 1.7 mW more in the logic and clock. Leakage is 1.881
   mW against 1.866 mW, with SLVT on 2.9% of the cells. Static drop is 1.99%

@@ -5,9 +5,11 @@ The 1.2 GHz grade, ``qmv-1200``
 The grade is the base revision built again at a clk_core period of 833 ps with
 the base's floorplan, pin, macro, spare and grid scripts (``make grade-final``,
 ``flow/grade.mk``). Its constraints differ from the base's in the period alone
-(``grades/qmv-1200``, written by ``flow/grade.py``). None of the runs below is
-a run of record. Each ran in a scratch clone of this repository at 6 threads,
-beside record-11, and none was tuned on a later stage than it reached.
+(``grades/qmv-1200``, written by ``flow/grade.py``). The runs below up to
+grade-trial-4 are development runs, each in a scratch clone of this repository
+at 6 threads, beside record-11, and none was tuned on a later stage than it
+reached; rehearsal-1 tried the whole ``make signoff``, and record-12 is
+release 1.3's run of record.
 
 Synthesis and floorplan
 =======================
@@ -475,11 +477,88 @@ grade-trial-4) and some slowing of the revisions beside the grade, the whole
 command should take 4 to 4.5 hours. That is an estimate, not a measured run;
 the hand-off views and the release runs come after it.
 
+record-12: release 1.3's run of record
+======================================
+
+record-12 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--record
+MERGE_SIGNOFF_FLAGS=--record FIX_SIGNOFF_FLAGS=--record
+GRADE_SIGNOFF_FLAGS=--record`` from a fresh clone of 0df1a66 with an empty
+build folder and the locked limits beside the clone, on an AMD EPYC (family
+25, model 1, stepping 1), 15 cores, the revisions at 8 threads and the grade
+at 6. It exited 0 after 15,976 s (4 h 26 min), and the machine's memory use
+peaked at 40.7 GB. The base reached 8_final after 1 h 30 min, the grade after
+2 h 15 min, the third revision after 3 h 49 min, and the grade's sign-off,
+own checks and fingerprints ended the command.
+
+- **Stages.** Every stage fingerprint of the grade, 2_floorplan to 8_final,
+  equals grade-trial-4's, and every stage of the three revisions equals
+  record-10's (``runs/fingerprints_record-12.txt``). The grade's timing ECO
+  repeated grade-trial-4's: its first route stopped on ``net4553``
+  (DRT-1231) after 882 s and the rule's second run routed 28 nets with 0
+  violations in 2,109 s; 1 threshold swap, 0 undone for pins under 13 ps of hold at FF; ECO check
+  +9.6 ps of setup at SS and +8.6 ps of hold at FF.
+- **Sign-off.** ``signoff run signoff/qmv-1200.toml --record`` gave
+  **SIGNOFF OPEN**: 25 checks passed, and ``bench``,
+  ``coverage``, ``mutants`` and ``gatesim`` were open on their rows
+  in ``signoff/pending``, all on the locked testbench's ``reset_both`` test;
+  ``record`` wrote the grade's rows into ``runs/signoff.csv``. Setup +9.6 ps at SS, hold +8.36 ps at FF, port skew
+  27.5 ps against 41.65 ps, 2.401 G/s, 189.4 mW at TT
+  (leakage 1.881 mW) against the base's 177.6 mW (1.866 mW)
+  in the same run, IR drop 1.99%, 49,128 cells placed, wire length
+  378,404 um. These are grade-trial-4's figures.
+- **Own checks.** Every own check of the grade passed: commit loop
+  101.1 ps against the 80 ps reserve, SLVT 2.9% of the cells,
+  clk_core insertion 361.0 ps and the commit registers' spread
+  36.0 ps, both within the bounds of ``own:grade_layout``, and scan
+  shift, four-state, floorplan, macros and spares.
+- **The revisions.** ``qmv``, ``qmv-merge`` and ``qmv-fix`` gave SIGNOFF PASS
+  with record-10's figures (``runs/runs.rst``). The
+  third revision's ECO route stopped on ``net4530`` after 1,580 s, as in
+  record-10 and record-11, and the rule's second run routed it in 1,700 s.
+- **Hand-off and release runs.** After the command, in the same clone,
+  ``make handoff`` built the views of all four levels and every hand-off
+  check passed; ``flow/lef_compare.py`` found the grade's ``qmv.lef`` equal
+  to the base's in outline (121.608 x 182.412 um) and in all 1,166 pins and
+  1,193 shapes, and its bad-input test saw the moved ``clk_core`` pin. The
+  grade's views give grade-trial-4's figures: clk_core insertion at SS 248.6
+  to 352.9 ps in the slow model, the worst clock-to-output 625.1 ps, every
+  fast clock arc faster than the slow one (243 arcs), 50,180 nets annotated.
+  ``signoff run --release`` gave SIGNOFF PASS for ``qmv``, ``qmv-merge`` and
+  ``qmv-fix`` (29, 30 and 30 checks) and SIGNOFF FAIL for ``qmv-1200`` (26
+  passed, ``record`` included; ``bench``, ``coverage``, ``mutants`` and
+  ``gatesim`` failed, since a release run counts a listed miss as failed). The whole
+  took 2,892 s, the release runs in pairs beside the hand-off.
+
+The worst paths of the grade are ``runs/worst_paths_qmv-1200.txt`` (``make
+worst-paths-qmv-1200 RUN=record-12``), equal line for line to grade-trial-4's
+but for the run named, and its endpoints under 10 ps of hold at FF are
+``runs/hold_paths_record-12_qmv-1200.txt`` (``make hold-table
+HOLD_TABLE_REVISIONS=qmv-1200 SDC_DIR=grades/qmv-1200``, on record-12's final
+database and sign-off parasitics): 7 in each mode, one SRAM address pin (8.90
+ps), three east inputs (8.59 ps) and three register paths (8.87 ps). The
+table's worst east input, ``tx_req_chal[10]``, reads 8.59 ps where sign-off
+reads 8.36 ps on the same endpoint; the project's timing script and sign-off
+differ there by 0.23 ps, and the cause was not traced. The revisions' tables
+of record-12 list the same endpoints with the same figures as record-10's.
+
+Three attempts and what limits the grade
+----------------------------------------
+
+The issue's rule for a grade that cannot close asks for three different
+attempts. The grade's layout closed (grade-trial-1 to grade-trial-4, above):
+every check that sign-off makes of the routed grade passes. What keeps its
+sign-off OPEN is the locked testbench's ``reset_both`` check on the RTL at
+0.833 ns, which no layout, constraint or flow attempt can change, since the
+RTL is frozen, the testbench locked and the period and budgets fixed. No
+attempt at it was made in the design, and none is counted here; the misses
+are listed in ``signoff/pending`` under ``qmv-1200`` with their figures and
+cause.
+
 What was not run
 ================
 
-- No run of record of the grade has been made; grade-trial-4 is a
-  development run, and its ``record`` check fails without ``--record``.
+- The grade is not signed off: record-12 gives it SIGNOFF OPEN on the
+  testbench row below.
 - The commit registers' spread (36.0 ps against 30 ps) was not closed: a
   finer step than a buffer, by resizing the leaf drivers, was not tried.
 - The locked testbench's ``reset_both`` test fails at 0.833 ns on ordinary

@@ -649,6 +649,50 @@ reports it.
      - 0
      - 0
      - 12,247
+   * - record-12
+     - 10
+     - ``make signoff`` from a fresh clone of 0df1a66, release 1.3's run of record with the grade built beside the revisions: base SIGNOFF PASS (extracted, 28 checks, ``lock`` included); every stage equal to record-10's
+     - 47,074
+     - 9.9
+     - 0
+     - 8.55
+     - 152.5
+     - 0
+     - 0
+     - 12,094
+   * - record-12 qmv-merge
+     - 10
+     - the same command's second revision: SIGNOFF PASS (extracted, 29 checks), 122 gates added, no hold buffer needed; equal to record-10's
+     - 47,184
+     - 8.4
+     - 0
+     - 8.49
+     - 81.3
+     - 0
+     - 0
+     - 12,110
+   * - record-12 qmv-fix
+     - 10
+     - the same command's third revision: as in record-10 and record-11, its ECO's first run stopped on the stuck scan-enable net ``net4530`` after 1,580 s and the second routed it from the start in 1,700 s; SIGNOFF PASS (extracted, 29 checks, ``frozen`` included), 0 cells changed; equal to record-10's
+     - 47,184
+     - 8.3
+     - 0
+     - 8.47
+     - 81.2
+     - 0
+     - 0
+     - 12,110
+   * - record-12 qmv-1200
+     - 10
+     - the same command's 1.2 GHz grade at 833 ps: SIGNOFF OPEN (extracted, 25 checks passed; ``bench``, ``coverage``, ``mutants`` and ``gatesim`` open on the listed ``reset_both`` row); every stage equal to grade-trial-4's; every own check passing, ``grade_layout`` within its listed bounds (``runs/grade.rst``)
+     - 49,128
+     - 9.6
+     - 0
+     - 8.36
+     - 101.1
+     - 0
+     - 0
+     - 12,247
 
 Records of the runs that decided something:
 

@@ -22,6 +22,29 @@ qmv,synth_cells,32171
 qmv,throughput_gdps,2.25225
 qmv,timed_endpoints,30828
 qmv,wire_length_um,372842
+qmv-1200,bench_descriptors_per_cycle,2
+qmv-1200,bench_latency_cycles,9
+qmv-1200,bench_response_wait_pipe0_stream,1
+qmv-1200,bench_response_wait_pipe1,1
+qmv-1200,bench_response_wait_reserved,6
+qmv-1200,bench_response_wait_shared_older_pipe0,2
+qmv-1200,bench_response_wait_shared_older_pipe1,2
+qmv-1200,bench_response_wait_shared_younger_pipe0,2
+qmv-1200,bench_response_wait_shared_younger_pipe1,2
+qmv-1200,cell_area_um2,6629.06
+qmv-1200,core_area_um2,20869.1
+qmv-1200,die_area_um2,22182.8
+qmv-1200,excepted_endpoints,1928
+qmv-1200,exceptions,16
+qmv-1200,hold_slack_ns,0.00836
+qmv-1200,max_delays_ns,10.833
+qmv-1200,period_ns,0.833
+qmv-1200,power_mw,189.414
+qmv-1200,setup_slack_ns,0.009631
+qmv-1200,synth_cells,32171
+qmv-1200,throughput_gdps,2.40096
+qmv-1200,timed_endpoints,30828
+qmv-1200,wire_length_um,378404
 qmv-fix,bench_descriptors_per_cycle,2
 qmv-fix,bench_latency_cycles,9
 qmv-fix,bench_merge_groups,546

@@ -10,7 +10,9 @@ anti-amplification credit of an unvalidated path allows the send. The block is
 laid out flat in ASAP7 at 888 ps (1.125 GHz) at SS, 0.63 V, 100 C, with 14 SRAM
 macros. It comes in three revisions: the base `qmv`, `qmv-merge`, which adds
 one rule by a functional ECO on the routed base, and `qmv-fix`, a metal-only
-fix on spare cells of `qmv-merge`.
+fix on spare cells of `qmv-merge`. Release 1.3 adds `qmv-1200`, a grade of
+the base whose clk_core runs at 833 ps (1.2 GHz), built into the base's
+outline and pins so that it drops into the base's place.
 
 <img src="doc/images/qmv_routed.png" width="560" alt="routed layout of record-7">
 
@@ -18,16 +20,63 @@ The picture is the routed base of the run of record record-7
 (`make routed-picture`): the M8 and M9 supply straps, M4 and M5 signal
 wiring, the 14 SRAM macros, the 59 spare clusters and the clk_core and
 clk_ring trees traced from their ports. `doc/images/qmv_merge_routed.png` is
-the same picture of the second revision, and `doc/images/qmv_units.png`
-record-1's placement coloured by unit.
+the same picture of the second revision, `doc/images/qmv_1200_routed.png`
+the grade's (grade-trial-4, whose stages record-12 repeated), and
+`doc/images/qmv_units.png` record-1's placement coloured by unit.
 
-## Release 1.3 (in progress): the 1.2 GHz grade `qmv-1200`
+## Targets and results
+
+Both grades as built by release 1.3's run of record, **record-12**
+(`make signoff` with `--record` from a fresh clone of 0df1a66, below).
+Every measured figure in the table is record-12's: sign-off's report of each
+level, and the own checks that `make signoff` runs after it. The second and
+third revisions of the base are in the release 1.2 section and in
+`runs/runs.rst`; record-12 gave each of them SIGNOFF PASS with record-10's
+figures.
+
+| target | base `qmv`: specification | base `qmv`: record-12 | grade `qmv-1200`: specification | grade `qmv-1200`: record-12 |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | SIGNOFF PASS | **SIGNOFF OPEN**: 25 checks pass; `bench`, `coverage`, `mutants` and `gatesim` open on the locked testbench's `reset_both` test (listed) |
+| clk_core period at SS, uncertainty | 888 ps, 27/8 ps | setup +9.9 ps at SS, extracted, both modes | 833 ps, 27/8 ps | setup +9.6 ps at SS |
+| hold at sign-off (goal) | at least 6 ps | +8.55 ps at FF | at least 6 ps | +8.36 ps at FF |
+| outside delays west, east, north | 356, 578, 445 ps | in the SDC; `sdc` and `slack` pass | the base's | in the grade's SDC; `sdc` and `slack` pass |
+| port skew against the mean clk_core arrival | 5% of the mean | 31.8 ps (limit 44.4 ps) | 5% of the mean | 27.5 ps (limit 41.65 ps) |
+| commit-loop slack at sign-off (own check) | 150 ps reserve | 152.5 ps | 80 ps reserve | 101.1 ps |
+| throughput (goal) | 2.25 G/s | 2.252 G/s (2 per cycle) | 2.4 G/s | 2.401 G/s (2 per cycle) |
+| descriptor-to-verdict latency | at most 10 cycles | 9 cycles | the same | 9 cycles |
+| SLVT share (own check) | at most 25% | 2.9% | at most 25% | 2.9% |
+| static IR drop | 3% | 1.87% | 3% | 1.99% |
+| power at TT, sustained workload | none; SRAMs assumed 6 and 5 mW | 177.6 mW (leakage 1.866 mW) | against the base's; SRAMs assumed 6.4 and 5.34 mW | 189.4 mW (leakage 1.881 mW) |
+| outline, pins, routing layers | die 121.608 x 182.412 um, M1 to M7 | die 121.608 x 182.412 um, wires on M2 to M7 | the base's | die 121.608 x 182.412 um, wires on M2 to M7; `frozen` passes against the base's pins, pin order and outline, and the abstract equals the base's (`make handoff`) |
+| cells | about 48,000 | 47,074 placed | - | 49,128 placed |
+| DRC, LVS, routing | clean | `drc` (the deck on 50 of the die's 247 windows), `lvs` and `routing` pass | clean | the same three pass |
+| clk_core insertion (own check) | plan's estimate 300 ps | 358.0 ps (**missed**, listed to 370 ps) | the same | 361.0 ps (**missed**, listed to 370 ps) |
+| commit-register spread (own check) | 30 ps of the loop budget | 29.3 ps | the same | 36.0 ps (**missed**, listed to 40 ps) |
+
+**The grade is not signed off.** Its layout closed: every check that
+sign-off makes of the routed grade passed, and every own check passed within
+its listed bounds. Sign-off stays OPEN because the locked testbench's
+`reset_both` test fails at 0.833 ns: it checks that receive ready stays high
+for 30 cycles after `scan_mode` rises under random traffic, which the
+specification does not promise, and at this period its stimulus meets a
+token conflict that lowers `rx1_ready` by ordinary back-pressure. Coverage,
+mutants and the gate-level runs need that test to pass and are open with it
+(`signoff/pending`). What would close it is a change to that test's check by
+the testbench's owner, since the testbench is locked and the RTL frozen; no
+layout or constraint change can. With the check changed, the grade's
+sign-off would run again on the same layout; whether its coverage, mutants
+and gate-level runs then pass has not been measured, since sign-off runs none
+of them while `reset_both` fails.
+
+## Release 1.3: the 1.2 GHz grade `qmv-1200`
 
 Release 1.3 adds a second speed grade of the base revision whose clk_core runs
 at 833 ps (1.2 GHz), built from the same RTL into the base's outline, pins,
 pin order, SRAM places, spare clusters and power grid, and signed off as its
 own level against `signoff/qmv-1200.limits.toml` (*piccolo-QMV plan*, The
-1.2 GHz grade). **It is not signed off yet**, and nothing of it is released.
+1.2 GHz grade). It is tagged **`v1.3`** on its release commit
+**0df1a66**. The three revisions of the base are rebuilt unchanged and
+signed off; the grade is released **SIGNOFF OPEN**, with its misses listed.
 
 - **Inputs.** `flow/grade.py` writes the grade's constraints by mode and its
   `design.json` into `grades/qmv-1200` from the base's, with the clk_core
@@ -40,33 +89,39 @@ own level against `signoff/qmv-1200.limits.toml` (*piccolo-QMV plan*, The
   does not take, so that the released revisions rebuild exactly: the port
   budgets' reference register chosen with the stage's wires, repairs in LVT
   and SLVT only, and the east inputs' hold delay on each register's own
-  branch. `make signoff` builds the grade beside the base and signs it off
+  branch. Its tree stage also counts the scan ports' registers among the port
+  registers. `make signoff` builds the grade beside the base and signs it off
   after the third revision; `make handoff` adds its views and compares its
   abstract with the base's (`flow/lef_compare.py`).
-- **Where it stands.** Synthesis at 833 ps gives the base's netlist, and the
-  grade's floorplan has the base's fingerprint. The development run
-  grade-trial-4 (0c3d173) routed the grade in the base's outline and pins,
-  and its sign-off passed 25 checks, `slack`, `clocks`, `frozen`, `equiv`,
-  `drc`, `lvs` and `goals` among them: setup +9.6 ps at SS, hold +8.36 ps at
-  FF, port skew 27.5 ps (limit 41.65 ps), throughput 2.401 G/s, 189.4 mW at
-  TT against the base's 177.6 mW (record-11), leakage 1.881 against 1.866
-  mW, SLVT 2.9% of the cells. `bench`, `coverage`, `mutants` and `gatesim`
-  are open on the testbench row below, and `record` waits for a run with
-  `--record`. Every own check passed; the clk_core insertion (361.0 ps) and
-  the commit registers' spread (36.0 ps against the loop budget's 30 ps) are
-  listed with bounds, and the commit loop keeps 101.1 ps against its 80 ps
-  reserve (`runs/grade.rst`, `doc/images/qmv_1200_routed.png`,
-  `runs/worst_paths_qmv-1200.txt`). A rehearsal of `make signoff`
-  (rehearsal-1, 710e1d7, stopped after about 2 h 5 min) built the base and
-  the grade side by side: the base signed off with every stage equal to
-  record-10's, the grade's stages equal grade-trial-4's, and memory peaked
-  at 40.2 GB of 47 GB. The run of record of release 1.3 is still to be made;
-  the whole command is estimated at 4 to 4.5 hours.
+- **Development.** grade-trial-1 to grade-trial-4 closed the grade's layout
+  (`runs/grade.rst`); grade-trial-4 (0c3d173) was the last development run,
+  and record-12 repeated each of its stage fingerprints.
+- **Run of record.** record-12 was `make signoff THREADS=8 SIGNOFF_FLAGS=--record
+  MERGE_SIGNOFF_FLAGS=--record FIX_SIGNOFF_FLAGS=--record
+  GRADE_SIGNOFF_FLAGS=--record` from a fresh clone of 0df1a66 with an empty
+  build folder and the locked limits beside the clone, on an AMD EPYC (family
+  25, model 1, stepping 1), 15 cores, the revisions at 8 threads and the grade
+  at 6 beside them. **The whole command took 15,976 s (4 h 26 min)** and
+  exited 0; memory peaked at 40.7 GB of 47 GB. `qmv`, `qmv-merge` and
+  `qmv-fix` gave SIGNOFF PASS (28, 29 and 29 checks) with record-10's
+  figures, every stage equal to record-10's; `qmv-1200` gave SIGNOFF OPEN
+  (25 checks passed, four open on the listed test), every stage equal to
+  grade-trial-4's (`runs/fingerprints_record-12.txt`). Every own check of all
+  four passed, the listed misses within their bounds. In the same clone
+  `make handoff` built and checked the views of all four (every hand-off
+  check passed, and `flow/lef_compare.py` found the grade's abstract equal to
+  the base's in outline and all 1,166 pins and 1,193 shapes), and `signoff
+  run --release` gave **SIGNOFF PASS** for `qmv`, `qmv-merge` and `qmv-fix`
+  (29, 30 and 30 checks, `record` included) and **SIGNOFF FAIL** for
+  `qmv-1200`: a release run counts a listed miss as failed, so the four open
+  checks fail there (26 passed, `record` included). `v1.3` is an
+  annotated tag on 0df1a66. After the tag only documents, run records and a
+  pending row's text changed.
 - **Testbench.** The locked testbench's `reset_both` test fails at 0.833 ns
   on ordinary back-pressure, which the specification allows, so the grade's
-  bench, coverage, mutants and gate-level runs cannot pass, and it is listed
-  in `signoff/pending`. Until the testbench is changed by its owner, the
-  grade can reach **SIGNOFF OPEN** at best, not **SIGNOFF PASS**.
+  bench, coverage, mutants and gate-level runs cannot pass, and they are
+  listed in `signoff/pending` under `qmv-1200`. Until the testbench's owner
+  changes that check, the grade can reach **SIGNOFF OPEN** at best.
 
 ## Release 1.2
 
@@ -192,7 +247,7 @@ The tables are `runs/hold_paths_record-8_*.txt` and
 `runs/hold_paths_record-10_*.txt` (`make hold-table RUN=record-10`, run in
 record-10's clone after its sign-off), and `runs/hold_paths_record-11_*.txt`,
 made the same way in record-11's clone, which list the same endpoints with the
-same figures. The worst-path files (`runs/worst_paths_*.txt`, record-10's)
+same figures. The worst-path files (`runs/worst_paths_*.txt`, record-10's, now record-12's, which equal them but for the run named)
 are also equal to record-11's line for line.
 
 What the margin cost, record-7 (release 1.1) against record-10 (record-9's
@@ -283,7 +338,7 @@ equal record-7's but for dates in the SPEF and GDS headers and the order of
 two lines in each SDC. The worst paths of each revision were in
 `runs/worst_paths_qmv.txt`, `runs/worst_paths_qmv-merge.txt` and
 `runs/worst_paths_qmv-fix.txt` at c3687ab (record-8; record-7's were equal
-line for line); those files now hold record-10's. `runs/spares.rst` gives
+line for line); those files now hold record-12's, equal to record-10's. `runs/spares.rst` gives
 both runs in full.
 
 Commits after the tag change documents and the listed misses' rows in
@@ -407,8 +462,8 @@ in both runs. A hold buffer on that hop came after the release commit
 
 ## Base revision `qmv`
 
-Figures of release 1.1 (`v1.1`) with the spare cells; release 1.2, not yet
-released, is in its own section above. The run column names record-7
+Figures of release 1.1 (`v1.1`) with the spare cells; releases 1.2 and 1.3
+are in their own sections above. The run column names record-7
 (4e9792e), the first run of record; record-8 (c3687ab, `v1.1`) repeated every
 figure, and both equal trial sp2's. Release
 1.0.1's figures (record-5, without spares) are in `runs/runs.rst` and
@@ -436,7 +491,7 @@ compared in the release 1.1 section above.
 
 The worst setup and hold path of each mode and corner are in
 `runs/worst_paths_qmv.txt` of `v1.1` (record-8; record-7's are equal; the file now
-holds record-10's, whose hold is +8.55 ps). What limits them:
+holds record-12's, equal to record-10's, whose hold is +8.55 ps). What limits them:
 
 - Setup at SS (+8.8 ps): the east input `tx_req_chal[48]` against its 578 ps
   input budget, into the transmit skid buffer. Its 200.3 ps of data pass
@@ -504,7 +559,7 @@ names record-7; record-8 repeated every figure.
 
 The route took 0.8 ps of setup and 0.2 ps of hold from the base, and no
 threshold swap was needed. `runs/worst_paths_qmv-merge.txt` of `v1.1` holds its worst
-paths (record-8, equal to record-7's; the file now holds record-10's). They are the base's: setup at SS is the east input
+paths (record-8, equal to record-7's; the file now holds record-12's, equal to record-10's). They are the base's: setup at SS is the east input
 `tx_req_chal[48]` against its input budget (+8.3 ps), and hold in every mode
 and corner the scan hop of the first verdict FIFO, `storage[3][0]` to
 `read_index[2]`/SI (+3.2 ps at FF). The paths through the new cells kept
@@ -544,7 +599,7 @@ the route's time (1,365 s).
 | clk_core insertion delay | plan's estimate 300 ps | 359.6 ps (**missed**, the base's tree, listed up to 370 ps) | record-7, `make check-layout` |
 
 `runs/worst_paths_qmv-fix.txt` of `v1.1` holds its worst paths (record-8, equal to
-record-7's; the file now holds record-10's); they are
+record-7's; the file now holds record-12's, equal to record-10's); they are
 the second revision's, the east input `tx_req_chal[48]` for setup at SS
 (+9.0 ps) and the first verdict FIFO's scan hop for hold (+3.2 ps at FF).
 
@@ -559,10 +614,12 @@ workload's trace still matches the committed reference cycle for cycle.
 
 ## Open items
 
-- **The 1.2 GHz grade is not signed off** (Release 1.3 above,
-  `runs/grade.rst`): no run of record has been made, and with the locked
-  testbench's `reset_both` test listed it can reach SIGNOFF OPEN at best.
-  Its commit registers spread over 36.0 ps against the loop budget's 30 ps,
+- **The 1.2 GHz grade is not signed off** (Targets and results, Release
+  1.3, `runs/grade.rst`): its run of record, record-12, gives it
+  **SIGNOFF OPEN**, with `bench`, `coverage`, `mutants` and `gatesim` open
+  on the locked testbench's `reset_both` test (`signoff/pending`). A change
+  to that test's check by the testbench's owner would close it. Its commit
+  registers spread over 36.0 ps against the loop budget's 30 ps,
   listed to 40 ps; a finer step than a clock buffer, by resizing the leaf
   drivers, was not tried.
 - **The testbench's `reset_both` check passes by its stimulus.** After
@@ -588,7 +645,7 @@ workload's trace still matches the committed reference cycle for cycle.
   The base's timing ECO, which reads its SPEF first, mends what is left, and
   the base keeps this order so that release 1.2 rebuilds exactly; the grade
   takes the corrected order.
-- **One CPU model.** record-5 to record-11 all reported the same
+- **One CPU model.** record-5 to record-12 all reported the same
   CPU model (AMD EPYC, family 25, model 1), so no release shows a run on
   another kind of machine.
 - **Less setup margin than release 1.0.1.** The base keeps +8.8 ps of setup
@@ -600,8 +657,8 @@ workload's trace still matches the committed reference cycle for cycle.
 - **Hold margin (release 1.2).** The release 1.1 revisions keep 3.4, 3.2 and
   3.2 ps of hold at FF, under the 6 ps that the chip's flat timing needs, and
   stay as released. In record-10 the new base keeps 8.55 ps, the second
-  revision 8.49 ps and the third 8.47 ps at FF, and record-11 gave the same
-  (Release 1.2 above). The 4 to 6 ps that the sign-off
+  revision 8.49 ps and the third 8.47 ps at FF, and record-11 and record-12
+  gave the same (Release 1.2 above); the grade keeps 8.36 ps in record-12. The 4 to 6 ps that the sign-off
   tool's notes on closing report for the chip's flat timing was reasoned
   from, not measured: no chip-level run has been made (`doc/integration.rst`).
 - **ECO routes that stop on a kept pin.** When the router rips up a kept net
@@ -616,9 +673,10 @@ workload's trace still matches the committed reference cycle for cycle.
   check passing (trial fix-rerun-1, `runs/hold_margin.rst`). The base's ECO
   rule, which the grade runs, met one in grade-trial-4: its first route
   stopped after 580 s on `net4553`, and the second routed it with 0
-  violations in 1,763 s, the ECO check passing (`runs/grade.rst`). The base's
-  and the second revision's own reruns have not met a stuck route in a real
-  run.
+  violations in 1,763 s, the ECO check passing (`runs/grade.rst`); in
+  record-12 it stopped on the same net after 882 s, and the second run routed
+  it in 2,109 s. The base's and the second revision's own reruns have not met
+  a stuck route in a real run.
 - clk_core insertion delay is 358.0 ps in the base against the plan's 300 ps
   (record-7 and record-8; `own:layout`, `own:merge_layout` and `own:fix_layout`, listed up
   to 370 ps). The ungated registers sit on a tree of their own from the port,
