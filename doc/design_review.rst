@@ -426,7 +426,7 @@ were changed for each. Rows 32, 35 and 36 belong to the grade, and release
        whole 55 ps (east in 153 ps inside, east out 108 ps).
      - The grade's sign-off in record-12 against its own limits: ``sdc``
        and ``slack`` pass with the outside delays at 356, 578 and 445 ps
-       (setup 9.6 ps at SS), though the grade's sign-off as a whole is
+       (setup +9.6 ps at SS), though the grade's sign-off as a whole is
        OPEN on the locked testbench's ``reset_both`` test
    * - 33
      - One hold floor for every revision with nothing for ECO losses. A base
@@ -463,7 +463,7 @@ were changed for each. Rows 32, 35 and 36 belong to the grade, and release
      - Swaps go ahead of the tree stage's hold repair, and a swap on a routed
        database takes only cells whose pins keep at least 13 ps of hold at
        FF.
-     - The grade's hold at FF in record-12's sign-off (8.36 ps) and
+     - The grade's hold at FF in record-12's sign-off (+8.36 ps) and
        its timing ECO's record of swaps (1 threshold swap, 0 undone for pins under 13 ps of hold at FF; ``runs/grade.rst``)
 
 The runs named here are the testbench runs, the two Murphi models of
