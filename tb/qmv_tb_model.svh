@@ -320,7 +320,7 @@
   localparam bit merge_revision = fix_revision;
 `endif
 
-  localparam int MERGE_L3_MAX = 65535;   // summed L3 of a merged pair
+  localparam int L3_SUM_16_BITS = 65535;   // largest L3 sum of a pair that fits in 16 bits
 
   function automatic bit same_tags(req_t first, req_t second);
     return first.who == PIPE0 && second.who == PIPE1 && first.ctag == second.ctag && first.atag == second.atag;
@@ -387,8 +387,7 @@
         r = eval_tx(e, members[i]);
       else
         r = eval_rx(e, members[i], step, token_m[members[i].path]);
-      if (r.contend && committed && merge_revision && same_tags(members[writer], members[i]) && merge_base(next) &&
-          pair_len3(members[writer], members[i]) <= MERGE_L3_MAX) begin
+      if (r.contend && committed && merge_revision && same_tags(members[writer], members[i]) && merge_base(next)) begin
         entry_t merged;
         r = merge_second(next, members[i], merged);
         r.contend = 1'b1;
@@ -485,9 +484,9 @@
       PAIR_ATAG_DIFFERS: return "no merge, address tags differ";
       PAIR_R4_AT_LIMIT: return "merge under R4, L3 sum exactly 65,535";
       PAIR_OPEN_AT_LIMIT: return "merge at a new address, L3 sum exactly 65,535";
-      PAIR_R4_JUST_ABOVE: return "no merge under R4, L3 sum 65,538";
-      PAIR_OPEN_JUST_ABOVE: return "no merge at a new address, L3 sum 65,538";
-      PAIR_ABOVE_LIMIT: return "no merge, L3 sum above 65,535";
+      PAIR_R4_JUST_ABOVE: return "merge under R4, L3 sum 65,538";
+      PAIR_OPEN_JUST_ABOVE: return "merge at a new address, L3 sum 65,538";
+      PAIR_ABOVE_LIMIT: return "merge, L3 sum above 65,535";
       default: return "no merge, pipe 0 does not commit";
     endcase
   endfunction
@@ -535,17 +534,15 @@
       else if (rule == PAIR_PENDING)
         rule = PAIR_PENDING + 2 * response_kind(e, p0) + response_kind(e, p1);
       open = (rule == PAIR_OPEN_BOUND || rule == PAIR_OPEN_VALIDATED || rule == PAIR_OPEN_STALE);
-      // Every L3 is a multiple of 3, so 65,538 is the smallest sum above the limit.
-      if (MERGE_RULES[rule] && pair_len3(p0, p1) > MERGE_L3_MAX) begin
-        labels[PAIR_ABOVE_LIMIT] = 1'b1;
-        if (pair_len3(p0, p1) == MERGE_L3_MAX + 3)
-          labels[open ? PAIR_OPEN_JUST_ABOVE : PAIR_R4_JUST_ABOVE] = 1'b1;
-        return labels;
-      end
       labels[rule] = 1'b1;
       if (!MERGE_RULES[rule])
         return labels;
-      if (pair_len3(p0, p1) == MERGE_L3_MAX)
+      // Every L3 is a multiple of 3, so 65,538 is the smallest sum that needs a seventeenth bit.
+      if (pair_len3(p0, p1) > L3_SUM_16_BITS)
+        labels[PAIR_ABOVE_LIMIT] = 1'b1;
+      if (pair_len3(p0, p1) == L3_SUM_16_BITS + 3)
+        labels[open ? PAIR_OPEN_JUST_ABOVE : PAIR_R4_JUST_ABOVE] = 1'b1;
+      if (pair_len3(p0, p1) == L3_SUM_16_BITS)
         labels[open ? PAIR_OPEN_AT_LIMIT : PAIR_R4_AT_LIMIT] = 1'b1;
       if (open && p1.resp)
         labels[PAIR_OPEN_RESPONSE] = 1'b1;

@@ -97,10 +97,6 @@ def ctag_of(descriptor):
     return qmv_ref.crc32c(cid.to_bytes(20, "big")) >> 17
 
 
-def len3_of(descriptor):
-    return 3 * (int(descriptor, 16) >> 2 & 0x3FFF)
-
-
 # COMPARISON
 
 class Comparison:
@@ -113,8 +109,6 @@ class Comparison:
         self.merge = Items(merge)
         self.raw = Items(raw) if raw else None
         self.merges = []
-        self.above_limit = 0
-        self.merged_above_limit = set()
         self.unexplained = []
         self.explained = {}
         self.explained_items = set()
@@ -146,7 +140,6 @@ class Comparison:
             if first is None:
                 continue
             if new["word"] & 3 == 3:
-                self.count_above_limit(first, index)
                 continue
             word0 = merge[0][first]["word"]
             word1 = new["word"]
@@ -156,34 +149,13 @@ class Comparison:
             same_atag = word0 >> 28 & 0xFFF == atag
             committed = bool(word0 >> 6 & 1)
             ctags = None
-            len3 = None
             if self.raw:
                 ctags = (ctag_of(self.raw.descriptors[0][first]), ctag_of(self.raw.descriptors[1][index]))
-                len3 = len3_of(self.raw.descriptors[0][first]) + len3_of(self.raw.descriptors[1][index])
             if not (same_path and same_atag and committed and ctags and ctags[0] == ctags[1]):
-                continue
-            if len3 > qmv_ref.MERGE_L3_MAX:
-                self.merged_above_limit.add(index)
-                self.unexplain(f"pipe 1 verdict {index} at cycle {new['cycle']} on path {path}: "
-                               f"{verdict_text(old['word'])} -> {verdict_text(new['word'])}, merged with an "
-                               f"L3 sum of {len3}, above 65,535")
                 continue
             self.merges.append({"number": len(self.merges) + 1, "cm": new["appear"] - 3, "path": path,
                                 "atag": atag, "ctag": ctags[0], "pipe0": word0, "index": index,
                                 "base": old["word"], "merged": word1})
-
-    # Same-tag pairs above the L3 limit where pipe 0 commits and pipe 1 keeps its RETRY in both
-    # revisions. They are counted for the report and need no explanation.
-    def count_above_limit(self, first, index):
-        if not self.raw:
-            return
-        word0 = self.merge.verdicts[0][first]["word"]
-        word1 = self.merge.verdicts[1][index]["word"]
-        descriptors = (self.raw.descriptors[0][first], self.raw.descriptors[1][index])
-        if word0 >> 18 & 0x3FF == word1 >> 18 & 0x3FF and word0 >> 28 & 0xFFF == word1 >> 28 & 0xFFF \
-                and word0 >> 6 & 1 and ctag_of(descriptors[0]) == ctag_of(descriptors[1]) \
-                and len3_of(descriptors[0]) + len3_of(descriptors[1]) > qmv_ref.MERGE_L3_MAX:
-            self.above_limit += 1
 
     def check_verdicts(self):
         merged_index = {merge["index"]: merge for merge in self.merges}
@@ -196,8 +168,6 @@ class Comparison:
                     self.unexplain(f"{where}: leaves at cycle {old['cycle']} in the {self.older} revision")
                     continue
                 path = new["word"] >> 18 & 0x3FF
-                if pipe == 1 and index in self.merged_above_limit:
-                    continue
                 if pipe == 1 and index in merged_index:
                     merge = merged_index[index]
                     self.explained_items.add(("verdict", pipe, index))
@@ -383,8 +353,7 @@ def report(name, paths, comparison, limit):
         other = sum(item["word"] >> 3 & 1 for pipe in (0, 1) for item in comparison.merge.verdicts[pipe])
         lines += [f"  other address    {other} verdicts (R6, counted by counter 14 in the third revision)", ""]
     else:
-        lines += [f"  merges           {len(comparison.merges)} (RETRY in the base revision, merged in the second)",
-                  f"  above the limit  {comparison.above_limit} (L3 sum over 65,535, RETRY in both revisions)", ""]
+        lines += [f"  merges           {len(comparison.merges)} (RETRY in the base revision, merged in the second)", ""]
     if comparison.merges:
         lines.append("  merge  CM cycle  path  ctag    atag   pipe 0 verdict                           "
                      "pipe 1 base -> second revision")
