@@ -26,6 +26,8 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC_DIR ?= constraints
 SDC_FILES = $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc
 MODES = func shift
+# The layout stages read the functional constraints alone.
+FLOW_SDC = $(SDC_DIR)/func.sdc
 
 # SYNTHESIS SETTINGS
 CLOCK_PERIOD_PS = 888
@@ -179,7 +181,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
 
 # GLOBAL PLACEMENT
 $(BUILD_DIR)/3_place.inputs: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< flow/place.tcl flow/spares.tcl $(SDC_FILES),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,$@,$< flow/place.tcl flow/spares.tcl $(FLOW_SDC),THREADS=$(THREADS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
 	rm -f $@
@@ -206,7 +208,7 @@ $(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/4_scan.inputs
 # CLOCK TREE
 # The tree, timing repair at both corners after it, and the clock report.
 $(BUILD_DIR)/5_cts.inputs: $(BUILD_DIR)/4_scan.odb FORCE
-	$(call stamp,$@,$< flow/cts.tcl flow/repair_cells.tcl flow/hold_branches.tcl $(SDC_FILES),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) RESERVE=$(COMMIT_RESERVE_PS) \
+	$(call stamp,$@,$< flow/cts.tcl flow/repair_cells.tcl flow/hold_branches.tcl $(FLOW_SDC),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) RESERVE=$(COMMIT_RESERVE_PS) \
 	  PERIOD=$(CLOCK_PERIOD_PS) REFERENCE=$(REFERENCE_WITH_PARASITICS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) $(if $(filter 1,$(PORT_REGISTERS_WITH_SCAN)),SCAN_PORT_REGISTERS=1) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.inputs
@@ -218,7 +220,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.inputs
 # ROUTING
 # Detailed routing starts only from a global route without overflow.
 $(BUILD_DIR)/6_grt.inputs: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$@,$< flow/route.tcl flow/repair_cells.tcl flow/hold_branches.tcl $(SDC_FILES),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) RESERVE=$(COMMIT_RESERVE_PS) \
+	$(call stamp,$@,$< flow/route.tcl flow/repair_cells.tcl flow/hold_branches.tcl $(FLOW_SDC),THREADS=$(THREADS) COMMIT=$(COMMIT_REGISTERS) RESERVE=$(COMMIT_RESERVE_PS) \
 	  PERIOD=$(CLOCK_PERIOD_PS) REFERENCE=$(REFERENCE_WITH_PARASITICS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_grt.inputs
@@ -260,7 +262,7 @@ ECO_SCRIPTS = flow/repair_cells.tcl flow/hold_branches.tcl flow/eco.tcl flow/eco
 ECO_CHECK = $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_check.tcl
 
 $(BUILD_DIR)/7_eco.inputs: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$@,$< $(ECO_SCRIPTS) $(SDC_FILES),THREADS=$(THREADS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) SWAP_FLOOR=$(SWAP_HOLD_FLOOR_PS) $(shell $(OPENROAD) -version))
+	$(call stamp,$@,$< $(ECO_SCRIPTS) $(FLOW_SDC),THREADS=$(THREADS) VTS=$(REPAIR_VTS) BRANCHES=$(HOLD_BRANCH_PORTS) SWAP_FLOOR=$(SWAP_HOLD_FLOOR_PS) $(shell $(OPENROAD) -version))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.inputs
 	rm -f $@ $(BUILD_DIR)/eco_edits.txt $(BUILD_DIR)/eco_check.txt $(BUILD_DIR)/7_eco_failed.odb

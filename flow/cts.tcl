@@ -48,9 +48,17 @@ set placed_cells [count_cells]
 # SCAN ENABLE
 # scan_en reaches every flop and clock gate. Functional mode holds it by case analysis,
 # and repair_design passes over a constant net. The case is lifted while the net is
-# buffered, because shift mode switches it.
+# buffered, because shift mode switches it. The port first takes a buffer of its own
+# beside it, as the other data ports did in placement, where buffer_ports passes over
+# a port under case analysis.
 unset_case_analysis [get_ports scan_en]
 set before [count_cells]
+set port_box [[$block findBTerm scan_en] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_en] \
+  -load_pins [get_pins -of_objects [get_nets scan_en] -filter "direction == input"] \
+  -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+                  [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]] \
+  -buffer_name scan_enable_port_buffer -net_name scan_enable
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set enable_cells [expr {[count_cells] - $before}]

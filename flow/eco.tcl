@@ -167,6 +167,21 @@ if {$branch_ports ne ""} {
   keep_hold_branch_nets $branch_ports 0
 }
 
+# SCAN ENABLE HOLD
+# The functional constraints hold scan_en at 0, so the repair above never sees its
+# loads. The shift mode times it from the mean clock arrival of each clock with no
+# minimum outside. That case is set up here alone and repaired to the same margin;
+# every other endpoint already meets it.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_ring] -min 0 -add_delay [get_ports scan_en]
+set enable_ends [llength [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes fast \
+                            -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_margin]]
+set before_enable [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $enable_ends scan_en loads under $hold_margin ps of hold, [expr {[llength [$block getInsts]] - $before_enable}] cells added for them"
+
 # Every cell that kept its master and place is locked, so only new and resized cells
 # move.
 set locked {}

@@ -23,7 +23,8 @@ set_timing_derate -late -cell_delay 1.10 $srams
 # bypassed.
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode holds scan_en low: the scan flops take D and the clock gates
-# follow their functional enables. Shift paths are timed in the shift mode.
+# follow their functional enables. scan_en and the shift paths are timed in the
+# shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT ELECTRICAL
@@ -66,9 +67,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # scan, north
 # Chains 0 to 6 shift on clk_core and chain 7 on clk_ring. Here the tester's
-# side keeps half of each period. scan_en is timed to clk_core alone, and the
-# crossing bound below covers its clk_ring loads.
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# side keeps half of each period.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 444 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
