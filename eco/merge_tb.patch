@@ -8,11 +8,15 @@
  
    // CLOCKS
    // clk_ring starts at a phase that no clk_core edge ever meets.
-@@ -152,6 +153,8 @@
+@@ -153,6 +154,12 @@
        end
        "token_wait": test_token_wait();
        "status_reset": test_status_reset();
-+      "merge": test_merge();
++      "merge": begin
++        test_merge();
++        test_merge_large_sum();
++      end
++      "merge_large_sum": test_merge_large_sum();
 +      "merge_workload": test_merge_workload();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
@@ -74,7 +78,7 @@
    "spec": "doc/interface.rst",
 --- /dev/null
 +++ b/tb/qmv_tb_merge.svh
-@@ -0,0 +1,475 @@
+@@ -0,0 +1,632 @@
 +  // TEST: MERGED COMMITS
 +  // Each pairing of the two pipes on one path in one CM cycle, on its own path. The same
 +  // stimulus runs on both revisions, and only the expected results of pipe 1 and of later
@@ -222,8 +226,9 @@
 +      t += 30;
 +    end
 +
-+    // L3 sums at the limit and just above it, on PENDING and CHALLENGED entries under R4 and on
-+    // BOUND entries under R5, with three splits of the lengths.
++    // L3 sums of 65,535 and of 65,538, the smallest that needs a seventeenth bit, on PENDING and
++    // CHALLENGED entries under R4 and on BOUND entries under R5, with three splits of the lengths.
++    // Both sums merge.
 +    for (int k = 0; k < 18; k++) begin
 +      conn_t c;
 +      bit [143:0] a2;
@@ -256,10 +261,9 @@
 +        merge_open(c, a2, 1000, entry_state == 1, t);
 +        send_rx(0, pkt(c, a2, len0), t + 14, want_rx(VD_HOLD, 1));
 +      end
-+      send_rx(1, kind_desc(c, a2, kind1, len1), t + 14, above ? WANT_RETRY_RX : merge_want(want1));
++      send_rx(1, kind_desc(c, a2, kind1, len1), t + 14, merge_want(want1));
 +      if (kind1 == 1)
-+        send_rx(0, resp(c, a2, c.token, 10), t + 20,
-+                (above || !merge_revision) ? want_rx(VD_FORWARD, 1, 1) : want_rx(VD_FORWARD, 0));
++        send_rx(0, resp(c, a2, c.token, 10), t + 20, merge_revision ? want_rx(VD_FORWARD, 0) : want_rx(VD_FORWARD, 1, 1));
 +      else
 +        send_rx(0, pkt(c, a2, 10), t + 20);
 +      t += 24;
@@ -335,9 +339,9 @@
 +    check(last_word[TX][23:0] == (merge_revision ? 24'd0 : 24'd299),
 +          $sformatf("credit after the merge onto exhausted credit and two sends reads %0d", last_word[TX][23:0]));
 +
-+    // Pairs at the limit on one path in every cycle, so that merges meet merges in flight and
-+    // the merged credit saturates after 256 of them, the base revision's after 512. Pairs of
-+    // maximum length follow, which are not merged.
++    // Pairs with an L3 sum of 65,535 on one path in every cycle, so that merges meet merges in
++    // flight and the merged credit saturates after 256 of them, the base revision's after 512.
++    // Pairs of maximum length follow, which merge onto the saturated credit.
 +    begin
 +      conn_t c;
 +      bit [143:0] a2;
@@ -351,7 +355,7 @@
 +      end
 +      for (int i = 520; i < 528; i++) begin
 +        send_rx(0, pkt(c, a2, 16383), t + 10 + i, want_rx(VD_HOLD, 1));
-+        send_rx(1, pkt(c, a2, 16383), t + 10 + i, WANT_RETRY_RX);
++        send_rx(1, pkt(c, a2, 16383), t + 10 + i, merge_want(want_rx(VD_HOLD, 1)));
 +      end
 +      wait_quiet(2);
 +      check(last_word[PIPE0][63:40] == 24'hFF_FFFF && last_word[PIPE1][63:40] == 24'hFF_FFFF,
@@ -407,7 +411,7 @@
 +      send_rx(0, pkt(m, m.addr, 16383), t + 334, want_rx(VD_HOLD, 1, 0, 1));
 +      send_rx(1, pkt(m, m.addr, 5462), t + 334, merge_want(want_rx(VD_HOLD, 1)));
 +      send_rx(0, pkt(n, n.addr, 5463), t + 336, want_rx(VD_HOLD, 1, 0, 1));
-+      send_rx(1, pkt(n, n.addr, 16383), t + 336, WANT_RETRY_RX);
++      send_rx(1, pkt(n, n.addr, 16383), t + 336, merge_want(want_rx(VD_HOLD, 1)));
 +      send_rx(0, pkt(y, y.addr, 100), t + 340, want_rx(VD_FORWARD, 1));
 +      send_rx(1, pkt(y, y.addr, 100), t + 340, WANT_RETRY_RX);
 +    end
@@ -440,11 +444,28 @@
 +    return k != PAIR_PENDING + 3;
 +  endfunction
 +
++  // MERGES ABOVE 16 BITS
++  // Labels are tallied as each pipe 1 verdict is applied, and one edge can apply several groups.
++  // An edge that also tallies a retried merge group adds none of its large-sum pairs, so a
++  // large-sum pair that retried always leaves the count short.
++  int large_sum_seen = 0;
++  int large_sum_merges = 0;
++  int groups_at_edge = 0;
++  int merges_at_edge = 0;
++
++  always @(core_tick) begin
++    if (merge_groups - groups_at_edge == merges_seen - merges_at_edge)
++      large_sum_merges += pairing_count[PAIR_ABOVE_LIMIT] - large_sum_seen;
++    large_sum_seen = pairing_count[PAIR_ABOVE_LIMIT];
++    groups_at_edge = merge_groups;
++    merges_at_edge = merges_seen;
++  end
++
 +  // TEST: MERGE WORKLOAD
 +  // The sustained workload with pipe 1 on pipe 0's connection in about one cycle of three,
 +  // at the connection's current address. A shared cycle prefers a connection whose
 +  // migration is under way, so that its pair merges. About one shared pair in seven carries
-+  // two lengths of 9,000 to 13,000 bytes, and about half of those exceed the L3 limit.
++  // two lengths of 9,000 to 13,000 bytes, and about half of those have an L3 sum above 65,535.
 +  task automatic test_merge_workload();
 +    localparam int CYCLES = 2000;
 +    localparam int PER_BANK = 6;
@@ -541,12 +562,152 @@
 +    $display("FIGURE descriptors_per_cycle %0.3f", rate);
 +    $display("FIGURE merge_groups %0d", merge_groups);
 +    $display("FIGURE merges %0d", merges_seen);
-+    $display("FIGURE merge_pairs_above_limit %0d", pairing_count[PAIR_ABOVE_LIMIT]);
++    $display("FIGURE large_sum_pairs %0d", pairing_count[PAIR_ABOVE_LIMIT]);
++    $display("FIGURE large_sum_merges %0d", large_sum_merges);
 +    check(rate >= 2.0, $sformatf("sustained rate %0.3f descriptors per cycle, both pipes together, under 2", rate));
 +    check(merge_groups >= CYCLES / 20, $sformatf("only %0d pairs in %0d cycles met the merge condition", merge_groups, CYCLES));
 +    check(pairing_count[PAIR_ABOVE_LIMIT] >= CYCLES / 200,
-+          $sformatf("only %0d pairs in %0d cycles were held back by the L3 limit", pairing_count[PAIR_ABOVE_LIMIT], CYCLES));
++          $sformatf("only %0d pairs in %0d cycles met the merge condition with an L3 sum above 65,535",
++                    pairing_count[PAIR_ABOVE_LIMIT], CYCLES));
++    check(large_sum_merges == (merge_revision ? pairing_count[PAIR_ABOVE_LIMIT] : 0),
++          $sformatf("%0d of %0d pairs with an L3 sum above 65,535 merged", large_sum_merges,
++                    pairing_count[PAIR_ABOVE_LIMIT]));
 +    check(merges_seen == (merge_revision ? merge_groups : 0),
 +          $sformatf("%0d merges seen in %0d groups that meet the merge condition", merges_seen, merge_groups));
 +    snapshot_check("after the merge workload");
++  endtask
++
++  // TEST: MERGED PAIRS ABOVE 16 BITS
++  // Same-tag pairs whose L3 sum needs a seventeenth bit, one at a time on a quiet pipeline. Both
++  // verdict words are checked whole, and a later pipe 0 request of 10 bytes shows the entry as
++  // written.
++  localparam bit [4:0] FLAGS_COMMITTED = 5'b10000;
++  localparam bit [4:0] FLAGS_OPENED = 5'b10100;
++  localparam int CREDIT_FULL = 32'h00FF_FFFF;
++
++  function automatic bit [383:0] plain_desc(conn_t c, bit [143:0] addr, int len);
++    return make_desc(c.cid, addr, 64'd0, 14'(len), 1'b0, 1'b0);
++  endfunction
++
++  function automatic bit [63:0] expected_word(conn_t c, bit [143:0] addr, bit [1:0] verdict, bit [4:0] flags,
++                                             bit [2:0] state, int version, int credit);
++    return {24'(credit), atag_of(addr), 10'(c.path), 8'(version), state, flags, verdict};
++  endfunction
++
++  function automatic void check_word(int p, bit [63:0] want, string what);
++    check(last_word[p] == want, $sformatf("%s: pipe %0d verdict 0x%016h (%s), expected 0x%016h (%s)", what, p,
++                                          last_word[p], word_text(p, last_word[p]), want, word_text(p, want)));
++  endfunction
++
++  // The pair goes in at edge t against entry E (state, version, credit). Pipe 0's write carries
++  // credit_0 and the merged write credit_1, both at E's version plus one.
++  task automatic large_sum_pair(string what, conn_t c, bit [143:0] addr, int len0, int len1, bit opens,
++                                bit [2:0] state, int version, int credit, int credit_0, int credit_1, int t);
++    bit [2:0] written;
++    bit [63:0] want_0;
++    bit [63:0] want_1;
++    int credit_next;
++    written = opens ? ST_PENDING : state;
++    want_0 = expected_word(c, addr, VD_HOLD, opens ? FLAGS_OPENED : FLAGS_COMMITTED, written, version + 1, credit_0);
++    want_1 = merge_revision ? expected_word(c, addr, VD_HOLD, FLAGS_COMMITTED, written, version + 1, credit_1) :
++                              expected_word(c, addr, VD_RETRY, 5'd0, state, version, credit);
++    credit_next = (merge_revision ? credit_1 : credit_0) + 30;
++    if (credit_next > CREDIT_FULL)
++      credit_next = CREDIT_FULL;
++
++    send_rx(0, plain_desc(c, addr, len0), t, want_rx(VD_HOLD, 1, 0, opens));
++    send_rx(1, plain_desc(c, addr, len1), t, merge_want(want_rx(VD_HOLD, 1)));
++    wait_quiet(2);
++    $display("- %s, lengths %0d and %0d: pipe 0 0x%016h, pipe 1 0x%016h", what, len0, len1, last_word[PIPE0],
++             last_word[PIPE1]);
++    check(latency_at(PIPE0, t) == 9 && latency_at(PIPE1, t) == 9,
++          $sformatf("%s: verdicts took %0d and %0d cycles, expected 9", what, latency_at(PIPE0, t),
++                    latency_at(PIPE1, t)));
++    check_word(PIPE0, want_0, what);
++    check_word(PIPE1, want_1, what);
++
++    t = cyc + 4;
++    send_rx(0, plain_desc(c, addr, 10), t, want_rx(VD_HOLD, 1));
++    wait_quiet(2);
++    check_word(PIPE0, expected_word(c, addr, VD_HOLD, FLAGS_COMMITTED, written, version + 2, credit_next),
++               {what, ", next request"});
++  endtask
++
++  task automatic test_merge_large_sum();
++    localparam int PUMPS = 339;
++    conn_t example;
++    bit [143:0] example_new;
++    int t;
++    watchdog_cycles = cyc + 6000;
++    latency_logging = 1'b1;
++    set_epoch_period(EPOCH_DEFAULT);
++    sweep_and_wait();
++
++    // one NAT rebinding seen twice, 11,000 bytes on each pipe
++    example.cid = 160'h0001_0203_0405_0607_0809_0A0B_0C0D_0E0F_1011_1213;
++    example.addr = 144'h2021_2223_2425_2627_2829_2A2B_2C2D_2E2F_3031;
++    example.path = int'(bench_library::path_of_cid(example.cid));
++    example_new = 144'h4041_4243_4445_4647_4849_4A4B_4C4D_4E4F_5051;
++    bench_library::path_used[example.path] = 1'b1;
++    t = cyc + 4;
++    send_rx(0, plain_desc(example, example.addr, 1200), t, want_rx(VD_FORWARD, 1));
++    wait_quiet(2);
++    check_word(PIPE0, expected_word(example, example.addr, VD_FORWARD, FLAGS_COMMITTED, ST_BOUND, 1, 0),
++               "example install");
++    large_sum_pair("R5, example", example, example_new, 11000, 11000, 1'b1, ST_BOUND, 1, 0, 33000, 66000, cyc + 4);
++
++    // R5 at maximum length
++    begin
++      conn_t c;
++      bit [143:0] a2;
++      c = conn_on(fresh_path(), 0);
++      a2 = addr_other_than(c.addr);
++      t = cyc + 4;
++      send_rx(0, plain_desc(c, c.addr, 100), t, want_rx(VD_FORWARD, 1));
++      large_sum_pair("R5", c, a2, 16383, 16383, 1'b1, ST_BOUND, 1, 0, 49149, 98298, t + 8);
++    end
++
++    // R4 on PENDING
++    begin
++      conn_t c;
++      bit [143:0] a2;
++      c = conn_on(fresh_path(), 0);
++      a2 = addr_other_than(c.addr);
++      t = cyc + 4;
++      merge_open(c, a2, 1000, 1'b0, t);
++      large_sum_pair("R4 on PENDING", c, a2, 16383, 16383, 1'b0, ST_PENDING, 2, 3000, 52149, 101298, t + 12);
++    end
++
++    // R4 on CHALLENGED with 16,700,000 of credit, which saturates only with pipe 1's share, and
++    // would not saturate with the pair's L3 sum cut to 16 bits
++    begin
++      conn_t c;
++      bit [143:0] a2;
++      c = conn_on(fresh_path(), 0);
++      a2 = addr_other_than(c.addr);
++      t = cyc + 4;
++      merge_open(c, a2, 12833, 1'b1, t);
++      for (int i = 0; i < PUMPS; i++)
++        send_rx(0, plain_desc(c, a2, 16383), t + 10 + i, want_rx(VD_HOLD, 1));
++      large_sum_pair("R4 on CHALLENGED", c, a2, 16383, 16383, 1'b0, ST_CHALLENGED, 3 + PUMPS, 16_700_000,
++                     16_749_149, CREDIT_FULL, t + 16 + PUMPS);
++    end
++
++    // R7, two and a half epoch periods after the path opened
++    set_epoch_period(128);
++    sweep_and_wait();
++    begin
++      conn_t c;
++      bit [143:0] a2;
++      bit [143:0] a3;
++      c = conn_on(fresh_path(), 0);
++      a2 = addr_other_than(c.addr);
++      a3 = addr_other_than(a2);
++      t = cyc + 6;
++      send_rx(0, plain_desc(c, c.addr, 100), t, want_rx(VD_FORWARD, 1));
++      send_rx(0, plain_desc(c, a2, 100), t + 3, want_rx(VD_HOLD, 1, 0, 1));
++      large_sum_pair("R7", c, a3, 16383, 16383, 1'b1, ST_PENDING, 2, 300, 49149, 98298, t + 323);
++    end
++    latency_logging = 1'b0;
++    snapshot_check("after the pairs above 16 bits");
 +  endtask

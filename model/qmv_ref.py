@@ -17,7 +17,6 @@ FORWARD, HOLD, DROP, RETRY = range(4)
 PIPE0, PIPE1, TRANSMIT = 0, 1, 2
 
 CREDIT_MAX = (1 << 24) - 1
-MERGE_L3_MAX = 0xFFFF       # summed L3 of a merged pair
 EPOCH_PERIOD_DEFAULT = 0x0010_0000
 PRIORITY_TIMEOUT = 64
 
@@ -380,13 +379,12 @@ class Qmv:
 
     @staticmethod
     def _merges(first, second):
-        """Pipe 1 joins pipe 0's commit when both carry the same tags, pipe 0 leaves the
-        entry PENDING or CHALLENGED (R4 without validation, R5, R7) and the two L3 fit in 16 bits."""
+        """Pipe 1 joins pipe 0's commit when both carry the same tags and pipe 0 leaves the
+        entry PENDING or CHALLENGED (R4 without validation, R5, R7)."""
         return isinstance(first.request, Receive) and first.request.pipe == 0 \
             and isinstance(second.request, Receive) and second.request.pipe == 1 \
             and (first.key.ctag, first.key.atag) == (second.key.ctag, second.key.atag) \
-            and first.new_entry.is_open \
-            and first.key.len3 + second.key.len3 <= MERGE_L3_MAX
+            and first.new_entry.is_open
 
     def _merge(self, first, second):
         # Pipe 1 is applied to the entry as pipe 0 left it, and the version advances once.

@@ -112,19 +112,22 @@ def test_merge_at_the_limit_saturates_with_pipe_1_share():
     assert model.entry(PATH).credit == q.CREDIT_MAX
 
 
-def test_maximum_lengths_near_saturation_are_not_merged():
+@pytest.mark.parametrize("setup", [pending, challenged])
+def test_maximum_lengths_near_saturation_merge_and_saturate(setup):
     model = q.Qmv(merge=True)
-    pending(model)
+    setup(model)
     model.set_entry(PATH, q.Entry(**{**model.entry(PATH).__dict__, "credit": 0xFF0000}))
     before = model.entry(PATH)
     first, second = run(model, packet(0, A2, length=16383), packet(1, A2, length=16383))
+    entry = model.entry(PATH)
     assert first.verdict.credit == 0xFF0000 + 49149
-    assert second.verdict == q.Verdict(verdict=q.RETRY, state=q.PENDING, version=before.version, path=PATH,
-                                       atag=first.verdict.atag, credit=0xFF0000)
-    assert model.entry(PATH).credit == 0xFF0000 + 49149
+    assert second.verdict == q.Verdict(verdict=q.HOLD, committed=True, state=before.state,
+                                       version=(before.version + 1) % 256, path=PATH, atag=first.verdict.atag,
+                                       credit=q.CREDIT_MAX)
+    assert (entry.state, entry.version, entry.credit) == (before.state, (before.version + 1) % 256, q.CREDIT_MAX)
 
 
-# L3 SUM LIMIT
+# L3 SUMS AT AND ABOVE 16 BITS
 
 def on_pending(model):
     pending(model)
@@ -175,19 +178,51 @@ def test_pair_at_the_limit_merges(setup, lengths):
 @pytest.mark.parametrize("setup", SETUPS)
 @pytest.mark.parametrize("lengths", [(10922, 10924), (10924, 10922), (16383, 16383)])
 @pytest.mark.parametrize("response", [False, True])
-def test_pair_above_the_limit_returns_retry(setup, lengths, response):
+def test_pair_above_65535_merges(setup, lengths, response):
     assert 3 * sum(lengths) > 65535
-    merged = q.Qmv(epoch_period=4, merge=True)
-    base = q.Qmv(epoch_period=4)
-    results = []
-    for model in (merged, base):
-        address = SETUPS[setup](model)
-        results.append(run(model, packet(0, address, length=lengths[0]),
-                           packet(1, address, length=lengths[1], response=response, data=~TOKEN & (2**64 - 1))))
-    assert results[0] == results[1]
-    assert results[0][1].verdict.verdict == q.RETRY
-    assert merged.entry(PATH) == base.entry(PATH)
-    assert merged.counters == base.counters
+    model = q.Qmv(epoch_period=4, merge=True)
+    address = SETUPS[setup](model)
+    before = model.entry(PATH)
+    first, second = run(model, packet(0, address, length=lengths[0]),
+                        packet(1, address, length=lengths[1], response=response, data=~TOKEN & (2**64 - 1)))
+    entry = model.entry(PATH)
+    assert first.verdict.committed
+    assert second.verdict.verdict == (q.DROP if response else q.HOLD)
+    assert second.verdict.committed and not second.verdict.validated and second.rtt_path is None
+    assert entry.version == (before.version + 1) % 256
+    if setup.startswith("R4"):
+        assert entry.state == before.state
+        assert entry.credit == before.credit + 3 * sum(lengths)
+    else:
+        assert first.verdict.opened and not second.verdict.opened
+        assert entry.state == q.PENDING
+        assert entry.credit == 3 * sum(lengths)
+    assert (second.verdict.state, second.verdict.version, second.verdict.credit) == \
+        (entry.state, entry.version, entry.credit)
+    assert model.counters[q.C_P1_FORWARD + q.RETRY] == 0
+    assert model.counters[q.C_P1_FORWARD + second.verdict.verdict] == 1
+
+
+def test_pair_above_65535_is_retried_in_the_base_revision():
+    model = q.Qmv()
+    pending(model)
+    before = model.entry(PATH)
+    first, second = run(model, packet(0, A2, length=16383), packet(1, A2, length=16383))
+    assert first.verdict.credit == before.credit + 49149
+    assert second.verdict == q.Verdict(verdict=q.RETRY, state=q.PENDING, version=before.version, path=PATH,
+                                       atag=first.verdict.atag, credit=before.credit)
+    assert model.entry(PATH).credit == before.credit + 49149
+
+
+def test_merged_pair_above_65535_is_seen_by_the_next_request():
+    model = q.Qmv(merge=True)
+    run(model, packet(0, A1, length=1200))
+    first, second = run(model, packet(0, A2, length=11000), packet(1, A2, length=11000))
+    assert (first.verdict.verdict, first.verdict.opened, first.verdict.credit) == (q.HOLD, True, 33000)
+    assert (second.verdict.verdict, second.verdict.opened, second.verdict.credit) == (q.HOLD, False, 66000)
+    assert first.verdict.version == second.verdict.version == 2
+    after = run(model, packet(0, A2, length=10))[0]
+    assert (after.verdict.verdict, after.verdict.version, after.verdict.credit) == (q.HOLD, 3, 66030)
 
 
 def test_merge_onto_exhausted_credit_is_spent_exactly():
