@@ -100,7 +100,7 @@ if {$merge_step eq "presize"} {
   set before [new_cell_slack]
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin $::env(MERGE_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap -max_passes 100
+    -skip_buffer_removal -max_passes 100
   set after [new_cell_slack]
   set loop [commit_loop_slack]
   set ::merge_presize [format "placed   through new cells %7.1f ps before sizing, %7.1f ps after, commit loop %7.1f ps" \
