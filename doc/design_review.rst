@@ -248,10 +248,9 @@ findings. The rule was rewritten from them.
        be taken back from the written entry.
      - medium
      - Pipe 1's commit unit forms the merged entry and writes it. Pipe 0's
-       register keeps its own result for its verdict. A pair whose L3 sum
-       exceeds 65,535, such as both lengths 16383, is not merged.
+       register keeps its own result for its verdict.
      - Second revision ``+test=merge`` (merges at an L3 sum of 65,535 into a
-       saturating credit, pairs of length 16383 returning RETRY)
+       saturating credit)
    * - 21
      - The definition of the committed flag, "the entry takes the result of
        the first request that commits", and the order pipe 0, pipe 1, transmit
@@ -465,6 +464,29 @@ were changed for each. Rows 32, 35 and 36 belong to the grade, and release
        FF.
      - The grade's hold at FF in record-12's sign-off (+8.36 ps) and
        its timing ECO's record of swaps (1 threshold swap, 0 undone for pins under 13 ps of hold at FF; ``runs/grade.rst``)
+
+   * - 37
+     - Both pipes send the first packet from a new address of one path, each
+       11,000 bytes long (L3 33,000 each, 66,000 together). The rule merged
+       only pairs whose L3 sum fits in 16 bits, so pipe 1 returned RETRY,
+       and the requirements allow no such condition.
+     - high
+     - The rule merges a same-tag pair whatever its L3 sum. The merged credit
+       is the base credit plus both L3 (R4, saturating) or both L3 (R5, R7).
+       The second revision's layout does not have it yet: the widened ECO
+       missed the specification's gate count and setup on this base
+       (``runs/merge_rule.rst``), so the miss is listed.
+     - Second revision ``+test=merge`` and its directed pairs of 11,000 and
+       16,383 bytes (``merge_large_sum``), failing on the laid-out rule
+   * - 38
+     - ``scan_en`` is held by case analysis in both modes, so no mode times
+       its fan-out to every scan flop and clock gate, nor the route and ECO
+       repairs that change its nets.
+     - medium
+     - The shift mode leaves ``scan_en`` free, timed against both clocks with
+       half the shift period outside. The port gets a buffer of its own, and
+       the timing ECO repairs hold on ``scan_en``'s loads.
+     - Sign-off's shift-mode timing of every level in record-13
 
 The runs named here are the testbench runs, the two Murphi models of
 ``make model`` and the sign-off checks. Their results are kept in the run

@@ -5,10 +5,15 @@ piccolo-QMV integration notes
 piccolo-QMV is delivered as one hard block, a single instance for the chip,
 shared by both 400 GbE ports. It holds 14 SRAM macros (ten state banks and
 four token SRAMs) and 45,887 cells placed flat, without taps and fill (run of
-record). Two revisions are delivered, the base revision and the second
-revision with merged commits. Both have the same outline, pins and views, so
-the chip can take either one without change. The port behaviour is specified
-in *piccolo-QMV interface*, and the sizes are derived in *piccolo-QMV plan*.
+record). Three revisions are delivered: the base revision (``qmv``), the
+second revision with merged commits (``qmv-merge``) and the third revision
+with other-address counts (``qmv-fix``). The base also comes as a 1.2 GHz
+grade, ``qmv-1200``. All four have the same outline and pins, so the chip can
+take any one of them without a change to its floorplan. The port behaviour is
+specified in *piccolo-QMV interface*, and the sizes are derived in
+*piccolo-QMV plan*. The second and third revisions as laid out still return
+RETRY on pipe 1 for a same-tag pair whose two L3 values add up to more than
+65,535, where the interface asks for a merge. The README lists this miss.
 
 The outline and pins below were fixed at RTL freeze. The README gives the
 signed-off figures of each revision and the run that made them; the figures
@@ -25,19 +30,21 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 120.42 x 180.63 um, west and east the long edges
+     - 121.608 x 182.412 um with a 117.288 x 177.930 um core, west and east
+       the long edges
    * - Layers used
      - M1 to M7 for signals, M8 and M9 for the power mesh. Chip signals must
        not cross the block.
    * - West edge
      - ``rx0_`` ``vd0_`` on the southern half, ``rx1_`` ``vd1_`` on the
-       northern half, 904 pins on M4 and M6 at a 195 nm pitch
+       northern half, 904 pins on M4 and M6, 452 on each half at a 196.8 nm
+       pitch
    * - East edge
-     - ``tx_`` ports, 118 pins along the whole edge at a 1.494 um pitch, on M4
+     - ``tx_`` ports, 118 pins along the whole edge at a 1.508 um pitch, on M4
        and M6
    * - North edge
      - From west to east ``ring_``, ``rst_ring_n``, ``clk_ring``, then from
-       the middle (x about 60 um) ``clk_core``, ``rst_core_n``, ``rtt_``,
+       the middle (x = 60.8 um) ``clk_core``, ``rst_core_n``, ``rtt_``,
        ``scan_``. 142 pins on M5 and M7.
    * - South edge
      - No pins
@@ -86,8 +93,9 @@ back-pressure.
   7th edge on, every word is handled. The master must wait that long after a
   ring reset before it sends, and must treat any request sent during a ring
   reset as lost.
-- A ring reset returns EPOCH_PERIOD to its reset value, in the ring and a few
-  cycles later in the core. The master must write it again after a ring reset.
+- A ring reset returns EPOCH_PERIOD to its reset value in the ring. A few
+  cycles later the ring resends its registers to the core as they stand then.
+  The master must write EPOCH_PERIOD again after a ring reset.
 - A core reset leaves the ring running. The ring keeps answering, STATUS bits
   2 and 1 read 1, and the ring resends its configuration to the core by
   itself, so EPOCH_PERIOD need not be written again.
@@ -99,18 +107,21 @@ back-pressure.
 Receive, verdict and transmit ports on a core reset
 ===================================================
 
-A core reset drops the requests in flight.
+A core reset drops the requests in flight. Let f be the first ``clk_core``
+edge that samples ``rst_core_n`` low (*piccolo-QMV interface*, Core reset).
 
-- Transmit requests accepted before the reset, up to about three ``clk_core``
-  cycles after ``rst_core_n`` falls, get no grant. The egress scheduler must
-  treat each request still without a grant when ``rst_core_n`` falls as not
-  granted, so the packet is not sent on it. It can offer the request again once
-  ``tx_req_ready`` rises.
-- Descriptors accepted in the same window get no verdict. The receive
-  pipelines must apply their default to packets whose verdict is missing.
-- Verdicts, grants and RTT-reset events already on the ports when the reset
-  takes effect complete normally. What arrives is always an in-order prefix of
-  what was asked for.
+- A ``tx_gnt_valid`` pulse can still come after edge f, f+1 or f+2, for a
+  request accepted six to eight cycles before f without a wait at AR. Its
+  result stands. A grant has made its commit and taken its credit, and the
+  packet may be sent on it. A request without a pulse by edge f+3 gets none.
+  The egress scheduler must treat it as not granted, so the packet is not sent
+  on it, and can offer the request again once ``tx_req_ready`` rises.
+- Verdicts behave the same way. A verdict with ``vdp_valid`` high just before
+  edge f+3 still transfers when ``vdp_ready`` is high, and a descriptor whose
+  verdict has not transferred by edge f+3 gets none. The receive pipelines
+  must apply their default to packets whose verdict is missing.
+- RTT-reset events already on the ports complete normally. What arrives is
+  always an in-order prefix of what was asked for.
 - A transmit request that returns ``tx_gnt_retry`` is not granted and must be
   offered again. The block then serves that path first in its next race.
 
@@ -163,6 +174,10 @@ Scan
    * - Scan ports
      - ``scan_in[7:0]`` and ``scan_out[7:0]``, 5 ns input and output delay in
        shift mode
+   * - ``scan_en``
+     - Timed in shift mode against both clocks with 5 ns input delay and no
+       minimum, through a buffer at the port. It must change at least half a
+       shift period away from each clock's rising edge.
 
 ASAP7's scan flop has only an inverted output, so some chains invert. The
 hand-off gives each chain's length, order and inversion.

@@ -433,7 +433,8 @@ Freshness
 A 2-bit epoch in the core domain ages the entries (see Epoch ageing).
 An entry E is *fresh* when its state is not FREE and E.epoch equals the current
 epoch or the current epoch minus 1 (modulo 4). It is *stale* when its state is
-not FREE and it is not fresh. A request uses the epoch of its CM cycle.
+not FREE and it is not fresh. A request uses the epoch of the cycle before its
+CM edge.
 
 Note that the epoch has two bits, so an entry left untouched for four or more
 epoch periods can look fresh again. The reference model must compute freshness
@@ -583,8 +584,12 @@ Transmit priority
   and the request's path is stored as the priority path.
 - While the flag is set, a retry on another path leaves it on the first path.
 - The flag is cleared when a transmit request for the priority path leaves CM
-  without retry, or when 64 consecutive ``clk_core`` cycles pass with no transmit request
-  for that path in CM.
+  without retry, or by a time-out. With the flag set at CM edge c and no
+  transmit request for its path in CM after that, a request for the path at
+  CM edge c+64 still goes first, and one at c+65 does not.
+- When the time-out and a transmit retry on another path fall at the same
+  edge, the flag ends clear.
+- A flag set or cleared at a CM edge orders the group at the next CM edge.
 - A core reset and a sweep clear the flag.
 
 
@@ -623,7 +628,8 @@ Verdict word
      - Credit after this request
 
 For RETRY and for a request that changes nothing, the state, version and credit
-fields give the base entry E. Verdicts leave each pipe in descriptor order.
+fields give the base entry E. A RETRY verdict has bits [6:2] at 0. Verdicts
+leave each pipe in descriptor order.
 
 Two verdicts for the example tags above, on a swept table at 10 banks:
 
@@ -783,10 +789,11 @@ Rate and back-pressure
   its token SRAM passed AR, and ``vd0_ready`` and ``vd1_ready`` stay high.
 - ``rxp_ready`` and ``tx_req_ready`` fall when the skid behind them fills.
 - A pipe passes AR only while its verdict FIFO (8 entries) has room for all
-  descriptors already past AR. With ``vdp_ready`` held low, pipe p accepts at
-  most 12 descriptors beyond those whose verdicts have transferred (8 past AR,
-  one in S2, one in S1 and two in the skid), then ``rxp_ready`` stays low. No
-  verdict is lost.
+  descriptors already past AR. They are counted before the edge, so a verdict
+  that leaves the FIFO at that edge still takes its place. With ``vdp_ready``
+  held low, pipe p accepts at most 12 descriptors beyond those whose verdicts
+  have transferred (8 past AR, one in S2, one in S1 and two in the skid), then
+  ``rxp_ready`` stays low. No verdict is lost.
 - Grants and RTT events have no back-pressure.
 
 
@@ -801,8 +808,10 @@ Banks
 -----
 
 - Each bank reads one row per cycle. A round-robin pointer for each bank
-  orders pipe 0, pipe 1 and transmit, and moves to the requester after the
-  winner. A core reset sets the pointers to pipe 0.
+  orders pipe 0, pipe 1 and transmit. On every grant, contested or not, it
+  moves to the requester after the one that won the row. A request that shares
+  the winner's row does not move it further. A core reset sets the pointers to
+  pipe 0.
 - A requester takes part only when nothing else holds it (FIFO admission,
   token rules, ports open). A requester held by its full FIFO is passed
   over.
@@ -817,6 +826,8 @@ Token SRAMs
 - A transmit request with challenge data that passes AR at edge a reserves its
   token SRAM (p mod 4) for the write at edge a+4, whether or not it is later
   granted.
+- A transmit request with p >= C reserves nothing, and the token rules never
+  hold it.
 - A pipe request with a PATH_RESPONSE that passes AR at edge b reads the token
   at edge b+1. It does not pass when edge b+1 is reserved.
 - After such a refusal, transmit requests with challenge data for that token
@@ -845,10 +856,11 @@ Three properties of the arbitration keep the wait short:
 
 1. A refusal holds challenges for that SRAM in the next cycle, so a response
    refused in cycle c is not refused in cycle c+4.
-2. The bank pointer moves past every winner. A response loses its bank at most
-   twice in a row. After that it loses it at most once after each run of R or
-   O cycles, because only a win by another requester during such a run can
-   move the pointer back ahead of it.
+2. On every grant the bank pointer moves to the requester after the one that
+   won the row. A response loses its bank at most twice in a row. After that
+   it loses it at most once after each run of R or O cycles, because only a
+   win by another requester during such a run can move the pointer back ahead
+   of it.
 3. While the younger response waits, no request of its pipe can take a bank,
    so the older one loses its bank at most once before it passes.
 
@@ -911,8 +923,8 @@ EPOCH_PERIOD = P from the register ring:
 
 - Both are held at 0 from the first sweep write until the ready outputs rise
   again. Requests that finish before the sweep starts use the running epoch.
-  Let X be the edge at which the ready outputs rise after a sweep. The counter
-  is 0 after edge X-1 and counts from edge X.
+  Let X be the edge at which the ready outputs rise after a sweep. A new P
+  taken at edge X-1 counts from edge X+1.
 - When P is not 0 and the counter is at P - 1, the next edge returns it to 0
   and advances the epoch by 1 modulo 4. With P fixed, the epoch after edge X+k
   is ((k + 1) div P) mod 4.
@@ -975,6 +987,7 @@ node 0x11. A word with ``ring_in_valid`` low produces ``ring_out_valid`` low.
      - W
      - 0
      - Bit 0 SWEEP, bit 1 SNAPSHOT. Writing 1 requests the action. Reads 0.
+       The reply to a write carries 0.
    * - 0x02
      - STATUS
      - R
@@ -1070,11 +1083,13 @@ Snapshot
 Writing CONTROL.SNAPSHOT clears STATUS bit 0 and asks the core to copy all 15
 counters, at one ``clk_core`` edge, into the holding register. STATUS bit 0
 rises once a copy made after the latest SNAPSHOT write is complete. That takes
-at most 6 ``clk_ring`` cycles after the write when no copy is under way, and at
-most 10 when one is. A SNAPSHOT write while an earlier copy is
-under way makes the block take one more copy after it. A SNAPSHOT write while
-STATUS bit 2 is 1 is dropped and leaves bit 0 at 0. STATUS bit 0 is also
-cleared by a ring reset and by a core reset once the ring sees it.
+at most 6 ``clk_ring`` cycles when no copy is under way, and at most 10 when
+one is, counted from the ``clk_ring`` edge that samples the write. So a read
+sampled at the 6th edge after it (the 10th with a copy under way) sees bit 0
+at 1. A SNAPSHOT write while an earlier copy is under way makes the block take
+one more copy after it. A SNAPSHOT write while STATUS bit 2 is 1 is dropped
+and leaves bit 0 at 0. STATUS bit 0 is also cleared by a ring reset and by a
+core reset once the ring sees it.
 
 Configuration transfer
 ----------------------
@@ -1086,7 +1101,8 @@ the configuration transfer.
   configuration (the sweep bit and EPOCH_PERIOD). When none is pending, the
   core uses the new value no later than 12 ``clk_core`` cycles after the
   ``clk_ring`` edge that sampled the write, and STATUS bit 1 clears within 6
-  ``clk_ring`` cycles.
+  ``clk_ring`` cycles, counted from that edge. So a read sampled at the 6th
+  edge after it sees bit 1 at 0.
 - A write while a transfer is pending takes effect in the ring's register at
   once and is sent by one further transfer after the pending one completes.
   A SWEEP requested meanwhile is carried by that further transfer.
@@ -1095,8 +1111,9 @@ the configuration transfer.
 - The core sees each configuration whole, with the old or the new value and
   never a mixture.
 - After either domain's reset ends, the ring sends the whole configuration
-  once. Its sweep bit is set only by a SWEEP written after the ring saw the
-  reset end.
+  once. The resend carries the ring's registers as they stand when it leaves.
+  Its sweep bit is set only by a SWEEP written after the ring saw the reset
+  end.
 
 
 Clocks and resets
@@ -1211,8 +1228,8 @@ first edge that samples it high again.
 
 The ring's registers return to their reset values and STATUS bit 0 is cleared.
 The core keeps running with its configuration copy until the ring resends the
-configuration (the reset values, sweep bit 0) within 8 ``clk_ring`` cycles
-after ``ring_reset`` falls.
+configuration (sweep bit 0, see Configuration transfer) within 8 ``clk_ring``
+cycles after ``ring_reset`` falls.
 
 Edge e is the first or the second ``clk_ring`` edge after ``rst_ring_n``
 rises, because the first sample may resolve either way. The first word sampled
@@ -1245,9 +1262,9 @@ Reset of one domain against each transfer
        and the ring resends its configuration after the reset. A sweep that was
        pending is replaced by the sweep after reset.
      - The core keeps the old or the new value, never a mixture, and then
-       receives the reset values, which restart the epoch count when they
-       differ from its copy. A sweep that the core has already taken runs to
-       its end, and one not yet delivered is lost.
+       receives the resend, which restarts the epoch count when it differs
+       from its copy. A sweep that the core has already taken runs to its
+       end, and one not yet delivered is lost.
    * - Snapshot transfer
      - Abandoned, STATUS bit 0 cleared. The holding register keeps the old or
        the new copy, never a mixture.
@@ -1300,7 +1317,7 @@ Where requests meet
        epoch. Which requests see the new period is free, within the transfer
        bound.
    * - Epoch advance against a request in CM
-     - The request uses the epoch of its CM cycle
+     - The request uses the epoch of the cycle before its CM edge
    * - Snapshot against counter events
      - The copy holds all events counted before its edge and none after. The
        edge is free within the snapshot bound.
@@ -1339,8 +1356,7 @@ The rule applies when all of these hold in one CM cycle:
 - pipe 0 and pipe 1 hold the same path, with equal connection tags and equal
   address tags (equal to each other, not necessarily to the entry's);
 - pipe 0 commits under R4 without validating the path, or under R5 or R7;
-- pipe 1 contends, so that in the base revision it would return RETRY;
-- L3 of pipe 0 plus L3 of pipe 1 is at most 65,535.
+- pipe 1 contends, so that in the base revision it would return RETRY.
 
 Let E' be the entry as pipe 0's rule leaves it. Because the two descriptors
 carry the same tags, they fall under the same rule on E, and E' is PENDING or
@@ -1362,6 +1378,7 @@ CHALLENGED with pipe 1's tags. Pipe 1 therefore falls under R4 on E':
        committed
    * - R5 or R7 (a new address)
      - PENDING with the new address tag and credit L3 of pipe 0 + L3 of pipe 1
+       (at most 98,298)
      - HOLD, or DROP for a PATH_RESPONSE, because E' is PENDING. Committed,
        without the opened flag
 
@@ -1369,12 +1386,6 @@ In both cases the entry is written once and its version advances once.
 Pipe 1's validation raises the RTT-reset event on lane 1. Because
 sat(sat(credit + a) + b) equals sat(credit + a + b), the merged credit equals
 that of the two commits in sequence.
-
-The last condition keeps the summed increment in the 16 bits of one L3, so
-that pipe 1's credit adders are unchanged and the second revision stays within
-its size. It excludes only pairs whose lengths add up to more than 21,845
-bytes, which is above two jumbo frames. Such a pair is not merged, and pipe 1
-returns RETRY as in the base revision.
 
 When pipe 0 validates the path, or commits under R1 or R3, E' is VALIDATED or
 BOUND in the current epoch, and pipe 1 would change nothing after it. Such a
@@ -1387,6 +1398,23 @@ Verdicts:
   version and credit of E'.
 - Pipe 1's verdict has the kind and flags of the table above. Its state,
   version and credit fields give the entry as written.
+
+An example at 10 banks starts from the BOUND entry of path 943 (version 1) in
+the example under Verdict word. Pipe 0 opens the path from address 0x40 ...
+0x51 with length 11,000, and pipe 1 carries the same descriptor in the same CM
+cycle. The entry is written once, PENDING at version 2 with credit 66,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pipe
+     - ``vdp_data``
+   * - 0
+     - 0x0080_E884_6EBC_0951 (HOLD, opened, committed, PENDING, version 2,
+       credit 33,000)
+   * - 1
+     - 0x0101_D084_6EBC_0941 (HOLD, committed, PENDING, version 2, credit
+       66,000)
 
 Other requests in the same cycle:
 

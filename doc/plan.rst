@@ -396,26 +396,26 @@ Pins and pitch
    * - West
      - ``rx0_`` ``rx1_`` (2 x 386), ``vd0_`` ``vd1_`` (2 x 66)
      - 904
-     - 2.16 to 178.47, one half for each pipe
-     - 195 nm
+     - 2.16 to 180.09, one half for each pipe
+     - 196.8 nm
      - M4, M6 alternately
    * - East
      - ``tx_req_*`` (91), ``tx_gnt*`` (27)
      - 118
-     - 2.16 to 178.47
-     - 1.494 um
+     - 2.16 to 180.09
+     - 1.508 um
      - M4, M6
    * - North, west half
      - ``clk_ring``, ``rst_ring_n``, ``ring_`` (98)
      - 100
-     - 2.16 to 60.21
-     - 580 nm
+     - 2.16 to 60.80
+     - 586 nm
      - M5, M7
    * - North, east half
      - ``clk_core``, ``rst_core_n``, ``rtt_`` (22), ``scan_`` (18)
      - 42
-     - 60.21 to 118.26
-     - 1.382 um
+     - 60.80 to 119.45
+     - 1.396 um
      - M5, M7
    * - South
      - none
@@ -424,15 +424,16 @@ Pins and pitch
      -
      -
 
-The figures are those that the pin script printed in run trial-place-b10.
+The figures are those of the frozen outline, as the pin script printed them in
+run record-13.
 Along the north edge, from west to east, stand the ``ring_`` pins, then
 ``rst_ring_n`` and ``clk_ring``, then ``clk_core`` and ``rst_core_n`` at the
 middle, then ``rtt_`` and ``scan_``. On the west edge each pipe's ``rx`` pins
 start at the corner of its half and its ``vd`` pins lie towards the middle.
 
 The west edge is the tight one. Each half carries one pipe's 452 pins over
-88.16 um. With M4 and M6 alternating, each layer holds a pin every 390 nm,
-which is 8.1 M4 tracks (48 nm) or 6.1 M6 tracks (64 nm). In the first column
+88.96 um. With M4 and M6 alternating, each layer holds a pin every 394 nm,
+which is 8.2 M4 tracks (48 nm) or 6.2 M6 tracks (64 nm). In the first column
 of cells the pins use 5.1 of the 36.4 horizontal M4 and M6 tracks in each um
 of height, about 14%. The M6 supply straps (two of 0.288 um with their spacing
 in each 5.4 um) take about 14% of the M6 tracks, and the M6 pins sit between
