@@ -59,7 +59,9 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets scan_en] \
   -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
                   [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]] \
   -buffer_name scan_enable_port_buffer -net_name scan_enable
-repair_design
+# The later repairs pass over scan_en's tree, so it keeps 30% of slew in hand here, for
+# the global route's wires and the route stage's 10% floor.
+repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set enable_cells [expr {[count_cells] - $before}]
 puts "cts: repair_design added $enable_cells cells with scan_en free"
