@@ -36,6 +36,18 @@ modes = ["func"]
 reason = "each domain sees the other's registered reset through a two-flop synchroniser of its own"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n", "u_control.u_core_reset_sync.reset_q", "u_control.u_ring_reset_sync.reset_q"]
+modes = ["shift"]
+reason = "with scan_mode high the reset pins drive both domains' resets past their synchronisers, held by the tester through shift and capture"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "scan enable, changed by the tester only between shift and capture, half a shift period from the clock edges"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_control.u_snapshot_request.snap_req", "u_control.u_snapshot.snap_ack", "u_control.u_config_xfer.xfer_req", "u_control.u_core_config.xfer_ack"]
 reason = "toggle request and acknowledge of the snapshot and configuration handshakes"

@@ -41,12 +41,10 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# scan_en reaches the scan flops and clock gates of both clocks, so it is timed
-# to each, with the same half period outside.
+# scan_en is timed to clk_core with the same half period outside. Its clk_ring
+# loads are bounded below, with the crossings.
 set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
 set ring_inputs [get_ports {ring_in_valid ring_in_data scan_in[7]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data scan_out[7]}]
@@ -70,7 +68,7 @@ set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_core] -to [get_clo
 set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# scan_en's loads of each clock are timed by its delay to that clock, so its
-# delay to the other clock bounds nothing.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
-set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
+# scan_en changes only between shift and capture, so its clk_ring loads, the
+# ring chain's flops and clock gates, take it within one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_ring]
