@@ -453,8 +453,8 @@ were changed for each. Rows 32, 35 and 36 belong to the grade, and release
        cost in record-7.
      - medium
      - The grade keeps 80 ps of loop slack at sign-off.
-     - ``grade_commit_loop`` in record-12: 101.1 ps of loop slack at SS
-       against the 80 ps reserve
+     - ``grade_commit_loop`` in record-13: 97.5 ps of loop slack at SS
+       against the 80 ps reserve (101.1 ps in record-12)
    * - 36
      - SLVT swaps by setup break the hold floor: one round of swaps moved hold
        at FF from 5.4 to -1.2 ps in merge-delta-9.
@@ -486,7 +486,9 @@ were changed for each. Rows 32, 35 and 36 belong to the grade, and release
      - The shift mode leaves ``scan_en`` free, timed against both clocks with
        half the shift period outside. The port gets a buffer of its own, and
        the timing ECO repairs hold on ``scan_en``'s loads.
-     - Sign-off's shift-mode timing of every level in record-13
+     - Sign-off's shift-mode timing in record-13: setup +475.8 ps and hold
+       +9.09 ps at FF in the base, +475.8 and +8.79 ps in the second revision,
+       +425.2 and +8.25 ps in the grade
 
 The runs named here are the testbench runs, the two Murphi models of
 ``make model`` and the sign-off checks. Their results are kept in the run

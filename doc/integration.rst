@@ -4,8 +4,8 @@ piccolo-QMV integration notes
 
 piccolo-QMV is delivered as one hard block, a single instance for the chip,
 shared by both 400 GbE ports. It holds 14 SRAM macros (ten state banks and
-four token SRAMs) and 45,887 cells placed flat, without taps and fill (run of
-record). Three revisions are delivered: the base revision (``qmv``), the
+four token SRAMs) and 46,854 cells placed flat, without taps and fill (base,
+run of record record-13). Three revisions are delivered: the base revision (``qmv``), the
 second revision with merged commits (``qmv-merge``) and the third revision
 with other-address counts (``qmv-fix``). The base also comes as a 1.2 GHz
 grade, ``qmv-1200``. All four have the same outline and pins, so the chip can
@@ -196,6 +196,10 @@ insertion of each model. The second and third revisions' views describe the
 same block, ``qmv``, with the same outline and pins, so they replace the
 base's one for one.
 
+Release 1.4 re-lays out the base and the grade from the tree stage on, and
+``make handoff`` has not been run on record-13's databases. The checks of
+the views described below are those of earlier runs of record.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -237,8 +241,8 @@ Notes on the models:
   parasitics.
 - Hold inside the block: from release 1.2 every revision keeps at least 6 ps
   at sign-off in both modes and at every corner, and the flow aims at 8 ps at
-  FF. In record-10 the base keeps 8.55 ps at FF, the second revision 8.49
-  ps and the third 8.47 ps. The sign-off tool's notes (*closing:
+  FF. In record-13 the base keeps 9.09 ps at FF in both modes (record-10:
+  8.55 ps, the second revision 8.49 ps and the third 8.47 ps). The sign-off tool's notes (*closing:
   tool traps between a stock flow and sign-off*, asap7, at 20,000 cells and
   more) report hold inside an ASAP7 block read 4 to 6 ps worse in a flat
   timing run of the chip than in the block alone, which this margin covers
@@ -287,7 +291,7 @@ order of two ``set_timing_derate`` lines, and each GDS file but for the dates
 in its record headers.
 
 With them come the feed-point list, the scan chain description, and the
-cycle-by-cycle comparison of the two revisions' port traces on the workload.
+cycle-by-cycle comparison of the revisions' port traces on the workload.
 
 
 The 1.2 GHz grade, ``qmv-1200``

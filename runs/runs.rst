@@ -693,6 +693,39 @@ reports it.
      - 0
      - 0
      - 12,247
+   * - record-13
+     - 10
+     - release 1.4's run of record, stages from an empty build folder and sign-off at 82fc5b0, ``scan_en`` timed in shift: base SIGNOFF PASS (extracted, 28 checks, ``lock`` included); placement equal to record-12's, the tree and after new; commit-register spread 35.3 ps, listed (``runs/merge_rule.rst``)
+     - 46,854
+     - 10.2
+     - 0
+     - 9.09
+     - 163.6
+     - 0
+     - 0
+     - 12,033
+   * - record-13 qmv-merge
+     - 10
+     - the same run's second revision, release 1.3's rule by its ECO on the new base: SIGNOFF OPEN (extracted, 25 checks passed; ``bench``, ``coverage``, ``mutants`` and ``gatesim`` open on the listed ``test=merge``), 122 gates and 1 flop, no hold buffer needed
+     - 46,964
+     - 9.8
+     - 0
+     - 8.79
+     - 85.7
+     - 0
+     - 0
+     - 12,049
+   * - record-13 qmv-1200
+     - 10
+     - the same run's 1.2 GHz grade: SIGNOFF OPEN at 430378d (extracted, 24 checks passed; ``reset_both`` rows and one TT clock-pin slew of 62.05 ps listed), after a first sign-off at 82fc5b0 that failed ``clocks`` on that pin; own checks within their listed bounds
+     - 48,612
+     - 8.0
+     - 0
+     - 8.25
+     - 97.5
+     - 0
+     - 0
+     - 12,186
 
 Records of the runs that decided something:
 
@@ -716,6 +749,8 @@ Records of the runs that decided something:
   them and the metal-only fix.
 - ``hold_margin.rst``: release 1.2's hold margin, the hold paths before and
   after, the trials and record-9.
+- ``merge_rule.rst``: the merge rule without a length limit, its ECO that
+  did not fit, ``scan_en`` timed in shift, and record-13.
 - ``grade.rst``: the 1.2 GHz grade's trials, grade-trial-1 to 4, by interface
   group, its port skew and commit-register spread, and its development
   sign-off.
