@@ -139,6 +139,11 @@ separate targets beside each other to fit the session (README, Release 1.4).
      - 177.6 mW, 1.87%
      - 177.6 mW, 1.87%
 
+The own checks' first pass stopped on ``eco_check_bad_input``: its damage
+swapped the one cell of the new base's worst hold path and left 7.9 ps, above
+the 6 ps floor that the copy must fall under. The damage now goes on to the
+next paths (587f0c4), and the own checks then passed in full.
+
 The commit registers' spread went past the 30 ps of the loop budget. It
 follows from the tree stage's changes, which move the later repairs, and was
 not traced further.

@@ -130,7 +130,11 @@ neither `make handoff` nor `signoff run --release` was run.
   inputs and 1 more for hold (10 in all, where record-12 added 25). Every own
   check passed, the two listed misses within their bounds: clk_core insertion
   357.1 ps and the commit registers' spread 35.3 ps, now listed to 40 ps,
-  with the commit loop keeping 163.6 ps against its 150 ps reserve.
+  with the commit loop keeping 163.6 ps against its 150 ps reserve. The
+  first pass of the own checks stopped on `eco_check_bad_input`, whose damage
+  left the new base's worst hold path at 7.9 ps, above the 6 ps that it must
+  reach; with the damage taken over further paths (587f0c4) every own check
+  passed.
 - **First sign-off of the base.** The first run at 49ad7ed failed `crossings`,
   `constrained` and `exceptions` in the shift mode: two false paths through
   the `scan_en` port matched no path in sign-off's reading, which then found
