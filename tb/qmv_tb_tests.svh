@@ -1168,13 +1168,21 @@
     snapshot_check("after a core reset inside a ring reset");
 
     // scan_mode bypasses the reset synchronisers: with both reset pins high it
-    // must not reset either domain, so traffic carries on with ready high.
+    // must not reset either domain, so traffic carries on. Ready may fall when a
+    // skid fills, but a core reset holds it low until its sweep ends, so no pipe
+    // may see 100 low cycles in a row.
     traffic_start(80, 0);
     wait_cycles(50);
     scan_mode = 1'b1;
-    for (int i = 0; i < 30; i++) begin
-      @(core_tick);
-      check(rx0_ready && rx1_ready, "receive ready fell with scan_mode high and both reset pins high");
+    begin
+      int low [2];
+      low = '{0, 0};
+      for (int i = 0; i < 200; i++) begin
+        @(core_tick);
+        low[0] = rx0_ready ? 0 : low[0] + 1;
+        low[1] = rx1_ready ? 0 : low[1] + 1;
+        check(low[0] < 100 && low[1] < 100, "receive ready low for 100 cycles with scan_mode high and both reset pins high");
+      end
     end
     scan_mode = 1'b0;
     wait_cycles(20);
