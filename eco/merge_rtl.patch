@@ -1,23 +1,25 @@
 --- a/rtl/qmv_engine.sv
 +++ b/rtl/qmv_engine.sv
-@@ -135,6 +135,7 @@
+@@ -135,6 +135,8 @@
    logic             rq_same_01;
    logic             rq_same_02;
    logic             rq_same_12;
-+  logic             rq_same_tags;      // pipe 0 and pipe 1 on one path with equal tags
++  logic             rq_same_tags_n;    // pipe 0 and pipe 1 not on one path with equal tags
++  logic             rq_pair_carry_n;   // no seventeenth bit in pipe 1's summed L3
    logic [2:0]       cm_valid;
    logic [2:0]       cm_commit;
    logic [2:0][9:0]  cm_path;
-@@ -492,13 +493,39 @@
+@@ -492,6 +494,30 @@
      );
    end
  
 +  // PAIR LENGTH
-+  // Pipe 1's L3 copies take the sum of both pipes when the two requests hold
-+  // one path with equal tags, so the merge needs no adder in the loop. Such a
-+  // pipe 1 merges, retries or commits nothing, so the sum never shows in a
-+  // result of its own, even when it wraps. The adder is written bit by bit,
-+  // which gave the smallest mapped change of the forms tried.
++  // Pipe 1's L3 copies take the low 16 bits of both pipes' sum when the two
++  // requests hold one path with equal tags, and rq_pair_carry_n its
++  // seventeenth bit, so the merge needs no adder in the loop. Such a pipe 1
++  // merges, retries or commits nothing, so the sum never shows in a result of
++  // its own. The adder is written bit by bit, which gave the smallest mapped
++  // change of the forms tried.
 +  logic             same_path_01;
 +  logic             same_tags;
 +  logic [16:0]      pair_carry;
@@ -36,19 +38,24 @@
 +  assign next_len3 = {pipe1_len3, rd_len3[0]};
 +
    // RQ REGISTERS
-+  // A pair whose L3 sum needs a seventeenth bit is not merged.
    always_ff @(posedge clk) begin
      if (core_reset) begin
-       rq_valid <= 3'b0;
-+      rq_same_tags <= 1'b0;
-       tx_rq_request <= 1'b0;
-     end else begin
-       rq_valid <= rd_valid;
-+      rq_same_tags <= same_tags && !pair_carry[16];
-       tx_rq_request <= tx_rd_request;
+@@ -503,6 +529,14 @@
      end
    end
-@@ -516,7 +543,7 @@
+ 
++  // Both flags follow the RD valid bits, which the reset clears. They are
++  // held inverted because the scan flop has only an inverted output and the
++  // merge logic reads them true.
++  always_ff @(posedge clk) begin
++    rq_same_tags_n <= !same_tags;
++    rq_pair_carry_n <= !(same_tags && pair_carry[16]);
++  end
++
+   always_ff @(posedge clk) begin
+     for (int r = 0; r < 3; r++) begin
+       if (rd_valid[r]) begin
+@@ -516,7 +550,7 @@
        if (rd_valid[p]) begin
          rq_ctag[p] <= rd_ctag[p];
          rq_atag[p] <= rd_atag[p];
@@ -57,7 +64,7 @@
          rq_resp[p] <= rd_resp[p];
          rq_match_stored[p] <= match_stored[p];
          rq_match_challenge[p] <= match_challenge[p];
-@@ -529,8 +556,8 @@
+@@ -529,8 +563,8 @@
      end
      if (rd_valid[2] && tx_rd_challenge)
        tx_rq_token <= tx_rd_token;
@@ -68,7 +75,7 @@
      rq_same_02 <= rd_path[0] == rd_path[2];
      rq_same_12 <= rd_path[1] == rd_path[2];
    end
-@@ -546,9 +573,11 @@
+@@ -546,9 +580,11 @@
    logic [1:0][7:0]  base_version;
    logic [1:0][23:0] base_credit;
    logic [1:0][1:0]  verdict;
@@ -80,7 +87,7 @@
    logic [1:0]       validated;
    logic             tx_granted;
    logic [23:0]      tx_base_credit;
-@@ -576,10 +605,10 @@
+@@ -576,10 +612,10 @@
        .base_state        (base_state[p]),
        .base_version      (base_version[p]),
        .base_credit       (base_credit[p]),
@@ -93,11 +100,22 @@
        .validated         (validated[p])
      );
  
-@@ -622,20 +651,49 @@
+@@ -622,20 +658,61 @@
      .retry          (retry)
    );
  
 -  assign commit_final = commit & ~retry;
++  // PAIR CARRY
++  // The seventeenth bit of a merged pair's L3 sum is added to pipe 1's credit
++  // after its unit, saturating as the units' own sums do.
++  logic [24:0]      carried_credit;
++  logic [2:0][63:0] commit_entry;
++
++  assign carried_credit = {1'b0, new_entry[1][23:0]} + {8'd0, !rq_pair_carry_n, 16'd0};
++  assign commit_entry[0] = new_entry[0];
++  assign commit_entry[1] = {new_entry[1][63:24], carried_credit[24] ? 24'hFF_FFFF : carried_credit[23:0]};
++  assign commit_entry[2] = new_entry[2];
++
 +  // SAME-CYCLE MERGE
 +  // HOLD and DROP mark pipe 0's commits under R4 without validation and under
 +  // R5 or R7. With equal tags pipe 1 falls under the same rule, and its summed
@@ -109,17 +127,18 @@
 +  logic [1:0]       verdict_retry;
 +
 +  assign unmerged_commit = commit & ~retry;
-+  assign merge = rq_same_tags && unit_verdict[0] != 2'd0 && !retry[0];
++  assign merge = !rq_same_tags_n && unit_verdict[0] != 2'd0 && !retry[0];
 +  assign commit_final = {unmerged_commit[2], unmerged_commit[1] || merge, unmerged_commit[0] && !merge};
 +  assign verdict_retry = {retry[1] && !merge, retry[0]};
 +
 +  // Pipe 1 behind pipe 0's open meets the PENDING entry that the open leaves,
 +  // so it is held, or dropped for a PATH_RESPONSE, and opens nothing. Without
 +  // a merge such a pipe 1 retries or has nothing to open, so this never shows.
-+  assign follow_open = rq_same_tags && unit_opened[1] && rq_resp[1];
++  // An open gives HOLD, so the flip turns 01 into DROP (10).
++  assign follow_open = !rq_same_tags_n && unit_opened[1] && rq_resp[1];
 +  assign verdict[0] = unit_verdict[0];
-+  assign verdict[1] = {unit_verdict[1][1] || follow_open, unit_verdict[1][0] && !follow_open};
-+  assign opened = {unit_opened[1] && !rq_same_tags, unit_opened[0]};
++  assign verdict[1] = unit_verdict[1] ^ {2{follow_open}};
++  assign opened = {unit_opened[1] && rq_same_tags_n, unit_opened[0]};
  
    // FORWARD SELECTS FOR THE NEXT CM
    // The path match of each request now in RQ is combined here with this
@@ -148,7 +167,13 @@
      end
    end
  
-@@ -665,7 +723,7 @@
+@@ -660,12 +737,12 @@
+         cm_path[r] <= rq_path[r];
+         cm_bank[r] <= rq_bank[r];
+         cm_row[r] <= rq_row[r];
+-        cm_entry[r] <= new_entry[r];
++        cm_entry[r] <= commit_entry[r];
+       end
      end
      for (int p = 0; p < 2; p++) begin
        if (rq_valid[p]) begin
@@ -157,7 +182,16 @@
          cm_verdict[p] <= verdict[p];
          cm_untracked[p] <= untracked[p];
          cm_other_address[p] <= other_address[p];
-@@ -716,19 +774,25 @@
+@@ -691,7 +768,7 @@
+   // also keeps synthesis from merging it with cm_entry. Its value is used
+   // only after a commit, when both copies hold the same entry.
+   always_ff @(posedge clk) begin
+-    cm_forward <= new_entry;
++    cm_forward <= commit_entry;
+   end
+ 
+   // WRITE-BACK HISTORY
+@@ -716,19 +793,25 @@
    logic [1:0]       verdict_valid;
    logic [1:0][63:0] verdict_data;
    logic [1:0]       verdict_ready;

@@ -357,9 +357,11 @@ def take_over(old_net, new_net, targets, memo, moved):
 
 
 changed_set = set(changed)
+take_drivers = []
 for bit, (register, targets) in sorted(takes.items()):
     old_net = bound_net("qn", register)
     new_net = delta_net[resolve(delta.ports[bit][1])]
+    take_drivers.append((new_net, register))
     moved = []
     take_over(old_net, new_net, targets, {}, moved)
     if not moved:
@@ -463,6 +465,15 @@ for _ in range(5):
                 points.append((sum(x for x, _ in others) // len(others), sum(y for _, y in others) // len(others)))
         if points:
             positions[inst.getName()] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+# A delta cell whose output takes over the sinks of a register's output stands beside
+# that register, so that the net keeps the base's shape. At the mean of its pins, the
+# driver of committed_0_n stood 40 um from the flop whose 22 sinks it took, and repair
+# split the net with four buffers (probe on record-13's base).
+for new_net, register in take_drivers:
+    anchor = register_location(register)
+    for iterm in new_net.getITerms():
+        if iterm.isOutputSignal() and iterm.getInst().getName() in positions and anchor is not None:
+            positions[iterm.getInst().getName()] = anchor
 for inst in added:
     x, y = positions[inst.getName()]
     width = inst.getMaster().getWidth()

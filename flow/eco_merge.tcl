@@ -94,13 +94,90 @@ if {$merge_step eq "timing"} {
 # repaired to 80% of the slew limit, as in the base flow. The caller marks every
 # other cell and net do-not-touch. The worst paths through the new cells and the commit loop
 # are written for the run record.
+# Each new cell counts against the specification's gate limit and a resized base cell
+# does not, so the drivers on the change's nets are sized before any buffer goes in: a
+# driver whose loads come within 20% of their slew limit takes the next larger cell of
+# its kind and flavour, up to three times. repair_design then buffers what sizing left,
+# and splits no wire for its length alone, since sign-off judges slew and capacitance.
+# On record-13's base the repair put 12 buffers on five nets, eight of them on the
+# base's inverters of pipe 0's rd_len3 bits 5, 7, 9 and 10, which the adder now loads.
+proc drive_of {master} {
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)(p([0-9]+))?(f?)_ASAP7_75t_([A-Z]+)$} $master -> kind drive - fraction fast vt]} {
+    return ""
+  }
+  return [list $kind [expr {$drive + ($fraction eq "" ? 0.0 : double("0.$fraction"))}] $vt]
+}
+proc larger_cell {master} {
+  lassign [drive_of $master] kind here vt
+  if {$kind eq ""} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet "*/${kind}x*_ASAP7_75t_$vt"] {
+    set name [get_name $cell]
+    if {[string match *xp* $name] || [string match *x1p* $name]} {
+      continue
+    }
+    lassign [drive_of $name] other_kind there
+    if {$other_kind eq $kind && $there > $here && ($best eq "" || $there < $best_drive)} {
+      set best $name
+      set best_drive $there
+    }
+  }
+  return $best
+}
+proc size_change_drivers {} {
+  set resized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set nets {}
+    foreach inst [get_cells eco_merge_*] {
+      foreach pin [get_pins -of_objects $inst] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && ![string match clk* [get_full_name $net]]} {
+          dict set nets [get_full_name $net] $net
+        }
+      }
+    }
+    set changed 0
+    dict for {name net} $nets {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || [[sta::sta_to_db_inst [$driver instance]] isDoNotTouch]} {
+        continue
+      }
+      set worst 0.0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      # The kit's limit is 320 ps on every pin, as sign-off reads it.
+      if {$worst <= 0.8 * 320.0} {
+        continue
+      }
+      set cell [$driver instance]
+      set bigger [larger_cell [get_property $cell ref_name]]
+      if {$bigger eq ""} {
+        continue
+      }
+      replace_cell $cell $bigger
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+    incr resized $changed
+    estimate_parasitics -placement
+  }
+  puts "eco_merge: $resized drivers on the change's nets sized before buffering"
+}
+
 if {$merge_step eq "presize"} {
   read_sdc $::env(MERGE_SDC_FILE)
   estimate_parasitics -placement
   set before [new_cell_slack]
-  repair_design -slew_margin 20 -cap_margin 10
+  size_change_drivers
+  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 1000
   repair_timing -setup -setup_margin $::env(MERGE_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -max_passes 100
+    -skip_buffer_removal -skip_pin_swap -max_passes 100
   set after [new_cell_slack]
   set loop [commit_loop_slack]
   set ::merge_presize [format "placed   through new cells %7.1f ps before sizing, %7.1f ps after, commit loop %7.1f ps" \

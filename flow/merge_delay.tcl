@@ -65,11 +65,11 @@ set selects [registers_named {u_engine.rq_forward_take u_engine.rq_forward_keep}
 set all [all_registers -clock_pins]
 
 # Pipe 1's L3 copies are bits 16 to 31 of both registers. The merge adds
-# the same-tag flag beside them.
+# the same-tag flag and the pair's carry beside them.
 set pipe1_length [registers_named [concat [bits u_engine.rq_len3 16 31] [bits u_engine.rq_forward_len3 16 31]]]
 set pair_flags {}
 if {$revision eq "merge"} {
-  set pair_flags [registers_named {u_engine.rq_same_tags}]
+  set pair_flags [registers_named {u_engine.rq_same_tags u_engine.rq_pair_carry}]
 }
 set pipe1_commit [registers_named {u_engine.cm_commit[1]}]
 

@@ -17,8 +17,8 @@ gds = "build/qmv-merge/8_final.gds"
 [frozen]
 start = "build/qmv/8_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_engine.rq_same_tags*"]
-reason = "the merge flag is the revision's one new flop, hung on an existing clk_core leaf net, so it is the clock tree's only new sink"
+except = ["u_engine.rq_same_tags*", "u_engine.rq_pair_carry*"]
+reason = "the merge flag and the pair's carry flag are the revision's two new flops, hung on existing clk_core leaf nets, so they are the clock tree's only new sinks"
 
 # TARGETS OF THE SECOND REVISION
 [[goal]]
