@@ -231,6 +231,39 @@ puts "cts: [dict size $port_clock_pins] registers on port paths"
 foreach clock {clk_core clk_ring} {
   ::clock_arrival::measure $clock
 }
+
+# CLOCK PIN SLEW
+# The tree builder can hang a lone register on a branch net. In record-13's grade it put
+# u_tx.tx_gnt on a level-3 net of the register tree whose driver stands 65 um away: the
+# pin read 74.5 ps of slew at SS here (every other register clock pin 49.7 ps at most)
+# and 62.05 ps at TT at sign-off, against the kit's 60 ps. A register clock pin over
+# clock_slew_limit at the slow corner gets a buffer of its own beside it, here and again
+# once the registers have been moved below.
+set clock_slew_limit 55.0
+proc buffer_slow_clock_pins {limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend slow $pin $slew
+    }
+  }
+  foreach {pin slew} $slow {
+    set net [get_nets -of_objects $pin]
+    lassign [centre [[sta::sta_to_db_pin $pin] getBBox]] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_pin_buffer -net_name clock_pin
+    puts [format "cts: clock pin %s at %.1f ps of slew on %s takes a buffer of its own" \
+      [get_full_name $pin] $slew [get_full_name $net]]
+  }
+  if {[llength $slow]} {
+    estimate_parasitics -placement
+  }
+  return [expr {[llength $slow] / 2}]
+}
+set slew_buffers [buffer_slow_clock_pins $clock_slew_limit]
 set early_limit 20e-12
 set port_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -289,6 +322,51 @@ proc pin_arrival {iterm} {
   return [expr {[get_property $pin arrival_max_rise] * 1e-12}]
 }
 
+# The net up the buffer chain above a clock pin that brings an offset from the target
+# (in seconds) nearest zero without going below -early, with the offset it then has, or
+# an empty net when no point does better.
+proc upstream_net {clock_pin offset early depth_limit} {
+  set arrival [pin_arrival $clock_pin]
+  set best ""
+  set best_offset $offset
+  set net [$clock_pin getNet]
+  for {set depth 0} {$depth < $depth_limit} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upstream [clock_driver $net]
+    if {$upstream eq "NULL"} {
+      break
+    }
+    set moved [expr {$offset - ($arrival - [pin_arrival $upstream])}]
+    if {$moved >= -$early && abs($moved) < abs($best_offset)} {
+      set best $net
+      set best_offset $moved
+    }
+  }
+  return [list $best $best_offset]
+}
+
+# A clock gate's pin takes its clock from the net given, and the buffers that no longer
+# drive anything go.
+proc move_gate_clock {clock_pin net} {
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  while {![llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set driver [clock_driver $old_net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set next_net [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
+  }
+}
+
 lassign [::clock_arrival::measure clk_core] name pins means
 set mean [dict get $means slow]
 set gate_offsets {}
@@ -320,42 +398,11 @@ dict for {gate offsets} $gate_offsets {
     continue
   }
   set clock_pin [[$block findInst $gate] findITerm CLK]
-  set gate_arrival [pin_arrival $clock_pin]
-  set best ""
-  set best_offset $offset
-  set net [$clock_pin getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [clock_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    set upstream [clock_driver $net]
-    if {$upstream eq "NULL"} {
-      break
-    }
-    set moved [expr {$offset - ($gate_arrival - [pin_arrival $upstream])}]
-    if {$moved >= -$early_limit && abs($moved) < abs($best_offset)} {
-      set best $net
-      set best_offset $moved
-    }
-  }
+  lassign [upstream_net $clock_pin $offset $early_limit 8] best best_offset
   if {$best eq ""} {
     continue
   }
-  set old_net [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $best
-  while {![llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
-    set driver [clock_driver $old_net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set next_net [[[$driver getInst] findITerm A] getNet]
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $old_net
-    set old_net $next_net
-  }
+  move_gate_clock $clock_pin $best
   incr moved_gates
   puts [format "cts: clock gate %s, %d port registers %.1f ps after the mean, takes its clock from %s (%.1f ps)" \
     $gate [llength $offsets] [expr {$offset * 1e12}] [$best getName] [expr {$best_offset * 1e12}]]
@@ -376,26 +423,7 @@ dict for {pin corners} $pins {
     continue
   }
   set clock_pin [sta::sta_to_db_pin $pin]
-  set register_arrival [pin_arrival $clock_pin]
-  set best ""
-  set best_offset $offset
-  set net [$clock_pin getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set driver [clock_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    set upstream [clock_driver $net]
-    if {$upstream eq "NULL"} {
-      break
-    }
-    set moved [expr {$offset - ($register_arrival - [pin_arrival $upstream])}]
-    if {$moved >= -$early_limit && abs($moved) < abs($best_offset)} {
-      set best $net
-      set best_offset $moved
-    }
-  }
+  lassign [upstream_net $clock_pin $offset $early_limit 4] best best_offset
   if {$best eq ""} {
     continue
   }
@@ -408,6 +436,106 @@ dict for {pin corners} $pins {
 if {$moved_registers} {
   estimate_parasitics -placement
 }
+
+# COMMIT REGISTERS WITHIN THE LOOP'S SKEW
+# The commit-loop budget (piccolo-QMV plan, Commit-loop budget) allows 30 ps of skew
+# among the commit registers. The 174 ungated ones (the forward copies and the commit
+# flags) hang on leaves of the register tree, and the 365 enabled ones behind three clock
+# gates, whose branches the builder balances coarsely. On record-13's placement, with the
+# wires estimated on M5, the ungated ones came at 321.3 to 336.4 ps here and the gated ones
+# at 336.7 to 354.1 ps, 32.9 ps in all, and sign-off read 29.3 ps (record-12) and 35.3 ps
+# (record-13) on this same tree; in the grade the gated ones come first. A gate moved up
+# its chain or behind a buffer of its own moves its registers by 25 ps or more, which
+# overshoots, and a larger gate gained 3.7 ps. So the buffers that clock the latest and
+# the earliest commit registers are sized, one step at a time: the leaf buffer of the
+# latest one takes the next larger size, or else the next one up its chain, and the leaf
+# buffer of the earliest one the next smaller size. A step stays only when the measured
+# spread falls, and the steps end at commit_target or when none helps.
+set commit_target 20e-12
+set commit_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc is_commit_register {name} {
+  foreach pattern $::env(COMMIT_REGISTERS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+# The commit registers' clock pins by slow arrival, earliest first.
+proc commit_arrivals {} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    if {[is_commit_register [get_full_name [$pin instance]]]} {
+      lappend arrivals [list [sta::sta_to_db_pin $pin] [dict get $corners slow]]
+    }
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+proc arrival_spread {arrivals} {
+  return [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
+}
+# The clock buffers above a register's clock pin, its leaf buffer first, up to a gate.
+proc buffer_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+set arrivals [commit_arrivals]
+set spread [arrival_spread $arrivals]
+puts [format "cts: %d commit registers over %.1f ps, from %s to %s" [llength $arrivals] [expr {$spread * 1e12}] \
+  [[[lindex $arrivals 0 0] getInst] getName] [[[lindex $arrivals end 0] getInst] getName]]
+set commit_resized 0
+set tried {}
+for {set step 0} {$step < 60 && $spread > $commit_target} {incr step} {
+  set trials {}
+  foreach buffer [buffer_chain [lindex $arrivals end 0]] {
+    lappend trials $buffer 1
+  }
+  set early_chain [buffer_chain [lindex $arrivals 0 0]]
+  if {[llength $early_chain]} {
+    lappend trials [lindex $early_chain 0] -1
+  }
+  set kept 0
+  foreach {buffer direction} $trials {
+    set old_master [[$buffer getMaster] getName]
+    set index [lsearch -exact $commit_sizes $old_master]
+    set next [lindex $commit_sizes [expr {$index + $direction}]]
+    if {$index < 0 || $next eq "" || [dict exists $tried "[$buffer getName] $next"]} {
+      continue
+    }
+    dict set tried "[$buffer getName] $next" 1
+    replace_cell [get_cells [$buffer getName]] $next
+    estimate_parasitics -placement
+    set trial [commit_arrivals]
+    if {[arrival_spread $trial] < $spread - 0.2e-12} {
+      puts [format "cts: clock buffer %s from %s to %s: commit registers over %.1f ps" [$buffer getName] $old_master $next \
+        [expr {[arrival_spread $trial] * 1e12}]]
+      set arrivals $trial
+      set spread [arrival_spread $trial]
+      incr commit_resized
+      set kept 1
+      break
+    }
+    replace_cell [get_cells [$buffer getName]] $old_master
+  }
+  if {!$kept} {
+    estimate_parasitics -placement
+    break
+  }
+}
+puts [format "cts: %d commit registers over %.1f ps after %d clock buffers were sized" [llength $arrivals] \
+  [expr {$spread * 1e12}] $commit_resized]
+incr slew_buffers [buffer_slow_clock_pins $clock_slew_limit]
 
 foreach clock {clk_core clk_ring} {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -479,6 +607,7 @@ foreach register [all_registers -cells] {
 }
 set commit_reserve $::env(COMMIT_RESERVE_PS)
 set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - $commit_reserve}] -from $commit_registers -to $commit_registers
+lassign [bound_credit_paths $::env(CLOCK_PERIOD_PS) $commit_reserve] credit_stage credit_registers
 
 # TIMING REPAIR
 # With HOLD_BRANCH_PORTS, registers loaded straight from those inputs get a buffer of
@@ -516,6 +645,7 @@ set hold_cells [expr {[count_cells] - $before}]
 puts "cts: hold repair added $hold_cells cells after [expr {[clock seconds] - $start}] s"
 
 unset_path_exceptions -from $commit_registers -to $commit_registers
+unset_path_exceptions -from $credit_stage -to $credit_registers
 
 # LEGALISATION
 # No optimize_mirroring, as in placement (runs/repeatability.rst).
@@ -543,6 +673,10 @@ if {[llength $commit_registers]} {
     [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+set credit_path [lindex [find_timing_paths -from $credit_stage -to $credit_registers -path_delay max -scenes slow] 0]
+set credit_line [format "RQ to pipe 1's credit: %.1f ps slack from %s to %s" [get_property $credit_path slack] \
+  [get_full_name [get_property $credit_path startpoint]] [get_full_name [get_property $credit_path endpoint]]]
+
 set handle [open $build/5_cts_report.txt w]
 puts $handle "5_cts, mode func, [count_cells] cells (taps not counted)"
 puts $handle [format "%-6s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
@@ -550,7 +684,8 @@ foreach row $rows {
   puts $handle $row
 }
 puts $handle $loop_line
-puts $handle "cells: $placed_cells placed, $enable_cells on scan_en, $tree_cells clock buffers, $macro_buffers SRAM clock buffers, $port_buffers port clock buffers, $design_cells from repair_design, $setup_cells from setup repair, $hold_cells from hold repair"
+puts $handle $credit_line
+puts $handle "cells: $placed_cells placed, $enable_cells on scan_en, $tree_cells clock buffers, $macro_buffers SRAM clock buffers, $port_buffers port clock buffers, $commit_resized clock buffers sized for the commit registers, $slew_buffers clock pin buffers, $design_cells from repair_design, $setup_cells from setup repair, $hold_cells from hold repair"
 close $handle
 puts [exec cat $build/5_cts_report.txt]
 puts "cts: done after [expr {[clock seconds] - $start}] s"

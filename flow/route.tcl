@@ -122,6 +122,7 @@ set setup_margin 25
 source flow/repair_cells.tcl
 set_repair_dont_use
 set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - $::env(COMMIT_RESERVE_PS)}] -from $commit_registers -to $commit_registers
+lassign [bound_credit_paths $::env(CLOCK_PERIOD_PS) $::env(COMMIT_RESERVE_PS)] credit_stage credit_registers
 estimate_parasitics -global_routing
 # The port budgets count from the register nearest the mean arrival, chosen here with
 # the global routes' wires when REFERENCE_WITH_PARASITICS=1 (flow/cts.tcl, CONSTRAINTS
@@ -143,6 +144,7 @@ if {$branch_ports ne ""} {
   keep_hold_branch_nets $branch_ports 0
 }
 unset_path_exceptions -from $commit_registers -to $commit_registers
+unset_path_exceptions -from $credit_stage -to $credit_registers
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

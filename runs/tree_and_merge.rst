@@ -1,0 +1,198 @@
+Commit-register spread, clock-pin slew, and the merge rule laid out
+===================================================================
+
+record-13 left three things of release 1.4 undone: its tree stage came out
+with the commit registers spread over 35.3 ps (base) and 36.8 ps (second
+revision) against the 30 ps of the commit-loop budget, with one grade clock
+pin at 62.05 ps of slew at TT against the kit's 60 ps, and the second and
+third revisions as laid out kept release 1.3's merge rule. This record covers
+the causes, the repairs and the runs that tried them. Every figure names the
+run or the database that gave it.
+
+The commit registers' spread
+----------------------------
+
+The tree stage of record-13 was run again from record-13's own scan database
+(same placement) in a scratch folder, once with release 1.3's scan_en section
+(no port buffer, ``repair_design`` without margins) and once as released, and
+the commit registers' late arrivals were read at SS with the wires estimated
+on M5, as the stage estimates them (``set_wire_rc -clock -layer M5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - cells on scan_en
+     - commit registers, earliest to latest
+     - spread
+   * - release 1.3's scan_en section
+     - 328
+     - ``cm_forward[180]`` 321.3 ps to ``cm_base_credit[24]`` 354.1 ps
+     - 32.9 ps
+   * - record-13's
+     - 146
+     - the same registers, at the same arrivals
+     - 32.9 ps
+
+The two trees are equal at every commit register: the scan_en changes did not
+move the tree. record-12 and record-13 built this same tree from the same
+placement, and sign-off read 29.3 ps and 35.3 ps on it. The tree itself is
+already over the budget, and the routes decide a few ps either way.
+
+The spread has a plain structure. The 174 ungated commit registers (the
+forward copies and the commit flags) hang on leaves of the register tree, the
+365 enabled ones behind three clock gates (``_52886_``, ``_52887_``,
+``_52906_``), and the gated branches come out later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit registers (record-13's tree, SS, M5 estimate)
+     - count
+     - earliest
+     - mean
+     - latest
+   * - on the register tree
+     - 174
+     - 321.3 ps
+     - 327.7 ps
+     - 336.4 ps
+   * - behind ``_52906_``
+     - 111
+     - 337.3 ps
+     - 341.3 ps
+     - 347.1 ps
+   * - behind ``_52887_``
+     - 127
+     - 339.1 ps
+     - 343.3 ps
+     - 350.7 ps
+   * - behind ``_52886_``
+     - 127
+     - 336.7 ps
+     - 344.4 ps
+     - 354.1 ps
+
+In the grade's tree the order is the other way round: its gated commit
+registers come first (297.3 to 320.3 ps) and its ungated ones last (310.1 to
+333.8 ps), 36.5 ps in all.
+
+Repairs tried on these trees, each in a scratch tree stage:
+
+- A buffer ahead of each early leaf's commit registers, as the early port
+  registers get. A BUFx4 there added 25 ps or more and moved them past the
+  latest ones, so a second round found other leaves early: 43.2 ps after two
+  rounds.
+- A gate taking its clock further up its buffer chain, or behind a buffer of
+  its own. Each step moves all of a gate's registers by 25 ps or more: in the
+  base no step made the spread smaller, and in the grade one buffer took it
+  from 36.5 to 31.2 ps while the other two gates' steps made it worse (42.6
+  and 43.6 ps).
+- Each early or late commit register moved to another leaf of its own gate
+  (or of the register tree) whose registers arrive inside an 18 ps window,
+  within 20 um of the leaf's buffer: 33 registers found such a leaf in the
+  base and the spread stayed at 29.8 ps; 9 in the grade, 35.2 ps.
+- Larger clock gates for the three commit gates: ICGx2 gave 29.8 ps in the
+  base (3.1 ps better), ICGx3 30.9 ps and ICGx5 34.1 ps.
+
+What the tree stage does now (``flow/cts.tcl``, COMMIT REGISTERS WITHIN THE
+LOOP'S SKEW): the clock buffers above the latest and the earliest commit
+registers are sized, one step at a time. The leaf buffer of the latest
+register takes the next larger size, or else the next buffer up its chain,
+and the leaf buffer of the earliest register the next smaller size; a step
+stays only when the measured spread falls, and the steps end at 20 ps or
+when none helps. On record-13's placement:
+
+.. code-block:: text
+
+   base:  cts: 539 commit registers over 29.0 ps, from u_engine.cm_forward\[125\]$_DFF_P_ to u_engine.cm_base_credit\[24\]$_DFFE_PP_
+          cts: 539 commit registers over 21.3 ps after 7 clock buffers were sized
+   grade: cts: 539 commit registers over 36.5 ps, from u_engine.cm_entry\[156\]$_DFFE_PP_ to u_engine.cm_commit\[1\]$_DFF_P_
+          cts: 539 commit registers over 19.6 ps after 6 clock buffers were sized
+
+(The stage's own measure is the sign-off helper's, midway between early and
+late arrival, so it reads 29.0 ps where the late arrivals above spread over
+32.9 ps.) Every step took a BUFx12 to a BUFx16f, and one grade leaf a BUFx8
+to a BUFx10; the port registers stayed where the port budgets put them
+(base: -19.9 to +24.1 ps of the mean at SS, grade: -16.8 to +23.2 ps).
+
+The grade's clock-pin slew
+--------------------------
+
+The grade's tree builder hung ``u_tx.tx_gnt$_DFF_P_`` directly on
+``clknet_3_2_0_clk_core_regs``, a level-3 net of the register tree whose
+driver stands at (77.6, 38.1) um, 65 um from the flop at (109.7, 4.9) um and
+beside eight leaf buffers. On record-13's grade tree database its clock pin
+read 74.5 ps of slew at SS with placement estimates, where every other
+register clock pin read 49.7 ps at most, and record-13's sign-off read 62.05
+ps at TT. In the base the same flop hangs on a leaf of four pins. The tree
+builder put it there; nothing in the scan_en changes did.
+
+The tree stage now gives every register clock pin that reads over 55 ps of
+slew at SS a buffer of its own beside it, once after the tree is built and
+again after the registers are moved (CLOCK PIN SLEW). In the grade it found
+that one pin:
+
+.. code-block:: text
+
+   cts: clock pin u_tx.tx_gnt$_DFF_P_/CLK at 74.8 ps of slew on clknet_3_2_0_clk_core_regs takes a buffer of its own
+
+tree-fix-1
+----------
+
+tree-fix-1 built the base and the grade again from record-13's scan
+databases (placement unchanged) with these two repairs and the bound of the
+next section, at 8 threads (the grade at 6), and signed both off at the
+stage inputs that built them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, record-13
+     - base, tree-fix-1
+     - grade, record-13
+     - grade, tree-fix-1
+   * - commit registers' spread (own check, SS, extracted)
+     - 35.3 ps
+     - 24.9 ps
+     - 32.2 ps
+     - 23.2 ps
+   * - worst clock-pin slew at TT (sign-off)
+     - (passed)
+     - 41.2 ps at ``rd_bank[9]``
+     - 62.05 ps at ``tx_gnt``
+     - 45.2 ps at ``s2_data[53]``
+   * - port skew in ``func`` (limit)
+     - 27.5 ps (44.4 ps)
+     - 32.2 ps (44.4 ps)
+     - 28.1 ps (41.65 ps)
+     - 31.9 ps (41.65 ps)
+   * - commit loop (reserve)
+     - 163.6 ps (150 ps)
+     - 179.8 ps (150 ps)
+     - 97.5 ps (80 ps)
+     - 92.4 ps (80 ps)
+   * - setup SS, hold FF
+     - +10.2 ps, +9.09 ps
+     - +8.6 ps, +8.80 ps
+     - +8.0 ps, +8.25 ps
+     - +12.9 ps, +8.54 ps
+   * - clk_core insertion (listed to 370 ps)
+     - 357.1 ps
+     - 357.5 ps
+     - 362.4 ps
+     - 362.4 ps
+   * - power at TT
+     - 177.6 mW
+     - 177.8 mW
+     - 189.3 mW
+     - 189.4 mW
+
+The base gave ``SIGNOFF PASS qmv: 29 passed``. The grade's first sign-off
+failed ``clocks`` only on its pending row for the TT slew, which no longer
+matched a miss (``nothing fails under the pending row``); with the row gone,
+and the ``reset_both`` rows gone since the locked testbench changed, its
+bench, coverage, mutant and gate-level runs had all passed in the same run.
+Every own check of both passed, the commit-register spread without a listed
+bound.
