@@ -118,13 +118,15 @@ module qmv_merge_delta (
   // outputs are both inverted. Its function is self-dual, so a stage that gets
   // the inverted carry takes the inverted register outputs (QN, free in the
   // base) and passes the true carry on, and the next stage takes the true ones.
-  // Bits 0 to 9 ripple. Bits 10 to 15 ripple twice, once for each carry into
-  // bit 9, and that carry selects. A single 16-bit ripple missed by 219 ps
-  // after placement and sizing.
+  // Bits 0 to 8 ripple. Bit 9 is summed both ways and bits 10 to 15 ripple
+  // twice, once for each carry into bit 9, and that carry selects. A single
+  // 16-bit ripple missed by 219 ps after placement and sizing.
   logic        same_tags;
   logic        same_tags_n;
-  logic [10:1] carry;        // true at odd bits, inverted at even bits
-  logic [9:1]  low_sum;      // SN, inverted at odd bits
+  logic [9:1]  carry;        // true at odd bits, inverted at even bits
+  logic [8:1]  low_sum;      // SN, inverted at odd bits
+  logic        zero_sum_9;   // bit 9 with no carry into it
+  logic        one_sum_9;    // and with one
   logic [16:10] zero_carry;  // carry into bit 9 is 0: true at even bits, inverted at odd
   logic [16:10] one_carry;   // carry into bit 9 is 1
   logic [15:10] zero_sum;    // SN, inverted at even bits
@@ -156,7 +158,7 @@ module qmv_merge_delta (
   // LOW BITS
   assign carry[1] = len3_0[0] & len3_1[0];
   assign len3_1_next[0] = len3_1[0] ^ (same_tags & len3_0[0]);
-  for (genvar i = 1; i < 10; i++) begin : low
+  for (genvar i = 1; i < 9; i++) begin : low
     if (i % 2) begin : odd
       FAx1_ASAP7_75t_L adder (.A(len3_0[i]), .B(len3_1[i]), .CI(carry[i]), .CON(carry[i + 1]), .SN(low_sum[i]));
       AOI22x1_ASAP7_75t_L select (.A1(same_tags), .A2(low_sum[i]), .B1(same_tags_n), .B2(len3_1_n[i]), .Y(len3_1_next[i]));
@@ -171,6 +173,13 @@ module qmv_merge_delta (
   assign one_carry[10] = len3_0[9] | len3_1[9];
   assign pick_one = same_tags && carry[9];
   NOR2x1_ASAP7_75t_L pick_zero_gate (.A(same_tags_n), .B(carry[9]), .Y(pick_zero));
+  // Bit 9 is selected with the high bits: ripped through its own full adder, its
+  // sum came 112 ps after the carry into it and set the worst path of the
+  // placed change (4.4 ps on the base of this release, under the route margin).
+  XOR2x2_ASAP7_75t_L zero_9 (.A(len3_0[9]), .B(len3_1[9]), .Y(zero_sum_9));
+  XNOR2x2_ASAP7_75t_L one_9 (.A(len3_0[9]), .B(len3_1[9]), .Y(one_sum_9));
+  AO222x2_ASAP7_75t_L select_9 (.A1(pick_one), .A2(one_sum_9), .B1(pick_zero), .B2(zero_sum_9), .C1(same_tags_n),
+                                .C2(len3_1[9]), .Y(len3_1_next[9]));
   for (genvar i = 10; i < 16; i++) begin : high
     if (i % 2) begin : odd
       FAx1_ASAP7_75t_L zero (.A(len3_0_n[i]), .B(len3_1_n[i]), .CI(zero_carry[i]), .CON(zero_carry[i + 1]), .SN(zero_sum[i]));

@@ -196,3 +196,76 @@ and the ``reset_both`` rows gone since the locked testbench changed, its
 bench, coverage, mutant and gate-level runs had all passed in the same run.
 Every own check of both passed, the commit-register spread without a listed
 bound.
+
+The merge rule laid out
+-----------------------
+
+The second revision's rule is the requirements' again: a same-tag pair
+merges whatever its L3 sum. Pipe 1's L3 copies take the low 16 bits of the
+pair's sum and a second new flop (``rq_pair_carry_n``) its seventeenth, whose
+weight is added to pipe 1's credit after its unit, saturating as the units'
+own sums do (``eco/merge_rtl.patch``, PAIR CARRY). b62d9e6 had the same RTL
+patch and missed the specification's size and timing; release 1.3's rule is
+kept in ``eco/release_1_3`` and runs at 19ba964.
+
+Attempts, each with its best figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - base
+     - change to the ECO
+     - gates after sizing (under 150)
+     - setup through the new cells, placed
+   * - 1 (b62d9e6)
+     - release 1.3's tree database
+     - the pair carry mapped from its expression (a six-level chain)
+     - 155 (12 repair buffers)
+     - -122.7 ps
+   * - 2a (probe)
+     - record-13's routed base
+     - the step written as cells, four levels after the credit; bit 23's
+       carry from an AND of bits 20 to 22
+     - 156 (12 repair buffers)
+     - -79.6 ps
+   * - 2b (probe)
+     - record-13's routed base
+     - drivers on the change's nets sized before any buffer, no wire split
+       for its length; ``committed_0_n`` driven by a NOR2x2 beside
+       ``cm_commit[0]``, whose 22 sinks it takes
+     - 146 (none)
+     - -79.6 ps
+   * - 3 (merge-layout-1)
+     - tree-fix-1, whose tree and route stages hold the paths from the RQ
+       registers into pipe 1's credit to the loop's 150 ps reserve
+     - bit 9 of the pair sum selected with the high bits (its own full adder
+       put it 112 ps after the carry into it, the worst path at 4.4 ps)
+     - 147 before the route, 148 with one hold buffer
+     - +21.1 ps
+
+The probes stopped before the route (``MERGE_STOP_BEFORE_ROUTE=1``). In the
+probes the worst path through the new cells started at the RQ entry
+(``rq_entry[70]``), not in the loop: the unit's credit arrived at 1,062 ps
+of the 1,136 ps required, since the base held only the loop to its reserve.
+In tree-fix-1 the same paths keep 177.2 ps at the tree stage (RQ to pipe 1's
+credit in ``5_cts_report.txt``).
+
+merge-layout-1 is ``make merge-final`` on tree-fix-1's base:
+
+.. code-block:: text
+
+   eco_merge: patch: 145 gates (1 of them copies and inverters for the takes) and 2 flops, against the specification's under 150 and at most 2
+   eco_merge: edited check: all 15969 sinks equal to the patched netlist
+   eco_merge: placed   through new cells  -119.7 ps before sizing,    21.1 ps after, commit loop    21.1 ps
+   eco_merge: after    setup SS   -17.6 ps, hold FF     6.9 ps, commit loop    14.7 ps
+   eco_merge: residual: 6 cells swapped to SLVT
+   eco_merge: residual setup SS     2.1 ps, hold FF     6.9 ps, commit loop    14.7 ps
+   eco_merge: hold: 1 endpoints repaired with 1 buffers
+   eco_merge: hold     setup SS     1.8 ps, hold FF     8.5 ps, commit loop    14.6 ps
+   eco_merge: cells added 150, removed 13, moved or resized 23
+   eco_merge: gates added 148 (hold buffers 1), against the specification's under 150
+
+The route took 38.7 ps of setup from the placed estimate, where the base's
+flow keeps 10 ps for that step; six SLVT swaps on the failing paths gave it
+back. The revision keeps 1.8 ps of setup at SS on the ECO's own extraction.
