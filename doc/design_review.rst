@@ -423,10 +423,9 @@ were changed for each. Rows 32, 35 and 36 belong to the grade, and release
      - high
      - The outside delays stay 356, 578 and 445 ps, and the block takes the
        whole 55 ps (east in 153 ps inside, east out 108 ps).
-     - The grade's sign-off in record-12 against its own limits: ``sdc``
+     - The grade's sign-off in tree-fix-1 against its own limits: ``sdc``
        and ``slack`` pass with the outside delays at 356, 578 and 445 ps
-       (setup +9.6 ps at SS), though the grade's sign-off as a whole is
-       OPEN on the locked testbench's ``reset_both`` test
+       (setup +12.9 ps at SS; +9.6 ps in record-12)
    * - 33
      - One hold floor for every revision with nothing for ECO losses. A base
        at 6.0 to 6.2 ps passes, the second revision's route takes 0.2 to 0.3
@@ -453,8 +452,8 @@ were changed for each. Rows 32, 35 and 36 belong to the grade, and release
        cost in record-7.
      - medium
      - The grade keeps 80 ps of loop slack at sign-off.
-     - ``grade_commit_loop`` in record-13: 97.5 ps of loop slack at SS
-       against the 80 ps reserve (101.1 ps in record-12)
+     - ``grade_commit_loop`` in tree-fix-1: 92.4 ps of loop slack at SS
+       against the 80 ps reserve (97.5 ps in record-13)
    * - 36
      - SLVT swaps by setup break the hold floor: one round of swaps moved hold
        at FF from 5.4 to -1.2 ps in merge-delta-9.
@@ -473,11 +472,11 @@ were changed for each. Rows 32, 35 and 36 belong to the grade, and release
      - high
      - The rule merges a same-tag pair whatever its L3 sum. The merged credit
        is the base credit plus both L3 (R4, saturating) or both L3 (R5, R7).
-       The second revision's layout does not have it yet: the widened ECO
-       missed the specification's gate count and setup on this base
-       (``runs/merge_rule.rst``), so the miss is listed.
+       The second revision's ECO lays it out with a second new flop for the
+       pair's seventeenth bit, in 148 gates (``runs/tree_and_merge.rst``).
      - Second revision ``+test=merge`` and its directed pairs of 11,000 and
-       16,383 bytes (``merge_large_sum``), failing on the laid-out rule
+       16,383 bytes (``merge_large_sum``), on the RTL and at gate level in
+       merge-layout-1's sign-off
    * - 38
      - ``scan_en`` is held by case analysis in both modes, so no mode times
        its fan-out to every scan flop and clock gate, nor the route and ECO
@@ -488,7 +487,27 @@ were changed for each. Rows 32, 35 and 36 belong to the grade, and release
        the timing ECO repairs hold on ``scan_en``'s loads.
      - Sign-off's shift-mode timing in record-13: setup +475.8 ps and hold
        +9.09 ps at FF in the base, +475.8 and +8.79 ps in the second revision,
-       +425.2 and +8.25 ps in the grade
+       +425.2 and +8.25 ps in the grade; in tree-fix-1 and merge-layout-1
+       every shift-mode check passes again
+   * - 39
+     - The tree builder balances the gated commit branches against the
+       ungated ones coarsely, and the routes move the commit registers a few
+       ps either way: one tree read 29.3 ps (record-12) and 35.3 ps
+       (record-13) at sign-off, against the loop budget's 30 ps.
+     - medium
+     - The tree stage sizes the clock buffers above the latest and earliest
+       commit registers until they spread over 20 ps at most.
+     - ``make check-layout``: 24.9 ps in the base and 23.2 ps in the grade
+       (tree-fix-1), 25.7 ps in the second revision (merge-layout-1)
+   * - 40
+     - The tree builder can hang a lone register on a branch net far from
+       its driver, whose clock pin then breaks the kit's 60 ps slew at TT
+       (``u_tx.tx_gnt`` in record-13's grade, 62.05 ps).
+     - medium
+     - A register clock pin over 55 ps of slew at SS in the tree stage gets a
+       buffer of its own.
+     - Sign-off's ``clocks`` check at TT: 41.2 ps at most in the base, 45.2
+       ps in the grade (tree-fix-1)
 
 The runs named here are the testbench runs, the two Murphi models of
 ``make model`` and the sign-off checks. Their results are kept in the run

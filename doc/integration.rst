@@ -4,16 +4,14 @@ piccolo-QMV integration notes
 
 piccolo-QMV is delivered as one hard block, a single instance for the chip,
 shared by both 400 GbE ports. It holds 14 SRAM macros (ten state banks and
-four token SRAMs) and 46,854 cells placed flat, without taps and fill (base,
-run of record record-13). Three revisions are delivered: the base revision (``qmv``), the
+four token SRAMs) and 47,307 cells placed flat, without taps and fill (base,
+run tree-fix-1). Three revisions are delivered: the base revision (``qmv``), the
 second revision with merged commits (``qmv-merge``) and the third revision
 with other-address counts (``qmv-fix``). The base also comes as a 1.2 GHz
 grade, ``qmv-1200``. All four have the same outline and pins, so the chip can
 take any one of them without a change to its floorplan. The port behaviour is
 specified in *piccolo-QMV interface*, and the sizes are derived in
-*piccolo-QMV plan*. The second and third revisions as laid out still return
-RETRY on pipe 1 for a same-tag pair whose two L3 values add up to more than
-65,535, where the interface asks for a merge. The README lists this miss.
+*piccolo-QMV plan*.
 
 The outline and pins below were fixed at RTL freeze. The README gives the
 signed-off figures of each revision and the run that made them; the figures
@@ -196,8 +194,10 @@ insertion of each model. The second and third revisions' views describe the
 same block, ``qmv``, with the same outline and pins, so they replace the
 base's one for one.
 
-Release 1.4 re-lays out the base and the grade from the tree stage on, and
-``make handoff`` has not been run on record-13's databases. The checks of
+Release 1.4 re-lays out every level from the tree stage on. ``make
+handoff`` built and checked the views of all four levels of its development
+runs (tree-fix-1, merge-layout-1, fix-layout-1), which are not released, and
+no run of record of release 1.4 has been made. The checks of
 the views described below are those of earlier runs of record.
 
 .. list-table::
@@ -241,8 +241,9 @@ Notes on the models:
   parasitics.
 - Hold inside the block: from release 1.2 every revision keeps at least 6 ps
   at sign-off in both modes and at every corner, and the flow aims at 8 ps at
-  FF. In record-13 the base keeps 9.09 ps at FF in both modes (record-10:
-  8.55 ps, the second revision 8.49 ps and the third 8.47 ps). The sign-off tool's notes (*closing:
+  FF. In tree-fix-1 the base keeps 8.80 ps at FF in both modes and the grade
+  8.54 ps, the second revision 8.46 ps (merge-layout-1) and the third 8.56 ps
+  (fix-layout-1). The sign-off tool's notes (*closing:
   tool traps between a stock flow and sign-off*, asap7, at 20,000 cells and
   more) report hold inside an ASAP7 block read 4 to 6 ps worse in a flat
   timing run of the chip than in the block alone, which this margin covers
@@ -300,13 +301,13 @@ The 1.2 GHz grade, ``qmv-1200``
 The chip's second speed grade takes ``qmv-1200``, the base revision built
 again at a clk_core period of 833 ps into the base's outline, pins, pin order,
 SRAM places, spare clusters and power grid (*piccolo-QMV plan*, The 1.2 GHz
-grade). It is released in release 1.3 (``v1.3``) with its sign-off
-**OPEN**, not passed: its layout passed every check that sign-off makes of
-it, and the locked testbench's ``reset_both`` test, with the coverage,
-mutants and gate-level runs behind it, is listed (README, Targets and
-results). The figures below are those of release 1.3's run of record,
-record-12 (0df1a66), whose views ``make handoff`` built and checked in that
-run's clone; ``runs/grade.rst`` has the rest.
+grade). It was released in release 1.3 (``v1.3``, 0df1a66) with its
+sign-off **OPEN** on the locked testbench's ``reset_both`` test, which the
+testbench has since changed; in release 1.4's development run tree-fix-1 the
+grade passes that test and every other check (README, Targets and results).
+The figures below are those of release 1.3's run of record, record-12,
+whose views ``make handoff`` built and checked in that run's clone;
+``runs/grade.rst`` has the rest.
 
 What differs from the base at the chip:
 

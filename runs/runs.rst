@@ -726,6 +726,50 @@ reports it.
      - 0
      - 0
      - 12,186
+   * - tree-fix-1
+     - 10
+     - release 1.4's base from record-13's scan database (placement unchanged) with the tree stage's commit-register sizing and clock-pin slew buffers and the RQ-to-credit bound, signed off by ``signoff run`` without ``--record``: SIGNOFF PASS (extracted, 29 checks); commit registers 24.9 ps
+     - 47,307
+     - 8.6
+     - 0
+     - 8.80
+     - 179.8
+     - 0
+     - 0
+     - 12,069
+   * - tree-fix-1 qmv-1200
+     - 10
+     - the same run's 1.2 GHz grade: 29 checks passed and ``clocks`` failed only on its pending row for the TT clock-pin slew, which no longer misses (45.2 ps at most), and the row was removed; ``reset_both`` and the runs behind it pass on the new locked testbench; commit registers 23.2 ps
+     - 48,534
+     - 12.9
+     - 0
+     - 8.54
+     - 92.4
+     - 0
+     - 0
+     - 12,182
+   * - merge-layout-1
+     - 10
+     - the second revision with the merge rule without a length condition, by its ECO on tree-fix-1's base: 148 gates (one hold buffer) and 2 flops, 457 nets routed with 0 router violations; 29 checks passed (``frozen`` included) and ``record`` failed on the size goals that differ from record-13's recorded figures; commit registers 25.7 ps
+     - 47,444
+     - 1.8
+     - 0
+     - 8.46
+     - 14.6
+     - 0
+     - 0
+     - 12,090
+   * - fix-layout-1
+     - 10
+     - the third revision's metal-only fix on merge-layout-1: spare cluster 27, 12 cells rewired and none added, moved or resized, 18 nets routed with 0 router marks; 29 checks passed (``frozen`` against the second revision included) and ``record`` failed on figures recorded in record-12
+     - 47,444
+     - 1.8
+     - 0
+     - 8.56
+     - 14.6
+     - 0
+     - 0
+     - 12,090
 
 Records of the runs that decided something:
 
@@ -751,6 +795,9 @@ Records of the runs that decided something:
   after, the trials and record-9.
 - ``merge_rule.rst``: the merge rule without a length limit, its ECO that
   did not fit, ``scan_en`` timed in shift, and record-13.
+- ``tree_and_merge.rst``: the commit registers' spread and the grade's
+  clock-pin slew in the tree stage, the merge rule laid out, and the runs
+  tree-fix-1, merge-layout-1 and fix-layout-1.
 - ``grade.rst``: the 1.2 GHz grade's trials, grade-trial-1 to 4, by interface
   group, its port skew and commit-register spread, and its development
   sign-off.

@@ -269,3 +269,34 @@ merge-layout-1 is ``make merge-final`` on tree-fix-1's base:
 The route took 38.7 ps of setup from the placed estimate, where the base's
 flow keeps 10 ps for that step; six SLVT swaps on the failing paths gave it
 back. The revision keeps 1.8 ps of setup at SS on the ECO's own extraction.
+
+fix-layout-1
+------------
+
+fix-layout-1 is ``make fix-final`` on merge-layout-1: the third revision's
+counter change mapped onto spare cluster 27 of the new second revision,
+metal-only.
+
+.. code-block:: text
+
+   eco_fix: before   setup SS     1.8 ps, hold FF     8.5 ps, commit loop    14.6 ps
+   eco_fix: detailed route: 18 nets, 1 routes, 1462 s, router marks 0
+   eco_fix: after    setup SS     1.8 ps, hold FF     8.6 ps, commit loop    14.6 ps
+   eco_fix: cells added, removed, moved or resized: 0; cells rewired: 12
+
+Sign-off of fix-layout-1 passed 29 checks, ``frozen`` against the second
+revision among them: setup +1.8 ps at SS and hold +8.56 ps at FF, extracted.
+Its ``record`` check failed on figures that record-12 recorded before
+``scan_en`` was timed and the merge rule widened (timed endpoints 37,925
+against 30,834, the bench's merges 564 against 546); merge-layout-1's failed
+on its size goals against record-13's recorded 122 gates and 1 flop. Only a
+run with ``--record`` writes those figures, and none of these runs is a run of
+record.
+
+Not run: ``make signoff`` as one command from an empty build folder in a
+clean clone, and ``signoff run --release``. ``make handoff`` ran on the four
+final databases of these runs in this checkout.
+
+With the grade's TT-slew row gone from ``signoff/pending``, ``signoff run
+signoff/qmv-1200.toml --only clocks`` on tree-fix-1's grade passed (16 of 16
+items). The grade's sign-off has not been run again as a whole since.
