@@ -7,7 +7,8 @@ seventeenth bit, although the requirements' ECO rule has no such condition.
 And ``scan_en`` was held by case analysis in both modes, so nothing timed its
 fan-out to the scan flops and clock gates. This record covers the attempt to
 lay out the widened rule and the constraint change, which re-lays out every
-level.
+level. What came after record-13, the widened rule laid out and the tree
+stage's repairs, is in ``tree_and_merge.rst``.
 
 The widened merge rule
 ----------------------
