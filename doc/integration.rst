@@ -5,7 +5,7 @@ piccolo-QMV integration notes
 piccolo-QMV is delivered as one hard block, a single instance for the chip,
 shared by both 400 GbE ports. It holds 14 SRAM macros (ten state banks and
 four token SRAMs) and 47,307 cells placed flat, without taps and fill (base,
-run tree-fix-1). Three revisions are delivered: the base revision (``qmv``), the
+run record-14). Three revisions are delivered: the base revision (``qmv``), the
 second revision with merged commits (``qmv-merge``) and the third revision
 with other-address counts (``qmv-fix``). The base also comes as a 1.2 GHz
 grade, ``qmv-1200``. All four have the same outline and pins, so the chip can
@@ -194,11 +194,23 @@ insertion of each model. The second and third revisions' views describe the
 same block, ``qmv``, with the same outline and pins, so they replace the
 base's one for one.
 
-Release 1.4 re-lays out every level from the tree stage on. ``make
-handoff`` built and checked the views of all four levels of its development
-runs (tree-fix-1, merge-layout-1, fix-layout-1), which are not released, and
-no run of record of release 1.4 has been made. The checks of
-the views described below are those of earlier runs of record.
+Release 1.4 re-lays out every level from the tree stage on. In the clone of
+its run of record, record-14 (release commit 40136d1), ``make handoff``
+built the views of all four levels, read each set back in a session of its
+own, and every check passed, each bad-input test failing on its damaged copy
+as it should; each ``summary.txt`` equals the one built from the
+development runs' databases. All four LEF views have the 121.608 x 182.412 um
+outline and 1,164 signal pins, every SDC reads on its ``qmv.v`` without a
+warning, and every loaded driver is annotated from the SPEF (48,359 nets in
+the base, 48,516 in the second revision, 48,522 in the third, 49,586 in the
+grade). clk_core insertion at SS in the slow models: 244.3 to 353.7 ps
+(base), 244.6 to 354.1 ps (second revision), 244.6 to 354.0 ps (third) and
+242.0 to 353.9 ps (grade); the worst clock-to-output at SS at the smallest
+load is 649.8, 695.1, 695.1 and 607.1 ps. Every clock arc of each fast model
+is faster than in its slow one (243 arcs). ``flow/lef_compare.py`` found
+the grade's abstract equal to the base's in outline and all 1,166 pins and
+1,193 shapes. The notes below on how earlier runs' views were checked stand
+as records of those runs.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +253,9 @@ Notes on the models:
   parasitics.
 - Hold inside the block: from release 1.2 every revision keeps at least 6 ps
   at sign-off in both modes and at every corner, and the flow aims at 8 ps at
-  FF. In tree-fix-1 the base keeps 8.80 ps at FF in both modes and the grade
-  8.54 ps, the second revision 8.46 ps (merge-layout-1) and the third 8.56 ps
-  (fix-layout-1). The sign-off tool's notes (*closing:
+  FF. In release 1.4's run of record, record-14, the base keeps 8.80 ps at
+  FF in both modes and the grade 8.54 ps, the second revision 8.46 ps and the
+  third 8.56 ps. The sign-off tool's notes (*closing:
   tool traps between a stock flow and sign-off*, asap7, at 20,000 cells and
   more) report hold inside an ASAP7 block read 4 to 6 ps worse in a flat
   timing run of the chip than in the block alone, which this margin covers
@@ -303,8 +315,9 @@ again at a clk_core period of 833 ps into the base's outline, pins, pin order,
 SRAM places, spare clusters and power grid (*piccolo-QMV plan*, The 1.2 GHz
 grade). It was released in release 1.3 (``v1.3``, 0df1a66) with its
 sign-off **OPEN** on the locked testbench's ``reset_both`` test, which the
-testbench has since changed; in release 1.4's development run tree-fix-1 the
-grade passes that test and every other check (README, Targets and results).
+testbench has since changed; in release 1.4's run of record, record-14, the
+grade passes that test and every other check, with SIGNOFF PASS (README,
+Targets and results).
 The figures below are those of release 1.3's run of record, record-12,
 whose views ``make handoff`` built and checked in that run's clone;
 ``runs/grade.rst`` has the rest.

@@ -770,6 +770,50 @@ reports it.
      - 0
      - 0
      - 12,090
+   * - record-14
+     - 10
+     - release 1.4's run of record: ``make signoff`` with ``--record`` for all four levels from an empty build folder in a clean clone of 9008744 (4 h 08 min, exit 0, Intel Xeon family 6 model 106): base SIGNOFF PASS (extracted, 28 checks, ``record`` written); stages equal tree-fix-1's from the tree on and record-13's before; the base's timing ECO reran once after a stuck route on net4396
+     - 47,307
+     - 8.6
+     - 0
+     - 8.80
+     - 179.8
+     - 0
+     - 0
+     - 12,069
+   * - record-14 qmv-merge
+     - 10
+     - the same run's second revision: SIGNOFF PASS (29 checks, ``frozen`` included, ``record`` written); 148 gates (one hold buffer) and 2 flops, 457 nets routed in two routes with 0 router marks; every sign-off figure equal to merge-layout-1's
+     - 47,444
+     - 1.8
+     - 0
+     - 8.46
+     - 14.6
+     - 0
+     - 0
+     - 12,090
+   * - record-14 qmv-fix
+     - 10
+     - the same run's third revision: SIGNOFF PASS (29 checks, ``frozen`` against the second revision included, ``record`` written); spare cluster 27, 12 cells rewired, 0 changed; every sign-off figure equal to fix-layout-1's
+     - 47,444
+     - 1.8
+     - 0
+     - 8.56
+     - 14.6
+     - 0
+     - 0
+     - 12,090
+   * - record-14 qmv-1200
+     - 10
+     - the same run's 1.2 GHz grade: SIGNOFF PASS (29 checks, ``reset_both`` and ``frozen`` included, ``record`` written); placement equal to record-13's; every sign-off figure equal to tree-fix-1's grade
+     - 48,534
+     - 12.9
+     - 0
+     - 8.54
+     - 92.4
+     - 0
+     - 0
+     - 12,182
 
 Records of the runs that decided something:
 
@@ -796,8 +840,9 @@ Records of the runs that decided something:
 - ``merge_rule.rst``: the merge rule without a length limit, its ECO that
   did not fit, ``scan_en`` timed in shift, and record-13.
 - ``tree_and_merge.rst``: the commit registers' spread and the grade's
-  clock-pin slew in the tree stage, the merge rule laid out, and the runs
-  tree-fix-1, merge-layout-1 and fix-layout-1.
+  clock-pin slew in the tree stage, the merge rule laid out, the runs
+  tree-fix-1, merge-layout-1 and fix-layout-1, and release 1.4's run of
+  record, record-14.
 - ``grade.rst``: the 1.2 GHz grade's trials, grade-trial-1 to 4, by interface
   group, its port skew and commit-register spread, and its development
   sign-off.

@@ -293,10 +293,110 @@ on its size goals against record-13's recorded 122 gates and 1 flop. Only a
 run with ``--record`` writes those figures, and none of these runs is a run of
 record.
 
-Not run: ``make signoff`` as one command from an empty build folder in a
-clean clone, and ``signoff run --release``. ``make handoff`` ran on the four
-final databases of these runs in this checkout.
+These development runs did not include ``make signoff`` as one command from
+an empty build folder in a clean clone, nor ``signoff run --release``;
+``make handoff`` ran on their four final databases in this checkout.
+record-14, below, is that run.
 
 With the grade's TT-slew row gone from ``signoff/pending``, ``signoff run
 signoff/qmv-1200.toml --only clocks`` on tree-fix-1's grade passed (16 of 16
-items). The grade's sign-off has not been run again as a whole since.
+items). The grade's sign-off was next run as a whole in record-14.
+
+record-14, release 1.4's run of record
+--------------------------------------
+
+record-14 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record
+MERGE_SIGNOFF_FLAGS=--record FIX_SIGNOFF_FLAGS=--record
+GRADE_SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone of
+9008744, the commit after the development runs above, on an Intel Xeon
+(family 6, model 106, stepping 6) with 15 cores. It took 14,877 s (4 h 08
+min) and exited 0; the largest process peaked at 22.9 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off
+     - setup at SS
+     - hold at FF
+     - commit loop
+     - commit registers
+   * - ``qmv``
+     - SIGNOFF PASS, 28 checks, ``record`` written
+     - +8.6 ps
+     - +8.80 ps
+     - 179.8 ps
+     - 24.9 ps
+   * - ``qmv-merge``
+     - SIGNOFF PASS, 29 checks, ``record`` written
+     - +1.8 ps
+     - +8.46 ps
+     - 14.6 ps
+     - 25.7 ps
+   * - ``qmv-fix``
+     - SIGNOFF PASS, 29 checks, ``record`` written
+     - +1.8 ps
+     - +8.56 ps
+     - 14.6 ps
+     - 25.7 ps
+   * - ``qmv-1200``
+     - SIGNOFF PASS, 29 checks, ``record`` written
+     - +12.9 ps
+     - +8.54 ps
+     - 92.4 ps
+     - 23.2 ps
+
+Every own check of the four passed, the clk_core insertion delay (357.5 ps
+in the base, 362.4 ps in the grade) within its listed 370 ps. Every figure in
+the four sign-off reports equals the development runs' (tree-fix-1,
+merge-layout-1, fix-layout-1), read from both ``report.json`` files of each
+level, and ``flow/fingerprint.py`` gives the same fingerprint for each final
+database. The base's and the grade's floorplan, placement and scan databases
+equal record-13's (``runs/fingerprints_record-14.txt``), though record-13 ran
+on an AMD EPYC (family 25, model 1); the later stages changed recipes between
+the two runs and were not compared across the two CPU models.
+
+The base's timing ECO met a stuck route: the router stopped with
+``DRT-1231`` on the scan-enable pin of
+``u_engine.verdicts[0].fifo.storage[6][50]`` after 418 s, the ECO listed
+net4396 and its make rule ran the ECO again from the start with that net
+routed too, which passed (36 nets routed, 0 router violations, 1,340 s).
+tree-fix-1's base ECO had stopped on the same pin and was rerun the same
+way. The second revision's ECO routed 366 nets in 1,499 s and, after its
+residual round, 38 in 1,351 s, both with 0 router marks; the third
+revision's 18 nets, as in fix-layout-1.
+
+The recorded figures were committed as 40136d1, the release commit; its
+stage inputs are 9008744's, so the clone was moved to it without a rebuild.
+There ``make handoff`` built and checked the views of all four levels
+(``doc/integration.rst``), and ``signoff run --release`` ran on each level
+with an ``--out`` of its own. The first attempt started the four release
+runs and the hand-off at once: the machine ran out of its 47 GB, the kernel
+ended the base run's routing-check process (``openroad exited with -9``, an
+error in ``routing``), and the second revision's ``rtl`` check, more than
+50 minutes in, came back with a lower conflict limit (100 against sign-off's
+3,000) and an optimised reading of the RTL, and failed with 147 registers'
+next states differing and two RTL registers (``cm_forward[35]``,
+``cm_forward[36]``) without a partner. The record run had proved the same
+netlist against the same RTL (6,866 of 7,009 registers proved, the rest
+equal in 64 random runs). All four runs were stopped and made again, at most
+two at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release run
+   * - ``qmv``
+     - SIGNOFF PASS, 29 checks, ``record`` among them (``rtl`` 7 of 7)
+   * - ``qmv-merge``
+     - SIGNOFF PASS, 30 checks, ``record`` among them (``rtl`` 7 of 7)
+   * - ``qmv-fix``
+     - SIGNOFF PASS, 30 checks, ``record`` among them (``rtl`` 7 of 7)
+   * - ``qmv-1200``
+     - SIGNOFF PASS, 30 checks, ``record`` among them (``rtl`` 7 of 7)
+
+Why the crowded run's ``rtl`` check chose the weaker settings was not
+looked into further than its work folder (an ``optimised`` reading folder
+with an empty log, and the lower limit in its command); the check ran once
+at the crowded load and once alone, and only the run alone is counted.

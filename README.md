@@ -14,32 +14,45 @@ fix on spare cells of `qmv-merge`. `qmv-1200` is a grade of the base whose
 clk_core runs at 833 ps (1.2 GHz), built into the base's outline and pins so
 that it drops into the base's place.
 
-<img src="doc/images/qmv_routed.png" width="560" alt="routed layout of tree-fix-1">
+<img src="doc/images/qmv_routed.png" width="560" alt="routed layout of record-14">
 
-The picture is the routed base of run tree-fix-1 (`make routed-picture`):
-the M8 and M9 supply straps, M4 and M5 signal wiring, the 14 SRAM macros,
-the 59 spare clusters and the clk_core and clk_ring trees traced from their
-ports. `doc/images/qmv_merge_routed.png` is the same picture of the second
-revision (merge-layout-1) and `doc/images/qmv_1200_routed.png` the grade's
-(tree-fix-1), and `doc/images/qmv_units.png` record-1's placement coloured
-by unit.
+The picture is the routed base of release 1.4's run of record, record-14
+(`make routed-picture`): the M8 and M9 supply straps, M4 and M5 signal
+wiring, the 14 SRAM macros, the 59 spare clusters and the clk_core and
+clk_ring trees traced from their ports. `doc/images/qmv_merge_routed.png` is
+the same picture of the second revision and `doc/images/qmv_1200_routed.png`
+the grade's, both drawn in record-14 (each equal byte for byte to the one
+drawn in the development runs tree-fix-1 and merge-layout-1), and
+`doc/images/qmv_units.png` record-1's placement coloured by unit.
 
 ## Targets and results
 
-The figures are those of the runs that built release 1.4's layouts on this
-machine: **tree-fix-1** (base and grade), **merge-layout-1** (second
-revision) and **fix-layout-1** (third revision), each signed off by
-`signoff run` at the stage inputs that built it, with the own checks after
-it. They are development runs, built from record-13's scan databases
-(placement unchanged) with the tree stage and everything after it new.
-**Release 1.4 has no run of record yet**: one `make signoff` from an empty
-build folder in a clean clone and `signoff run --release` have not been run
-on these recipes (Open items). `make handoff` built and checked the views of
-all four levels from these runs' final databases.
+The figures are those of **record-14**, release 1.4's run of record: `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record MERGE_SIGNOFF_FLAGS=--record
+FIX_SIGNOFF_FLAGS=--record GRADE_SIGNOFF_FLAGS=--record` from an empty build
+folder in a clean clone of commit 9008744, which built all four levels to
+GDS and signed each off. It took 4 h 08 min and exited 0, on an Intel Xeon
+(family 6, model 106, stepping 6) with 15 cores, the revisions at 8 threads
+and the grade at 6 beside them; memory peaked at 22.9 GB in one process.
+**`qmv`, `qmv-merge`, `qmv-fix` and `qmv-1200` each gave SIGNOFF PASS** (28,
+29, 29 and 29 checks, `record` written), and every own check of all four
+passed, the listed insertion delay within its bound. Every sign-off figure of
+the four equals that of the development runs that closed them (tree-fix-1,
+merge-layout-1, fix-layout-1), and so does each final database by
+fingerprint; the base's and the grade's floorplan, placement and scan
+databases equal record-13's, and the base's later stages tree-fix-1's
+(`runs/fingerprints_record-14.txt`). The recorded figures are committed as
+40136d1, the release commit, whose stage inputs are 9008744's. In the same
+clone at 40136d1, `make handoff` built and checked the views of all four
+levels (`doc/integration.rst`), and `signoff run --release` gave **SIGNOFF PASS** for all four (29 checks for
+`qmv`, 30 for each of the others, `record` included).
+The first attempt at the release runs, all four side by side with the
+hand-off, ran the machine out of memory; it was stopped and the runs made
+again two at a time (`runs/tree_and_merge.rst`).
 
-| target | base `qmv`: specification | base: tree-fix-1 | grade `qmv-1200`: specification | grade: tree-fix-1 |
+| target | base `qmv`: specification | base: record-14 | grade `qmv-1200`: specification | grade: record-14 |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | SIGNOFF PASS | 29 checks passed; `clocks` failed only on its pending row for a TT slew that no longer misses; with the row gone, `clocks` run again alone (`--only clocks`) gives PASS (16 of 16 items); sign-off as one run with every check has not been made on it since |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks and `record` written; release run: **SIGNOFF PASS**, 29 checks, `record` included | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks and `record` written, `reset_both` and `frozen` among them; release run: **SIGNOFF PASS**, 30 checks, `record` included |
 | clk_core period at SS, uncertainty | 888 ps, 27/8 ps | setup +8.6 ps at SS, extracted, both modes | 833 ps, 27/8 ps | setup +12.9 ps at SS |
 | hold at sign-off (goal) | at least 6 ps | +8.80 ps at FF, both modes | at least 6 ps | +8.54 ps at FF |
 | `scan_en` in shift (10 ns) | timed to both clocks | timed: clk_core loads against half the shift period outside, clk_ring loads bounded to 10 ns; shift-mode timing passes | the base's | the same |
@@ -58,11 +71,11 @@ all four levels from these runs' final databases.
 | DRC, LVS, routing | clean | `drc` (the deck on 50 of the die's 247 windows), `lvs` and `routing` pass | clean | the same three pass |
 | clk_core insertion (own check) | plan's estimate 300 ps | 357.5 ps (**missed**, listed to 370 ps) | the same | 362.4 ps (**missed**, listed to 370 ps) |
 
-| target | second revision `qmv-merge`: specification | merge-layout-1 | third revision `qmv-fix`: specification | fix-layout-1 |
+| target | second revision `qmv-merge`: specification | record-14 | third revision `qmv-fix`: specification | record-14 |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | 29 checks passed, `frozen` against the base among them; `record` failed, since the ECO's size goals differ from record-13's recorded figures (148 gates and 2 flops against 122 and 1), which only a run with `--record` writes | SIGNOFF PASS | 29 checks passed, `frozen` against the second revision among them; `record` failed, since its recorded figures are record-12's, before scan_en was timed and the merge rule widened (timed endpoints 37,925 against 30,834, merges in the bench 564 against 546), which only a run with `--record` writes |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks and `record` written, `frozen` against the base among them; release run: **SIGNOFF PASS**, 30 checks, `record` included | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks and `record` written, `frozen` against the second revision among them; release run: **SIGNOFF PASS**, 30 checks, `record` included |
 | rule | a same-tag pair merges, credits summed, whatever the L3 sum | `test=merge` with `merge_large_sum` passes on the RTL and at gate level | other-address verdicts counted in counter 14, merge rule kept | `test=merge` and `test=old_address` pass |
-| ECO size | under 150 gates, at most 2 flops, at most 400 cells added or moved | 148 gates (one hold buffer) and 2 flops; sign-off counts 150 cells added and 4 moved (154); the ECO resized or moved 23 | spare cells only, no cell added or moved | 0 cells added, removed, moved or resized (`fix_cells_changed`); 12 cells rewired on spare cluster 27; 18 nets routed with 0 router marks |
+| ECO size | under 150 gates, at most 2 flops, at most 400 cells added or moved | 148 gates (one hold buffer) and 2 flops; sign-off counts 150 cells added and 4 moved (154); the ECO resized or moved 23 and routed 457 nets in two routes with 0 router marks (3,207 s for the whole ECO) | spare cells only, no cell added or moved | 0 cells added, removed, moved or resized (`fix_cells_changed`); 12 cells rewired on spare cluster 27; 18 nets routed with 0 router marks |
 | clk_core period at SS | 888 ps | setup +1.8 ps at SS, extracted | 888 ps | setup +1.8 ps at SS, extracted |
 | hold at sign-off (goal) | at least 6 ps | +8.46 ps at FF | at least 6 ps | +8.56 ps at FF |
 | commit loop (own check) | closes | 14.6 ps at SS | closes | 14.6 ps at SS |
@@ -71,7 +84,9 @@ all four levels from these runs' final databases.
 
 ## Release 1.4
 
-Release 1.4 changes these against release 1.3 (0df1a66):
+Release 1.4's release commit is **40136d1**, with the figures that its run
+of record, record-14, wrote (Targets and results). It changes these against
+release 1.3 (0df1a66):
 
 - **scan_en is timed in the shift mode.** `constraints/shift.sdc` leaves it
   free, with half the 10 ns shift period outside against clk_core, and bounds
@@ -98,7 +113,8 @@ Release 1.4 changes these against release 1.3 (0df1a66):
 
 `runs/tree_and_merge.rst` is the record of the causes, the attempts and the
 runs behind the last three, and `runs/merge_rule.rst` of the first and of
-release 1.4's first run of record, record-13. The scripts and patches of
+release 1.4's first run of record, record-13; `runs/tree_and_merge.rst`
+also gives record-14. The scripts and patches of
 release 1.3's merge rule are in `eco/release_1_3`, outside the build and CI;
 they run as part of the tree at commit 19ba964.
 
@@ -110,7 +126,7 @@ they run as part of the tree at commit 19ba964.
 | 1.1 | c3687ab | record-7, record-8 | spare cells, the metal-only third revision |
 | 1.2 | 266a75c | record-9 to record-11 | 8 ps of hold at FF, 6 ps at sign-off |
 | 1.3 | 0df1a66 | record-12 | the 1.2 GHz grade `qmv-1200` (sign-off OPEN on the locked `reset_both` test) |
-| 1.4 | none yet | record-13 (base only signed off); tree-fix-1, merge-layout-1 and fix-layout-1 are development runs | scan_en timed in shift, the merge rule without a length condition, the tree stage's commit-register and clock-pin repairs |
+| 1.4 | 40136d1 | record-14 (record-13 signed off the base alone, on recipes since changed) | scan_en timed in shift, the merge rule without a length condition, the tree stage's commit-register and clock-pin repairs |
 
 The release sections of `runs/releases.md` name the tags that those
 releases were given (`v1.0.1` to `v1.3`); this checkout holds their commits.
@@ -167,7 +183,8 @@ still misses is mended by footprint-preserving SLVT swaps, sparing
 hold-critical and clock cells, hold under 8 ps takes buffers within the gate
 limit, and the result must pass the ECO check before sign-off. The picture
 `doc/images/qmv_merge_eco.png` shows merge-layout-1's 150 new cells and 23
-moved or resized ones over the base placement (`make eco-picture`).
+moved or resized ones over the base placement (`make eco-picture`); record-14's
+second revision is the same database.
 
 ## Third revision `qmv-fix`
 
@@ -199,19 +216,6 @@ workload's trace still matches the committed reference cycle for cycle.
 
 ## Open items
 
-- **No run of record of release 1.4's layouts.** tree-fix-1, merge-layout-1
-  and fix-layout-1 were built in this checkout's build folder from
-  record-13's scan databases, stage by stage as the recipes changed, and
-  signed off by `signoff run` without `--record`. One `make signoff` from an
-  empty build folder in a clean clone has not been run on these recipes, nor
-  `signoff run --release`, so release 1.4 has no release commit. `make
-  handoff` built and checked the views of all four levels from these runs'
-  final databases in this checkout; `doc/integration.rst` gives the figures
-  of the views of earlier runs of record. The second and third revisions'
-  sign-offs fail `record` alone, since their recorded figures are those of
-  record-13 and record-12 (the ECO's size, the bench's merge count and the
-  timed endpoints changed with this release), which only a run with
-  `--record` writes.
 - **The second revision keeps little setup.** Its ECO's extraction reads
   +1.8 ps at SS after six SLVT swaps: the route took 38.7 ps from the placed
   estimate, where the base's flow keeps 10 ps for that step. Its commit loop
@@ -222,7 +226,7 @@ workload's trace still matches the committed reference cycle for cycle.
   clk_core, so sign-off holds each chain's first and last register to 5% of
   the mean arrival, while the base's tree stage balances only the registers
   of the data ports. The base meets the bound (32.2 ps against 44.4 ps in
-  tree-fix-1); the grade counts them (`PORT_REGISTERS_WITH_SCAN`), since on
+  record-14); the grade counts them (`PORT_REGISTERS_WITH_SCAN`), since on
   grade-trial-3 the first register of scan chain 5 came 41.8 ps after the
   mean against 41.65 ps.
 - **The base reads its port budgets against a register chosen without
@@ -232,11 +236,15 @@ workload's trace still matches the committed reference cycle for cycle.
   arrival at SS was 27.5 ps after that of the register chosen with wires).
   The base's timing ECO, which reads its SPEF first, mends what is left; the
   grade takes the corrected order.
-- **One CPU model.** record-5 to record-13 and the runs of release 1.4 all
-  ran on the same CPU model (AMD EPYC, family 25, model 1), so no release
-  shows a run on another kind of machine.
+- **Two CPU models, compared on the placement only.** record-5 to record-13
+  ran on an AMD EPYC (family 25, model 1) and record-14 on an Intel Xeon
+  (family 6, model 106). record-14's floorplan, placement and scan databases
+  of the base and the grade equal record-13's by fingerprint; the later
+  stages changed recipes between the two runs, so they were not compared
+  across the two models. The development runs' machine was not written down,
+  so their equality with record-14 says nothing about the CPU model.
 - **Less setup margin than release 1.0.1.** The base keeps +8.6 ps of setup
-  at SS (tree-fix-1) against record-5's +14.7 ps; its worst path is the east
+  at SS (record-14) against record-5's +14.7 ps; its worst path is the east
   input `tx_req_chal[52]` against its 578 ps input budget.
 - **Chip-level hold is reasoned, not measured.** Every revision keeps at
   least 6 ps of hold at sign-off and the flow aims at 8 ps at FF, to cover
@@ -251,10 +259,13 @@ workload's trace still matches the committed reference cycle for cycle.
   with those nets routed too, up to twice (`ECO_RERUNS`). `make
   eco-reruns-test` runs that rule with a stand-in for the ECO session; real
   routes met it in trial fix-rerun-1, grade-trial-4 and record-12
-  (`runs/hold_margin.rst`, `runs/grade.rst`). The base's and the second
-  revision's own reruns have not met a stuck route in a real run.
+  (`runs/hold_margin.rst`, `runs/grade.rst`), and in the base's timing ECO
+  of tree-fix-1 and record-14, each time on the same pin
+  (`u_engine.verdicts[0].fifo.storage[6][50]` scan enable, net4396, after
+  about 420 s); the rerun routed it with the rest and passed. The second
+  revision's own rerun has not met a stuck route in a real run.
 - clk_core insertion delay is 357.5 ps in the base against the plan's 300 ps
-  (tree-fix-1; `own:layout`, `own:merge_layout`, `own:fix_layout` and
+  (record-14; `own:layout`, `own:merge_layout`, `own:fix_layout` and
   `own:grade_layout`, listed up to 370 ps). The ungated registers sit on a
   tree of their own from the port, and moving them onto the gates' tree did
   not help the loop (`runs/closure.rst`).
@@ -275,8 +286,8 @@ workload's trace still matches the committed reference cycle for cycle.
   doubled spacing on M3 and above, where the trunk runs. Sign-off's routing
   check holds all nets to the kit's spacing (`runs/spares.rst`).
 - Each ECO route that frees a net passes over the whole die in every
-  iteration that has marks left: merge-layout-1's two routes took 1,694 s
-  (366 nets) and 1,409 s (38 nets) at 8 threads.
+  iteration that has marks left: record-14's second-revision ECO took
+  1,499 s (366 nets) and 1,351 s (38 nets) for its two routes at 8 threads.
 - The third revision routes its bound nets again in whole. On trial sp2t
   their setup fell by up to 145.5 ps, none of them to within 10 ps.
 - Sign-off's DRC deck runs on 50 of the die's 247 windows; its routing rules
